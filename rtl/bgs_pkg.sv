@@ -1,0 +1,20 @@
+// =============================================================================
+// bgs_pkg.sv : design parameters of Ratsnake-BGS
+// =============================================================================
+
+package bgs_pkg;
+
+    // Sizes
+    localparam int LANES       = 24;
+    localparam int LANE_GROUPS = LANES / 4;
+    localparam int BANKS       = 8;
+    localparam int SLOTS       = 4;
+    localparam int GROUP_SLOTS = 12;
+    localparam int OUT_DEPTH   = 16;
+    localparam int QUEUE_DEPTH = 64;
+    localparam int SCAN_CHAINS = 48;
+
+    // Register stages on the grant bus between the scheduler and the slices
+    localparam int BROADCAST_STAGES = 1;
+
+endpackage
