@@ -1,0 +1,214 @@
+.. ===========================================================================
+.. plan.rst : specification, floorplan and clocking of Ratsnake-BGS
+.. ===========================================================================
+
+=========================
+Ratsnake-BGS design plan
+=========================
+
+1 Design
+========
+
+Ratsnake-BGS is a multi-scale BEV grid sampler with map-prior fusion for the NPU of a driver-assist SoC, which carries two of them. It is implemented in ASAP7 with a 943 ps core clock (1.06 GHz at SS, 0.63 V, 100 C). For each BEV cell it forms twelve bilinear taps over a three-level feature pyramid, accumulates them for sixteen INT8 channels, gates each channel with a sigmoid of a 1x1 convolution of a map prior and streams the fused cell to the NPU. The ports, formats and behaviour are specified in the Ratsnake-BGS interface document; this plan gives the structure, the sizes and margins, the floorplan and the clocking.
+
+The design has two levels. The top, ``bgs_top``, holds the address path, the bank scheduler, the prior sampler and the stream interfaces. Four identical hardened partitions, ``bgs_slice`` (``u_slice0`` to ``u_slice3``), each hold four channels of the pyramid tile in eight banks and their MAC lanes.
+
+1.1 Throughput and latency
+--------------------------
+
+A slice serves ``LANES/4`` taps a cycle, so a cell takes ``48/LANES`` cycles when the banks allow it. With f fill words a cell, the banks bind at ``(12 + f)/8`` cycles a cell. A walk of one level-0 pixel a cell needs f = 168/128 = 1.31 words, which gives 1.66 cycles. ``LANES`` is 24, so the lanes bind at 2.0 cycles a cell with 17% of bank slots left for fills. At 32 lanes the fills would cost throughput, so ``LANES`` is kept between 16 and 28.
+
+The requirement is that an offset beat leaves fused within 28 cycles when its banks are free. The nominal pipeline below reaches the fused beat in cycle 20, which leaves 8 cycles for register stages that placement may ask for on the broadcast or result paths.
+
+.. table:: Nominal pipeline of one cell, counted from the accepting edge of its offset beat
+
+   ==========================================================  ======================  =======  =========
+   Step                                                        Unit                    Level    Cycle
+   ==========================================================  ======================  =======  =========
+   Offset beat into the input register                         ``offset_queue``        top      0
+   Written to, then read from, the 64x64 queue                 ``offset_queue``        top      1 to 3
+   Raster position and per-level coordinates                   ``raster_walker``       top      4
+   Twelve tap records and the window check                     ``tap_generator``       top      5 to 6
+   Entry into the four-sample window                           ``bank_scheduler``      top      7
+   Grants, six taps a cycle                                    ``bank_scheduler``      top      8 to 9
+   Grant bus registered at the slice boundary                  ``bank_array``          slice    10
+   Bank read, data registered                                  ``bank_array``          slice    11 to 12
+   Crossbar to lane groups, registered                         ``tap_crossbar``        slice    13
+   INT8 products                                               ``mac_lane``            slice    14
+   Accumulation into the sample's window slot                  ``slot_accumulator``    slice    15 to 16
+   Convolution of the prior, sigmoid table, gate product       ``prior_gate``          slice    17 to 18
+   Result registered in the top, fused beat valid              ``output_assembler``    top      19 to 20
+   ==========================================================  ======================  =======  =========
+
+The measured latency is the figure ``latency_cycles`` of the testbench's latency run, and the measured rate is ``cycles_per_cell`` of its workload run.
+
+2 Units
+=======
+
+The estimates below add up to the requirement's figures, 16,000 cells in the top and 25,000 in each slice. The first synthesis replaces them, and its counts by unit are recorded with the run that made them.
+
+.. table:: Units and estimated cell counts
+
+   ================================  =====  ==================================================================  =======
+   Unit                              Level  Function                                                            Cells
+   ================================  =====  ==================================================================  =======
+   ``bank_scheduler``                top    window of four samples, one grant per bank per cycle, fill slots    4,500
+   ``tap_generator``                 top    floor and fraction per level, bank map, bilinear times level weight 3,000
+   ``fill_router``                   top    feature stream, group sequencing, fill buffer, fill requests        2,500
+   ``prior_sampler``                 top    map stream, four prior banks, bilinear prior sample                 1,500
+   ``output_assembler``              top    results, output buffer, credits, fused stream                       1,500
+   ``raster_walker``, ``offset_queue``  top  raster walk, offset stream and queue                                1,600
+   ``ring_node``, ``top_config``     top    register ring node and configuration commit                         1,000
+   reset, clock and test logic       top    reset control, clock muxes, boundary and broadcast registers         400
+   ``mac_lane`` (24)                 slice  INT8 feature times 8-bit tap weight                                 7,000
+   ``slot_accumulator``              slice  four slots by four channels, masked adder per slot                  5,000
+   ``prior_gate``                    slice  1x1 convolution of the prior, sigmoid table, gate product           5,000
+   ``tap_crossbar``                  slice  eight bank words to six lane groups                                 2,500
+   ``bank_array``                    slice  eight bank wrappers, address and enable registers, read registers   2,000
+   ``ring_node``, ``slice_config``   slice  slice ring node, weights, bias and table                            1,500
+   boundary registers and control    slice  grant, retire and result registers, clock gates                     2,000
+   ================================  =====  ==================================================================  =======
+
+3 Memories
+==========
+
+The design has 37 SRAM macros, each behind a wrapper that gates its clock with its chip enable and forces the chip enable low while ``scan_en`` is high.
+
+.. table:: Memories
+
+   ===============================  ============================  =====  ======  =====================================
+   Use                              Macro                         Count  Level   Notes
+   ===============================  ============================  =====  ======  =====================================
+   Offset queue                     ``fakeregfile_64x64``         1      top     one read and one write port
+   Prior raster, by x and y parity  ``fakeram7_256x32``           4      top     the four bilinear neighbours lie in four banks
+   Pyramid tile, four channels      ``fakeram7_256x32``           32     slice   eight in each slice
+   ===============================  ============================  =====  ======  =====================================
+
+The SRAM Liberty views are typical only, so timing derates them by 10%. Clock to read data is then about 240 ps, and read data is registered before any logic. Every figure that rests on these views is an estimate. The views charge 1.345 pJ on every clock edge (2.85 mW for a bank clocked every cycle), which is why each SRAM clock is gated by its chip enable.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The block has three clocks at its ports. The five shift phases are supplied at the ports by the test clock controller, one 200 MHz clock each, 1 ns apart, which keeps the stagger exact at every corner.
+
+.. table:: Clocks
+
+   ===========================  ===================  ==========================  =============================================
+   Clock                        Ports                Period                      Drives
+   ===========================  ===================  ==========================  =============================================
+   ``clk``                      ``clk``              0.943 ns                    core logic and SRAMs, capture in test
+   ``ring_clk``                 ``ring_clk``         10 ns                       ring nodes and shadow registers
+   ``scan_clk0``..``4``         one port each        5 ns, rising at 0 to 4 ns   shift of the top (0) and of slices 0 to 3 (1 to 4)
+   ===========================  ===================  ==========================  =============================================
+
+The three clocks are asynchronous to each other. In every register domain a clock mux selects the shift phase when ``scan_en`` is high, so a slice shifts only on its own phase. Clocks are stopped while ``scan_en`` changes.
+
+4.2 Crossings
+-------------
+
+Only the register ring's configuration crosses between ``clk`` and ``ring_clk``. Each node's commit request and acknowledge cross through two-flop synchronizers, and the shadow registers cross as held data qualified by the synchronized request, since shadow writes are refused while a request is pending. The resets cross through their synchronizers in the top.
+
+4.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are synchronized in the top in both directions, so handshake outputs change only just after a clock edge. Each reset first disables its domain's handshake outputs from a register and resets the logic behind them one cycle later. The synchronized resets reach each slice as its ports ``rst_n`` and ``ring_rst_n``. The kit's scan flops have no asynchronous reset, so every flop is reset synchronously. In ``test_mode`` the synchronizers are bypassed and the tester controls reset. The interface document gives what each reset clears and its minimum length.
+
+4.4 Modes
+---------
+
+Sign-off times three modes, which all constraints and limits name.
+
+.. table:: Modes
+
+   ===========  ===========  =============  ===========================  =============================================
+   Mode         ``scan_en``  ``test_mode``  Clocks                       Timed as
+   ===========  ===========  =============  ===========================  =============================================
+   ``func``     0            0              ``clk``, ``ring_clk``        the functional specification
+   ``capture``  0            1              ``clk``, ``ring_clk``        functional mode, with the reset bypass
+   ``shift``    1            1              ``scan_clk0`` to ``4``       scan ports at 2 ns, each phase against its group
+   ===========  ===========  =============  ===========================  =============================================
+
+5 Scan
+======
+
+Each slice shifts only its own flops, so chains stay inside their phase group and balance comes from the number of chains in each group. With about 4,500 flops in a slice and 3,500 in the top, 10 chains a slice and 8 in the top give 48 chains of about 450 flops, within the 10% balance. A chain that must cross a group does so through a lockup latch clocked by the launching phase, and only into a phase that lags by 1 or 2 ns, since the latch holds only while the launching phase is high (2.5 ns). Clock gates are the kit's ICG cells with their test enable on ``scan_en``. The RTL declares the scan ports. Scan flops replace the plain flops after the floorplan, and chains are stitched by location after a first global placement.
+
+6 Floorplan
+===========
+
+6.1 Slice
+---------
+
+The slice outline is 142 by 88 um (12,496 um2), with its port edge on a long edge (south in R0). Utilization counts cells, taps and macros over the core. The estimate is 3,250 um2 of cells at synthesis and 2,809 um2 of banks (eight of 8.36 by 42 um). Scan, the clock tree, repair and hold buffers are allowed 20% growth of the cells:
+
+``(1.2 x 3,250 + 2,809) / 12,496 = 54%``
+
+The eight banks stand in a row along the far edge in back-to-back pairs, their pins facing pin-access gaps. The lanes, accumulators and gate lie between the banks and the port edge. Slices route on M1 to M6 and bring their supplies out on M6. The outline is fixed from the first routed slice at RTL freeze.
+
+6.2 Top
+-------
+
+The top's outline is the SoC's L: a box of 296 by 310 um without its northeast quarter (x above 148 um and y above 155 um), which holds the safety-island CPU cluster. The notch edges carry no pins, and no cell, wire or strap lies over the notch. The box is sized from the slices. Every slice faces the hub or a channel that is fed over one slice on M7, which runs north and south.
+
+.. table:: Regions of the top
+
+   ====================  =======================  ===================  =================================================
+   Region                Lower left (um)          Orientation          Faces
+   ====================  =======================  ===================  =================================================
+   ``u_slice2``          (2, 2)                   MX, port edge north  hub
+   ``u_slice3``          (152, 2)                 MX, port edge north  hub, east part
+   hub, west strip       (0, 90) to (148, 120)                         NPU pins on the west edge
+   hub, east part        (148, 90) to (296, 155)                       scheduler at the bend, prior banks, scan pins
+   ``u_slice1``          (2, 120)                 R0, port edge south  hub
+   channel               y from 208 to 218                             ``u_slice0``'s port edge, fed on M7
+   ``u_slice0``          (2, 218)                 R0, port edge south  channel
+   ====================  =======================  ===================  =================================================
+
+The scheduler sits near (148, 105), about 90 um from three port edges and 190 um from ``u_slice0``'s, so the grant bus has one full cycle from the scheduler's register to the slice's input register. The map fill and ring pins lie on the south edge around the gap between ``u_slice2`` and ``u_slice3`` and reach the hub through that gap and on M7. The offset queue, fill router and output assembler sit in the west strip next to the NPU pins. The prior banks and the map fill logic sit in the east part. Channels between partitions and macros are under 12 um.
+
+6.3 Power
+---------
+
+The top routes signals on M1 to M7, so only M7 crosses a slice. M8 and M9 carry power only, as a mesh fed from VDD and VSS bumps on a 50 um grid in a checkerboard, none over the notch. Sign-off and the project's own IR script feed the grid at the bump sites.
+
+7 Budgets
+=========
+
+7.1 Timing
+----------
+
+Timing is closed at SS, 0.63 V, 100 C with extracted parasitics, 5% OCV derates and 30 ps of setup uncertainty, and hold at SS and FF with 8 ps. The logic budget of a core cycle follows.
+
+.. table:: Core cycle budget
+
+   ==========================================  ==========
+   Item                                        ps
+   ==========================================  ==========
+   Period                                      943
+   Setup uncertainty                           -30
+   Scan flop clock to output                   -90
+   Scan flop setup                             -35
+   Late derate on about 700 ps of logic        -35
+   Derate of the unshared clock tree           -10 to -30
+   Left for logic and wire                     about 740
+   ==========================================  ==========
+
+The SRAM read path uses 240 ps of it before its register, and the crossbar is registered ahead of the multipliers. An NPU input has 943 - 380 - 30 = 533 ps from pin to register, a map input 443 ps. Budgets count from the mean clock arrival at the port registers.
+
+7.2 Power and IR drop
+---------------------
+
+Static IR drop is limited to 3% per rail at 1.25 times peak power. The drops of the top and a slice add, so at sign-off's own power (1.0 times the workload, the functional peak of sustained sampling with fills running) the top is held to 1.8% and each slice to 0.6%: 1.25 x (1.8% + 0.6%) = 3%. The requirement counts each SRAM at 1.5 mW when accessed every cycle. Sign-off takes SRAM power from the views, 1.345 pJ a clock edge, which is higher, so its check is the stricter one. The project's own IR script judges the requirement itself in both modes, at 1.25 times peak with each SRAM at 1.5 mW times its access rate. Shift power comes from a shift simulation with random fill, in the worst 1 ns phase window.
+
+7.3 Other targets
+-----------------
+
+The project's own scripts measure the targets that sign-off does not: slice utilization, SLVT share (at most 25% of cells), hold buffer area (under 10% of cell area), skew (100 ps flat in function and within each shift phase), chain count and balance, and channel widths (under 12 um).
+
+8 Status
+========
+
+The RTL is not frozen. The outline of the slice and of the box follows the first routed slice.
