@@ -1,0 +1,23 @@
+// =============================================================================
+// ICGx1_ASAP7_75t_R.v : simulation model of the clock-gate cell
+// =============================================================================
+
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latched;
+
+    // Enable latch, transparent while CLK is low
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
