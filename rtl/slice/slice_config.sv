@@ -1,0 +1,107 @@
+// =============================================================================
+// slice_config.sv : slice weight, bias and table registers
+// =============================================================================
+
+module slice_config (
+    input  logic         ring_clock,
+    input  logic         ring_reset_n,
+    input  logic         clock,
+    input  logic         reset_n,
+    input  logic         scan_en,
+    input  logic         register_write,
+    input  logic [7:0]   register_address,
+    input  logic [15:0]  register_write_data,
+    output logic [15:0]  register_read_data,
+    input  logic         commit,
+    output logic [127:0] weight,
+    output logic [63:0]  bias,
+    output logic [511:0] sigmoid_table
+);
+
+    // W[c][k] at byte 4c+k, BIAS[c] at half-word c, TABLE[i] at byte i, which
+    // is the order in which consecutive registers hold them.
+
+    // =========================================================================
+    // Address map
+    // =========================================================================
+
+    localparam logic [4:0] WEIGHT_PAGE = 5'b00010;
+    localparam logic [5:0] BIAS_PAGE   = 6'b000110;
+    localparam logic [2:0] TABLE_PAGE  = 3'b001;
+
+    logic weight_selected;
+    logic bias_selected;
+    logic table_selected;
+
+    assign weight_selected = (register_address[7:3] == WEIGHT_PAGE);
+    assign bias_selected   = (register_address[7:2] == BIAS_PAGE);
+    assign table_selected  = (register_address[7:5] == TABLE_PAGE);
+
+    // =========================================================================
+    // Shadow registers, ring domain
+    // =========================================================================
+
+    logic [127:0] weight_shadow;
+    logic [63:0]  bias_shadow;
+    logic [511:0] table_shadow;
+
+    always_ff @(posedge ring_clock) begin
+        if (!ring_reset_n) begin
+            weight_shadow <= '0;
+            bias_shadow   <= '0;
+            table_shadow  <= '0;
+        end else if (register_write) begin
+            if (weight_selected) begin
+                weight_shadow[16*register_address[2:0] +: 16] <= register_write_data;
+            end
+            if (bias_selected) begin
+                bias_shadow[16*register_address[1:0] +: 16] <= register_write_data;
+            end
+            if (table_selected) begin
+                table_shadow[16*register_address[4:0] +: 16] <= register_write_data;
+            end
+        end
+    end
+
+    always_comb begin
+        register_read_data = 16'd0;
+        if (weight_selected) begin
+            register_read_data = weight_shadow[16*register_address[2:0] +: 16];
+        end
+        if (bias_selected) begin
+            register_read_data = bias_shadow[16*register_address[1:0] +: 16];
+        end
+        if (table_selected) begin
+            register_read_data = table_shadow[16*register_address[4:0] +: 16];
+        end
+    end
+
+    // =========================================================================
+    // Active registers, core domain
+    // =========================================================================
+
+    logic active_clock;
+
+    // Clock also runs in reset, so the synchronous clear takes effect
+    bgs_clock_gate u_active_clock_gate (
+        .clock       (clock),
+        .enable      (commit | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clock (active_clock)
+    );
+
+    // Shadows are stable here, since ring writes are refused until the
+    // acknowledge has crossed back.
+    always_ff @(posedge active_clock) begin
+        if (!reset_n) begin
+            weight        <= '0;
+            bias          <= '0;
+            sigmoid_table <= '0;
+        end else begin
+            weight        <= weight_shadow;
+            bias          <= bias_shadow;
+            sigmoid_table <= table_shadow;
+        end
+    end
+
+endmodule
