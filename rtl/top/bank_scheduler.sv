@@ -1,0 +1,355 @@
+// =============================================================================
+// bank_scheduler.sv : four-sample window bank scheduler
+// =============================================================================
+
+module bank_scheduler
+    import bgs_pkg::*;
+(
+    input  logic                               clock,
+    input  logic                               reset_n,
+    input  logic                               tile_reset,
+
+    // Cell from the tap generator
+    input  logic                               cell_valid,
+    output logic                               cell_ready,
+    input  logic [2:0][BANKS-1:0]              cell_request,
+    input  logic [2:0][3:0][7:0]               cell_address,
+    input  logic [2:0][3:0][7:0]               cell_weight,
+    input  logic [8:0]                         cell_base,
+    input  logic [7:0]                         cell_groups,
+    input  logic                               cell_advance,
+    input  logic                               cell_frame_start,
+    input  logic                               cell_error,
+
+    // Scoreboard
+    input  logic [8:0]                         resident_base,
+    input  logic [GROUP_SLOTS-1:0]             resident_window,
+    output logic                               release_group,
+
+    // Fill router
+    input  logic                               fill_request,
+    input  logic [2:0]                         fill_request_bank,
+    input  logic [7:0]                         fill_request_address,
+    output logic                               fill_accept,
+
+    // Prior sampler
+    input  logic                               prior_available,
+    input  logic [31:0]                        prior_sample,
+    output logic                               prior_take,
+
+    // Output assembler
+    input  logic                               credit_return,
+
+    // Grant bus
+    output logic [BANKS-1:0]                   grant_bank_enable,
+    output logic [BANKS-1:0][7:0]              grant_bank_address,
+    output logic [LANE_GROUPS-1:0]             grant_lane_valid,
+    output logic [LANE_GROUPS-1:0][2:0]        grant_lane_bank,
+    output logic [LANE_GROUPS-1:0][1:0]        grant_lane_slot,
+    output logic [LANE_GROUPS-1:0][7:0]        grant_lane_weight,
+    output logic                               fill_valid,
+    output logic [2:0]                         fill_bank,
+    output logic [7:0]                         fill_address,
+    output logic                               retire_valid,
+    output logic [1:0]                         retire_slot,
+    output logic [31:0]                        retire_prior,
+    output logic                               retire_frame_start,
+    output logic                               retire_error
+);
+
+    localparam int POINTER_BITS = $clog2(SLOTS);
+    localparam int RANK_BITS    = $clog2(BANKS);
+    localparam int CREDIT_BITS  = $clog2(OUT_DEPTH + 1);
+    localparam int BASE_SPAN    = GROUP_SLOTS - 8;
+    localparam int FILL_PATIENCE = 8;
+
+    // -------------------------------------------------------------------------
+    // Window state
+    // -------------------------------------------------------------------------
+
+    logic [SLOTS-1:0]                     slot_valid;
+    logic [SLOTS-1:0][2:0][BANKS-1:0]     slot_pending;
+    logic [SLOTS-1:0][2:0][3:0][7:0]      slot_address;
+    logic [SLOTS-1:0][2:0][3:0][7:0]      slot_weight;
+    logic [SLOTS-1:0]                     slot_advance;
+    logic [SLOTS-1:0]                     slot_frame_start;
+    logic [SLOTS-1:0]                     slot_error;
+    logic [POINTER_BITS-1:0]              head;
+    logic [POINTER_BITS-1:0]              tail;
+    logic [CREDIT_BITS-1:0]               credits;
+    logic [3:0]                           fill_wait;
+    logic [BANKS-1:0]                     fill_escalate;
+
+    // -------------------------------------------------------------------------
+    // Requests by bank
+    // -------------------------------------------------------------------------
+
+    // Lowest level first among one cell's taps on a bank, which is the lowest
+    // tap index because the four taps of a level lie in four banks.
+    logic [SLOTS-1:0][BANKS-1:0]          slot_request;
+    logic [SLOTS-1:0][BANKS-1:0][2:0]     first_level;
+
+    always_comb begin
+        for (int i = 0; i < SLOTS; i++) begin
+            for (int b = 0; b < BANKS; b++) begin
+                slot_request[i][b]   = (slot_pending[i][0][b] | slot_pending[i][1][b] | slot_pending[i][2][b]) & ~fill_escalate[b];
+                first_level[i][b][0] = slot_pending[i][0][b];
+                first_level[i][b][1] = slot_pending[i][1][b] & ~slot_pending[i][0][b];
+                first_level[i][b][2] = slot_pending[i][2][b] & ~slot_pending[i][1][b] & ~slot_pending[i][0][b];
+            end
+        end
+    end
+
+    // Requests in age order, age 0 at the head
+    logic [SLOTS-1:0][BANKS-1:0]          age_request;
+
+    always_comb begin
+        for (int a = 0; a < SLOTS; a++) begin
+            age_request[a] = slot_request[POINTER_BITS'(head + POINTER_BITS'(a))];
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Oldest-first pick for each bank
+    // -------------------------------------------------------------------------
+
+    logic [BANKS-1:0][SLOTS-1:0]          pick_age;
+    logic [BANKS-1:0][SLOTS-1:0]          younger_than_pick;
+    logic [BANKS-1:0]                     bank_pick;
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            logic older_request;
+            older_request = 1'b0;
+            for (int a = 0; a < SLOTS; a++) begin
+                pick_age[b][a]          = age_request[a][b] & ~older_request;
+                older_request           = older_request | age_request[a][b];
+                younger_than_pick[b][a] = older_request & ~pick_age[b][a];
+            end
+            bank_pick[b] = older_request;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Lane cap by age, then bank number
+    // -------------------------------------------------------------------------
+
+    // Pick c comes before pick b when it is older, or as old with a lower
+    // bank number. The rank of b counts those picks with a flat popcount, so
+    // no carry chain runs across the banks.
+    logic [BANKS-1:0][BANKS-1:0]          ahead;
+    logic [BANKS-1:0][RANK_BITS-1:0]      rank;
+    logic [BANKS-1:0]                     bank_grant;
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            for (int c = 0; c < BANKS; c++) begin
+                if (c < b) begin
+                    ahead[b][c] = bank_pick[c] & ~(|(pick_age[c] & younger_than_pick[b]));
+                end else if (c > b) begin
+                    ahead[b][c] = |(pick_age[c] & ~younger_than_pick[b] & ~pick_age[b]);
+                end else begin
+                    ahead[b][c] = 1'b0;
+                end
+            end
+        end
+
+        for (int b = 0; b < BANKS; b++) begin
+            rank[b] = '0;
+            for (int c = 0; c < BANKS; c++) begin
+                rank[b] = rank[b] + RANK_BITS'(ahead[b][c]);
+            end
+            bank_grant[b] = bank_pick[b] & (32'(rank[b]) < LANE_GROUPS);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Picked tap of each bank
+    // -------------------------------------------------------------------------
+
+    logic [BANKS-1:0][SLOTS-1:0]          pick_slot;
+    logic [BANKS-1:0][POINTER_BITS-1:0]   pick_slot_number;
+    logic [BANKS-1:0][7:0]                bank_address;
+    logic [BANKS-1:0][7:0]                bank_weight;
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            pick_slot[b]        = '0;
+            pick_slot_number[b] = '0;
+            bank_address[b]     = '0;
+            bank_weight[b]      = '0;
+            for (int a = 0; a < SLOTS; a++) begin
+                if (pick_age[b][a]) begin
+                    pick_slot[b][POINTER_BITS'(head + POINTER_BITS'(a))] = 1'b1;
+                    pick_slot_number[b] = pick_slot_number[b] | POINTER_BITS'(head + POINTER_BITS'(a));
+                end
+            end
+            for (int i = 0; i < SLOTS; i++) begin
+                for (int l = 0; l < 3; l++) begin
+                    if (pick_slot[b][i] & first_level[i][b][l]) begin
+                        bank_address[b] = bank_address[b] | slot_address[i][l][b % 4];
+                        bank_weight[b]  = bank_weight[b] | slot_weight[i][l][b % 4];
+                    end
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Lane groups
+    // -------------------------------------------------------------------------
+
+    logic [LANE_GROUPS-1:0]               lane_valid;
+    logic [LANE_GROUPS-1:0][2:0]          lane_bank;
+    logic [LANE_GROUPS-1:0][1:0]          lane_slot;
+    logic [LANE_GROUPS-1:0][7:0]          lane_weight;
+
+    always_comb begin
+        for (int g = 0; g < LANE_GROUPS; g++) begin
+            lane_valid[g]  = 1'b0;
+            lane_bank[g]   = '0;
+            lane_slot[g]   = '0;
+            lane_weight[g] = '0;
+            for (int b = 0; b < BANKS; b++) begin
+                if (bank_grant[b] && 32'(rank[b]) == g) begin
+                    lane_valid[g]  = 1'b1;
+                    lane_bank[g]   = lane_bank[g] | 3'(b);
+                    lane_slot[g]   = lane_slot[g] | 2'(pick_slot_number[b]);
+                    lane_weight[g] = lane_weight[g] | bank_weight[b];
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Window update and retire
+    // -------------------------------------------------------------------------
+
+    logic [SLOTS-1:0][2:0][BANKS-1:0]     remaining;
+    logic                                 head_done;
+    logic                                 retire;
+
+    always_comb begin
+        for (int i = 0; i < SLOTS; i++) begin
+            for (int l = 0; l < 3; l++) begin
+                for (int b = 0; b < BANKS; b++) begin
+                    remaining[i][l][b] = slot_pending[i][l][b] & ~(bank_grant[b] & pick_slot[b][i] & first_level[i][b][l]);
+                end
+            end
+        end
+    end
+
+    assign head_done     = slot_valid[head] & ~(|remaining[head]);
+    assign retire        = head_done & prior_available;
+    assign prior_take    = retire;
+    assign release_group = retire & slot_advance[head];
+
+    // -------------------------------------------------------------------------
+    // Entry
+    // -------------------------------------------------------------------------
+
+    // The snapshot of resident groups starts at the scoreboard's own base,
+    // which trails the cell's base by the advance cells still in the window.
+    logic [8:0]                           base_lead;
+    logic [GROUP_SLOTS-1:0]               groups_needed;
+    logic                                 groups_resident;
+    logic                                 entry;
+
+    always_comb begin
+        base_lead       = cell_base - resident_base;
+        groups_needed   = GROUP_SLOTS'(cell_groups) << base_lead[$clog2(BASE_SPAN + 1)-1:0];
+        groups_resident = (32'(base_lead) <= BASE_SPAN) & ~(|(groups_needed & ~resident_window));
+    end
+
+    assign cell_ready = ~slot_valid[tail] & (|credits) & groups_resident;
+    assign entry      = cell_valid & cell_ready;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            slot_valid   <= '0;
+            slot_pending <= '0;
+            head         <= '0;
+            tail         <= '0;
+            credits      <= CREDIT_BITS'(OUT_DEPTH);
+        end else begin
+            slot_pending <= remaining;
+            if (retire) begin
+                slot_valid[head] <= 1'b0;
+                head             <= head + 1'b1;
+            end
+            if (entry) begin
+                slot_valid[tail]   <= 1'b1;
+                slot_pending[tail] <= cell_request;
+                tail               <= tail + 1'b1;
+            end
+            credits <= credits - CREDIT_BITS'(entry) + CREDIT_BITS'(credit_return);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (entry) begin
+            slot_address[tail]     <= cell_address;
+            slot_weight[tail]      <= cell_weight;
+            slot_advance[tail]     <= cell_advance;
+            slot_frame_start[tail] <= cell_frame_start;
+            slot_error[tail]       <= cell_error;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Fill writes
+    // -------------------------------------------------------------------------
+
+    // A fill word takes its bank when no tap is granted there. After waiting
+    // FILL_PATIENCE cycles its bank is masked from the picks, so it goes next.
+    assign fill_accept = fill_request & ~bank_grant[fill_request_bank];
+
+    always_ff @(posedge clock) begin
+        if (!reset_n || tile_reset) begin
+            fill_wait     <= '0;
+            fill_escalate <= '0;
+        end else if (fill_request && !fill_accept) begin
+            if (32'(fill_wait) < FILL_PATIENCE) begin
+                fill_wait <= fill_wait + 1'b1;
+            end
+            if (32'(fill_wait) >= FILL_PATIENCE - 1) begin
+                fill_escalate <= BANKS'(1) << fill_request_bank;
+            end
+        end else begin
+            fill_wait     <= '0;
+            fill_escalate <= '0;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Grant bus register
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            grant_bank_enable <= '0;
+            grant_lane_valid  <= '0;
+            fill_valid        <= 1'b0;
+            retire_valid      <= 1'b0;
+        end else begin
+            grant_bank_enable <= bank_grant;
+            grant_lane_valid  <= lane_valid;
+            fill_valid        <= fill_accept;
+            retire_valid      <= retire;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        grant_bank_address <= bank_address;
+        grant_lane_bank    <= lane_bank;
+        grant_lane_slot    <= lane_slot;
+        grant_lane_weight  <= lane_weight;
+        fill_bank          <= fill_request_bank;
+        fill_address       <= fill_request_address;
+        retire_slot        <= 2'(head);
+        retire_prior       <= prior_sample;
+        retire_frame_start <= slot_frame_start[head];
+        retire_error       <= slot_error[head];
+    end
+
+endmodule

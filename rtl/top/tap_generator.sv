@@ -1,0 +1,214 @@
+// =============================================================================
+// tap_generator.sv : twelve tap records and window check per cell
+// =============================================================================
+
+module tap_generator
+    import bgs_pkg::*;
+(
+    input  logic                          clock,
+    input  logic                          reset_n,
+    input  logic                          tile_reset,
+
+    // Cell from the walker
+    input  logic                          in_valid,
+    output logic                          in_ready,
+    input  logic [15:0]                   in_position_x,
+    input  logic [15:0]                   in_position_y,
+    input  logic [2:0][7:0]               in_offset_x,
+    input  logic [2:0][7:0]               in_offset_y,
+    input  logic [2:0][3:0]               in_level_weight,
+    input  logic                          in_advance,
+    input  logic                          in_frame_start,
+
+    // Tap records to the scheduler
+    output logic                          out_valid,
+    input  logic                          out_ready,
+    output logic [2:0][BANKS-1:0]         out_request,
+    output logic [2:0][3:0][7:0]          out_address,
+    output logic [2:0][3:0][7:0]          out_weight,
+    output logic [8:0]                    out_base,
+    output logic [7:0]                    out_groups,
+    output logic                          out_advance,
+    output logic                          out_frame_start,
+    output logic                          out_error
+);
+
+    // -------------------------------------------------------------------------
+    // Stage 1: sampling point of each level
+    // -------------------------------------------------------------------------
+
+    logic                      point_valid;
+    logic                      point_ready;
+    logic [2:0][11:0]          point_x;
+    logic [2:0][11:0]          point_y;
+    logic [2:0][3:0]           point_fraction_x;
+    logic [2:0][1:0][8:0]      point_row_weight;
+    logic                      point_advance;
+    logic                      point_frame_start;
+
+    logic [2:0][15:0]          sample_x;
+    logic [2:0][15:0]          sample_y;
+    logic [2:0][1:0][8:0]      row_weight;
+
+    // Row factors times the level weight: (16 - fy) lw for the upper row
+    // taps, fy lw for the lower ones
+    always_comb begin
+        for (int l = 0; l < 3; l++) begin
+            sample_x[l]      = 16'($signed(in_position_x) >>> l) + {{8{in_offset_x[l][7]}}, in_offset_x[l]};
+            sample_y[l]      = 16'($signed(in_position_y) >>> l) + {{8{in_offset_y[l][7]}}, in_offset_y[l]};
+            row_weight[l][0] = (9'd16 - 9'(sample_y[l][3:0])) * 9'(in_level_weight[l]);
+            row_weight[l][1] = 9'(sample_y[l][3:0]) * 9'(in_level_weight[l]);
+        end
+    end
+
+    assign in_ready    = ~point_valid | point_ready;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            point_valid <= 1'b0;
+        end else if (in_ready) begin
+            point_valid <= in_valid;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (in_ready && in_valid) begin
+            for (int l = 0; l < 3; l++) begin
+                point_x[l]          <= sample_x[l][15:4];
+                point_y[l]          <= sample_y[l][15:4];
+                point_fraction_x[l] <= sample_x[l][3:0];
+                point_row_weight[l] <= row_weight[l];
+            end
+            point_advance     <= in_advance;
+            point_frame_start <= in_frame_start;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Window base
+    // -------------------------------------------------------------------------
+
+    logic [8:0]                base;
+    logic [3:0]                base_slot;
+    logic                      point_take;
+
+    assign point_take = point_valid & point_ready;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n || tile_reset) begin
+            base      <= '0;
+            base_slot <= '0;
+        end else if (point_take && point_advance) begin
+            base      <= base + 1'b1;
+            base_slot <= (32'(base_slot) == GROUP_SLOTS - 1) ? 4'd0 : base_slot + 1'b1;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Stage 2: tap records
+    // -------------------------------------------------------------------------
+
+    logic [2:0][3:0]           tap_issued;
+    logic [2:0][3:0]           tap_row_invalid;
+    logic [2:0][3:0][2:0]      tap_bank;
+    logic [2:0][3:0][7:0]      tap_address;
+    logic [2:0][3:0][7:0]      tap_weight;
+    logic [2:0][3:0][2:0]      tap_group;
+
+    always_comb begin
+        for (int l = 0; l < 3; l++) begin
+            for (int k = 0; k < 4; k++) begin
+                logic [12:0] x;
+                logic [12:0] y;
+                logic [7:0]  group;
+                logic [9:0]  group_offset;
+                logic [4:0]  slot_sum;
+                logic [3:0]  slot;
+                logic [4:0]  column_factor;
+                logic [11:0] product;
+                logic        row_inside;
+                logic        column_inside;
+
+                x = {point_x[l][11], point_x[l]} + 13'(k % 2);
+                y = {point_y[l][11], point_y[l]} + 13'(k / 2);
+
+                // Rows and columns inside the level
+                row_inside    = ~y[12] & ((y >> (10 - l)) == 13'd0);
+                column_inside = ~x[12] & ((x >> (5 - l)) == 13'd0);
+
+                // Row group against the window [base, base + 7]
+                group        = 8'(y[9:0] >> (2 - l));
+                group_offset = {2'b00, group} - {1'b0, base};
+                row_inside   = row_inside & (group_offset[9:3] == 7'd0);
+
+                // Group slot, then the bank map
+                slot_sum = {1'b0, base_slot} + {2'b00, group_offset[2:0]};
+                slot     = (32'(slot_sum) >= GROUP_SLOTS) ? 4'(slot_sum - 5'(GROUP_SLOTS)) : slot_sum[3:0];
+
+                tap_bank[l][k] = {x[1] ^ y[1], y[0], x[0]};
+                case (l)
+                    0:       tap_address[l][k] = {slot, y[1], x[4:2]};
+                    1:       tap_address[l][k] = {2'b11, slot, x[3:2]};
+                    default: tap_address[l][k] = {4'b1111, slot[3:1], x[2]};
+                endcase
+
+                // Bilinear weight times level weight, in 1/256
+                column_factor = (k % 2 == 1) ? {1'b0, point_fraction_x[l]} : 5'd16 - 5'(point_fraction_x[l]);
+                product       = 12'(column_factor) * 12'(point_row_weight[l][k / 2]);
+                tap_weight[l][k] = 8'(product >> 4);
+
+                tap_row_invalid[l][k] = ~row_inside;
+                tap_issued[l][k]      = row_inside & column_inside;
+                tap_group[l][k]       = group_offset[2:0];
+            end
+        end
+    end
+
+    // Requests by bank and records by the bank's low bits. A tap with weight 0
+    // adds nothing, so it requests no bank, but its group is still waited for.
+    logic [2:0][BANKS-1:0]     record_request;
+    logic [2:0][3:0][7:0]      record_address;
+    logic [2:0][3:0][7:0]      record_weight;
+    logic [7:0]                record_groups;
+
+    always_comb begin
+        record_request = '0;
+        record_address = '0;
+        record_weight  = '0;
+        record_groups  = '0;
+        for (int l = 0; l < 3; l++) begin
+            for (int k = 0; k < 4; k++) begin
+                if (tap_issued[l][k]) begin
+                    record_request[l][tap_bank[l][k]] = (tap_weight[l][k] != 8'd0);
+                    record_groups[tap_group[l][k]]    = 1'b1;
+                end
+                record_address[l][tap_bank[l][k][1:0]] = tap_address[l][k];
+                record_weight[l][tap_bank[l][k][1:0]]  = tap_weight[l][k];
+            end
+        end
+    end
+
+    assign point_ready = ~out_valid | out_ready;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            out_valid <= 1'b0;
+        end else if (point_ready) begin
+            out_valid <= point_valid;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (point_take) begin
+            out_request     <= record_request;
+            out_address     <= record_address;
+            out_weight      <= record_weight;
+            out_base        <= base;
+            out_groups      <= record_groups;
+            out_advance     <= point_advance;
+            out_frame_start <= point_frame_start;
+            out_error       <= |tap_row_invalid;
+        end
+    end
+
+endmodule

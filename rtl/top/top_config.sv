@@ -1,0 +1,128 @@
+// =============================================================================
+// top_config.sv : shadow and active registers of the top node
+// =============================================================================
+
+module top_config (
+    input  logic                          ring_clock,
+    input  logic                          ring_reset_n,
+    input  logic                          clock,
+    input  logic                          reset_n,
+
+    // Ring node register port
+    input  logic                          register_write,
+    input  logic [7:0]                    register_address,
+    input  logic [15:0]                   register_write_data,
+    output logic [15:0]                   register_read_data,
+    input  logic                          commit,
+
+    // Active configuration
+    output logic [23:0]                   origin_x,
+    output logic [23:0]                   origin_y,
+    output logic [15:0]                   column_step_x,
+    output logic [15:0]                   column_step_y,
+    output logic [15:0]                   row_step_x,
+    output logic [15:0]                   row_step_y,
+    output logic [9:0]                    line_length,
+    output logic [7:0]                    prior_step
+);
+
+    // -------------------------------------------------------------------------
+    // Register map
+    // -------------------------------------------------------------------------
+
+    localparam logic [7:0] ORIGIN_X_LOW  = 8'h01;
+    localparam logic [7:0] ORIGIN_X_HIGH = 8'h02;
+    localparam logic [7:0] ORIGIN_Y_LOW  = 8'h03;
+    localparam logic [7:0] ORIGIN_Y_HIGH = 8'h04;
+    localparam logic [7:0] COLUMN_STEP_X = 8'h05;
+    localparam logic [7:0] COLUMN_STEP_Y = 8'h06;
+    localparam logic [7:0] ROW_STEP_X    = 8'h07;
+    localparam logic [7:0] ROW_STEP_Y    = 8'h08;
+    localparam logic [7:0] LINE_LENGTH   = 8'h09;
+    localparam logic [7:0] PRIOR_STEP    = 8'h0A;
+
+    // -------------------------------------------------------------------------
+    // Shadow registers, ring_clk domain
+    // -------------------------------------------------------------------------
+
+    logic [23:0]                          shadow_origin_x;
+    logic [23:0]                          shadow_origin_y;
+    logic [15:0]                          shadow_column_step_x;
+    logic [15:0]                          shadow_column_step_y;
+    logic [15:0]                          shadow_row_step_x;
+    logic [15:0]                          shadow_row_step_y;
+    logic [9:0]                           shadow_line_length;
+    logic [7:0]                           shadow_prior_step;
+
+    always_ff @(posedge ring_clock) begin
+        if (!ring_reset_n) begin
+            shadow_origin_x      <= '0;
+            shadow_origin_y      <= '0;
+            shadow_column_step_x <= '0;
+            shadow_column_step_y <= '0;
+            shadow_row_step_x    <= '0;
+            shadow_row_step_y    <= '0;
+            shadow_line_length   <= '0;
+            shadow_prior_step    <= '0;
+        end else if (register_write) begin
+            case (register_address)
+                ORIGIN_X_LOW:  shadow_origin_x[15:0]  <= register_write_data;
+                ORIGIN_X_HIGH: shadow_origin_x[23:16] <= register_write_data[7:0];
+                ORIGIN_Y_LOW:  shadow_origin_y[15:0]  <= register_write_data;
+                ORIGIN_Y_HIGH: shadow_origin_y[23:16] <= register_write_data[7:0];
+                COLUMN_STEP_X: shadow_column_step_x   <= register_write_data;
+                COLUMN_STEP_Y: shadow_column_step_y   <= register_write_data;
+                ROW_STEP_X:    shadow_row_step_x      <= register_write_data;
+                ROW_STEP_Y:    shadow_row_step_y      <= register_write_data;
+                LINE_LENGTH:   shadow_line_length     <= register_write_data[9:0];
+                PRIOR_STEP:    shadow_prior_step      <= register_write_data[7:0];
+                default:       ;
+            endcase
+        end
+    end
+
+    always_comb begin
+        case (register_address)
+            ORIGIN_X_LOW:  register_read_data = shadow_origin_x[15:0];
+            ORIGIN_X_HIGH: register_read_data = {8'h00, shadow_origin_x[23:16]};
+            ORIGIN_Y_LOW:  register_read_data = shadow_origin_y[15:0];
+            ORIGIN_Y_HIGH: register_read_data = {8'h00, shadow_origin_y[23:16]};
+            COLUMN_STEP_X: register_read_data = shadow_column_step_x;
+            COLUMN_STEP_Y: register_read_data = shadow_column_step_y;
+            ROW_STEP_X:    register_read_data = shadow_row_step_x;
+            ROW_STEP_Y:    register_read_data = shadow_row_step_y;
+            LINE_LENGTH:   register_read_data = {6'h00, shadow_line_length};
+            PRIOR_STEP:    register_read_data = {8'h00, shadow_prior_step};
+            default:       register_read_data = 16'h0000;
+        endcase
+    end
+
+    // -------------------------------------------------------------------------
+    // Active registers, clk domain
+    // -------------------------------------------------------------------------
+
+    // The shadows hold still while a commit request is pending, since the node
+    // refuses writes then, so they are sampled here as settled data.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            origin_x      <= '0;
+            origin_y      <= '0;
+            column_step_x <= '0;
+            column_step_y <= '0;
+            row_step_x    <= '0;
+            row_step_y    <= '0;
+            line_length   <= '0;
+            prior_step    <= '0;
+        end else if (commit) begin
+            origin_x      <= shadow_origin_x;
+            origin_y      <= shadow_origin_y;
+            column_step_x <= shadow_column_step_x;
+            column_step_y <= shadow_column_step_y;
+            row_step_x    <= shadow_row_step_x;
+            row_step_y    <= shadow_row_step_y;
+            line_length   <= shadow_line_length;
+            prior_step    <= shadow_prior_step;
+        end
+    end
+
+endmodule
