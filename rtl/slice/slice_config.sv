@@ -13,13 +13,10 @@ module slice_config (
     input  logic [15:0]  register_write_data,
     output logic [15:0]  register_read_data,
     input  logic         commit,
-    output logic [127:0] weight,
-    output logic [63:0]  bias,
-    output logic [511:0] sigmoid_table
+    output logic [127:0] weight,          // W[c][k] at byte 4c+k
+    output logic [63:0]  bias,            // BIAS[c] at half-word c
+    output logic [511:0] sigmoid_table    // TABLE[i] at byte i
 );
-
-    // W[c][k] at byte 4c+k, BIAS[c] at half-word c, TABLE[i] at byte i, which
-    // is the order in which consecutive registers hold them.
 
     // =========================================================================
     // Address map
