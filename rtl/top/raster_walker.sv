@@ -61,6 +61,7 @@ module raster_walker
     logic [11:0]                          prior_x;
     logic [11:0]                          prior_y;
     logic                                 restart;
+    logic                                 tile_used;
     logic [FLIGHT_BITS-1:0]               in_flight;
 
     // -------------------------------------------------------------------------
@@ -80,9 +81,12 @@ module raster_walker
     assign leave     = head_valid & ~frame_wait & ~raster_loading & (~out_valid | out_ready);
     assign head_take = leave;
 
+    // A tile that no cell has read since the last tile reset is kept, so
+    // the first frame after the block's reset uses the rows already streamed
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             restart    <= 1'b0;
+            tile_used  <= 1'b0;
             tile_reset <= 1'b0;
             in_flight  <= '0;
         end else begin
@@ -91,7 +95,12 @@ module raster_walker
             end else if (leave) begin
                 restart <= 1'b0;
             end
-            tile_reset <= commit;
+            if (commit) begin
+                tile_used <= 1'b0;
+            end else if (leave) begin
+                tile_used <= 1'b1;
+            end
+            tile_reset <= commit & tile_used;
             in_flight  <= in_flight + FLIGHT_BITS'(leave) - FLIGHT_BITS'(cell_done);
         end
     end
