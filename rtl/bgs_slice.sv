@@ -252,22 +252,18 @@ module bgs_slice #(
         .tap_word    (tap_word)
     );
 
-    logic [GROUPS-1:0]    product_valid;
-    logic [2*GROUPS-1:0]  product_slot;
+    logic [4*GROUPS-1:0]  product_mask;
     logic [64*GROUPS-1:0] product;
 
-    always_ff @(posedge core_clock) begin
-        if (!rst_n) begin
-            product_valid <= '0;
-        end else begin
-            product_valid <= tap_valid;
-        end
-    end
-
+    // Slot decoded ahead of the masked sums
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
         always_ff @(posedge core_clock) begin
-            if (tap_valid[g]) begin
-                product_slot[2*g +: 2] <= tap_slot[2*g +: 2];
+            for (int s = 0; s < 4; s++) begin
+                if (!rst_n) begin
+                    product_mask[4*g+s] <= 1'b0;
+                end else begin
+                    product_mask[4*g+s] <= tap_valid[g] & (tap_slot[2*g +: 2] == 2'(s));
+                end
             end
         end
 
@@ -294,8 +290,7 @@ module bgs_slice #(
     ) u_slot_accumulator (
         .clock         (core_clock),
         .reset_n       (rst_n),
-        .product_valid (product_valid),
-        .product_slot  (product_slot),
+        .product_mask  (product_mask),
         .product       (product),
         .retire_valid  (retire_valid_stage[6]),
         .retire_slot   (retire_slot_stage[6]),

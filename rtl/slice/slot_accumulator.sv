@@ -7,8 +7,7 @@ module slot_accumulator #(
 ) (
     input  logic                 clock,
     input  logic                 reset_n,
-    input  logic [GROUPS-1:0]    product_valid,
-    input  logic [2*GROUPS-1:0]  product_slot,
+    input  logic [4*GROUPS-1:0]  product_mask,   // group g adds to slot s at bit 4g+s
     input  logic [64*GROUPS-1:0] product,        // group g, channel c at 16(4g+c)
     input  logic                 retire_valid,
     input  logic [1:0]           retire_slot,
@@ -28,7 +27,7 @@ module slot_accumulator #(
             for (int c = 0; c < 4; c++) begin
                 slot_sum_next[s][c] = '0;
                 for (int g = 0; g < GROUPS; g++) begin
-                    if (product_valid[g] && (product_slot[2*g +: 2] == 2'(s))) begin
+                    if (product_mask[4*g+s]) begin
                         slot_sum_next[s][c] = slot_sum_next[s][c] + 19'(signed'(product[16*(4*g+c) +: 16]));
                     end
                 end
@@ -36,16 +35,10 @@ module slot_accumulator #(
         end
     end
 
+    // No reset needed, since the masks are cleared in reset and every reset
+    // lasts longer than one cycle
     always_ff @(posedge clock) begin
-        for (int s = 0; s < 4; s++) begin
-            for (int c = 0; c < 4; c++) begin
-                if (!reset_n) begin
-                    slot_sum[s][c] <= '0;
-                end else begin
-                    slot_sum[s][c] <= slot_sum_next[s][c];
-                end
-            end
-        end
+        slot_sum <= slot_sum_next;
     end
 
     // =========================================================================
