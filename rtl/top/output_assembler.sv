@@ -31,10 +31,9 @@ module output_assembler
     output logic                          cell_done
 );
 
-    // A result leaves a slice 9 cycles after its retire reaches the slice and
-    // is registered here one cycle later
+    // A result leaves the slices 9 cycles after its retire reaches them
     localparam int SLICE_LATENCY = 9;
-    localparam int FLAG_DELAY    = BROADCAST_STAGES + SLICE_LATENCY + 1;
+    localparam int FLAG_DELAY    = BROADCAST_STAGES + SLICE_LATENCY;
     localparam int STORE_DEPTH   = OUT_DEPTH - 1;
     localparam int STORE_BITS    = $clog2(STORE_DEPTH);
 
@@ -58,28 +57,25 @@ module output_assembler
     end
 
     // -------------------------------------------------------------------------
-    // Result register
+    // Slice results
     // -------------------------------------------------------------------------
 
+    // Results are taken straight into the output register or the store, which
+    // are the top's only registers on this path.
     logic                                 result_loaded;
     logic [129:0]                         result_beat;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            result_loaded        <= 1'b0;
             slice_commit_pending <= '0;
         end else begin
-            result_loaded        <= result_valid[0];
             slice_commit_pending <= result_config_pending;
         end
     end
 
-    always_ff @(posedge clock) begin
-        result_beat[127:0] <= result_data;
-    end
-
-    assign result_beat[129:128] = flag[FLAG_DELAY-1];
-    assign cell_done            = result_loaded;
+    assign result_loaded = result_valid[0];
+    assign result_beat   = {flag[FLAG_DELAY-1], result_data};
+    assign cell_done     = result_loaded;
 
     // The four slices see one retire stream, so their results come together
     // and line up with the delayed retire
