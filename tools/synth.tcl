@@ -30,9 +30,10 @@ set_thread_count $::env(THREADS)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
-    set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_MODULES)
-}
+
+# Logic is optimised across module borders and then grouped back into its
+# modules, so the flat netlist names every cell after its unit.
+set_keep_hierarchy -all -across
 
 # -----------------------------------------------------------------------------
 # Design
@@ -58,4 +59,4 @@ report_cell_usage              > $reports/synth_cells.txt
 report_estimate -path_count 4  > $reports/synth_estimate.txt
 report_checks -path_count 20   > $reports/synth_paths.txt
 write_register_record $results/1_synth.registers.tsv
-write_netlist $results/1_synth.v
+write_netlist -flat -paths $results/1_synth.v

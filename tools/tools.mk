@@ -14,10 +14,10 @@ SYNTH_SCRIPT   := $(TOOLS_DIR)synth.tcl
 SYNTH_VERSION  := $(shell $(SYNTH) --version 2>/dev/null)
 SYNTH_EFFORT   ?= medium
 
-# $(call synthesize,TOP,RTL,SDC,RESULTS,REPORTS,KEEP_MODULES)
+# $(call synthesize,TOP,RTL,SDC,RESULTS,REPORTS)
 synthesize = \
   SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' \
-  SYNTH_RESULTS='$(4)' SYNTH_REPORTS='$(5)' SYNTH_KEEP_MODULES='$(6)' \
+  SYNTH_RESULTS='$(4)' SYNTH_REPORTS='$(5)' \
   SYNTH_KIT_LIBS='$(KIT_LIBS_SLOW)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
   SYNTH_DONT_USE='$(KIT_DONT_USE)' SYNTH_EFFORT='$(SYNTH_EFFORT)' THREADS=$(THREADS) \
   $(SYNTH) --run-record $(5)/synth.run.json $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1 \
