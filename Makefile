@@ -1,0 +1,158 @@
+# =============================================================================
+# Makefile : Ratsnake-BGS build from RTL to placed partitions
+# =============================================================================
+# Every stage is redone when the content of its inputs changes: each stage
+# depends on a stamp that holds the checksums of its inputs, and a stamp is
+# rewritten only when those checksums change.
+
+SHELL   := /bin/bash
+THREADS ?= 8
+BUILD   := build
+
+include flow/common/kit.mk
+include tools/tools.mk
+
+export THREADS KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SLOW KIT_LIBS_FAST KIT_RC KIT_TRACKS KIT_DONT_USE
+
+.PHONY: all model slice slice-synth slice-floorplan slice-place slice-abstract \
+        check-floorplan check-floorplan-fails ci-flow ci-eqcheck clean-slice FORCE
+.DELETE_ON_ERROR:
+
+all: slice-abstract
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+# $(call stamp,LEVEL,STAGE) names the stamp; $(call hashed,LEVEL,STAGE,FILES,WORDS)
+# writes the rule that keeps it.
+stamp = $(BUILD)/$(1)/stamps/$(2).sha256
+
+define hashed
+$(call stamp,$(1),$(2)): $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# =============================================================================
+# Slice
+# =============================================================================
+SLICE         := $(BUILD)/slice
+SLICE_REPORTS := $(SLICE)/reports
+SLICE_LOGS    := $(SLICE)/logs
+SLICE_SDC     := constraints/bgs_slice.sdc
+SLICE_RTL     := rtl/bgs_pkg.sv \
+                 rtl/common/bgs_sync.sv rtl/common/bgs_clock_gate.sv \
+                 rtl/common/bgs_clock_mux.sv rtl/common/bgs_sram_256x32.sv \
+                 rtl/ring/ring_node.sv $(sort $(wildcard rtl/slice/*.sv)) rtl/bgs_slice.sv
+
+MACRO_LEFS    := $(BANK_LEF)
+MACRO_LIBS    := $(BANK_LIB)
+export MACRO_LEFS MACRO_LIBS
+
+slice_env = FLOW_DIR=flow FLOW_RESULTS=$(SLICE) FLOW_REPORTS=$(SLICE_REPORTS) \
+            FLOW_NETLIST=$(SLICE)/1_synth.v FLOW_SDC=$(SLICE_SDC) FLOW_CORNER=slow
+
+FLOW_COMMON   := flow/common/kit.mk flow/common/views.tcl flow/common/layout_setup.tcl \
+                 flow/common/report_timing.tcl tools/tools.mk $(LAYOUT_HOOKS) flow/slice/settings.tcl
+
+slice: $(SLICE)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# 1 Synthesis
+# -----------------------------------------------------------------------------
+$(eval $(call hashed,slice,synth,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/kit.mk,\
+    $(SYNTH_VERSION) $(KIT_VT) $(SYNTH_EFFORT)))
+
+slice-synth: $(SLICE)/1_synth.v
+$(SLICE)/1_synth.v: $(call stamp,slice,synth)
+	@mkdir -p $(SLICE) $(SLICE_REPORTS)
+	@echo '== slice: synthesis'
+	@$(call synthesize,bgs_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE),$(SLICE_REPORTS))
+	@python3 scripts/cells_by_unit.py $(SLICE)/1_synth.v > $(SLICE_REPORTS)/synth_units.txt
+	@grep -E '^(cells|registers|area|worst slack)' $(SLICE_REPORTS)/synth_results.txt
+
+# -----------------------------------------------------------------------------
+# 2 Floorplan: outline, banks, taps, grid, pins, scan flops
+# -----------------------------------------------------------------------------
+$(eval $(call hashed,slice,floorplan,$(SLICE)/1_synth.v $(SLICE_SDC) $(FLOW_COMMON) \
+    flow/slice/floorplan.tcl flow/slice/plan_floorplan.py flow/slice/pdn.tcl flow/common/scan_swap.tcl,\
+    $(LAYOUT_VERSION) $(THREADS)))
+
+slice-floorplan: $(SLICE)/2_floorplan.odb
+$(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.def &: $(call stamp,slice,floorplan)
+	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	@echo '== slice: floorplan'
+	@$(slice_env) $(call layout,flow/slice/floorplan.tcl,$(SLICE_LOGS)/2_floorplan.log)
+
+# -----------------------------------------------------------------------------
+# 3 Placement: global, then repair at SS and detailed placement
+# -----------------------------------------------------------------------------
+$(eval $(call hashed,slice,global,$(call stamp,slice,floorplan) $(SLICE_SDC) $(FLOW_COMMON) \
+    flow/slice/global_place.tcl,$(LAYOUT_VERSION) $(THREADS)))
+$(eval $(call hashed,slice,place,$(call stamp,slice,global) flow/slice/place.tcl,$(LAYOUT_VERSION) $(THREADS)))
+
+$(SLICE)/3_1_global.odb $(SLICE)/3_1_global.v &: $(call stamp,slice,global) | $(SLICE)/2_floorplan.odb
+	@echo '== slice: global placement'
+	@$(slice_env) $(call layout,flow/slice/global_place.tcl,$(SLICE_LOGS)/3_1_global.log)
+
+slice-place: $(SLICE)/3_place.odb
+$(SLICE)/3_place.odb $(SLICE)/3_place.def &: $(call stamp,slice,place) | $(SLICE)/3_1_global.odb
+	@echo '== slice: repair and detailed placement'
+	@$(slice_env) $(call layout,flow/slice/place.tcl,$(SLICE_LOGS)/3_place.log)
+	@cat $(SLICE_REPORTS)/3_place.summary.txt
+
+# -----------------------------------------------------------------------------
+# Hand-off views: LEF and one Liberty view per corner
+# -----------------------------------------------------------------------------
+# Each corner is written in a session of its own.
+SLICE_ABSTRACT := $(SLICE)/abstract
+
+slice-abstract: $(SLICE_ABSTRACT)/bgs_slice.lef $(SLICE_ABSTRACT)/bgs_slice_slow.lib $(SLICE_ABSTRACT)/bgs_slice_fast.lib
+
+$(SLICE_ABSTRACT)/bgs_slice_%.lib: $(call stamp,slice,place) flow/slice/abstract.tcl | $(SLICE)/3_place.odb
+	@mkdir -p $(SLICE_ABSTRACT)
+	@echo '== slice: $* view'
+	@$(slice_env) FLOW_CORNER=$* $(call layout,flow/slice/abstract.tcl,$(SLICE_LOGS)/abstract_$*.log)
+
+$(SLICE_ABSTRACT)/bgs_slice.lef: $(SLICE_ABSTRACT)/bgs_slice_slow.lib
+
+# =============================================================================
+# Checks
+# =============================================================================
+check-floorplan: $(SLICE)/3_place.def
+	@python3 scripts/check_floorplan.py --def $(SLICE)/3_place.def --settings flow/slice/settings.tcl \
+	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEFS)
+
+# A settings file with a bad utilization target must make the check fail.
+check-floorplan-fails: $(SLICE)/3_place.def
+	@if python3 scripts/check_floorplan.py --def $(SLICE)/3_place.def --settings flow/slice/settings.tcl \
+	    --set utilization_target=80 --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEFS) > $(SLICE_REPORTS)/check_floorplan_bad.txt; \
+	then echo "check_floorplan passed a bad utilization target"; exit 1; \
+	else echo "check_floorplan failed on a bad utilization target, as it must"; fi
+
+# -----------------------------------------------------------------------------
+# Continuous integration: the slice through global placement, then equivalence
+# -----------------------------------------------------------------------------
+ci-flow: $(SLICE)/3_1_global.odb
+	@for mode in func capture shift; do \
+	    $(slice_env) FLOW_STAGE=3_1_global SIGNOFF_MODE=$$mode \
+	        $(call layout,flow/common/ci_checks.tcl,$(SLICE_LOGS)/ci_checks_$$mode.log); \
+	    grep 'CI CHECK' $(SLICE_LOGS)/ci_checks_$$mode.log; \
+	done
+
+ci-eqcheck: $(SLICE)/3_1_global.v
+	@echo '== slice: equivalence of the placed netlist with the RTL'
+	@$(call prove_equal,bgs_slice,$(SLICE_RTL),$(SLICE)/3_1_global.v,$(SLICE)/eqcheck,$(SLICE)/1_synth_stages,\
+	    clk ring_clk scan_clk,scan_out)
+
+# =============================================================================
+# Models and other levels
+# =============================================================================
+model:
+	$(MAKE) -C model/murphi model
+
+include flow/top/top.mk
+
+clean-slice:
+	rm -rf $(SLICE)

@@ -1,0 +1,27 @@
+# =============================================================================
+# abstract.tcl : slice LEF and Liberty view of one corner
+# =============================================================================
+# One corner a session: with both loaded, the fast view would get the slow
+# clock to output. The constraints are read without port drivers, which the
+# model would otherwise count into every arc.
+
+set flow     $::env(FLOW_DIR)
+set results  $::env(FLOW_RESULTS)
+set corner   $::env(FLOW_CORNER)
+set views    $results/abstract
+source $flow/slice/settings.tcl
+source $flow/common/views.tcl
+
+read_db $results/3_place.odb
+set ::port_drivers 0
+read_sdc $::env(FLOW_SDC)
+source $::env(KIT_RC)
+estimate_parasitics -placement
+
+# The model must not carry the source latency of the clocks.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name bgs_slice_$corner $views/bgs_slice_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/bgs_slice.lef
+}

@@ -1,0 +1,27 @@
+# =============================================================================
+# global_place.tcl : slice port buffers and timing-driven global placement
+# =============================================================================
+
+set flow     $::env(FLOW_DIR)
+set results  $::env(FLOW_RESULTS)
+set reports  $::env(FLOW_REPORTS)
+source $flow/slice/settings.tcl
+source $flow/common/views.tcl
+
+read_db $results/2_floorplan.odb
+read_sdc $::env(FLOW_SDC)
+source $flow/common/layout_setup.tcl
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+buffer_ports
+global_placement -timing_driven -density $place_density -random_seed 1
+estimate_parasitics -placement
+
+source $flow/common/report_timing.tcl
+report_timing_summary $reports/3_1_global
+
+write_db  $results/3_1_global.odb
+write_def $results/3_1_global.def
+write_verilog $results/3_1_global.v
