@@ -1,0 +1,52 @@
+# =============================================================================
+# place.tcl : top global placement and repair at SS
+# =============================================================================
+
+set flow     $::env(FLOW_DIR)
+set results  $::env(FLOW_RESULTS)
+set reports  $::env(FLOW_REPORTS)
+source $flow/top/settings.tcl
+source $flow/common/views.tcl
+source $results/2_floorplan.plan.tcl
+
+read_db $results/2_floorplan.odb
+read_sdc $::env(FLOW_SDC)
+source $flow/common/layout_setup.tcl
+source $flow/common/report_timing.tcl
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+# The pins follow a first placement of the logic, and the logic then follows
+# the pins.
+global_placement -timing_driven -density $place_density -skip_io -random_seed 1
+source $flow/top/pins.tcl
+global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
+estimate_parasitics -placement
+report_timing_summary $reports/3_1_global
+
+write_db  $results/3_1_global.odb
+write_def $results/3_1_global.def
+
+# -----------------------------------------------------------------------------
+# Repair at SS
+# -----------------------------------------------------------------------------
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+write_db $results/3_2_repair.odb
+
+# -----------------------------------------------------------------------------
+# Detailed placement
+# -----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_timing_summary $reports/3_place
+
+write_db  $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v

@@ -1,0 +1,46 @@
+# =============================================================================
+# settings.tcl : top floorplan, grid, pin and placement settings
+# =============================================================================
+# Lengths in um. The outline and macro sites come from floorplan.py.
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set site                  asap7sc7p5t
+set slice_master          bgs_slice
+set bank_master           fakeram7_256x32
+set queue_master          fakeregfile_64x64
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+# Rows within the halo of a macro are cut, so that no rail ends under a
+# macro grid without a via up.
+set tap_master            TAPCELL_ASAP7_75t_R
+set tap_distance          25
+set tap_reach             30
+set macro_row_halo        2.0
+
+# -----------------------------------------------------------------------------
+# Layers
+# -----------------------------------------------------------------------------
+# Only M7 crosses a slice. M8 and M9 carry power only.
+set signal_layer_bottom   M2
+set signal_layer_top      M7
+set clock_layer_bottom    M4
+set clock_layer_top       M7
+set slice_supply_layer    M6
+set bank_supply_layer     M4
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set pin_layers_across     {M4 M6}
+set pin_layers_along      {M5 M7}
+set pin_spacing_tracks    2
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density         0.65
+set setup_margin          0
