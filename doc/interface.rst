@@ -134,7 +134,7 @@ Cycle 0 is the cycle in which a value is present at the slice's input ports. The
    Lane group on a bank not read               never presented; the outcome is undefined
    Retire                                      ``retire_valid`` in cycle t closes slot ``retire_slot``: every lane tap for that slot presented in cycles up to and including t belongs to the closed cell, every later one to the next cell in that slot
    Result                                      ``result_valid`` is high in cycle t + 9 for a retire in cycle t, with the gated channels of the closed cell
-   Frame start                                 a retire with ``retire_frame_start`` commits the slice's pending configuration before that cell is gated (section 6.4)
+   Frame start                                 a retire with ``retire_frame_start`` commits the slice's pending configuration before that cell is gated (section 6.4); it is presented only when no result of an older retire is still to come, since the slice reads its table up to 7 cycles after a retire
    ==========================================  =================================================================
 
 Results leave in the order of the retires, exactly 9 cycles later, and at most one retire is presented in a cycle.
@@ -346,7 +346,7 @@ The ring runs on ``ring_clk``. Each node registers the frame and passes it on on
    15:0     ``data``    write data, or read data in a response
    =======  ==========  ===========================================================
 
-A node acts on a valid write or read with ``hop`` 0: it writes the register, or places its value in ``data``, and passes the frame on with ``op`` 3. A write with ``hop`` 7 is acted on by every node and passed on unchanged. A valid read or write with any other ``hop`` is passed on with ``hop - 1``. Response and idle frames pass unchanged. A frame addressed beyond the last node leaves with its remaining hop count, so the host can see that nobody took it.
+A node acts on a valid write or read with ``hop`` 0: it writes the register, or places its value in ``data``, and passes the frame on with ``op`` 3. The response to a write keeps the written data. A write with ``hop`` 7 is acted on by every node and passed on unchanged. A valid read or write with any other ``hop`` is passed on with ``hop - 1``, so a read with ``hop`` 7 reaches no node. Response and idle frames, and invalid cycles, pass unchanged. A frame addressed beyond the last node leaves with its remaining hop count, so the host can see that nobody took it.
 
 6.2 Control register
 --------------------
@@ -392,7 +392,7 @@ Each node holds shadow registers, written over the ring, and active registers th
    ===========  ===============  ======  ===================================================
    0x10..0x17   ``WEIGHT``       15:0    ``W[c][k]``: register ``0x10 + 2c + (k >> 1)``, bits ``8(k & 1) + 7 : 8(k & 1)``
    0x18..0x1B   ``BIAS``         15:0    ``BIAS[c]`` at ``0x18 + c``, signed
-   0x20..0x3F   ``TABLE``        15:0    ``TABLE[2i]`` in bits 7:0 and ``TABLE[2i+1]`` in bits 15:8 of ``0x20 + i``
+   0x20..0x3F   ``TABLE``        15:0    ``TABLE[2i]`` in bits 7:0 and ``TABLE[2i+1]`` in bits 15:8 of ``0x20 + i``, unsigned 0 to 255
    ===========  ===============  ======  ===================================================
 
 6.4 Configuration commit
@@ -400,7 +400,7 @@ Each node holds shadow registers, written over the ring, and active registers th
 
 A commit moves every shadow register of a node into its active register at once, in the ``clk`` domain. Writing 1 to CONTROL bit 0 raises the node's request in the ``ring_clk`` domain. The request is synchronized into the ``clk`` domain, where it is pending until the node commits. The commit raises an acknowledge that is synchronized back and clears the request; the acknowledge then falls when the request is seen low. CONTROL bit 0 reads busy from the request until the acknowledge has fallen. Shadow writes while busy are ignored, so the shadows are stable while they cross.
 
-The top's node commits when a frame-start cell leaves the walker. A slice's node commits when it receives ``retire_valid`` with ``retire_frame_start``, before that cell is gated. A slice reports its pending request on ``result_config_pending``. The host must request a commit on every node before each frame start, since the frame-start cell waits for all five.
+A node commits only while its request is pending, so a frame start can never copy shadows that are being written. The top's node commits when a frame-start cell leaves the walker. A slice's node commits when it receives ``retire_valid`` with ``retire_frame_start``, before that cell is gated. A slice reports its pending request on ``result_config_pending``. The host must request a commit on every node before each frame start, since the frame-start cell waits for all five.
 
 7 Resets
 ========
