@@ -89,6 +89,30 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master \
 # -----------------------------------------------------------------------------
 source $flow/top/pdn.tcl
 
+# Each bump feeds its net at the middle of the M9 strap of that net under it.
+set feeds [open $results/2_floorplan.bumps.txt w]
+foreach bump $bumps {
+    lassign $bump net_name x y
+    set bump_x [expr {round($x * $micron)}]
+    set bump_y [expr {round($y * $micron)}]
+    set nearest ""
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            if {$bump_y < [$box yMin] || $bump_y > [$box yMax]} continue
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$nearest eq "" || abs($centre - $bump_x) < abs($nearest - $bump_x)} {
+                set nearest $centre
+            }
+        }
+    }
+    if {$nearest eq "" || abs($nearest - $bump_x) > 5 * $micron} {
+        error "floorplan.tcl: no $net_name strap on M9 under the bump at ($x, $y)"
+    }
+    puts $feeds [format "%s M9 %.3f %.3f" $net_name [expr {double($nearest) / $micron}] $y]
+}
+close $feeds
+
 # -----------------------------------------------------------------------------
 # Scan flops
 # -----------------------------------------------------------------------------

@@ -24,8 +24,8 @@ add_pdn_stripe -grid hub -layer M7 -width 0.544 -spacing 1.0   -pitch 10.8 -offs
 
 # Power-only layers: one VDD and VSS pair every 10 um, so that a pair runs
 # under every bump site of the 50 um checkerboard (pair centres at 5 + 10k).
-add_pdn_stripe -grid hub -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.9
-add_pdn_stripe -grid hub -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.9
+add_pdn_stripe -grid hub -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 3.7
+add_pdn_stripe -grid hub -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 3.7
 
 # Vias above M6 use wider cut pitches to keep V6 and V8 cut spacing legal.
 add_pdn_connect -grid hub -layers {M1 M2}
@@ -54,3 +54,7 @@ add_pdn_connect -grid srams -layers [list $bank_supply_layer M5]
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+
+# The platform gives M8 and M9 no resistance, which stops grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

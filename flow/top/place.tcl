@@ -50,3 +50,12 @@ report_timing_summary $reports/3_place
 write_db  $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v
+
+# -----------------------------------------------------------------------------
+# Routability estimate
+# -----------------------------------------------------------------------------
+# Global routes on the placed top, kept out of the database: the congestion
+# of the channel and the gap, and setup on routed wires.
+global_route -allow_congestion -congestion_report_file $reports/3_place.congestion.txt
+estimate_parasitics -global_routing
+report_timing_summary $reports/3_place_routed
