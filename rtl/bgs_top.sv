@@ -248,8 +248,7 @@ module bgs_top
     logic [2:0][BANKS-1:0]        cell_request;
     logic [2:0][3:0][7:0]         cell_address;
     logic [2:0][3:0][7:0]         cell_weight;
-    logic [8:0]                   cell_base;
-    logic [7:0]                   cell_groups;
+    logic [15:0]                  cell_groups;
     logic                         cell_advance;
     logic                         cell_frame_start;
     logic                         cell_error;
@@ -260,8 +259,7 @@ module bgs_top
     logic                         complete;
     logic [3:0]                   complete_slot;
     logic                         release_group;
-    logic [8:0]                   resident_base;
-    logic [GROUP_SLOTS-1:0]       resident_window;
+    logic [15:0]                  resident_groups;
     logic                         fill_request;
     logic [2:0]                   fill_request_bank;
     logic [7:0]                   fill_request_address;
@@ -286,7 +284,6 @@ module bgs_top
         .out_request     (cell_request),
         .out_address     (cell_address),
         .out_weight      (cell_weight),
-        .out_base        (cell_base),
         .out_groups      (cell_groups),
         .out_advance     (cell_advance),
         .out_frame_start (cell_frame_start),
@@ -304,8 +301,7 @@ module bgs_top
         .complete_slot   (complete_slot),
         .slot_free       (slot_free),
         .release_group   (release_group),
-        .resident_base   (resident_base),
-        .resident_window (resident_window)
+        .resident_groups (resident_groups)
     );
 
     fill_router u_fill_router (
@@ -396,13 +392,11 @@ module bgs_top
         .cell_request         (cell_request),
         .cell_address         (cell_address),
         .cell_weight          (cell_weight),
-        .cell_base            (cell_base),
         .cell_groups          (cell_groups),
         .cell_advance         (cell_advance),
         .cell_frame_start     (cell_frame_start),
         .cell_error           (cell_error),
-        .resident_base        (resident_base),
-        .resident_window      (resident_window),
+        .resident_groups      (resident_groups),
         .release_group        (release_group),
         .fill_request         (fill_request),
         .fill_request_bank    (fill_request_bank),

@@ -15,15 +15,13 @@ module bank_scheduler
     input  logic [2:0][BANKS-1:0]              cell_request,
     input  logic [2:0][3:0][7:0]               cell_address,
     input  logic [2:0][3:0][7:0]               cell_weight,
-    input  logic [8:0]                         cell_base,
-    input  logic [7:0]                         cell_groups,
+    input  logic [15:0]                        cell_groups,
     input  logic                               cell_advance,
     input  logic                               cell_frame_start,
     input  logic                               cell_error,
 
     // Scoreboard
-    input  logic [8:0]                         resident_base,
-    input  logic [GROUP_SLOTS-1:0]             resident_window,
+    input  logic [15:0]                        resident_groups,
     output logic                               release_group,
 
     // Fill router
@@ -60,7 +58,6 @@ module bank_scheduler
     localparam int POINTER_BITS = $clog2(SLOTS);
     localparam int RANK_BITS    = $clog2(BANKS);
     localparam int CREDIT_BITS  = $clog2(OUT_DEPTH + 1);
-    localparam int BASE_SPAN    = GROUP_SLOTS - 8;
     localparam int FILL_PATIENCE = 8;
 
     // -------------------------------------------------------------------------
@@ -92,7 +89,7 @@ module bank_scheduler
     always_comb begin
         for (int i = 0; i < SLOTS; i++) begin
             for (int b = 0; b < BANKS; b++) begin
-                slot_request[i][b]   = (slot_pending[i][0][b] | slot_pending[i][1][b] | slot_pending[i][2][b]) & ~fill_escalate[b];
+                slot_request[i][b]   = slot_valid[i] & (slot_pending[i][0][b] | slot_pending[i][1][b] | slot_pending[i][2][b]) & ~fill_escalate[b];
                 first_level[i][b][0] = slot_pending[i][0][b];
                 first_level[i][b][1] = slot_pending[i][1][b] & ~slot_pending[i][0][b];
                 first_level[i][b][2] = slot_pending[i][2][b] & ~slot_pending[i][1][b] & ~slot_pending[i][0][b];
@@ -239,7 +236,26 @@ module bank_scheduler
         end
     end
 
-    assign head_done     = slot_valid[head] & ~(|remaining[head]);
+    // The head cell is the oldest, so its picks lead the cap order and its
+    // first LANE_GROUPS requested banks are granted whatever the younger cells
+    // ask. It finishes this cycle when no bank holds two of its taps, none of
+    // its taps waits on an escalated fill, and its banks fit the lanes.
+    logic [2:0][BANKS-1:0]                head_pending;
+    logic [BANKS-1:0]                     head_banks;
+    logic [BANKS-1:0]                     head_repeat;
+    logic [RANK_BITS:0]                   head_count;
+
+    always_comb begin
+        head_pending = slot_pending[head];
+        head_count   = '0;
+        for (int b = 0; b < BANKS; b++) begin
+            head_banks[b]  = head_pending[0][b] | head_pending[1][b] | head_pending[2][b];
+            head_repeat[b] = (head_pending[0][b] & head_pending[1][b]) | (head_pending[0][b] & head_pending[2][b]) | (head_pending[1][b] & head_pending[2][b]);
+            head_count     = head_count + (RANK_BITS + 1)'(head_banks[b]);
+        end
+    end
+
+    assign head_done     = slot_valid[head] & ~(|head_repeat) & ~(|(head_banks & fill_escalate)) & (32'(head_count) <= LANE_GROUPS);
     assign retire        = head_done & prior_available;
     assign prior_take    = retire;
     assign release_group = retire & slot_advance[head];
@@ -248,51 +264,48 @@ module bank_scheduler
     // Entry
     // -------------------------------------------------------------------------
 
-    // The snapshot of resident groups starts at the scoreboard's own base,
-    // which trails the cell's base by the advance cells still in the window.
-    logic [8:0]                           base_lead;
-    logic [GROUP_SLOTS-1:0]               groups_needed;
+    // Groups by number mod 16
     logic                                 groups_resident;
     logic                                 entry;
 
-    always_comb begin
-        base_lead       = cell_base - resident_base;
-        groups_needed   = GROUP_SLOTS'(cell_groups) << base_lead[$clog2(BASE_SPAN + 1)-1:0];
-        groups_resident = (32'(base_lead) <= BASE_SPAN) & ~(|(groups_needed & ~resident_window));
-    end
+    assign groups_resident = ~(|(cell_groups & ~resident_groups));
 
     assign cell_ready = ~slot_valid[tail] & (|credits) & groups_resident;
     assign entry      = cell_valid & cell_ready;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            slot_valid   <= '0;
-            slot_pending <= '0;
-            head         <= '0;
-            tail         <= '0;
-            credits      <= CREDIT_BITS'(OUT_DEPTH);
+            slot_valid <= '0;
+            head       <= '0;
+            tail       <= '0;
+            credits    <= CREDIT_BITS'(OUT_DEPTH);
         end else begin
-            slot_pending <= remaining;
             if (retire) begin
                 slot_valid[head] <= 1'b0;
                 head             <= head + 1'b1;
             end
             if (entry) begin
-                slot_valid[tail]   <= 1'b1;
-                slot_pending[tail] <= cell_request;
-                tail               <= tail + 1'b1;
+                slot_valid[tail] <= 1'b1;
+                tail             <= tail + 1'b1;
             end
             credits <= credits - CREDIT_BITS'(entry) + CREDIT_BITS'(credit_return);
         end
     end
 
+    // The free tail slot follows the offered cell every cycle, so entry only
+    // sets its valid bit and never drives the wide slot registers.
     always_ff @(posedge clock) begin
-        if (entry) begin
-            slot_address[tail]     <= cell_address;
-            slot_weight[tail]      <= cell_weight;
-            slot_advance[tail]     <= cell_advance;
-            slot_frame_start[tail] <= cell_frame_start;
-            slot_error[tail]       <= cell_error;
+        for (int i = 0; i < SLOTS; i++) begin
+            if (slot_valid[i]) begin
+                slot_pending[i] <= remaining[i];
+            end else if (tail == POINTER_BITS'(i)) begin
+                slot_pending[i]     <= cell_request;
+                slot_address[i]     <= cell_address;
+                slot_weight[i]      <= cell_weight;
+                slot_advance[i]     <= cell_advance;
+                slot_frame_start[i] <= cell_frame_start;
+                slot_error[i]       <= cell_error;
+            end
         end
     end
 

@@ -19,8 +19,7 @@ module group_scoreboard
 
     // Scheduler
     input  logic                          release_group,
-    output logic [8:0]                    resident_base,
-    output logic [GROUP_SLOTS-1:0]        resident_window
+    output logic [15:0]                   resident_groups
 );
 
     typedef enum logic [1:0] {
@@ -74,31 +73,29 @@ module group_scoreboard
     // Resident groups from the oldest one on
     // -------------------------------------------------------------------------
 
-    // Bit k of the window tells that group oldest + k is resident. It is
-    // registered with its base, so it trails the states by one cycle. A group
-    // only turns free by a release, which never touches a group that a
-    // waiting cell needs, so the lag only delays entry.
-    logic [GROUP_SLOTS-1:0]               slot_holds;
-    logic [GROUP_SLOTS-1:0]               window;
+    // Bit g tells that the group whose number is g mod 16 is resident, for
+    // the twelve groups from the oldest one on. The bits are registered, so
+    // they trail the states by one cycle. A group only turns free by a
+    // release, which never touches a group that a waiting cell needs, so the
+    // lag only delays entry.
+    logic [15:0]                          resident_next;
 
     always_comb begin
+        resident_next = '0;
         for (int s = 0; s < GROUP_SLOTS; s++) begin
             logic [3:0] distance;
-            distance      = (s >= 32'(oldest_slot)) ? 4'(s - 32'(oldest_slot)) : 4'(s + GROUP_SLOTS - 32'(oldest_slot));
-            slot_holds[s] = (state[s] == RESIDENT) & (group[s] == oldest + 9'(distance));
-        end
-        for (int k = 0; k < GROUP_SLOTS; k++) begin
-            window[k] = slot_holds[(32'(oldest_slot) + k) % GROUP_SLOTS];
+            distance = (s >= 32'(oldest_slot)) ? 4'(s - 32'(oldest_slot)) : 4'(s + GROUP_SLOTS - 32'(oldest_slot));
+            if (state[s] == RESIDENT && group[s] == oldest + 9'(distance)) begin
+                resident_next[group[s][3:0]] = 1'b1;
+            end
         end
     end
 
     always_ff @(posedge clock) begin
         if (!reset_n || tile_reset) begin
-            resident_base   <= '0;
-            resident_window <= '0;
+            resident_groups <= '0;
         end else begin
-            resident_base   <= oldest;
-            resident_window <= window;
+            resident_groups <= resident_next;
         end
     end
 

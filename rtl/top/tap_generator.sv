@@ -26,8 +26,7 @@ module tap_generator
     output logic [2:0][BANKS-1:0]         out_request,
     output logic [2:0][3:0][7:0]          out_address,
     output logic [2:0][3:0][7:0]          out_weight,
-    output logic [8:0]                    out_base,
-    output logic [7:0]                    out_groups,
+    output logic [15:0]                   out_groups,
     output logic                          out_advance,
     output logic                          out_frame_start,
     output logic                          out_error
@@ -113,7 +112,7 @@ module tap_generator
     logic [2:0][3:0][2:0]      tap_bank;
     logic [2:0][3:0][7:0]      tap_address;
     logic [2:0][3:0][7:0]      tap_weight;
-    logic [2:0][3:0][2:0]      tap_group;
+    logic [2:0][3:0][3:0]      tap_group;
 
     always_comb begin
         for (int l = 0; l < 3; l++) begin
@@ -159,17 +158,19 @@ module tap_generator
 
                 tap_row_invalid[l][k] = ~row_inside;
                 tap_issued[l][k]      = row_inside & column_inside;
-                tap_group[l][k]       = group_offset[2:0];
+                tap_group[l][k]       = group[3:0];
             end
         end
     end
 
     // Requests by bank and records by the bank's low bits. A tap with weight 0
     // adds nothing, so it requests no bank, but its group is still waited for.
+    // Needed groups are marked by their number mod 16, which no two groups of
+    // the scoreboard's twelve share.
     logic [2:0][BANKS-1:0]     record_request;
     logic [2:0][3:0][7:0]      record_address;
     logic [2:0][3:0][7:0]      record_weight;
-    logic [7:0]                record_groups;
+    logic [15:0]               record_groups;
 
     always_comb begin
         record_request = '0;
@@ -203,7 +204,6 @@ module tap_generator
             out_request     <= record_request;
             out_address     <= record_address;
             out_weight      <= record_weight;
-            out_base        <= base;
             out_groups      <= record_groups;
             out_advance     <= point_advance;
             out_frame_start <= point_frame_start;
