@@ -1,5 +1,5 @@
 # =============================================================================
-# global_place.tcl : slice port buffers and timing-driven global placement
+# global_place.tcl : slice global placement and scan chains
 # =============================================================================
 
 set flow     $::env(FLOW_DIR)
@@ -15,8 +15,14 @@ source $flow/common/layout_setup.tcl
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
-buffer_ports
 global_placement -timing_driven -density $place_density -random_seed 1
+
+# -----------------------------------------------------------------------------
+# Scan chains by location, then port buffers, scan ports included
+# -----------------------------------------------------------------------------
+source $flow/common/scan_stitch.tcl
+buffer_ports
+global_placement -incremental -timing_driven -density $place_density -random_seed 1
 estimate_parasitics -placement
 
 source $flow/common/report_timing.tcl
