@@ -14,7 +14,7 @@ include tools/tools.mk
 
 export THREADS KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SLOW KIT_LIBS_FAST KIT_RC KIT_TRACKS KIT_DONT_USE
 
-.PHONY: all model slice slice-synth slice-floorplan slice-place slice-abstract \
+.PHONY: all model slice slice-synth slice-floorplan slice-place slice-abstract slice-image \
         check-floorplan check-floorplan-fails ci-flow ci-eqcheck clean-slice FORCE
 .DELETE_ON_ERROR:
 
@@ -110,23 +110,39 @@ SLICE_ABSTRACT := $(SLICE)/abstract
 
 slice-abstract: $(SLICE_ABSTRACT)/bgs_slice.lef $(SLICE_ABSTRACT)/bgs_slice_slow.lib $(SLICE_ABSTRACT)/bgs_slice_fast.lib
 
-$(SLICE_ABSTRACT)/bgs_slice_%.lib: $(call stamp,slice,place) flow/slice/abstract.tcl | $(SLICE)/3_place.odb
+$(eval $(call hashed,slice,abstract,$(call stamp,slice,place) flow/slice/abstract.tcl,$(LAYOUT_VERSION)))
+
+$(SLICE_ABSTRACT)/bgs_slice_%.lib: $(call stamp,slice,abstract) | $(SLICE)/3_place.odb
 	@mkdir -p $(SLICE_ABSTRACT)
 	@echo '== slice: $* view'
 	@$(slice_env) FLOW_CORNER=$* $(call layout,flow/slice/abstract.tcl,$(SLICE_LOGS)/abstract_$*.log)
 
 $(SLICE_ABSTRACT)/bgs_slice.lef: $(SLICE_ABSTRACT)/bgs_slice_slow.lib
 
+# -----------------------------------------------------------------------------
+# Picture of the placed slice
+# -----------------------------------------------------------------------------
+# Pictures need a renderer, which the layout tool lacks.
+OPENROAD ?= openroad
+
+slice-image: $(SLICE_REPORTS)/slice_place.png
+$(SLICE_REPORTS)/slice_place.png: $(SLICE)/3_place.def flow/slice/image.tcl
+	@IMAGE_DEF=$(SLICE)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/slice/image.tcl > $(SLICE_LOGS)/image.log 2>&1 \
+	    || { tail -n 20 $(SLICE_LOGS)/image.log; exit 1; }
+
 # =============================================================================
 # Checks
 # =============================================================================
-check-floorplan: $(SLICE)/3_place.def
-	@python3 scripts/check_floorplan.py --def $(SLICE)/3_place.def --settings flow/slice/settings.tcl \
+CHECK_DEF ?= $(SLICE)/3_place.def
+
+check-floorplan: $(CHECK_DEF)
+	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/slice/settings.tcl \
 	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEFS)
 
 # A settings file with a bad utilization target must make the check fail.
-check-floorplan-fails: $(SLICE)/3_place.def
-	@if python3 scripts/check_floorplan.py --def $(SLICE)/3_place.def --settings flow/slice/settings.tcl \
+check-floorplan-fails: $(CHECK_DEF)
+	@if python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/slice/settings.tcl \
 	    --set utilization_target=80 --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEFS) > $(SLICE_REPORTS)/check_floorplan_bad.txt; \
 	then echo "check_floorplan passed a bad utilization target"; exit 1; \
 	else echo "check_floorplan failed on a bad utilization target, as it must"; fi

@@ -34,3 +34,10 @@ report_timing_summary $reports/3_place
 write_db  $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v
+
+# -----------------------------------------------------------------------------
+# Routability and routed timing, estimated; nothing is saved
+# -----------------------------------------------------------------------------
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
+estimate_parasitics -global_routing
+report_timing_summary $reports/3_place_routed
