@@ -92,7 +92,7 @@ $(eval $(call hashed,slice,global,$(call stamp,slice,floorplan) $(SLICE_SDC) $(F
     flow/slice/global_place.tcl flow/common/scan_stitch.tcl,$(LAYOUT_VERSION) $(THREADS)))
 $(eval $(call hashed,slice,place,$(call stamp,slice,global) flow/slice/place.tcl,$(LAYOUT_VERSION) $(THREADS)))
 
-$(SLICE)/3_1_global.odb $(SLICE)/3_1_global.v &: $(call stamp,slice,global) | $(SLICE)/2_floorplan.odb
+$(SLICE)/3_1_global.odb $(SLICE)/3_1_global.def $(SLICE)/3_1_global.v &: $(call stamp,slice,global) | $(SLICE)/2_floorplan.odb
 	@echo '== slice: global placement'
 	@$(slice_env) $(call layout,flow/slice/global_place.tcl,$(SLICE_LOGS)/3_1_global.log)
 
@@ -140,12 +140,15 @@ check-floorplan: $(CHECK_DEF)
 	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/slice/settings.tcl \
 	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEFS)
 
-# A settings file with a bad utilization target must make the check fail.
+# A utilization target far from the placed slice must make the check fail
+# with a miss, not with an unreadable input.
 check-floorplan-fails: $(CHECK_DEF)
-	@if python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/slice/settings.tcl \
-	    --set utilization_target=80 --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEFS) > $(SLICE_REPORTS)/check_floorplan_bad.txt; \
-	then echo "check_floorplan passed a bad utilization target"; exit 1; \
-	else echo "check_floorplan failed on a bad utilization target, as it must"; fi
+	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/slice/settings.tcl \
+	    --set utilization_target=80 --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEFS) \
+	    > $(SLICE_REPORTS)/check_floorplan_bad.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^MISS: utilization' $(SLICE_REPORTS)/check_floorplan_bad.txt; \
+	then echo "check_floorplan failed on a bad utilization target, as it must"; \
+	else echo "check_floorplan gave $$status on a bad utilization target"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Continuous integration: the slice through global placement, then equivalence
@@ -159,7 +162,7 @@ ci-flow: $(SLICE)/3_1_global.odb
 
 ci-eqcheck: $(SLICE)/3_1_global.v
 	@echo '== slice: equivalence of the placed netlist with the RTL'
-	@$(call prove_equal,bgs_slice,$(SLICE_RTL),$(SLICE)/3_1_global.v,$(SLICE)/eqcheck,$(SLICE)/1_synth_stages,\
+	@$(call prove_equal,bgs_slice,$(SLICE_RTL),$(SLICE)/3_1_global.v,$(SLICE)/equivalence,$(SLICE)/1_synth_stages,\
 	    clk ring_clk scan_clk,scan_out)
 
 # =============================================================================
