@@ -2,10 +2,8 @@
 # =============================================================================
 # check_floorplan.py : placed slice against its floorplan and scan targets
 # =============================================================================
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets:
-utilization, bank halos, pin sides and layers, bank orientation and rows,
-scan chain count and balance once chains are stitched, and routing layers
-against the locked limits. Exits 1 on any miss, 2 when an input can't be read.
+"""Exits 1 on a miss against the floorplan and scan targets, 2 on an input
+that can't be read.
 
 Usage: check_floorplan.py --def PLACED.def --settings settings.tcl --lef LEF.. [--limits TOML] [--set NAME=VALUE]
 """
