@@ -101,6 +101,13 @@ if {$mode eq "shift"} {
 # Drivers and loads
 # =============================================================================
 
+set stream_inputs  [get_ports {offs_tvalid offs_tdata[*] feat_tvalid feat_tdata[*] feat_tuser fused_tready
+                               map_tvalid map_tdata[*] ring_in_valid ring_in_data[*]}]
+set stream_outputs [get_ports {offs_tready feat_tready fused_tvalid fused_tdata[*] fused_tuser[*]
+                               map_tready ring_out_valid ring_out_data[*]}]
+set scan_inputs    [get_ports {scan_in[*]}]
+set scan_outputs   [get_ports {scan_out[*]}]
+
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
@@ -152,31 +159,37 @@ if {$shifting} {
             set first [expr {10 * $phase - 2}]
             set bits [list $first [expr {$first + 9}]]
         }
-        set scan_inputs  {}
-        set scan_outputs {}
+        set chain_inputs  {}
+        set chain_outputs {}
         for {set bit [lindex $bits 0]} {$bit <= [lindex $bits 1]} {incr bit} {
-            lappend scan_inputs  [get_ports "scan_in\[$bit\]"]
-            lappend scan_outputs [get_ports "scan_out\[$bit\]"]
+            lappend chain_inputs  [get_ports "scan_in\[$bit\]"]
+            lappend chain_outputs [get_ports "scan_out\[$bit\]"]
         }
         set phase_clock [at_mean_arrival scan_clk$phase]
-        set_input_delay  {*}$phase_clock -max 2000 $scan_inputs
-        set_input_delay  {*}$phase_clock -min 0    $scan_inputs
-        set_output_delay {*}$phase_clock -max 2000 $scan_outputs
-        set_output_delay {*}$phase_clock -min 0    $scan_outputs
+        set_input_delay  {*}$phase_clock -max 2000 $chain_inputs
+        set_input_delay  {*}$phase_clock -min 0    $chain_inputs
+        set_output_delay {*}$phase_clock -max 2000 $chain_outputs
+        set_output_delay {*}$phase_clock -min 0    $chain_outputs
     }
 }
 
-# other data ports in shift, 2 ns against the top's phase
+# stream and ring ports in shift, 2 ns against the top's phase, which clocks
+# every register behind them while the chains shift
 if {$mode eq "shift"} {
     set top_phase [at_mean_arrival scan_clk0]
-    set held_inputs [get_ports {offs_tvalid offs_tdata[*] feat_tvalid feat_tdata[*] feat_tuser fused_tready
-                                map_tvalid map_tdata[*] ring_in_valid ring_in_data[*]}]
-    set held_outputs [get_ports {offs_tready feat_tready fused_tvalid fused_tdata[*] fused_tuser[*]
-                                 map_tready ring_out_valid ring_out_data[*]}]
-    set_input_delay  {*}$top_phase -max 2000 $held_inputs
-    set_input_delay  {*}$top_phase -min 0    $held_inputs
-    set_output_delay {*}$top_phase -max 2000 $held_outputs
-    set_output_delay {*}$top_phase -min 0    $held_outputs
+    set_input_delay  {*}$top_phase -max 2000 $stream_inputs
+    set_input_delay  {*}$top_phase -min 0    $stream_inputs
+    set_output_delay {*}$top_phase -max 2000 $stream_outputs
+    set_output_delay {*}$top_phase -min 0    $stream_outputs
+}
+
+# scan ports in func and capture, given the streams' 380 ps against clk and
+# then cut below
+if {$mode in {func capture}} {
+    set_input_delay  {*}$core -max 380 $scan_inputs
+    set_input_delay  {*}$core -min 0   $scan_inputs
+    set_output_delay {*}$core -max 380 $scan_outputs
+    set_output_delay {*}$core -min 0   $scan_outputs
 }
 
 # =============================================================================
@@ -184,13 +197,10 @@ if {$mode eq "shift"} {
 # =============================================================================
 
 # The chains are not shifted in func or capture: the tester drives no scan_in
-# and strobes no scan_out there. The ports keep a nominal delay against clk so
-# that they are not open, and their paths are not timed.
+# and strobes no scan_out there, so the scan ports carry no path to time.
 if {$mode in {func capture}} {
-    set_input_delay  0 -clock clk [get_ports {scan_in[*]}]
-    set_output_delay 0 -clock clk [get_ports {scan_out[*]}]
-    set_false_path -from [get_ports {scan_in[*]}]
-    set_false_path -to   [get_ports {scan_out[*]}]
+    set_false_path -from $scan_inputs
+    set_false_path -to   $scan_outputs
 }
 
 # rst_n and ring_rst_n are asserted asynchronously and reach the two-stage
