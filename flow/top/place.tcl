@@ -56,6 +56,6 @@ write_verilog $results/3_place.v
 # -----------------------------------------------------------------------------
 # Global routes on the placed top, kept out of the database: the congestion
 # of the channel and the gap, and setup on routed wires.
-global_route -allow_congestion -congestion_report_file $reports/3_place.congestion.txt
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place.congestion.txt
 estimate_parasitics -global_routing
 report_timing_summary $reports/3_place_routed
