@@ -57,8 +57,10 @@ module fill_router
     assign head_valid  = (buffer_count != 2'd0);
     assign head_first  = buffer_first[read_pointer];
 
+    // A free entry takes the port's word every cycle, so the port's valid
+    // only moves the pointers and never enables the wide registers
     always_ff @(posedge clock) begin
-        if (push) begin
+        if (32'(buffer_count) < BUFFER_DEPTH) begin
             buffer_data[write_pointer]  <= feat_tdata;
             buffer_first[write_pointer] <= feat_tuser;
         end

@@ -74,7 +74,8 @@ module offset_queue
         .read_data     (read_data)
     );
 
-    // Ready leaves room for the beat that the input register may hold
+    // Ready counts a beat as taken whenever ready was high, so the port's
+    // valid reaches nothing but the input register
     assign stored_next = stored + (POINTER_BITS + 1)'(input_valid) - (POINTER_BITS + 1)'(read);
 
     always_ff @(posedge clock) begin
@@ -87,7 +88,7 @@ module offset_queue
             write_pointer <= write_pointer + POINTER_BITS'(input_valid);
             read_pointer  <= read_pointer + POINTER_BITS'(read);
             stored        <= stored_next;
-            ready         <= (32'(stored_next) + 32'(offs_tvalid & offs_tready) < QUEUE_DEPTH);
+            ready         <= (32'(stored_next) + 32'(ready) < QUEUE_DEPTH);
         end
     end
 

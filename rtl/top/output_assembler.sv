@@ -34,7 +34,7 @@ module output_assembler
     // A result leaves the slices 9 cycles after its retire reaches them
     localparam int SLICE_LATENCY = 9;
     localparam int FLAG_DELAY    = BROADCAST_STAGES + SLICE_LATENCY;
-    localparam int STORE_DEPTH   = OUT_DEPTH - 1;
+    localparam int STORE_DEPTH   = OUT_DEPTH - 2;
     localparam int STORE_BITS    = $clog2(STORE_DEPTH);
 
     // -------------------------------------------------------------------------
@@ -83,6 +83,7 @@ module output_assembler
         if (reset_n) begin
             assert (result_valid == '0 || result_valid == '1);
             assert (result_loaded == flag_valid[FLAG_DELAY-1]);
+            assert (!result_loaded || 32'(store_count) < STORE_DEPTH);
         end
     end
 
@@ -96,59 +97,77 @@ module output_assembler
     logic [STORE_BITS-1:0]                store_write;
     logic [STORE_BITS-1:0]                store_read;
     logic [STORE_BITS:0]                  store_count;
-    logic                                 out_valid;
-    logic [129:0]                         out_beat;
-    logic                                 fire;
-    logic                                 out_load;
-    logic                                 bypass;
-    logic                                 store_push;
+    logic                                 store_empty;
+    logic                                 next_valid;
+    logic [129:0]                         next_beat;
     logic                                 store_pop;
 
-    // fused_tready is used as it arrives: the output register must move on at
-    // the very edge that completes a transfer.
-    assign fire       = fused_tvalid & fused_tready;
-    assign out_load   = ~out_valid | fire;
-    assign bypass     = result_loaded & out_load & (store_count == '0);
-    assign store_pop  = out_load & (store_count != '0);
-    assign store_push = result_loaded & ~bypass;
+    // Every result is written to the store, and an empty store hands the new
+    // result straight on
+    assign store_empty = (store_count == '0);
+    assign next_valid  = ~store_empty | result_loaded;
+    assign next_beat   = store_empty ? result_beat : store[store_read];
 
     always_ff @(posedge clock) begin
-        if (store_push) begin
+        if (result_loaded) begin
             store[store_write] <= result_beat;
         end
     end
 
+    // -------------------------------------------------------------------------
+    // Output registers
+    // -------------------------------------------------------------------------
+
+    // The port shows one of two registers by a registered select. A transfer
+    // only clears that register's valid bit and moves the select, so
+    // fused_tready reaches three flops. The emptied register is refilled from
+    // registered state in the next cycle, which keeps one beat a cycle going.
+    logic [1:0]                           out_valid;
+    logic [1:0][129:0]                    out_beat;
+    logic                                 out_head;
+    logic                                 out_fill;
+    logic                                 fire;
+
+    assign fire      = fused_tvalid & fused_tready;
+    assign store_pop = next_valid & ~out_valid[out_fill];
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            store_write <= '0;
-            store_read  <= '0;
-            store_count <= '0;
-            out_valid   <= 1'b0;
+            store_write   <= '0;
+            store_read    <= '0;
+            store_count   <= '0;
+            out_valid     <= '0;
+            out_head      <= 1'b0;
+            out_fill      <= 1'b0;
+            credit_return <= 1'b0;
         end else begin
-            if (store_push) begin
+            if (result_loaded) begin
                 store_write <= (32'(store_write) == STORE_DEPTH - 1) ? '0 : store_write + 1'b1;
             end
             if (store_pop) begin
                 store_read <= (32'(store_read) == STORE_DEPTH - 1) ? '0 : store_read + 1'b1;
             end
-            store_count <= store_count + (STORE_BITS + 1)'(store_push) - (STORE_BITS + 1)'(store_pop);
-            if (out_load) begin
-                out_valid <= bypass | store_pop;
+            store_count <= store_count + (STORE_BITS + 1)'(result_loaded) - (STORE_BITS + 1)'(store_pop);
+            if (store_pop) begin
+                out_valid[out_fill] <= 1'b1;
+                out_fill            <= ~out_fill;
             end
+            if (fire) begin
+                out_valid[out_head] <= 1'b0;
+                out_head            <= ~out_head;
+            end
+            credit_return <= fire;
         end
     end
 
     always_ff @(posedge clock) begin
         if (store_pop) begin
-            out_beat <= store[store_read];
-        end else if (bypass) begin
-            out_beat <= result_beat;
+            out_beat[out_fill] <= next_beat;
         end
     end
 
-    assign fused_tvalid  = out_valid & port_enable;
-    assign fused_tdata   = out_beat[127:0];
-    assign fused_tuser   = out_beat[129:128];
-    assign credit_return = fire;
+    assign fused_tvalid = out_valid[out_head] & port_enable;
+    assign fused_tdata  = out_beat[out_head][127:0];
+    assign fused_tuser  = out_beat[out_head][129:128];
 
 endmodule

@@ -51,21 +51,20 @@ module prior_sampler
     logic                                 push;
     logic                                 word_valid;
     logic [31:0]                          word_data;
-    logic [10:0]                          accepted;
-    logic [10:0]                          accepted_next;
-    logic [9:0]                           write_index;
+    logic [10:0]                          loaded;
+    logic [10:0]                          loaded_next;
     logic                                 last_write;
 
     assign map_tready = ready & port_enable;
     assign push       = map_tvalid & map_tready;
-    assign last_write = word_valid & (write_index == 10'(RASTER_WORDS - 1));
+    assign last_write = word_valid & (loaded == 11'(RASTER_WORDS - 1));
 
     always_comb begin
-        state_next    = state;
-        accepted_next = accepted + 11'(push);
+        state_next  = state;
+        loaded_next = loaded + 11'(word_valid);
         if (start_load && state == USED) begin
-            state_next    = LOADING;
-            accepted_next = '0;
+            state_next  = LOADING;
+            loaded_next = '0;
         end else if (last_write) begin
             state_next = FRESH;
         end else if (cell_issue && state == FRESH) begin
@@ -73,19 +72,19 @@ module prior_sampler
         end
     end
 
+    // Ready counts a word as taken whenever ready was high, so the port's
+    // valid reaches nothing but the input register
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            state       <= LOADING;
-            ready       <= 1'b0;
-            word_valid  <= 1'b0;
-            accepted    <= '0;
-            write_index <= '0;
+            state      <= LOADING;
+            ready      <= 1'b0;
+            word_valid <= 1'b0;
+            loaded     <= '0;
         end else begin
-            state       <= state_next;
-            ready       <= (state_next == LOADING) & (32'(accepted_next) < RASTER_WORDS);
-            word_valid  <= push;
-            accepted    <= accepted_next;
-            write_index <= write_index + 10'(word_valid);
+            state      <= state_next;
+            ready      <= (state_next == LOADING) & (32'(loaded_next) + 32'(ready) < RASTER_WORDS);
+            word_valid <= push;
+            loaded     <= loaded_next;
         end
     end
 
@@ -137,8 +136,8 @@ module prior_sampler
             logic [3:0] word_y;
             word_x          = (left[0] == b[0]) ? left[4:1] : right[4:1];
             word_y          = (top[0] == b[1]) ? top[4:1] : bottom[4:1];
-            bank_enable[b]  = word_valid ? (write_index[0] == b[0]) & (write_index[5] == b[1]) : cell_issue;
-            bank_address[b] = word_valid ? {write_index[9:6], write_index[4:1]} : {word_y, word_x};
+            bank_enable[b]  = word_valid ? (loaded[0] == b[0]) & (loaded[5] == b[1]) : cell_issue;
+            bank_address[b] = word_valid ? {loaded[9:6], loaded[4:1]} : {word_y, word_x};
         end
     end
 
@@ -159,54 +158,71 @@ module prior_sampler
     // -------------------------------------------------------------------------
 
     logic                                 read_valid;
-    logic [1:0]                           read_bank_x;
-    logic [1:0]                           read_bank_y;
+    logic [1:0]                           read_left;
+    logic [1:0]                           read_top;
     logic [3:0]                           read_fraction_x;
     logic [3:0]                           read_fraction_y;
+    logic [1:0][4:0]                      column_factor;
+    logic [1:0][4:0]                      row_factor;
     logic                                 data_valid;
     logic [3:0][31:0]                     data;
-    logic [1:0]                           data_bank_x;
-    logic [1:0]                           data_bank_y;
-    logic [3:0][8:0]                      data_weight;
+    logic [1:0][4:0]                      data_column_factor;
+    logic [1:0][4:0]                      data_row_factor;
+    logic                                 row_valid;
+    logic [3:0][1:0][11:0]                row_sum;
+    logic [1:0][4:0]                      row_sum_factor;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             read_valid <= 1'b0;
             data_valid <= 1'b0;
+            row_valid  <= 1'b0;
         end else begin
             read_valid <= cell_issue;
             data_valid <= read_valid;
+            row_valid  <= data_valid;
+        end
+    end
+
+    // Factors go to the banks by parity rather than data to the neighbours,
+    // so no mux follows the read register. A clamped edge gives both
+    // neighbours to one parity and factor 0 to the other.
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            column_factor[p] = ((read_left[0] == p[0]) ? 5'd16 - 5'(read_fraction_x) : 5'd0) + ((read_left[1] == p[0]) ? 5'(read_fraction_x) : 5'd0);
+            row_factor[p]    = ((read_top[0] == p[0]) ? 5'd16 - 5'(read_fraction_y) : 5'd0) + ((read_top[1] == p[0]) ? 5'(read_fraction_y) : 5'd0);
         end
     end
 
     always_ff @(posedge clock) begin
-        read_bank_x     <= {right[0], left[0]};
-        read_bank_y     <= {bottom[0], top[0]};
-        read_fraction_x <= fraction_x;
-        read_fraction_y <= fraction_y;
-
-        data        <= bank_read_data;
-        data_bank_x <= read_bank_x;
-        data_bank_y <= read_bank_y;
-        data_weight[0] <= (9'd16 - 9'(read_fraction_x)) * (9'd16 - 9'(read_fraction_y));
-        data_weight[1] <= 9'(read_fraction_x) * (9'd16 - 9'(read_fraction_y));
-        data_weight[2] <= (9'd16 - 9'(read_fraction_x)) * 9'(read_fraction_y);
-        data_weight[3] <= 9'(read_fraction_x) * 9'(read_fraction_y);
+        read_left          <= {right[0], left[0]};
+        read_top           <= {bottom[0], top[0]};
+        read_fraction_x    <= fraction_x;
+        read_fraction_y    <= fraction_y;
+        data               <= bank_read_data;
+        data_column_factor <= column_factor;
+        data_row_factor    <= row_factor;
+        row_sum_factor     <= data_row_factor;
     end
 
-    // Neighbour n is (left or right, top or bottom) by bits 0 and 1 of n
+    // Bilinear sample as two passes of 5-bit factors: along each row, then
+    // down the column. The column factors of a row add up to 16, so a row sum
+    // fits 12 bits and the sample 16 bits before the shift.
+    always_ff @(posedge clock) begin
+        for (int k = 0; k < 4; k++) begin
+            for (int r = 0; r < 2; r++) begin
+                row_sum[k][r] <= 12'(data_column_factor[0]) * 12'(data[2 * r][8 * k +: 8]) + 12'(data_column_factor[1]) * 12'(data[2 * r + 1][8 * k +: 8]);
+            end
+        end
+    end
+
     logic [3:0][7:0]                      channel_sample;
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            logic [16:0] sum;
-            sum = '0;
-            for (int n = 0; n < 4; n++) begin
-                logic [31:0] neighbour;
-                neighbour = data[{data_bank_y[n / 2], data_bank_x[n % 2]}];
-                sum       = sum + 17'(data_weight[n]) * 17'(neighbour[8 * k +: 8]);
-            end
-            channel_sample[k] = sum[15:8];
+            logic [15:0] sum;
+            sum               = 16'(row_sum_factor[0]) * 16'(row_sum[k][0]) + 16'(row_sum_factor[1]) * 16'(row_sum[k][1]);
+            channel_sample[k] = 8'(sum >> 8);
         end
     end
 
@@ -222,7 +238,7 @@ module prior_sampler
     logic [SAMPLE_BITS:0]                 queue_count;
 
     always_ff @(posedge clock) begin
-        if (data_valid) begin
+        if (row_valid) begin
             queue[queue_write] <= channel_sample;
         end
     end
@@ -233,9 +249,9 @@ module prior_sampler
             queue_read  <= '0;
             queue_count <= '0;
         end else begin
-            queue_write <= queue_write + SAMPLE_BITS'(data_valid);
+            queue_write <= queue_write + SAMPLE_BITS'(row_valid);
             queue_read  <= queue_read + SAMPLE_BITS'(sample_take);
-            queue_count <= queue_count + (SAMPLE_BITS + 1)'(data_valid) - (SAMPLE_BITS + 1)'(sample_take);
+            queue_count <= queue_count + (SAMPLE_BITS + 1)'(row_valid) - (SAMPLE_BITS + 1)'(sample_take);
         end
     end
 

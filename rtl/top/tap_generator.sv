@@ -40,23 +40,49 @@ module tap_generator
     logic                      point_ready;
     logic [2:0][11:0]          point_x;
     logic [2:0][11:0]          point_y;
-    logic [2:0][3:0]           point_fraction_x;
-    logic [2:0][1:0][8:0]      point_row_weight;
+    logic [2:0][3:0][8:0]      point_bilinear;
+    logic [2:0][3:0]           point_level_weight;
+    logic [2:0][3:0]           point_nonzero;
     logic                      point_advance;
     logic                      point_frame_start;
 
     logic [2:0][15:0]          sample_x;
     logic [2:0][15:0]          sample_y;
-    logic [2:0][1:0][8:0]      row_weight;
+    logic [2:0][3:0][8:0]      bilinear;
+    logic [2:0][3:0]           nonzero;
 
-    // Row factors times the level weight: (16 - fy) lw for the upper row
-    // taps, fy lw for the lower ones
+    // Fractions from their own 4-bit sums, then the bilinear weights. The tap
+    // weight (bilinear * lw) >> 4 is nonzero exactly when the bilinear weight
+    // reaches 16 / lw rounded up, which is known here, a stage ahead of the
+    // product.
     always_comb begin
         for (int l = 0; l < 3; l++) begin
-            sample_x[l]      = 16'($signed(in_position_x) >>> l) + {{8{in_offset_x[l][7]}}, in_offset_x[l]};
-            sample_y[l]      = 16'($signed(in_position_y) >>> l) + {{8{in_offset_y[l][7]}}, in_offset_y[l]};
-            row_weight[l][0] = (9'd16 - 9'(sample_y[l][3:0])) * 9'(in_level_weight[l]);
-            row_weight[l][1] = 9'(sample_y[l][3:0]) * 9'(in_level_weight[l]);
+            logic [3:0] fraction_x;
+            logic [3:0] fraction_y;
+            logic [4:0] threshold;
+            case (in_level_weight[l])
+                4'd0:    threshold = 5'd31;
+                4'd1:    threshold = 5'd16;
+                4'd2:    threshold = 5'd8;
+                4'd3:    threshold = 5'd6;
+                4'd4:    threshold = 5'd4;
+                4'd5:    threshold = 5'd4;
+                4'd6:    threshold = 5'd3;
+                4'd7:    threshold = 5'd3;
+                default: threshold = 5'd2;
+            endcase
+            sample_x[l] = 16'($signed(in_position_x) >>> l) + {{8{in_offset_x[l][7]}}, in_offset_x[l]};
+            sample_y[l] = 16'($signed(in_position_y) >>> l) + {{8{in_offset_y[l][7]}}, in_offset_y[l]};
+            fraction_x  = in_position_x[l +: 4] + in_offset_x[l][3:0];
+            fraction_y  = in_position_y[l +: 4] + in_offset_y[l][3:0];
+            for (int k = 0; k < 4; k++) begin
+                logic [4:0] column_factor;
+                logic [4:0] row_factor;
+                column_factor  = (k % 2 == 1) ? 5'(fraction_x) : 5'd16 - 5'(fraction_x);
+                row_factor     = (k / 2 == 1) ? 5'(fraction_y) : 5'd16 - 5'(fraction_y);
+                bilinear[l][k] = 9'(column_factor) * 9'(row_factor);
+                nonzero[l][k]  = (in_level_weight[l] != 4'd0) & (bilinear[l][k] >= 9'(threshold));
+            end
         end
     end
 
@@ -73,10 +99,11 @@ module tap_generator
     always_ff @(posedge clock) begin
         if (in_ready && in_valid) begin
             for (int l = 0; l < 3; l++) begin
-                point_x[l]          <= sample_x[l][15:4];
-                point_y[l]          <= sample_y[l][15:4];
-                point_fraction_x[l] <= sample_x[l][3:0];
-                point_row_weight[l] <= row_weight[l];
+                point_x[l]            <= sample_x[l][15:4];
+                point_y[l]            <= sample_y[l][15:4];
+                point_bilinear[l]     <= bilinear[l];
+                point_level_weight[l] <= in_level_weight[l];
+                point_nonzero[l]      <= nonzero[l];
             end
             point_advance     <= in_advance;
             point_frame_start <= in_frame_start;
@@ -123,10 +150,9 @@ module tap_generator
                 logic [9:0]  group_offset;
                 logic [4:0]  slot_sum;
                 logic [3:0]  slot;
-                logic [4:0]  column_factor;
-                logic [11:0] product;
                 logic        row_inside;
                 logic        column_inside;
+                logic [12:0] product;
 
                 x = {point_x[l][11], point_x[l]} + 13'(k % 2);
                 y = {point_y[l][11], point_y[l]} + 13'(k / 2);
@@ -152,8 +178,7 @@ module tap_generator
                 endcase
 
                 // Bilinear weight times level weight, in 1/256
-                column_factor = (k % 2 == 1) ? {1'b0, point_fraction_x[l]} : 5'd16 - 5'(point_fraction_x[l]);
-                product       = 12'(column_factor) * 12'(point_row_weight[l][k / 2]);
+                product          = 13'(point_bilinear[l][k]) * 13'(point_level_weight[l]);
                 tap_weight[l][k] = 8'(product >> 4);
 
                 tap_row_invalid[l][k] = ~row_inside;
@@ -180,7 +205,7 @@ module tap_generator
         for (int l = 0; l < 3; l++) begin
             for (int k = 0; k < 4; k++) begin
                 if (tap_issued[l][k]) begin
-                    record_request[l][tap_bank[l][k]] = (tap_weight[l][k] != 8'd0);
+                    record_request[l][tap_bank[l][k]] = point_nonzero[l][k];
                     record_groups[tap_group[l][k]]    = 1'b1;
                 end
                 record_address[l][tap_bank[l][k][1:0]] = tap_address[l][k];
