@@ -341,6 +341,11 @@ class BlockModel:
         self.pending_configs.append((list(top_registers), [list(image) for image in slice_registers]))
 
     def feature(self, level, x, y):
+        # Cells ahead of the first frame start take the first segment only
+        # once they read it, since a sender may hold that segment until then.
+        if self.segment is None:
+            self.segment = self.next_segment
+            self.next_segment += 1
         if self.segment >= len(self.segments):
             raise ValueError("no feature segment for this frame")
         group = row_group(level, y)
@@ -368,9 +373,6 @@ class BlockModel:
         beat = OffsetBeat.unpack(word)
         if beat.frame_start:
             self.start_frame()
-        elif self.segment is None:
-            self.segment = self.next_segment
-            self.next_segment += 1
 
         error = 0
         accumulators = [0] * CHANNELS
