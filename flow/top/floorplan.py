@@ -18,10 +18,9 @@ NORTH_MARGIN  = 4.0    # above u_slice0
 MACRO_CLEAR   = 0.5    # SRAM to slice or outline
 BANK_GAP      = 8.0    # pin-access gap shared by two prior banks
 BANK_START    = 40.0   # first prior bank, east of the bend
-BUMP_PITCH    = 50.0
+BUMP_PITCH    = 50.0   # VDD and VSS bumps in a checkerboard
 PIN_INSET     = 0.5    # pin range kept clear of a slice corner
 NOTCH_CLEAR   = 1.0    # rows stop short of the notch edges
-
 
 
 def macro_size(lef_path, name):
@@ -32,8 +31,14 @@ def macro_size(lef_path, name):
     return float(found.group(1)), float(found.group(2))
 
 
+def tcl_number(value):
+    if isinstance(value, float):
+        return f"{value:.4f}".rstrip("0").rstrip(".")
+    return str(value)
+
+
 def tcl_list(values):
-    return "{" + " ".join(f"{v:g}" if isinstance(v, float) else str(v) for v in values) + "}"
+    return "{" + " ".join(tcl_number(value) for value in values) + "}"
 
 
 def main():
@@ -104,7 +109,7 @@ def main():
         raise SystemExit("floorplan.py: the prior banks do not fit the east part")
     banks = []
     x = notch_x + BANK_START
-    for pair in range(2):
+    for _ in range(2):
         first = x
         second = first + bank_width + BANK_GAP
         banks.append((first, bank_y, "MY"))
@@ -149,9 +154,6 @@ def main():
         f"set die_outline {tcl_list(outline)}",
         f"set core_outline {tcl_list(core)}",
         f"set notch {tcl_list([notch_x, notch_y, width, height])}",
-        f"set hub_west {tcl_list([0.0, hub_bottom, notch_x, hub_top])}",
-        f"set hub_east {tcl_list([notch_x, hub_bottom, width, notch_y])}",
-        f"set channel {tcl_list([0.0, channel_bottom, notch_x, far_y])}",
         "set slice_sites [dict create]",
     ]
     for name, site in slices.items():

@@ -21,8 +21,8 @@ source $::env(KIT_TRACKS)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Nothing of the top may lie over the CPU cluster in the notch: every routing
-# layer is obstructed there, for signals and supplies alike.
+# Every routing layer is obstructed over the notch, so that no wire or strap
+# of the top lies over the CPU cluster.
 lassign [lmap value $notch { expr {round($value * $micron)} }] notch_x0 notch_y0 notch_x1 notch_y1
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {

@@ -18,7 +18,6 @@ set queue_master          fakeregfile_64x64
 # macro grid without a via up.
 set tap_master            TAPCELL_ASAP7_75t_R
 set tap_distance          25
-set tap_reach             30
 set macro_row_halo        2.0
 
 # -----------------------------------------------------------------------------
