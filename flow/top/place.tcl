@@ -36,6 +36,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# The long wires that timing repair buffers anew can break the slew limit.
+repair_design
 write_db $results/3_2_repair.odb
 
 # -----------------------------------------------------------------------------
