@@ -110,7 +110,18 @@ module fill_router
     assign fill_request = filling & allocated & head_valid & (~head_first | first_pending);
     assign pop          = discard | fill_accept;
 
-    assign allocate       = filling & ~allocated & slot_free[group_slot];
+    logic                                 group_slot_free;
+
+    always_comb begin
+        group_slot_free = 1'b0;
+        for (int s = 0; s < GROUP_SLOTS; s++) begin
+            if (32'(group_slot) == s) begin
+                group_slot_free = slot_free[s];
+            end
+        end
+    end
+
+    assign allocate       = filling & ~allocated & group_slot_free;
     assign allocate_slot  = group_slot;
     assign allocate_group = group;
 

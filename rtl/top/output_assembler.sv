@@ -106,7 +106,18 @@ module output_assembler
     // result straight on
     assign store_empty = (store_count == '0);
     assign next_valid  = ~store_empty | result_loaded;
-    assign next_beat   = store_empty ? result_beat : store[store_read];
+    logic [129:0]                         store_head;
+
+    always_comb begin
+        store_head = '0;
+        for (int e = 0; e < STORE_DEPTH; e++) begin
+            if (32'(store_read) == e) begin
+                store_head = store[e];
+            end
+        end
+    end
+
+    assign next_beat   = store_empty ? result_beat : store_head;
 
     always_ff @(posedge clock) begin
         if (result_loaded) begin
