@@ -13,7 +13,10 @@ module bank_scheduler
     input  logic                               cell_valid,
     output logic                               cell_ready,
     input  logic [2:0][BANKS-1:0]              cell_request,
+    // Level 1 and 2 words carry constant top bits, which are not stored
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [2:0][3:0][7:0]               cell_address,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [2:0][3:0][7:0]               cell_weight,
     input  logic [15:0]                        cell_groups,
     input  logic                               cell_advance,
@@ -66,7 +69,9 @@ module bank_scheduler
 
     logic [SLOTS-1:0]                     slot_valid;
     logic [SLOTS-1:0][2:0][BANKS-1:0]     slot_pending;
-    logic [SLOTS-1:0][2:0][3:0][7:0]      slot_address;
+    logic [SLOTS-1:0][3:0][7:0]           slot_word0;
+    logic [SLOTS-1:0][3:0][5:0]           slot_word1;
+    logic [SLOTS-1:0][3:0][3:0]           slot_word2;
     logic [SLOTS-1:0][2:0][3:0][7:0]      slot_weight;
     logic [SLOTS-1:0]                     slot_advance;
     logic [SLOTS-1:0]                     slot_frame_start;
@@ -181,11 +186,20 @@ module bank_scheduler
                     pick_slot_number[b] = pick_slot_number[b] | POINTER_BITS'(head + POINTER_BITS'(a));
                 end
             end
+            // Level 1 and 2 words carry their constant top bits here
             for (int i = 0; i < SLOTS; i++) begin
+                if (pick_slot[b][i] & first_level[i][b][0]) begin
+                    bank_address[b] = bank_address[b] | slot_word0[i][b % 4];
+                end
+                if (pick_slot[b][i] & first_level[i][b][1]) begin
+                    bank_address[b] = bank_address[b] | {2'b11, slot_word1[i][b % 4]};
+                end
+                if (pick_slot[b][i] & first_level[i][b][2]) begin
+                    bank_address[b] = bank_address[b] | {4'b1111, slot_word2[i][b % 4]};
+                end
                 for (int l = 0; l < 3; l++) begin
                     if (pick_slot[b][i] & first_level[i][b][l]) begin
-                        bank_address[b] = bank_address[b] | slot_address[i][l][b % 4];
-                        bank_weight[b]  = bank_weight[b] | slot_weight[i][l][b % 4];
+                        bank_weight[b] = bank_weight[b] | slot_weight[i][l][b % 4];
                     end
                 end
             end
@@ -300,7 +314,11 @@ module bank_scheduler
                 slot_pending[i] <= remaining[i];
             end else if (tail == POINTER_BITS'(i)) begin
                 slot_pending[i]     <= cell_request;
-                slot_address[i]     <= cell_address;
+                for (int q = 0; q < 4; q++) begin
+                    slot_word0[i][q] <= cell_address[0][q];
+                    slot_word1[i][q] <= cell_address[1][q][5:0];
+                    slot_word2[i][q] <= cell_address[2][q][3:0];
+                end
                 slot_weight[i]      <= cell_weight;
                 slot_advance[i]     <= cell_advance;
                 slot_frame_start[i] <= cell_frame_start;

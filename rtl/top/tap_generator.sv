@@ -214,6 +214,20 @@ module tap_generator
         end
     end
 
+    // Level 1 and 2 words lie at 192 and 240 and up, so their top bits are
+    // constant and are not registered
+    logic [3:0][7:0]           out_word0;
+    logic [3:0][5:0]           out_word1;
+    logic [3:0][3:0]           out_word2;
+
+    always_comb begin
+        for (int q = 0; q < 4; q++) begin
+            out_address[0][q] = out_word0[q];
+            out_address[1][q] = {2'b11, out_word1[q]};
+            out_address[2][q] = {4'b1111, out_word2[q]};
+        end
+    end
+
     assign point_ready = ~out_valid | out_ready;
 
     always_ff @(posedge clock) begin
@@ -227,7 +241,11 @@ module tap_generator
     always_ff @(posedge clock) begin
         if (point_take) begin
             out_request     <= record_request;
-            out_address     <= record_address;
+            for (int q = 0; q < 4; q++) begin
+                out_word0[q] <= record_address[0][q];
+                out_word1[q] <= record_address[1][q][5:0];
+                out_word2[q] <= record_address[2][q][3:0];
+            end
             out_weight      <= record_weight;
             out_groups      <= record_groups;
             out_advance     <= point_advance;
