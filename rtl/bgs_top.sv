@@ -601,7 +601,6 @@ module bgs_top
         .clock                 (core_clock),
         .reset_n               (core_reset_n),
         .port_enable           (core_port_enable),
-        .retire_valid          (bus_control[0].retire_valid),
         .retire_error          (retire_error),
         .retire_frame_start    (bus_payload[0].retire_frame_start),
         .result_valid          (result_valid),

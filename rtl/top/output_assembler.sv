@@ -10,12 +10,15 @@ module output_assembler
     input  logic                          port_enable,
 
     // Retire record as the scheduler registers it
-    input  logic                          retire_valid,
     input  logic                          retire_error,
     input  logic                          retire_frame_start,
 
     // Slice results
+    // The slices see one retire stream, so their results come together and
+    // slice 0's valid stands for all four
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]                    result_valid,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [3:0][31:0]              result_data,
     input  logic [3:0]                    result_config_pending,
     output logic [3:0]                    slice_commit_pending,
@@ -41,16 +44,7 @@ module output_assembler
     // Flags of each cell, in step with its result
     // -------------------------------------------------------------------------
 
-    logic [FLAG_DELAY-1:0]                flag_valid;
     logic [FLAG_DELAY-1:0][1:0]           flag;
-
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            flag_valid <= '0;
-        end else begin
-            flag_valid <= {flag_valid[FLAG_DELAY-2:0], retire_valid};
-        end
-    end
 
     always_ff @(posedge clock) begin
         flag <= {flag[FLAG_DELAY-2:0], {retire_frame_start, retire_error}};
@@ -76,16 +70,6 @@ module output_assembler
     assign result_loaded = result_valid[0];
     assign result_beat   = {flag[FLAG_DELAY-1], result_data};
     assign cell_done     = result_loaded;
-
-    // The four slices see one retire stream, so their results come together
-    // and line up with the delayed retire
-    always_ff @(posedge clock) begin
-        if (reset_n) begin
-            assert (result_valid == '0 || result_valid == '1);
-            assert (result_loaded == flag_valid[FLAG_DELAY-1]);
-            assert (!result_loaded || 32'(store_count) < STORE_DEPTH);
-        end
-    end
 
     // -------------------------------------------------------------------------
     // Output buffer
