@@ -175,3 +175,4 @@ include flow/top/top.mk
 
 clean-slice:
 	rm -rf $(SLICE)
+-include scripts/checks.mk
