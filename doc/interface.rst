@@ -23,8 +23,8 @@ The sizes below are fixed by the package ``bgs_pkg``. ``LANES`` is the default o
    =================  =======  ===================================================
    Name               Value    Meaning
    =================  =======  ===================================================
-   ``LANES``          24       MAC lanes in each slice
-   ``LANE_GROUPS``    6        ``LANES/4``: taps granted per cycle
+   ``LANES``          28       MAC lanes in each slice
+   ``LANE_GROUPS``    7        ``LANES/4``: taps granted per cycle
    ``BANKS``          8        tile banks in each slice, 256 words of 32 bits
    ``SLOTS``          4        samples in the scheduler window
    ``GROUP_SLOTS``    12       row-group slots in the tile ring

@@ -16,7 +16,7 @@ The design has two levels. The top, ``bgs_top``, holds the address path, the ban
 1.1 Throughput and latency
 --------------------------
 
-A slice serves ``LANES/4`` taps a cycle, so a cell takes ``48/LANES`` cycles when the banks allow it. With f fill words a cell, the banks bind at ``(12 + f)/8`` cycles a cell. A walk of one level-0 pixel a cell needs f = 168/128 = 1.31 words, which gives 1.66 cycles. ``LANES`` is 24, so the lanes bind at 2.0 cycles a cell with 17% of bank slots left for fills. At 32 lanes the fills would cost throughput, so ``LANES`` is kept between 16 and 28.
+A slice serves ``LANES/4`` taps a cycle, so a cell takes ``48/LANES`` cycles when the banks allow it. With f fill words a cell, the banks bind at ``(12 + f)/8`` cycles a cell. A walk of one level-0 pixel a cell needs f = 168/128 = 1.31 words, which gives 1.66 cycles. At 32 lanes the fills would cost throughput, so ``LANES`` is kept between 16 and 28. The first synthesis set it to 28, the multiple of four whose slice comes nearest 25,000 cells (25,187 against 23,418 at 24). The lanes then bind at 48/28 = 1.71 cycles a cell, so the banks are 97% busy at that rate with f = 1.31, and the scheduler's window must keep them busy to reach it.
 
 The requirement is that an offset beat leaves fused within 28 cycles when its banks are free. The nominal pipeline below reaches the fused beat in cycle 20, which leaves 8 cycles for register stages that placement may ask for on the broadcast or result paths.
 
@@ -30,7 +30,7 @@ The requirement is that an offset beat leaves fused within 28 cycles when its ba
    Raster position and per-level coordinates                   ``raster_walker``       top      4
    Twelve tap records and the window check                     ``tap_generator``       top      5 to 6
    Entry into the four-sample window                           ``bank_scheduler``      top      7
-   Grants, six taps a cycle                                    ``bank_scheduler``      top      8 to 9
+   Grants, seven taps a cycle                                  ``bank_scheduler``      top      8 to 9
    Grant bus registered at the slice boundary                  ``bank_array``          slice    10
    Bank read, data registered                                  ``bank_array``          slice    11 to 12
    Crossbar to lane groups, registered                         ``tap_crossbar``        slice    13
@@ -45,7 +45,7 @@ The measured latency is the figure ``latency_cycles`` of the testbench's latency
 2 Units
 =======
 
-The estimates below add up to the requirement's figures, 16,000 cells in the top and 25,000 in each slice. The first synthesis replaces them, and its counts by unit are recorded with the run that made them.
+The estimates below add up to the requirement's figures, 16,000 cells in the top and 25,000 in each slice, with the 24 lanes first planned. The first synthesis replaces them, and its counts by unit are recorded with the run that made them.
 
 .. table:: Units and estimated cell counts
 
@@ -60,10 +60,10 @@ The estimates below add up to the requirement's figures, 16,000 cells in the top
    ``raster_walker``, ``offset_queue``  top  raster walk, offset stream and queue                                1,600
    ``ring_node``, ``top_config``     top    register ring node and configuration commit                         1,000
    reset, clock and test logic       top    reset control, clock muxes, boundary and broadcast registers         400
-   ``mac_lane`` (24)                 slice  INT8 feature times 8-bit tap weight                                 7,000
+   ``mac_lane`` (28)                 slice  INT8 feature times 8-bit tap weight                                 7,000
    ``slot_accumulator``              slice  four slots by four channels, masked adder per slot                  5,000
    ``prior_gate``                    slice  1x1 convolution of the prior, sigmoid table, gate product           5,000
-   ``tap_crossbar``                  slice  eight bank words to six lane groups                                 2,500
+   ``tap_crossbar``                  slice  eight bank words to seven lane groups                               2,500
    ``bank_array``                    slice  eight bank wrappers, address and enable registers, read registers   2,000
    ``ring_node``, ``slice_config``   slice  slice ring node, weights, bias and table                            1,500
    boundary registers and control    slice  grant, retire and result registers, clock gates                     2,000

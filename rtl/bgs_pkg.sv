@@ -5,7 +5,7 @@
 package bgs_pkg;
 
     // Sizes
-    localparam int LANES       = 24;
+    localparam int LANES       = 28;
     localparam int LANE_GROUPS = LANES / 4;
     localparam int BANKS       = 8;
     localparam int SLOTS       = 4;
