@@ -22,6 +22,23 @@ source $flow/common/report_timing.tcl
 global_placement -timing_driven -density $place_density -skip_io -random_seed 1
 source $flow/top/pins.tcl
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
+
+# -----------------------------------------------------------------------------
+# Scan chains by location
+# -----------------------------------------------------------------------------
+source $flow/common/scan_stitch.tcl
+
+# A chain that ended on a synchronizer's first stage would carry that stage
+# straight to a scan port, where it could go metastable in function.
+set chain_list [open $results/scan_chains.txt]
+foreach line [split [read $chain_list] "\n"] {
+    if {[string match "#*" $line] || $line eq ""} continue
+    if {[string match "*first_stage*" [lindex $line end]]} {
+        error "place.tcl: chain [lindex $line 0] ends on the synchronizer stage [lindex $line end]"
+    }
+}
+close $chain_list
+
 estimate_parasitics -placement
 report_timing_summary $reports/3_1_global
 

@@ -21,10 +21,13 @@ QUEUE_LIB     := $(KIT_LIB)/$(QUEUE_NAME).lib
 
 TOP_MACRO_LEFS := $(BANK_LEF) $(QUEUE_LEF) $(SLICE_VIEWS)/bgs_slice.lef
 TOP_MACRO_LIBS := $(BANK_LIB) $(QUEUE_LIB) $(SLICE_VIEWS)/bgs_slice_slow.lib
+TOP_MACRO_LIBS_FAST := $(BANK_LIB) $(QUEUE_LIB) $(SLICE_VIEWS)/bgs_slice_fast.lib
 
+# Steps from the clock tree on time SS and FF in one session (FLOW_CORNER=both).
 top_env = FLOW_DIR=flow FLOW_RESULTS=$(TOP) FLOW_REPORTS=$(TOP_REPORTS) \
           FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC) FLOW_CORNER=slow \
-          MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)'
+          MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
+          MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)'
 
 TOP_FLOW      := flow/common/kit.mk flow/common/views.tcl flow/common/layout_setup.tcl \
                  flow/common/report_timing.tcl tools/tools.mk $(LAYOUT_HOOKS) flow/top/settings.tcl
@@ -64,9 +67,10 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(call stamp,top,floorplan)
 	$(top_env) $(call layout,flow/top/floorplan.tcl,$(TOP_LOGS)/2_floorplan.log)
 
 # -----------------------------------------------------------------------------
-# 3 Placement: global, then repair at SS and detailed placement
+# 3 Placement: global, scan chains, then repair at SS and detailed placement
 # -----------------------------------------------------------------------------
-$(eval $(call hashed,top,place,$(call stamp,top,floorplan) flow/top/place.tcl,$(LAYOUT_VERSION) $(THREADS)))
+$(eval $(call hashed,top,place,$(call stamp,top,floorplan) flow/top/place.tcl flow/common/scan_stitch.tcl,\
+    $(LAYOUT_VERSION) $(THREADS)))
 
 place-top: $(TOP)/3_place.odb
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(call stamp,top,place) | $(TOP)/2_floorplan.odb
