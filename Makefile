@@ -15,7 +15,7 @@ include tools/tools.mk
 export THREADS KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SLOW KIT_LIBS_FAST KIT_RC KIT_TRACKS KIT_DONT_USE
 
 .PHONY: all model slice slice-synth slice-floorplan slice-place slice-abstract slice-image \
-        check-floorplan check-floorplan-fails ci-flow ci-eqcheck clean-slice FORCE
+        check-floorplan check-floorplan-fails ci-flow ci-equivalence clean-slice FORCE
 .DELETE_ON_ERROR:
 
 all: slice-abstract
@@ -160,7 +160,7 @@ ci-flow: $(SLICE)/3_1_global.odb
 	    grep 'CI CHECK' $(SLICE_LOGS)/ci_checks_$$mode.log; \
 	done
 
-ci-eqcheck: $(SLICE)/3_1_global.v
+ci-equivalence: $(SLICE)/3_1_global.v
 	@echo '== slice: equivalence of the placed netlist with the RTL'
 	@$(call prove_equal,bgs_slice,$(SLICE_RTL),$(SLICE)/3_1_global.v,$(SLICE)/equivalence,$(SLICE)/1_synth_stages,\
 	    clk ring_clk scan_clk,scan_out)
@@ -172,6 +172,7 @@ model:
 	$(MAKE) -C model/murphi model
 
 include flow/top/top.mk
+-include scripts/checks.mk
 
 clean-slice:
 	rm -rf $(SLICE)
