@@ -176,4 +176,3 @@ include flow/top/top.mk
 
 clean-slice:
 	rm -rf $(SLICE)
--include scripts/checks.mk
