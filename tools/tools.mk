@@ -31,6 +31,7 @@ synthesize = \
 LAYOUT         := laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null)
 LAYOUT_HOOKS   := $(TOOLS_DIR)layout_hooks.tcl
+LAYOUT_HOOKS_TOP := $(TOOLS_DIR)layout_hooks_top.tcl
 export LAYOUT_HOOKS
 
 # $(call layout,SCRIPT,LOG)
