@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : Ratsnake-BGS build from RTL to placed partitions
+# Makefile : Ratsnake-BGS build from RTL to routed partitions
 # =============================================================================
 # Every stage is redone when the content of its inputs changes: each stage
 # depends on a stamp that holds the checksums of its inputs, and a stamp is
@@ -12,9 +12,11 @@ BUILD   := build
 include flow/common/kit.mk
 include tools/tools.mk
 
-export THREADS KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SLOW KIT_LIBS_FAST KIT_RC KIT_TRACKS KIT_DONT_USE
+export THREADS KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SLOW KIT_LIBS_TYPICAL KIT_LIBS_FAST KIT_RC \
+       KIT_RCX_RULES KIT_TRACKS KIT_DONT_USE
 
-.PHONY: all model slice slice-synth slice-floorplan slice-place slice-abstract slice-image \
+.PHONY: all model slice slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route \
+        slice-final slice-gds slice-abstract slice-image slice-signoff slice-signoff-timing \
         check-floorplan check-floorplan-fails ci-flow ci-equivalence clean-slice FORCE
 .DELETE_ON_ERROR:
 
@@ -46,6 +48,10 @@ SLICE_RTL     := rtl/bgs_pkg.sv \
                  rtl/common/bgs_clock_mux.sv rtl/common/bgs_sram_256x32.sv \
                  rtl/ring/ring_node.sv $(sort $(wildcard rtl/slice/*.sv)) rtl/bgs_slice.sv
 
+# Pictures and the GDS need open tools, since the layout tool draws nothing.
+OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
+
 MACRO_LEFS    := $(BANK_LEF)
 MACRO_LIBS    := $(BANK_LIB)
 export MACRO_LEFS MACRO_LIBS
@@ -53,10 +59,15 @@ export MACRO_LEFS MACRO_LIBS
 slice_env = FLOW_DIR=flow FLOW_RESULTS=$(SLICE) FLOW_REPORTS=$(SLICE_REPORTS) \
             FLOW_NETLIST=$(SLICE)/1_synth.v FLOW_SDC=$(SLICE_SDC) FLOW_CORNER=slow
 
+# From the clock trees on, func and shift are timed together at SS and FF.
+# Capture differs from func only in test_mode, which the slice does not read.
+SLICE_MODES := func shift
+slice_modes_env = $(slice_env) FLOW_MODES='$(SLICE_MODES)'
+
 FLOW_COMMON   := flow/common/kit.mk flow/common/views.tcl flow/common/layout_setup.tcl \
                  flow/common/report_timing.tcl tools/tools.mk $(LAYOUT_HOOKS) flow/slice/settings.tcl
 
-slice: $(SLICE)/3_place.odb
+slice: $(SLICE)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # 1 Synthesis
@@ -103,16 +114,73 @@ $(SLICE)/3_place.odb $(SLICE)/3_place.def &: $(call stamp,slice,place) | $(SLICE
 	@cat $(SLICE_REPORTS)/3_place.summary.txt
 
 # -----------------------------------------------------------------------------
-# Hand-off views: LEF and one Liberty view per corner
+# 4 Clock trees, then repair at SS and FF
 # -----------------------------------------------------------------------------
-# Each corner is written in a session of its own.
+$(eval $(call hashed,slice,cts,$(call stamp,slice,place) flow/slice/cts.tcl,$(LAYOUT_VERSION) $(THREADS) $(SLICE_MODES)))
+
+slice-cts: $(SLICE)/4_cts.odb
+$(SLICE)/4_cts.odb $(SLICE)/4_cts.def &: $(call stamp,slice,cts) | $(SLICE)/3_place.odb
+	@echo '== slice: clock trees and repair'
+	@$(slice_modes_env) $(call layout,flow/slice/cts.tcl,$(SLICE_LOGS)/4_cts.log)
+	@cat $(SLICE_REPORTS)/4_cts.summary.txt $(SLICE_REPORTS)/4_cts.clocks.txt
+
+# -----------------------------------------------------------------------------
+# 5 Routing: global routes and repair on them, then detailed routes
+# -----------------------------------------------------------------------------
+# Layout ideas are judged at global route; the detailed routes start only
+# from a global route without overflow.
+$(eval $(call hashed,slice,groute,$(call stamp,slice,cts) flow/slice/global_route.tcl,$(LAYOUT_VERSION) $(THREADS)))
+$(eval $(call hashed,slice,route,$(call stamp,slice,groute) flow/slice/route.tcl,$(LAYOUT_VERSION) $(THREADS)))
+
+slice-groute: $(SLICE)/5_1_grt.odb
+$(SLICE)/5_1_grt.odb &: $(call stamp,slice,groute) | $(SLICE)/4_cts.odb
+	@echo '== slice: global routes'
+	@$(slice_modes_env) $(call layout,flow/slice/global_route.tcl,$(SLICE_LOGS)/5_1_grt.log)
+	@awk '/^Total / { horizontal = $$5; vertical = $$7; total = $$9 } \
+	    END { printf "overflow     %s (horizontal %s, vertical %s)\n", total, horizontal, vertical }' \
+	    $(SLICE_LOGS)/5_1_grt.log >> $(SLICE_REPORTS)/5_1_grt.summary.txt
+	@cat $(SLICE_REPORTS)/5_1_grt.summary.txt $(SLICE_REPORTS)/5_1_grt.clocks.txt
+
+slice-route: $(SLICE)/5_route.odb
+$(SLICE)/5_route.odb $(SLICE)/5_route.def &: $(call stamp,slice,route) | $(SLICE)/5_1_grt.odb
+	@echo '== slice: detailed routes'
+	@$(slice_modes_env) $(call layout,flow/slice/route.tcl,$(SLICE_LOGS)/5_route.log)
+	@cat $(SLICE_REPORTS)/5_route.summary.txt
+
+# -----------------------------------------------------------------------------
+# 6 Fill, extraction, final reports and GDS
+# -----------------------------------------------------------------------------
+$(eval $(call hashed,slice,final,$(call stamp,slice,route) flow/slice/final.tcl,$(LAYOUT_VERSION) $(THREADS)))
+
+slice-final: $(SLICE)/6_final.odb
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(call stamp,slice,final) | $(SLICE)/5_route.odb
+	@echo '== slice: fill and final timing'
+	@$(slice_modes_env) $(call layout,flow/slice/final.tcl,$(SLICE_LOGS)/6_final.log)
+	@cat $(SLICE_REPORTS)/6_final.summary.txt $(SLICE_REPORTS)/6_final.clocks.txt
+
+# The banks have no GDS and stay black boxes, drawn as their LEF pins.
+slice-gds: $(SLICE)/6_final.gds
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def flow/common/stream_gds.py
+	@echo '== slice: GDS'
+	@$(KLAYOUT) -b -r flow/common/stream_gds.py -rd routed=$(SLICE)/6_final.def -rd top=bgs_slice \
+	    -rd gds='$(KIT_CELL_GDS)' -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEFS)' \
+	    -rd layers=$(KIT_LAYERS) -rd empty='$(BANK_NAME)' -rd out=$@ > $(SLICE_LOGS)/6_gds.log 2>&1 \
+	    || { tail -n 20 $(SLICE_LOGS)/6_gds.log; exit 1; }
+	@tail -n 3 $(SLICE_LOGS)/6_gds.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views: LEF, and Liberty per corner from the routed slice
+# -----------------------------------------------------------------------------
+# Each corner is written in a session of its own, with the corner's own
+# parasitics.
 SLICE_ABSTRACT := $(SLICE)/abstract
+SLICE_CORNERS  := slow typical fast
 
-slice-abstract: $(SLICE_ABSTRACT)/bgs_slice.lef $(SLICE_ABSTRACT)/bgs_slice_slow.lib $(SLICE_ABSTRACT)/bgs_slice_fast.lib
+slice-abstract: $(SLICE_ABSTRACT)/bgs_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/bgs_slice_$(corner).lib)
 
-$(eval $(call hashed,slice,abstract,$(call stamp,slice,place) flow/slice/abstract.tcl,$(LAYOUT_VERSION)))
+$(eval $(call hashed,slice,abstract,$(call stamp,slice,final) flow/slice/abstract.tcl,$(LAYOUT_VERSION)))
 
-$(SLICE_ABSTRACT)/bgs_slice_%.lib: $(call stamp,slice,abstract) | $(SLICE)/3_place.odb
+$(SLICE_ABSTRACT)/bgs_slice_%.lib: $(call stamp,slice,abstract) | $(SLICE)/6_final.odb
 	@mkdir -p $(SLICE_ABSTRACT)
 	@echo '== slice: $* view'
 	@$(slice_env) FLOW_CORNER=$* $(call layout,flow/slice/abstract.tcl,$(SLICE_LOGS)/abstract_$*.log)
@@ -120,16 +188,32 @@ $(SLICE_ABSTRACT)/bgs_slice_%.lib: $(call stamp,slice,abstract) | $(SLICE)/3_pla
 $(SLICE_ABSTRACT)/bgs_slice.lef: $(SLICE_ABSTRACT)/bgs_slice_slow.lib
 
 # -----------------------------------------------------------------------------
-# Picture of the placed slice
+# Picture of the routed slice
 # -----------------------------------------------------------------------------
-# Pictures need a renderer, which the layout tool lacks.
-OPENROAD ?= openroad
-
-slice-image: $(SLICE_REPORTS)/slice_place.png
-$(SLICE_REPORTS)/slice_place.png: $(SLICE)/3_place.def flow/slice/image.tcl
-	@IMAGE_DEF=$(SLICE)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+# The picture in doc/images is this one in 16 colours, to stay small.
+slice-image: $(SLICE_REPORTS)/bgs_slice.png
+$(SLICE_REPORTS)/bgs_slice.png: $(SLICE)/6_final.def flow/slice/image.tcl
+	@IMAGE_DEF=$(SLICE)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/slice/image.tcl > $(SLICE_LOGS)/image.log 2>&1 \
 	    || { tail -n 20 $(SLICE_LOGS)/image.log; exit 1; }
+
+doc/images/bgs_slice.png: $(SLICE_REPORTS)/bgs_slice.png
+	@mkdir -p $(@D)
+	convert $< -colors 16 $@
+
+# -----------------------------------------------------------------------------
+# Sign-off of the slice
+# -----------------------------------------------------------------------------
+# A whole run takes most of the machine: only one may run at a time.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+slice-signoff-timing: $(SLICE)/6_final.gds
+	signoff run signoff/bgs_slice.toml --only slack,electrical --out $(SIGNOFF_OUT)/slice_timing
+
+slice-signoff: $(SLICE)/6_final.gds slice-abstract
+	@if pgrep -af 'signoff run' | grep -v -e --only -e --early -e pgrep; then \
+	    echo 'slice-signoff: another whole sign-off run is going'; exit 1; fi
+	signoff run signoff/bgs_slice.toml --out $(SIGNOFF_OUT)/slice_full
 
 # =============================================================================
 # Checks

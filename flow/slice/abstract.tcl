@@ -12,11 +12,22 @@ set views    $results/abstract
 source $flow/slice/settings.tcl
 source $flow/common/views.tcl
 
-read_db $results/3_place.odb
+read_db $results/6_final.odb
 set ::port_drivers 0
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $::env(KIT_RC)
-estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Shift clock beside the core and ring clocks
+# -----------------------------------------------------------------------------
+# The top times its shift mode through this same view, so scan_clk is made
+# live too, with the period that the constraints give it, and every port
+# gets arcs to each clock that reaches its registers.
+unset_case_analysis [get_ports {scan_en scan_clk}]
+create_clock -name scan_clk -period $::shift_period [get_ports scan_clk]
+set_propagated_clock [all_clocks]
+
+read_spef $results/6_final.spef
 
 # The model must not carry the source latency of the clocks.
 set_clock_latency -source 0 [all_clocks]

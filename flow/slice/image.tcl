@@ -1,5 +1,5 @@
 # =============================================================================
-# image.tcl : picture of the placed slice
+# image.tcl : picture of the routed slice
 # =============================================================================
 
 read_lef $::env(KIT_TECH_LEF)
@@ -8,8 +8,10 @@ foreach lef [concat $::env(KIT_CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells, banks, pins and the M6 straps; rails and taps stay out.
-save_image -width 1400 \
+# Cells, banks, pins and the clock trees' wires; signal and supply wires,
+# fillers and taps stay out.
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \

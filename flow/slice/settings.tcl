@@ -64,3 +64,37 @@ set scan_column           7.0
 # -----------------------------------------------------------------------------
 set place_density         0.62
 set setup_margin          0
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the trees' trunks run. A bank's
+# clock gate drives the bank's 25 fF clock pin alone, which an x1 gate does
+# with a 200 ps edge at SS.
+set clock_wire_layer      M5
+set clock_max_skew        30
+set bank_clock_gate       ICGx4_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Repair after the trees
+# -----------------------------------------------------------------------------
+# Hold is repaired this far past the constraints' 8 ps, which flat timing of
+# the top takes back.
+set tree_setup_margin     10
+set hold_margin           5
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# A quarter of every layer's tracks is kept back in global routing for the
+# detailed router's access to pins and vias.
+set route_adjustment      0.25
+set route_setup_margin    5
+set route_iterations      64
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+# Each threshold flavour has fillers of its own, so that implants stay whole
+# beside its cells.
+set filler_masters        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
