@@ -29,6 +29,71 @@ sdc  = ["constraints/bgs_slice.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Register to register paths with the top share a core cycle, a ring cycle or
+# a shift cycle with it. The minimum is the fast corner's clock to output of
+# the top's register.
+
+# grant, fill, retire and result, and the chains' ends, which carry nothing
+# while scan_en is low
+[[timing.port]]
+name      = ["grant_*", "fill_*", "retire_*", "result_*", "rst_n", "scan_in*", "scan_out*"]
+modes     = ["func", "capture"]
+input_ns  = [0.04, 0.47]
+output_ns = [0.04, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# register ring
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes     = ["func", "capture"]
+input_ns  = [0.04, 4.0]
+output_ns = [0.04, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# every port against this slice's shift phase
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.04, 2.0]
+output_ns = [0.04, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement, so the RTL drives scan_out low"
+
+# -----------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request"]
+modes  = ["func", "capture"]
+reason = "commit request from the ring domain, two flip-flops into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.acknowledge"]
+modes  = ["func", "capture"]
+reason = "commit acknowledge from the core domain, two flip-flops into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.weight_shadow", "u_config.bias_shadow", "u_config.table_shadow"]
+modes  = ["func", "capture"]
+reason = "shadow registers are written only while no commit is requested, and are copied into the active registers on a commit that the synchronized request enables"
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]

@@ -2,11 +2,12 @@
 # scan_stitch.tcl : stitch the scan flops into chains by location
 # =============================================================================
 # Needs placed scan flops and ports scan_in[k], scan_out[k]. The flops are
-# grouped by the clock root that reaches them (a clock mux or a port), the
-# smaller group first, so that a chain changes clock tree at most once. Each
-# group is walked in a snake over columns from west to east, and the walk is
-# cut into scan_chains chains of equal length. SDFH has only QN, so every
-# flop inverts the shifted bit; the chain list says how many times.
+# grouped by the clock root that reaches them (a clock mux or a port), and
+# each group is walked in a snake over columns from west to east. Every chain
+# takes an equal share of each group's walk, the smaller groups first, so
+# that every chain ends in the largest group: outside shift, scan_out is then
+# timed against the same clock as the ports beside it. SDFH has only QN, so
+# every flop inverts the shifted bit; the chain list says how many times.
 
 proc clock_root {iterm} {
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -53,27 +54,38 @@ set by_size {}
 dict for {root members} $groups {
     lappend by_size [list [llength $members] $root]
 }
-set order {}
+set walks {}
 foreach entry [lsort -integer -index 0 $by_size] {
     set root [lindex $entry 1]
     set members [lsort -integer -index 1 [dict get $groups $root]]
     set members [lsort -integer -index 0 $members]
     puts "scan_stitch: [llength $members] flops behind $root"
-    foreach member $members {
-        lappend order [lindex $member 3]
-    }
+    lappend walks [lmap member $members { lindex $member 3 }]
 }
 
 # -----------------------------------------------------------------------------
 # Chains
 # -----------------------------------------------------------------------------
+set order {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length 0
+    foreach walk $walks {
+        set first [expr {$chain * [llength $walk] / $scan_chains}]
+        set last  [expr {($chain + 1) * [llength $walk] / $scan_chains - 1}]
+        lappend order {*}[lrange $walk $first $last]
+        incr length [expr {$last - $first + 1}]
+    }
+    lappend lengths $length
+}
+
 set flops [llength $order]
 set ties {}
 set chain_list [open $results/scan_chains.txt w]
 puts $chain_list "# chain flops inversions: then the flops from scan_in to scan_out"
+set first 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $flops / $scan_chains}]
-    set last  [expr {($chain + 1) * $flops / $scan_chains - 1}]
+    set last  [expr {$first + [lindex $lengths $chain] - 1}]
     set input  [$block findBTerm "scan_in\[$chain\]"]
     set output [$block findBTerm "scan_out\[$chain\]"]
     if {$input eq "NULL" || $output eq "NULL"} {
@@ -118,6 +130,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $output connect $previous
     }
     puts $chain_list "$chain [llength $names] [llength $names] [join $names { }]"
+    set first [expr {$last + 1}]
 }
 close $chain_list
 
@@ -136,4 +149,4 @@ foreach net [lsort -unique $ties] {
     }
     odb::dbNet_destroy $net
 }
-puts "scan_stitch: $flops flops in $scan_chains chains of [expr {$flops / $scan_chains}] to [expr {($flops + $scan_chains - 1) / $scan_chains}]"
+puts "scan_stitch: $flops flops in $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
