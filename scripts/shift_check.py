@@ -1,0 +1,174 @@
+#!/usr/bin/env python3
+# =============================================================================
+# shift_check.py : chain lengths and contents from the shift simulation
+# =============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+TOP_CHAINS = 8
+SLICE_CHAINS = 10
+SLICES = 4
+
+
+def fail(message):
+    sys.exit(f"shift-sim: FAIL {message}")
+
+
+def design_chain_count(package):
+    found = re.search(r"SCAN_CHAINS\s*=\s*(\d+)", Path(package).read_text())
+    if not found:
+        fail(f"no SCAN_CHAINS in {package}")
+    return int(found.group(1))
+
+
+def read_chain_list(path):
+    # one line a chain: index, flops, inversions, then the flop names
+    chains = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) < 3 or not all(field.isdigit() for field in fields[:3]):
+            fail(f"{path}:{number}: unparsed line")
+        index, flops, inversions = (int(field) for field in fields[:3])
+        if len(fields) - 3 != flops:
+            fail(f"{path}:{number}: chain {index} lists {len(fields) - 3} flops, not {flops}")
+        chains[index] = (flops, inversions)
+    return chains
+
+
+def expected_chains(top_list, slice_list):
+    top = read_chain_list(top_list)
+    slice_chains = read_chain_list(slice_list)
+    expected = {}
+    for index, value in top.items():
+        expected[index] = value
+    for slice_index in range(SLICES):
+        for index, value in slice_chains.items():
+            expected[TOP_CHAINS + SLICE_CHAINS * slice_index + index] = value
+    return expected
+
+
+def chain_phase(chain):
+    return 0 if chain < TOP_CHAINS else 1 + (chain - TOP_CHAINS) // SLICE_CHAINS
+
+
+def read_samples(path, chains):
+    # cycle phase scan_in scan_out, as hex words with the highest chain first
+    applied = {}
+    sampled = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+            fail(f"{path}:{number}: unparsed line")
+        try:
+            bits_in = int(fields[2], 16)
+            bits_out = int(fields[3], 16)
+        except ValueError:
+            fail(f"{path}:{number}: unparsed line")
+        if re.search(r"[xXzZ]", fields[3]):
+            fail(f"{path}:{number}: unknown scan_out bits")
+        cycle, phase = int(fields[0]), int(fields[1])
+        applied[(cycle, phase)] = bits_in
+        sampled[(cycle, phase)] = bits_out
+    cycles = 1 + max((cycle for cycle, _ in applied), default=-1)
+    for cycle in range(cycles):
+        for phase in range(5):
+            if (cycle, phase) not in applied:
+                fail(f"{path}: no sample of phase {phase} in cycle {cycle}")
+    bits = {}
+    for chain in range(chains):
+        phase = chain_phase(chain)
+        bits[chain] = (
+            [(applied[(cycle, phase)] >> chain) & 1 for cycle in range(cycles)],
+            [(sampled[(cycle, phase)] >> chain) & 1 for cycle in range(cycles)],
+        )
+    return cycles, bits
+
+
+def shifted_length(bits_in, bits_out, longest):
+    # every (length, polarity) under which scan_out repeats scan_in
+    found = []
+    for length in range(1, min(longest, len(bits_in) - 1) + 1):
+        for polarity in (0, 1):
+            if all(bits_out[cycle] == bits_in[cycle - length] ^ polarity
+                   for cycle in range(length, len(bits_in))):
+                found.append((length, polarity))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--samples", required=True)
+    parser.add_argument("--top-chains", required=True)
+    parser.add_argument("--slice-chains", required=True)
+    parser.add_argument("--package", required=True)
+    parser.add_argument("--min-bits", type=int, default=256)
+    args = parser.parse_args()
+
+    for path in (args.samples, args.top_chains, args.slice_chains, args.package):
+        if not Path(path).is_file():
+            fail(f"missing input {path}")
+
+    design_chains = design_chain_count(args.package)
+    expected = expected_chains(args.top_chains, args.slice_chains)
+    if sorted(expected) != list(range(design_chains)):
+        fail(f"the chain lists give chains {sorted(expected)[:3]}... ({len(expected)}), "
+             f"the design has {design_chains}")
+    cycles, bits = read_samples(args.samples, design_chains)
+
+    # -------------------------------------------------------------------------
+    # Each chain at its listed length and polarity
+    # -------------------------------------------------------------------------
+    passed = 0
+    misses = []
+    lengths = []
+    for chain in range(design_chains):
+        flops, inversions = expected[chain]
+        bits_in, bits_out = bits[chain]
+        compared = cycles - flops
+        if compared < args.min_bits:
+            misses.append(f"chain {chain}: {compared} bits compared, fewer than {args.min_bits}")
+            continue
+        polarity = inversions % 2
+        wrong = [cycle for cycle in range(flops, cycles)
+                 if bits_out[cycle] != bits_in[cycle - flops] ^ polarity]
+        if not wrong:
+            passed += 1
+            lengths.append(flops)
+            print(f"chain {chain:2d} phase {chain_phase(chain)}: {flops} flops, "
+                  f"{inversions} inversions, {compared} bits shifted through")
+            continue
+        if all(bit == bits_out[flops] for bit in bits_out[flops:]):
+            seen = f"scan_out stuck at {bits_out[flops]}"
+        else:
+            found = shifted_length(bits_in, bits_out, cycles - args.min_bits)
+            seen = ("shifts as " + ", ".join(f"{length} flops with polarity {polarity}"
+                                             for length, polarity in found[:3])
+                    if found else f"{len(wrong)} of {compared} bits wrong, first in cycle {wrong[0]}")
+        misses.append(f"chain {chain} phase {chain_phase(chain)}: listed {flops} flops and "
+                      f"{inversions} inversions, {seen}")
+
+    # -------------------------------------------------------------------------
+    # Figures and verdict
+    # -------------------------------------------------------------------------
+    print(f"FIGURE shift_chains_passed {passed}")
+    print(f"FIGURE shift_chains_design {design_chains}")
+    print(f"FIGURE shift_cycles {cycles}")
+    if lengths:
+        print(f"FIGURE shift_chain_flops_min {min(lengths)}")
+        print(f"FIGURE shift_chain_flops_max {max(lengths)}")
+    for miss in misses:
+        print(f"MISS {miss}")
+    if misses or passed != design_chains:
+        fail(f"{passed} of {design_chains} chains shift correctly")
+    print(f"shift-sim: PASS {passed} chains, every bit through at its listed length")
+
+
+if __name__ == "__main__":
+    main()
