@@ -20,7 +20,7 @@ export THREADS KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SLOW KIT_LIBS_TYPICAL KIT_LIB
         check-floorplan check-floorplan-fails ci-flow ci-equivalence clean-slice FORCE
 .DELETE_ON_ERROR:
 
-all: slice-abstract
+all: slice slice-abstract
 
 # =============================================================================
 # Content stamps

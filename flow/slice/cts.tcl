@@ -35,6 +35,27 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Clock port buffers
+# -----------------------------------------------------------------------------
+# Port buffering leaves clock inputs out, so each clock port gets its buffer
+# here, ahead of the tree that grows from it.
+set clock_ports {}
+foreach mode $::env(FLOW_MODES) {
+    set_mode $mode
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_ports [get_full_name $source] 1
+        }
+    }
+}
+set_mode [lindex $::env(FLOW_MODES) 0]
+foreach port [dict keys $clock_ports] {
+    set buffer [insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $clock_port_buffer \
+        -buffer_name ${port}_port_buffer -net_name ${port}_port]
+    set_dont_touch $buffer
+}
+
+# -----------------------------------------------------------------------------
 # Trees for clk, ring_clk and scan_clk
 # -----------------------------------------------------------------------------
 # Both modes are loaded, so scan_clk reaches the core and ring muxes and the

@@ -21,7 +21,7 @@ global_placement -timing_driven -density $place_density -random_seed 1
 # Scan chains by location, then port buffers, scan ports included
 # -----------------------------------------------------------------------------
 source $flow/common/scan_stitch.tcl
-buffer_ports
+buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $place_density -random_seed 1
 estimate_parasitics -placement
 

@@ -72,6 +72,7 @@ set setup_margin          0
 # clock gate drives the bank's 25 fF clock pin alone, which an x1 gate does
 # with a 200 ps edge at SS.
 set clock_wire_layer      M5
+set clock_port_buffer     BUFx4_ASAP7_75t_R
 set clock_max_skew        30
 set bank_clock_gate       ICGx4_ASAP7_75t_R
 
