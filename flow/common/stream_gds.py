@@ -3,6 +3,7 @@
 # =============================================================================
 # Run as: klayout -b -r stream_gds.py -rd routed=D -rd top=T -rd gds='G ...'
 #         -rd lefs='L ...' -rd layers=TECH.lyt -rd empty='REGEX' -rd out=O
+#         [-rd blocks='B ...']
 # KLayout hands the -rd values over as globals of this script.
 
 import re
@@ -35,6 +36,13 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds.split():
     layout.read(path)
+
+# A hardened block's GDS brings its own copies of the kit's cells, which
+# replace those read above instead of adding their shapes a second time.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in globals().get("blocks", "").split():
+    layout.read(path, block_options)
 
 # -----------------------------------------------------------------------------
 # Cells without layout
