@@ -19,6 +19,7 @@ MACRO_CLEAR   = 0.5    # SRAM to slice or outline
 BANK_GAP      = 8.0    # pin-access gap shared by two prior banks
 BANK_START    = 40.0   # first prior bank, east of the bend
 BUMP_PITCH    = 50.0   # VDD and VSS bumps in a checkerboard
+BUMP_PAD      = 16.0   # pad of a bump, square, over the M9 straps
 PIN_INSET     = 0.5    # pin range kept clear of a slice corner
 NOTCH_CLEAR   = 1.0    # rows stop short of the notch edges
 
@@ -164,6 +165,7 @@ def main():
     for name, (side, low, high) in pin_edges.items():
         lines.append(f"dict set pin_edges {name} {tcl_list([side, round(low, 3), round(high, 3)])}")
     lines.append("set bumps [list " + " ".join(tcl_list(b) for b in bumps) + "]")
+    lines.append(f"set bump_pad {tcl_number(BUMP_PAD)}")
     with open(args.output, "w") as output:
         output.write("\n".join(lines) + "\n")
 

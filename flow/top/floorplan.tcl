@@ -89,27 +89,36 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master \
 # -----------------------------------------------------------------------------
 source $flow/top/pdn.tcl
 
-# Each bump feeds its net at the middle of the M9 strap of that net under it.
+# Each bump feeds its net through every M9 strap of that net under its pad,
+# at points 4 um apart along the strap. A single point in the middle of the
+# strap would crowd the current into one spot of the thin M9.
 set feeds [open $results/2_floorplan.bumps.txt w]
+set half_pad [expr {round($bump_pad / 2 * $micron)}]
+set step [expr {round(4.0 * $micron)}]
 foreach bump $bumps {
     lassign $bump net_name x y
     set bump_x [expr {round($x * $micron)}]
     set bump_y [expr {round($y * $micron)}]
-    set nearest ""
+    set straps {}
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            if {$bump_y < [$box yMin] || $bump_y > [$box yMax]} continue
+            if {$bump_y - $half_pad < [$box yMin] || $bump_y + $half_pad > [$box yMax]} continue
             set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-            if {$nearest eq "" || abs($centre - $bump_x) < abs($nearest - $bump_x)} {
-                set nearest $centre
+            if {abs($centre - $bump_x) <= $half_pad} {
+                lappend straps $centre
             }
         }
     }
-    if {$nearest eq "" || abs($nearest - $bump_x) > 5 * $micron} {
+    if {![llength $straps]} {
         error "floorplan.tcl: no $net_name strap on M9 under the bump at ($x, $y)"
     }
-    puts $feeds [format "%s M9 %.3f %.3f" $net_name [expr {double($nearest) / $micron}] $y]
+    foreach centre [lsort -integer -unique $straps] {
+        for {set offset -$half_pad} {$offset <= $half_pad} {incr offset $step} {
+            puts $feeds [format "%s M9 %.3f %.3f" $net_name [expr {double($centre) / $micron}] \
+                [expr {double($bump_y + $offset) / $micron}]]
+        }
+    }
 }
 close $feeds
 

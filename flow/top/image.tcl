@@ -1,5 +1,5 @@
 # =============================================================================
-# image.tcl : picture of a placed or floorplanned top
+# image.tcl : picture of the routed top
 # =============================================================================
 
 read_lef $::env(KIT_TECH_LEF)
@@ -8,10 +8,11 @@ foreach lef [concat $::env(KIT_CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, macros and pins, without the grid, fill or taps
-save_image -width 1600 \
+# Cells, slices, SRAMs, pins and the clock trees' wires; signal and supply
+# wires, fillers and taps stay out.
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {{Misc/Detailed view} true} \
     -display_option {Instances/Physical/* false} \
     $::env(IMAGE_FILE)

@@ -51,3 +51,32 @@ set scan_column           7.0
 # -----------------------------------------------------------------------------
 set place_density         0.65
 set setup_margin          0
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the trunks run.
+set clock_wire_layer      M5
+set clock_max_skew        40
+
+# -----------------------------------------------------------------------------
+# Repair after the trees
+# -----------------------------------------------------------------------------
+set tree_setup_margin     10
+set hold_margin           5
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# A quarter of every layer's tracks is kept back in global routing for the
+# detailed router's access to pins and vias.
+set route_adjustment      0.25
+set route_setup_margin    5
+set route_iterations      64
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+# A gap takes fillers of its neighbours' threshold flavour.
+set filler_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,8 +1,9 @@
 # =============================================================================
-# top.mk : synthesis, floorplan and placement of bgs_top
+# top.mk : bgs_top from synthesis to the merged GDS
 # =============================================================================
 # Included by the Makefile. The slices enter as hard macros, through the LEF
-# and Liberty views of the slice's layout in SLICE_VIEWS.
+# and Liberty views of the slice's layout in SLICE_VIEWS and its GDS in
+# SLICE_GDS. Either may name a frozen copy while the slice is being rebuilt.
 
 TOP           := $(BUILD)/top
 TOP_REPORTS   := $(TOP)/reports
@@ -19,25 +20,30 @@ QUEUE_NAME    := fakeregfile_64x64
 QUEUE_LEF     := $(KIT_LEF)/$(QUEUE_NAME).lef
 QUEUE_LIB     := $(KIT_LIB)/$(QUEUE_NAME).lib
 
-TOP_MACRO_LEFS := $(BANK_LEF) $(QUEUE_LEF) $(SLICE_VIEWS)/bgs_slice.lef
-TOP_MACRO_LIBS := $(BANK_LIB) $(QUEUE_LIB) $(SLICE_VIEWS)/bgs_slice_slow.lib
+TOP_MACRO_LEFS      := $(BANK_LEF) $(QUEUE_LEF) $(SLICE_VIEWS)/bgs_slice.lef
+TOP_MACRO_LIBS      := $(BANK_LIB) $(QUEUE_LIB) $(SLICE_VIEWS)/bgs_slice_slow.lib
 TOP_MACRO_LIBS_FAST := $(BANK_LIB) $(QUEUE_LIB) $(SLICE_VIEWS)/bgs_slice_fast.lib
 
-# Steps from the clock tree on time SS and FF in one session (FLOW_CORNER=both).
+# The slices' GDS, merged into the top's
+SLICE_GDS     ?= $(BUILD)/slice/6_final.gds
+
 top_env = FLOW_DIR=flow FLOW_RESULTS=$(TOP) FLOW_REPORTS=$(TOP_REPORTS) \
           FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC) FLOW_CORNER=slow \
           MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
-          MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)'
+          MACRO_LIBS_FAST='$(TOP_MACRO_LIBS_FAST)' LAYOUT_HOOKS='$(LAYOUT_HOOKS_TOP)'
+
+# From the clock trees on, every mode is timed at SS and FF in one session.
+TOP_MODES     := func capture shift
+top_modes_env  = $(top_env) FLOW_MODES='$(TOP_MODES)'
 
 TOP_FLOW      := flow/common/kit.mk flow/common/views.tcl flow/common/layout_setup.tcl \
-                 flow/common/report_timing.tcl tools/tools.mk $(LAYOUT_HOOKS) flow/top/settings.tcl
+                 flow/common/report_timing.tcl tools/tools.mk $(LAYOUT_HOOKS) $(LAYOUT_HOOKS_TOP) \
+                 flow/top/settings.tcl
 
-# Pictures need a renderer, which the layout tool lacks.
-OPENROAD      ?= openroad
+.PHONY: top synth-top floorplan-top bumps-top place-top cts-top groute-top route-top final-top gds-top \
+        image-top clean-top
 
-.PHONY: top synth-top floorplan-top place-top image-top clean-top
-
-top: $(TOP_REPORTS)/top_place.png
+top: $(TOP)/6_final.gds $(TOP_REPORTS)/bgs_top.png $(TOP_BUMPS)
 
 # -----------------------------------------------------------------------------
 # 1 Synthesis, with the slices as black boxes timed by their Liberty view
@@ -66,6 +72,13 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(call stamp,top,floorplan)
 	    --queue-lef $(QUEUE_LEF) --output $(TOP)/2_floorplan.plan.tcl
 	$(top_env) $(call layout,flow/top/floorplan.tcl,$(TOP_LOGS)/2_floorplan.log)
 
+# Sign-off feeds the grid at the bumps, from a file kept with the configuration.
+TOP_BUMPS     := signoff/bgs_top_bumps.toml
+
+bumps-top: $(TOP_BUMPS)
+$(TOP_BUMPS): $(TOP)/2_floorplan.odb flow/top/bump_sources.py
+	python3 flow/top/bump_sources.py --feeds $(TOP)/2_floorplan.bumps.txt --output $@
+
 # -----------------------------------------------------------------------------
 # 3 Placement: global, scan chains, then repair at SS and detailed placement
 # -----------------------------------------------------------------------------
@@ -78,11 +91,61 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(call stamp,top,place) | $(TOP)/2_floo
 	@cat $(TOP_REPORTS)/3_place.summary.txt
 
 # -----------------------------------------------------------------------------
-# Picture of the placed top
+# 4 Clock trees, then repair at SS and FF
 # -----------------------------------------------------------------------------
-image-top: $(TOP_REPORTS)/top_place.png
-$(TOP_REPORTS)/top_place.png: $(TOP)/3_place.def flow/top/image.tcl
-	MACRO_LEFS='$(TOP_MACRO_LEFS)' IMAGE_DEF=$(TOP)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+$(eval $(call hashed,top,cts,$(call stamp,top,place) flow/top/cts.tcl,$(LAYOUT_VERSION) $(THREADS) $(TOP_MODES)))
+
+cts-top: $(TOP)/4_cts.odb
+$(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(call stamp,top,cts) | $(TOP)/3_place.odb
+	$(top_modes_env) $(call layout,flow/top/cts.tcl,$(TOP_LOGS)/4_cts.log)
+	@cat $(TOP_REPORTS)/4_cts.summary.txt $(TOP_REPORTS)/4_cts.sram_gates.txt
+
+# -----------------------------------------------------------------------------
+# 5 Routing: global routes and repair on them, then detailed routes
+# -----------------------------------------------------------------------------
+# The detailed routes start only from a global route without overflow.
+$(eval $(call hashed,top,groute,$(call stamp,top,cts) flow/top/global_route.tcl,$(LAYOUT_VERSION) $(THREADS)))
+$(eval $(call hashed,top,route,$(call stamp,top,groute) flow/top/route.tcl,$(LAYOUT_VERSION) $(THREADS)))
+
+groute-top: $(TOP)/5_1_grt.odb
+$(TOP)/5_1_grt.odb: $(call stamp,top,groute) | $(TOP)/4_cts.odb
+	$(top_modes_env) $(call layout,flow/top/global_route.tcl,$(TOP_LOGS)/5_1_grt.log)
+	@grep -E 'GRT-(9010|9014|0018)' $(TOP_LOGS)/5_1_grt.log | tail -n 3
+	@cat $(TOP_REPORTS)/5_1_grt.summary.txt
+
+route-top: $(TOP)/5_route.odb
+$(TOP)/5_route.odb $(TOP)/5_route.def &: $(call stamp,top,route) | $(TOP)/5_1_grt.odb
+	$(top_modes_env) $(call layout,flow/top/route.tcl,$(TOP_LOGS)/5_route.log)
+	@cat $(TOP_REPORTS)/5_route.summary.txt
+
+# -----------------------------------------------------------------------------
+# 6 Fill, extraction, final reports and GDS
+# -----------------------------------------------------------------------------
+$(eval $(call hashed,top,final,$(call stamp,top,route) flow/top/final.tcl,$(LAYOUT_VERSION) $(THREADS)))
+
+final-top: $(TOP)/6_final.odb
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(call stamp,top,final) | $(TOP)/5_route.odb
+	$(top_modes_env) $(call layout,flow/top/final.tcl,$(TOP_LOGS)/6_final.log)
+	@cat $(TOP_REPORTS)/6_final.summary.txt $(TOP_REPORTS)/6_final.clocks.txt
+
+# The kit's cells come first. The slices' GDS then replaces their LEF views
+# and brings the same kit cells again, which overwrite the first copies.
+gds-top: $(TOP)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/common/stream_gds.py $(SLICE_GDS)
+	$(KLAYOUT) -b -r flow/common/stream_gds.py -rd routed=$(TOP)/6_final.def -rd top=bgs_top \
+	    -rd gds='$(KIT_CELL_GDS)' -rd blocks='$(SLICE_GDS)' \
+	    -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TOP_MACRO_LEFS)' -rd layers=$(KIT_LAYERS) \
+	    -rd empty='$(BANK_NAME)|$(QUEUE_NAME)' -rd out=$@ > $(TOP_LOGS)/6_gds.log 2>&1 \
+	    || { tail -n 20 $(TOP_LOGS)/6_gds.log; exit 1; }
+	@tail -n 3 $(TOP_LOGS)/6_gds.log
+
+# -----------------------------------------------------------------------------
+# Picture of the routed top
+# -----------------------------------------------------------------------------
+image-top: $(TOP_REPORTS)/bgs_top.png
+$(TOP_REPORTS)/bgs_top.png: $(TOP)/6_final.def flow/top/image.tcl
+	MACRO_LEFS='$(TOP_MACRO_LEFS)' IMAGE_DEF=$(TOP)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	    QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/top/image.tcl > $(TOP_LOGS)/image.log 2>&1 \
 	    || { tail -n 20 $(TOP_LOGS)/image.log; exit 1; }
 
