@@ -257,6 +257,7 @@ model:
 
 include flow/top/top.mk
 -include scripts/checks.mk
+include ci.mk
 
 clean-slice:
 	rm -rf $(SLICE)

@@ -1,0 +1,38 @@
+# =============================================================================
+# ci.mk : targets run on every landing
+# =============================================================================
+# Included by the Makefile. 'make ci' is the project's test command.
+
+SIGNOFF     ?= signoff
+CI_OUT      := $(BUILD)/signoff
+
+.PHONY: ci test test-model function-top function-slice early-slice early-top
+
+ci: test function-slice ci-flow ci-equivalence check-floorplan check-floorplan-fails early-slice early-top
+
+test: test-model function-top
+
+# -----------------------------------------------------------------------------
+# Reference model
+# -----------------------------------------------------------------------------
+test-model:
+	python3 -m pytest -q model
+
+# -----------------------------------------------------------------------------
+# Function: design, bench and mutants at the top, design and bench in place
+# for the slice
+# -----------------------------------------------------------------------------
+function-top:
+	$(SIGNOFF) run signoff/bgs_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_top_function
+
+function-slice:
+	$(SIGNOFF) run signoff/bgs_slice.toml --only lock,design,bench --out $(CI_OUT)/ci_slice_function
+
+# -----------------------------------------------------------------------------
+# Constraints and taps before routing
+# -----------------------------------------------------------------------------
+early-slice: $(SLICE)/3_1_global.odb
+	$(SIGNOFF) run signoff/bgs_slice.toml --early $(SLICE)/3_1_global.def --out $(CI_OUT)/ci_slice_early
+
+early-top: $(BUILD)/top/1_synth.v
+	$(SIGNOFF) run signoff/bgs_top.toml --early $(BUILD)/top/1_synth.v --out $(CI_OUT)/ci_top_early
