@@ -54,6 +54,12 @@ output_ns = [0.04, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
+# clock inputs, driven like every other port
+[[timing.port]]
+name   = ["clk", "ring_clk"]
+modes  = ["func", "capture"]
+driver = "BUFx4_ASAP7_75t_R"
+
 # every port against this slice's shift phase
 [[timing.port]]
 name      = ["*"]
