@@ -173,14 +173,20 @@ if {$shifting} {
     }
 }
 
-# stream and ring ports in shift, 2 ns against the top's phase, which clocks
-# every register behind them while the chains shift
+# stream and ring ports in shift, 2 ns against the phase of the registers
+# behind them: ring_out_* leave from u_slice3's ring node on scan_clk4, and
+# every other port meets the top's own registers on scan_clk0
 if {$mode eq "shift"} {
-    set top_phase [at_mean_arrival scan_clk0]
+    set ring_outputs   [get_ports {ring_out_valid ring_out_data[*]}]
+    set top_outputs    [get_ports {offs_tready feat_tready fused_tvalid fused_tdata[*] fused_tuser[*] map_tready}]
+    set top_phase      [at_mean_arrival scan_clk0]
     set_input_delay  {*}$top_phase -max 2000 $stream_inputs
     set_input_delay  {*}$top_phase -min 0    $stream_inputs
-    set_output_delay {*}$top_phase -max 2000 $stream_outputs
-    set_output_delay {*}$top_phase -min 0    $stream_outputs
+    set_output_delay {*}$top_phase -max 2000 $top_outputs
+    set_output_delay {*}$top_phase -min 0    $top_outputs
+    set last_slice_phase [at_mean_arrival scan_clk4]
+    set_output_delay {*}$last_slice_phase -max 2000 $ring_outputs
+    set_output_delay {*}$last_slice_phase -min 0    $ring_outputs
 }
 
 # scan ports in func and capture, given the streams' 380 ps against clk and
@@ -213,6 +219,13 @@ if {$functional} {
     set_false_path -hold -from [get_ports rst_n]
     set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
     set_false_path -hold -from [get_ports ring_rst_n]
+}
+
+# In shift every flop takes its scan input, so the ring's hop into each slice
+# and the slices' resets carry nothing that is captured. Each such hop runs
+# from one phase group into the next, 1 ns later, and is cut in shift only.
+if {$mode eq "shift"} {
+    set_false_path -to [get_pins {u_slice*/ring_in_valid u_slice*/ring_in_data[*] u_slice*/rst_n u_slice*/ring_rst_n}]
 }
 
 # In shift the resets are held by the tester, so one shift period bounds them.
