@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion.rpt

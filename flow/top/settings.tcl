@@ -72,6 +72,11 @@ set hold_margin           5
 # detailed router's access to pins and vias.
 set route_adjustment      0.25
 set route_setup_margin    5
+
+# A hold margin just under zero keeps the repair on global routes from
+# padding ends that already meet hold: at 5 ps it added 3,402 buffers for
+# three ends that missed, and cost 50 ps of setup.
+set route_hold_margin     -0.5
 set route_iterations      64
 
 # -----------------------------------------------------------------------------
