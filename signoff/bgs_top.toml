@@ -2,9 +2,14 @@
 # bgs_top.toml : sign-off configuration of the top level
 # =============================================================================
 
-include  = "signoff/bgs_top.limits.toml"
+include  = ["signoff/bgs_top.limits.toml", "signoff/bgs_top_bumps.toml"]
 design   = "designs/bgs_top.json"
 patience = 3
+
+# The slice's hand-off views and GDS; -D names a frozen copy
+[vars]
+slice_views = "build/slice/abstract"
+slice_gds   = "build/slice/6_final.gds"
 
 [files]
 synth = "build/top/1_synth.v"
@@ -30,6 +35,77 @@ sdc  = ["constraints/bgs_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # -----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# -----------------------------------------------------------------------------
+# scan ports in func and capture, given the NPU streams' budget and then cut
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# stream and ring ports in shift, against the top's phase
+[[timing.port]]
+name      = ["offs_*", "feat_*", "fused_*", "map_*", "ring_in_*", "ring_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# clocks and resets
+[[timing.port]]
+name   = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
+modes  = ["func", "capture"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = ["scan_clk*", "rst_n", "ring_rst_n"]
+modes  = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flip-flop for a scan flop and stitches the top's own chains to scan_in[7:0] and scan_out[7:0], which the RTL leaves open and tied low"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+# resets, through the two-flop synchronizers of reset_control in func
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "rst_n and ring_rst_n are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+# In capture and shift, test_mode bypasses the synchronizers so that the
+# tester, which drives the resets in step with its clocks, controls them.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["capture", "shift"]
+reason = "test_mode selects the raw reset, which the tester changes only while the clocks are stopped"
+
+# commit handshake of the ring node
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "commit request from ring_clk to clk and acknowledge back, each a level held until the other side answers"
+
+# shadow registers, copied to the active registers on commit
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_config.shadow_*"]
+reason = "the shadows hold still while a commit request is pending, and the active registers load them only on commit, which follows the synchronized request"
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]
@@ -41,7 +117,30 @@ name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
 [[macro]]
-name = "bgs_slice"
-lef  = "build/slice/abstract/bgs_slice.lef"
-gds  = "build/slice/6_final.gds"
-lib  = { slow = "build/slice/abstract/bgs_slice_slow.lib", fast = "build/slice/abstract/bgs_slice_fast.lib" }
+name   = "bgs_slice"
+lef    = "$slice_views/bgs_slice.lef"
+gds    = "$slice_gds"
+lib    = { slow = "$slice_views/bgs_slice_slow.lib", typical = "$slice_views/bgs_slice_typical.lib", fast = "$slice_views/bgs_slice_fast.lib" }
+report = "build/signoff/slice_full/report.json"
+
+# -----------------------------------------------------------------------------
+# Mutants
+# -----------------------------------------------------------------------------
+# Clock gates and clock muxes derive clocks in zero delay, and the order in
+# which a gated clock and the data beside it settle follows their structure,
+# so these wrappers are simulated as written.
+[[mutants.keep]]
+module = "bgs_clock_gate"
+reason = "a clock gate: its latch and gated clock must keep their zero-delay order against the data"
+
+[[mutants.keep]]
+module = "bgs_clock_mux"
+reason = "a clock mux: flattening it moves the derived clock by a delta against the registers it feeds"
+
+[[mutants.keep]]
+module = "bgs_sram_256x32"
+reason = "an SRAM wrapper holding a clock gate beside the macro's data pins"
+
+[[mutants.keep]]
+module = "bgs_regfile_64x64"
+reason = "a register file wrapper holding two clock gates beside the macro's data pins"
