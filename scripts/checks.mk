@@ -22,8 +22,9 @@ CHECKS_BUMPS         ?= $(BUILD)/top/2_floorplan.bumps.txt
 
 VERILATOR      ?= verilator
 STA            ?= sta
+CHECKS_LEFS    := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(BANK_LEF) $(QUEUE_LEF) $(CHECKS_SLICE_LEF)
 
-.PHONY: shift-sim shift-sim-fails
+.PHONY: flat-timing shift-sim targets flat-timing-fails shift-sim-fails targets-fails
 
 # $(call require,CHECK,FILES) fails with a plain message for each missing input.
 require = status=0; for file in $(2); do \
@@ -87,3 +88,78 @@ shift-sim-fails:
 	    --top-chains tests/cases/shift_top_chains.txt --slice-chains tests/cases/shift_slice_chains.txt \
 	    --min-bits 16 > $(CHECKS)/fails/shift.log 2>&1; \
 	$(call expect_failure,shift-sim,$(CHECKS)/fails/shift.log,MISS chain 13 )
+
+# =============================================================================
+# Flat sessions in the timer
+# =============================================================================
+# Each session reads both netlists, links the top and reads the SPEF of the
+# top and of each slice instance, at one corner. The SRAM views are typical
+# and serve both corners.
+FLAT_LIBS_SLOW := $(KIT_LIBS_SLOW) $(BANK_LIB) $(QUEUE_LIB)
+FLAT_LIBS_FAST := $(KIT_LIBS_FAST) $(BANK_LIB) $(QUEUE_LIB)
+FLAT_INPUTS    := $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(TOP_SDC)
+
+# $(call flat_sessions,SCRIPT,SESSIONS,FOLDER) runs mode_corner sessions side
+# by side, one thread each, and writes FOLDER/SESSION.log and .txt.
+flat_sessions = mkdir -p $(3); running=0; \
+    for session in $(2); do \
+        mode=$${session%_*}; corner=$${session\#*_}; libs='$(FLAT_LIBS_SLOW)'; \
+        [ $$corner = fast ] && libs='$(FLAT_LIBS_FAST)'; \
+        CHECKS_MODE=$$mode CHECKS_CORNER=$$corner CHECKS_LIBS="$$libs" CHECKS_SDC=$(TOP_SDC) \
+        CHECKS_REPORT=$(3)/$$session CHECKS_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
+        CHECKS_SLICE_NETLIST=$(CHECKS_SLICE_NETLIST) CHECKS_TOP_SPEF=$(CHECKS_TOP_SPEF) \
+        CHECKS_SLICE_SPEF=$(CHECKS_SLICE_SPEF) \
+            $(STA) -no_init -exit $(1) > $(3)/$$session.log 2>&1 & \
+        running=$$((running + 1)); \
+        if [ $$running -ge $(CHECKS_THREADS) ]; then wait -n; running=$$((running - 1)); fi; \
+    done; wait
+
+# =============================================================================
+# Flat timing across the hierarchy
+# =============================================================================
+FLAT           := $(CHECKS_OUT)/flat_timing
+FLAT_SESSIONS  := func_slow func_fast capture_slow capture_fast shift_slow shift_fast
+
+flat-timing:
+	@$(call require,flat-timing,$(FLAT_INPUTS))
+	@echo '== flat-timing: $(words $(FLAT_SESSIONS)) sessions on $(CHECKS_STAGE)'
+	@$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_SESSIONS),$(FLAT))
+	@passed=0; for session in $(FLAT_SESSIONS); do \
+	    grep -h -E '^(FIGURE|flat-timing:)' $(FLAT)/$$session.log || echo "flat-timing: FAIL $$session gave no verdict"; \
+	    grep -q '^flat-timing: PASS' $(FLAT)/$$session.log && passed=$$((passed + 1)); \
+	done; \
+	if [ $$passed -ne $(words $(FLAT_SESSIONS)) ]; then \
+	    echo "flat-timing: FAIL $$passed of $(words $(FLAT_SESSIONS)) sessions pass"; exit 1; fi; \
+	echo "flat-timing: PASS every mode at both corners"
+
+# The placed slice has no SPEF, so the session must stop on it.
+flat-timing-fails:
+	@mkdir -p $(CHECKS)/fails
+	@CHECKS_MODE=func CHECKS_CORNER=slow CHECKS_LIBS='$(FLAT_LIBS_SLOW)' CHECKS_SDC=$(TOP_SDC) \
+	    CHECKS_REPORT=$(CHECKS)/fails/flat CHECKS_TOP_NETLIST=tests/cases/flat_top.v \
+	    CHECKS_SLICE_NETLIST=tests/cases/flat_slice.v CHECKS_TOP_SPEF=tests/cases/flat_top.spef \
+	    CHECKS_SLICE_SPEF=tests/cases/flat_slice_missing.spef \
+	    $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/fails/flat.log 2>&1; \
+	$(call expect_failure,flat-timing,$(CHECKS)/fails/flat.log,FAIL no SPEF)
+
+# =============================================================================
+# Layout targets
+# =============================================================================
+TARGETS        := $(CHECKS_OUT)/targets
+SKEW_SESSIONS  := func_slow func_fast shift_slow shift_fast
+TARGETS_INPUTS := $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_LEFS) $(FLAT_INPUTS)
+
+targets:
+	@$(call require,targets,$(TARGETS_INPUTS))
+	@echo '== targets: clock arrivals in $(words $(SKEW_SESSIONS)) flat sessions on $(CHECKS_STAGE)'
+	@$(call flat_sessions,scripts/clock_skew.tcl,$(SKEW_SESSIONS),$(TARGETS))
+	@python3 scripts/targets.py --top-def $(CHECKS_TOP_DEF) --slice-def $(CHECKS_SLICE_DEF) \
+	    --lefs $(CHECKS_LEFS) --skew $(foreach session,$(SKEW_SESSIONS),$(TARGETS)/$(session).log) \
+	    | tee $(TARGETS)/report.txt; exit $${PIPESTATUS[0]}
+
+# A slice whose cells are mostly SLVT
+targets-fails:
+	@mkdir -p $(CHECKS)/fails
+	@python3 scripts/targets.py --top-def tests/cases/targets_top.def --slice-def tests/cases/targets_slice.def \
+	    --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) > $(CHECKS)/fails/targets.log 2>&1; \
+	$(call expect_failure,targets,$(CHECKS)/fails/targets.log,^FAIL slvt_share)

@@ -1,0 +1,388 @@
+#!/usr/bin/env python3
+# =============================================================================
+# targets.py : layout targets that sign-off does not measure
+# =============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_data import InputError, core_box, footprint, read_def, read_lefs  # noqa: E402
+
+# =============================================================================
+# Targets of the specification
+# =============================================================================
+
+SLVT_SHARE_MAX      = 25.0    # % of cells
+HOLD_AREA_MAX       = 10.0    # % of cell area
+SKEW_MAX_NS         = 0.100
+CHAINS_MAX          = 48
+CHAIN_BALANCE_MAX   = 10.0    # % of the longest chain
+CHANNEL_MAX_UM      = 12.0
+SLICE_UTILIZATION   = 54.0    # %
+UTILIZATION_BAND    = 1.0     # points either side
+
+SLICES              = 4
+HOLD_NAME           = re.compile(r"^hold\d+$")
+SCAN_FLOP           = re.compile(r"^SDF")
+PASS_THROUGH        = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF|DLL|DHL)")
+INVERTING           = re.compile(r"^(INV|CKINV)")
+LOGIC_FILL_MIN      = 0.10    # logic cell area over gap area of a logic region
+
+results = []
+
+
+def figure(name, value, unit=""):
+    print(f"FIGURE {name} {value}{(' ' + unit) if unit else ''}")
+
+
+def judge(name, passed, text):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+
+
+# =============================================================================
+# Cells: threshold flavour and hold buffers
+# =============================================================================
+
+def cell_figures(design, masters):
+    count = slvt = holds = 0
+    area = hold_area = 0.0
+    unknown = set()
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if master is None:
+            unknown.add(component.master)
+            continue
+        if master.is_block or master.is_physical:
+            continue
+        count += 1
+        area += master.area
+        if component.master.endswith("_ASAP7_75t_SL"):
+            slvt += 1
+        if HOLD_NAME.match(component.name):
+            holds += 1
+            hold_area += master.area
+    if unknown:
+        raise InputError(f"{design.name}: no LEF for {', '.join(sorted(unknown)[:5])}")
+    return {"cells": count, "area": area, "slvt": slvt, "holds": holds, "hold_area": hold_area}
+
+
+def check_cells(top, slice_, masters):
+    levels = {"top": cell_figures(top, masters), "slice": cell_figures(slice_, masters)}
+    total = {key: levels["top"][key] + SLICES * levels["slice"][key] for key in levels["top"]}
+    for level, values in list(levels.items()) + [("design", total)]:
+        figure(f"cells_{level}", values["cells"])
+        figure(f"slvt_share_{level}_pct", f"{100.0 * values['slvt'] / values['cells']:.2f}")
+        figure(f"hold_buffers_{level}", values["holds"])
+        figure(f"hold_buffer_area_{level}_pct", f"{100.0 * values['hold_area'] / values['area']:.2f}")
+    slvt_share = 100.0 * total["slvt"] / total["cells"]
+    hold_share = 100.0 * total["hold_area"] / total["area"]
+    judge("slvt_share", slvt_share <= SLVT_SHARE_MAX,
+          f"{slvt_share:.2f}% of {total['cells']} cells are SLVT, at most {SLVT_SHARE_MAX:.0f}%")
+    judge("hold_buffer_area", hold_share < HOLD_AREA_MAX,
+          f"{total['holds']} hold buffers take {hold_share:.2f}% of {total['area']:.0f} um2 of cells, "
+          f"under {HOLD_AREA_MAX:.0f}%")
+
+
+# =============================================================================
+# Scan chains, traced through the nets of both levels
+# =============================================================================
+
+class ChainError(Exception):
+    pass
+
+
+def next_stops(design, masters, net, port_prefix, block_master, seen):
+    # chain pins reached from a net through buffers, inverters and latches
+    stops = []
+    for component_name, pin in design.nets.get(net, []):
+        if component_name == "PIN":
+            if pin.startswith(port_prefix):
+                stops.append(("port", pin, 0))
+            continue
+        component = design.components.get(component_name)
+        if component is None:
+            raise ChainError(f"net {net} names an unknown component {component_name}")
+        master_name = component.master
+        if SCAN_FLOP.match(master_name) and pin == "SI":
+            stops.append(("flop", component_name, 0))
+        elif master_name == block_master and pin.startswith("scan_in"):
+            stops.append(("block", (component_name, pin), 0))
+        elif PASS_THROUGH.match(master_name) and masters[master_name].pins.get(pin) == "INPUT":
+            if component_name in seen:
+                continue
+            seen.add(component_name)
+            outputs = [name for name, direction in masters[master_name].pins.items() if direction == "OUTPUT"]
+            inverted = 1 if INVERTING.match(master_name) else 0
+            for output in outputs:
+                next_net = design.pin_of.get((component_name, output))
+                if next_net is None:
+                    continue
+                for kind, where, inversions in next_stops(design, masters, next_net, port_prefix,
+                                                          block_master, seen):
+                    stops.append((kind, where, inversions + inverted))
+    return stops
+
+
+def trace(design, masters, start_net, port_prefix, block_master, block_chains):
+    # flops from a chain's input net to its output port
+    flops = 0
+    net = start_net
+    visited = set()
+    while True:
+        if net in visited:
+            raise ChainError(f"loop at net {net}")
+        visited.add(net)
+        stops = next_stops(design, masters, net, port_prefix, block_master, set())
+        if len(stops) != 1:
+            found = ", ".join(f"{kind} {where}" for kind, where, _ in stops[:4]) or "nothing"
+            raise ChainError(f"net {net} leads to {found}")
+        kind, where, _ = stops[0]
+        if kind == "port":
+            return flops, where
+        if kind == "flop":
+            flops += 1
+            net = design.pin_of.get((where, "QN"))
+            if net is None:
+                raise ChainError(f"{where} has no net on QN")
+            continue
+        component_name, pin = where
+        index = pin[pin.index("[") + 1:pin.index("]")] if "[" in pin else "0"
+        inner = block_chains.get(int(index))
+        if inner is None:
+            raise ChainError(f"{component_name} has no chain from {pin}")
+        inner_flops, inner_out = inner
+        flops += inner_flops
+        net = design.pin_of.get((component_name, inner_out))
+        if net is None:
+            raise ChainError(f"{component_name} {inner_out} has no net")
+
+
+def chains_of(design, masters, block_master="", block_chains=None):
+    chains = {}
+    for pin_name in sorted(design.pins):
+        found = re.match(r"^scan_in\[(\d+)\]$", pin_name)
+        if not found:
+            continue
+        net = design.pin_of.get(("PIN", pin_name))
+        if net is None:
+            chains[int(found.group(1))] = (0, "unconnected")
+            continue
+        try:
+            chains[int(found.group(1))] = trace(design, masters, net, "scan_out", block_master, block_chains or {})
+        except ChainError as error:
+            chains[int(found.group(1))] = (0, f"broken: {error}")
+    return chains
+
+
+def check_chains(top, slice_, masters):
+    slice_chains = chains_of(slice_, masters)
+    usable = {index: (flops, out) for index, (flops, out) in slice_chains.items() if out.startswith("scan_out")}
+    top_chains = chains_of(top, masters, "bgs_slice", usable)
+
+    lengths = []
+    broken = []
+    for index, (flops, out) in sorted(top_chains.items()):
+        if not out.startswith("scan_out") or flops == 0:
+            broken.append(f"scan_in[{index}] {out if flops or not out.startswith('scan_out') else 'holds no flop'}")
+            continue
+        lengths.append(flops)
+        print(f"chain scan_in[{index}] to {out}: {flops} flops")
+    figure("scan_chains", len(lengths))
+    judge("scan_chain_count", 0 < len(lengths) <= CHAINS_MAX and not broken,
+          f"{len(lengths)} chains with flops, at most {CHAINS_MAX}"
+          + (f"; not traced: {'; '.join(broken[:4])}" if broken else ""))
+    if not lengths:
+        judge("scan_chain_balance", False, "no chain traced")
+        return
+    balance = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+    figure("scan_chain_flops_min", min(lengths))
+    figure("scan_chain_flops_max", max(lengths))
+    figure("scan_chain_balance_pct", f"{balance:.2f}")
+    judge("scan_chain_balance", balance <= CHAIN_BALANCE_MAX,
+          f"chains of {min(lengths)} to {max(lengths)} flops differ by {balance:.2f}% of the longest, "
+          f"at most {CHAIN_BALANCE_MAX:.0f}%")
+
+
+# =============================================================================
+# Channels between the partitions and macros of the top
+# =============================================================================
+
+def boxes_of(design, masters, which):
+    boxes = {}
+    for component in design.components.values():
+        master = masters[component.master]
+        if which(master):
+            width, height = footprint(component, master)
+            boxes[component.name] = (component.x, component.y, component.x + width, component.y + height)
+    return boxes
+
+
+def overlap(low_a, high_a, low_b, high_b):
+    return min(high_a, high_b) - max(low_a, low_b)
+
+
+def check_channels(top, masters):
+    macros = boxes_of(top, masters, lambda master: master.is_block)
+    cells = [(box, masters[top.components[name].master].name)
+             for name, box in boxes_of(top, masters, lambda master: not master.is_block
+                                       and not master.is_physical).items()]
+    gaps = []
+    names = sorted(macros)
+    for first in names:
+        for second in names:
+            if first >= second:
+                continue
+            a, b = macros[first], macros[second]
+            for axis in (0, 1):
+                other = 1 - axis
+                span = overlap(a[other], a[other + 2], b[other], b[other + 2])
+                if span <= 0:
+                    continue
+                low, high = (a, b) if a[axis] < b[axis] else (b, a)
+                width = high[axis] - low[axis + 2]
+                if width <= 0:
+                    continue
+                # Other macros inside the gap split it along its length.
+                pieces = [(max(a[other], b[other]), min(a[other + 2], b[other + 2]))]
+                for name, box in macros.items():
+                    if name in (first, second):
+                        continue
+                    if overlap(box[axis], box[axis + 2], low[axis + 2], high[axis]) <= 0:
+                        continue
+                    split = []
+                    for start, end in pieces:
+                        if box[other] > start:
+                            split.append((start, min(end, box[other])))
+                        if box[other + 2] < end:
+                            split.append((max(start, box[other + 2]), end))
+                    pieces = [(start, end) for start, end in split if end - start > 0]
+                for start, end in pieces:
+                    gap = [0.0] * 4
+                    gap[axis], gap[axis + 2] = low[axis + 2], high[axis]
+                    gap[other], gap[other + 2] = start, end
+                    gaps.append((first, second, width, end - start, tuple(gap)))
+
+    # A gap under the limit is a channel. A wider one must be a region that
+    # the top's logic fills, or it is a channel that wastes area.
+    channels = 0
+    widest = 0.0
+    misses = []
+    for first, second, width, span, gap in gaps:
+        area = (gap[2] - gap[0]) * (gap[3] - gap[1])
+        logic = 0.0
+        for box, master_name in cells:
+            if PASS_THROUGH.match(master_name):
+                continue
+            dx = overlap(box[0], box[2], gap[0], gap[2])
+            dy = overlap(box[1], box[3], gap[1], gap[3])
+            if dx > 0 and dy > 0:
+                logic += dx * dy
+        fill = logic / area
+        if width < CHANNEL_MAX_UM:
+            kind = "channel"
+            channels += 1
+            widest = max(widest, width)
+        elif fill >= LOGIC_FILL_MIN:
+            kind = "logic region"
+        else:
+            kind = "wide channel"
+            misses.append(f"{first} / {second} {width:.2f} um with {100.0 * fill:.0f}% logic")
+        print(f"gap {first} / {second}: {width:.2f} um wide, {span:.2f} um long, "
+              f"{100.0 * fill:.0f}% logic cells, {kind}")
+    figure("channels", channels)
+    figure("channel_width_max_um", f"{widest:.2f}")
+    judge("channel_width", not misses,
+          f"{channels} channels under {CHANNEL_MAX_UM:.0f} um, the widest {widest:.2f} um"
+          + (f"; wider and not filled with logic: {', '.join(misses)}" if misses else
+             "; every wider gap holds logic"))
+
+
+# =============================================================================
+# Slice utilization, as sign-off counts it
+# =============================================================================
+
+def check_utilization(slice_, masters, sites):
+    lower_x, lower_y, upper_x, upper_y = core_box(slice_, sites)
+    used = 0.0
+    for component in slice_.components.values():
+        master = masters[component.master]
+        if re.match(r"^(FILLER|DECAP)", master.name):
+            continue
+        used += master.area
+    utilization = 100.0 * used / ((upper_x - lower_x) * (upper_y - lower_y))
+    figure("slice_utilization_pct", f"{utilization:.2f}")
+    judge("slice_utilization", abs(utilization - SLICE_UTILIZATION) <= UTILIZATION_BAND,
+          f"cells, taps and banks take {utilization:.2f}% of the core, "
+          f"{SLICE_UTILIZATION:.0f} +- {UTILIZATION_BAND:.0f}%")
+
+
+# =============================================================================
+# Clock skew from the flat timing sessions
+# =============================================================================
+
+def check_skew(paths):
+    if not paths:
+        judge("clock_skew", False, "no flat timing session was given")
+    clocks = {}
+    for path in paths:
+        text = Path(path).read_text() if Path(path).is_file() else ""
+        found = False
+        for number, line in enumerate(text.splitlines(), 1):
+            words = line.split()
+            if not words or words[0] != "SKEW":
+                if "FAIL" in line:
+                    judge(f"clock_skew {Path(path).stem}", False, line.strip())
+                    found = True
+                continue
+            if len(words) != 8:
+                raise InputError(f"{path}:{number}: unparsed line")
+            _, mode, corner, clock, sinks, earliest, latest, skew = words
+            clocks[(mode, corner, clock)] = (int(sinks), float(earliest), float(latest), float(skew))
+            found = True
+        if not found:
+            judge(f"clock_skew {Path(path).stem}", False, f"no skew measured, see {path}")
+    for (mode, corner, clock), (sinks, earliest, latest, skew) in sorted(clocks.items()):
+        figure(f"clock_skew_{mode}_{corner}_{clock}_ns", f"{skew:.4f}")
+        judge(f"clock_skew {mode} {corner} {clock}", sinks > 0 and skew <= SKEW_MAX_NS,
+              f"{sinks} registers clocked from {earliest:.4f} to {latest:.4f} ns, "
+              f"skew {skew:.4f} ns, at most {SKEW_MAX_NS:.3f}")
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--skew", nargs="*", default=[])
+    args = parser.parse_args()
+
+    try:
+        masters, sites = read_lefs(args.lefs)
+        top = read_def(args.top_def, with_nets=True)
+        slice_ = read_def(args.slice_def, with_nets=True)
+        print(f"targets: top {args.top_def}, slice {args.slice_def}")
+        check_cells(top, slice_, masters)
+        check_chains(top, slice_, masters)
+        check_channels(top, masters)
+        check_utilization(slice_, masters, sites)
+        check_skew(args.skew)
+    except InputError as error:
+        print(f"targets: FAIL {error}")
+        sys.exit(1)
+
+    if not results or not all(results):
+        print(f"targets: FAIL {results.count(False)} of {len(results)} targets missed")
+        sys.exit(1)
+    print(f"targets: PASS all {len(results)} targets")
+
+
+if __name__ == "__main__":
+    main()
