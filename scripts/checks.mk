@@ -24,7 +24,8 @@ VERILATOR      ?= verilator
 STA            ?= sta
 CHECKS_LEFS    := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(BANK_LEF) $(QUEUE_LEF) $(CHECKS_SLICE_LEF)
 
-.PHONY: flat-timing shift-sim targets flat-timing-fails shift-sim-fails targets-fails
+.PHONY: flat-timing shift-sim four-state targets flat-timing-fails shift-sim-fails four-state-fails \
+        targets-fails
 
 # $(call require,CHECK,FILES) fails with a plain message for each missing input.
 require = status=0; for file in $(2); do \
@@ -163,3 +164,39 @@ targets-fails:
 	@python3 scripts/targets.py --top-def tests/cases/targets_top.def --slice-def tests/cases/targets_slice.def \
 	    --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) > $(CHECKS)/fails/targets.log 2>&1; \
 	$(call expect_failure,targets,$(CHECKS)/fails/targets.log,^FAIL slvt_share)
+
+# =============================================================================
+# Four-state simulation of the reset
+# =============================================================================
+# The simulator runs in its four-state mode through the make function
+# simulate of the tool layer: $(call simulate,FILE_LIST,TOP,LOG), which must
+# fail on an error message of the bench. The bench runs on the RTL and on
+# the netlists of CHECKS_STAGE.
+FOUR_STATE       := $(CHECKS_OUT)/four_state
+FOUR_STATE_RTL   := $(TOP_RTL) $(filter-out $(TOP_RTL),$(SLICE_RTL))
+FOUR_STATE_INPUTS := $(FOUR_STATE_RTL) $(CHECKS_MODEL_FILES) $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST)
+
+# $(call four_state_run,NAME,FILES,LOG) runs the reset bench on FILES.
+four_state_run = printf '%s\n' $(2) scripts/reset_bench.sv > $(FOUR_STATE)/$(1).f; \
+    $(call simulate,$(FOUR_STATE)/$(1).f,reset_bench,$(3)); status=$$?; \
+    grep -h -e '^four-state:' -e 'is unknown' $(3) | sed 's/ at [0-9.]* ns//' | sort | uniq -c | sort -rn | head -n 8; \
+    if [ $$status -ne 0 ] || ! grep -q '^four-state: PASS' $(3); then echo "four-state: FAIL on the $(1)"; exit 1; fi
+
+four-state:
+	@$(call require,four-state,$(FOUR_STATE_INPUTS))
+	@$(if $(value simulate),true,echo "four-state: FAIL the tool layer has no simulate function"; exit 1)
+	@$(MAKE) --no-print-directory $(CHECKS_OUT)/cells.v
+	@mkdir -p $(FOUR_STATE)
+	@status=0; \
+	( $(call four_state_run,rtl,$(FOUR_STATE_RTL) $(CHECKS_MODEL_FILES),$(FOUR_STATE)/rtl.log) ) || status=1; \
+	( $(call four_state_run,netlist,$(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v \
+	    $(CHECKS_MODEL_FILES),$(FOUR_STATE)/netlist.log) ) || status=1; \
+	exit $$status
+
+# A stand-in top whose offs_tready has no reset
+four-state-fails:
+	@mkdir -p $(CHECKS)/fails $(FOUR_STATE)
+	@$(if $(value simulate),true,echo "four-state: FAIL the tool layer has no simulate function"; exit 1)
+	@( $(call four_state_run,bad_input,tests/cases/four_state_top.sv,$(CHECKS)/fails/four_state.log) ) \
+	    > $(CHECKS)/fails/four_state.summary 2>&1; \
+	$(call expect_failure,four-state,$(CHECKS)/fails/four_state.log,offs_tready bit 0 is unknown)
