@@ -277,19 +277,19 @@ Here bank 5 takes three taps and bank 1 none, so the cell needs at least three c
 5.2 Row groups and residency
 ----------------------------
 
-The fill router, the scheduler and the retire path share one scoreboard. Each of the 12 group slots holds a state (free, filling or resident) and the number of the group it holds. Group ``G`` is resident when slot ``G mod 12`` is resident and holds ``G``. The fill router fills groups 0, 1, 2 and so on, in order: group ``G`` is written only into a free slot, and the slot becomes resident after its 168th word is written.
+The fill router, the scheduler and the retire path share one scoreboard. Each of the 12 group slots holds a state (free, filling or resident) and the number of the group it holds, and the scoreboard counts the groups released since the last tile reset (``released``, 9 bits, never wrapping within a tile). Group ``G`` is resident when slot ``G mod 12`` is resident and holds ``G``. The fill router fills groups 0, 1, 2 and so on, in order, writing its words in the order received. Group ``G`` is written into slot ``G mod 12`` once ``G < 12 + released``, whatever the slot's state, and the slot becomes resident after the group's 168th word is written. A slot is free only after a tile reset.
 
 A cell enters the scheduler window only when every group that its issued taps address is resident. Groups outside ``[B, B+7]`` are never waited for, because such taps are invalid (section 4.3). A tap on the row one above the window, or on a level 0 row 44 to 47 below the base, maps to a resident slot's bank and word but is invalid, so it reads nothing: this is the aliased-row case.
 
 5.3 Window advance and release
 ------------------------------
 
-The window base ``B`` starts at 0 at every tile reset. A cell with ``advance`` set moves it: every later cell is checked against ``B + 1``. When the advance cell retires from the scheduler window, the scoreboard releases the slot of the oldest group (the cell's own base ``B``), and the fill router may then fill group ``B + 12`` into it. Cells retire from the window in order, so every cell that could address group ``B`` has finished its bank reads by then. The sender of the offset beats sets ``advance`` only when no later cell addresses group ``B``; the block cannot know this itself, since later offsets have not arrived.
+The window base ``B`` (9 bits) starts at 0 at every tile reset. A cell with ``advance`` set moves it: every later cell is checked against ``B + 1``. When the advance cell retires from the scheduler window, group ``B`` (the cell's own base) counts as released, whether or not it was ever filled, and the fill router may then fill group ``B + 12`` into its slot. Cells retire from the window in order, so every cell that could address group ``B`` has finished its bank reads by then. The sender of the offset beats sets ``advance`` only when no later cell addresses group ``B``; the block cannot know this itself, since later offsets have not arrived. An advance set wrongly is no fault of the block: later taps on the released group are invalid and flagged.
 
 5.4 Fill writes and bank grants
 -------------------------------
 
-Each cycle the scheduler grants, for every bank, the oldest cell in the window that has an issued, ungranted tap on that bank (its lowest tap index first). It then takes these picks in order of cell age and bank number until ``LANE_GROUPS`` are taken; the ``j``-th pick drives lane group ``j``. A fill write takes its bank in a cycle in which no tap is granted on that bank. A fill word that has waited 8 cycles takes its bank before any tap. One fill word is written each cycle at most, into the same bank and address in all four slices.
+A fill word that has waited 8 cycles takes its bank first: that bank is left out of the per-bank picks and of the lane cap. Then, each cycle, the scheduler picks, for every other bank, the oldest cell in the window that has an issued, ungranted tap on that bank (its lowest tap index first). It takes these picks in order of cell age and bank number until ``LANE_GROUPS`` are taken; the ``j``-th pick drives lane group ``j``. A fill word that has waited fewer cycles is written in a cycle in which no tap is granted on its bank. One fill word is written each cycle at most, into the same bank and address in all four slices.
 
 A fill write and a tap on the same word are ordered by their cycles (section 2.3). A tap is only issued on a resident group, and a resident group is never written, so no tap reads a word that a fill is changing.
 
@@ -300,11 +300,15 @@ A frame starts with a cell whose ``frame_start`` is set. That cell waits in the 
 
 1. every older cell has its fused beat in the output buffer,
 2. every ring node (the top and the four slices) has a configuration commit pending (section 6.4),
-3. the prior raster may be switched (below).
+3. if the tile is to be reset (below), the fill router has taken the first word of the current tile.
 
-It then commits the top's configuration, restarts the walk (section 4.1), and resets the tile: ``B = 0``, every group slot free. After a tile reset the fill router discards feature words until a word with ``feat_tuser`` high, which becomes the first word of group 0. A word with ``feat_tuser`` high that arrives while the router is filling waits until the next tile reset. After the block's reset the tile is reset and the router waits for such a word.
+Only then does it look at the prior raster (below). It then commits the top's configuration and restarts the walk (section 4.1). If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and the fill word that waits for its bank is dropped with the rest of its group. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set.
 
-The prior raster is loaded from the map stream and is either loading, fresh (loaded, not read) or used. ``map_tready`` is high only while loading. A cell reads the prior after its frame-start wait, and waits while the raster is loading. A frame-start cell that finds the raster used starts a new load (1,024 words) and waits for it. After reset the raster is loading.
+After a tile reset the fill router discards feature words until a word with ``feat_tuser`` high, which becomes the first word of group 0. From the first word of a tile until the next tile reset, a word with ``feat_tuser`` high waits, also when the tile is complete. After the block's reset the router waits for such a word.
+
+The prior raster is loaded from the map stream and is either loading, fresh (loaded, not read) or used. ``map_tready`` is high only while loading. A cell reads the prior after its frame-start wait, and waits while the raster is loading. A frame-start cell that, after its wait, finds the raster used starts a new load (1,024 words) and waits for it. After reset the raster is loading.
+
+The block never stalls for senders that keep to these rules: the offset sender sets ``advance`` at most once for each row group of a frame's tile; the feature sender sends one whole tile for every frame, in frame order, each starting with ``feat_tuser`` high and its groups in order, and may pause but always continues; the map sender sends one raster for every frame, in frame order; the host requests a commit on every node before each frame start; the NPU takes fused beats. The ordering models that check these rules, and the cases that showed the need for each, are described in the tile buffer ordering document.
 
 5.6 Where requests meet
 -----------------------
