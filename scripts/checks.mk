@@ -15,8 +15,6 @@ CHECKS_TOP_DEF       ?= $(BUILD)/top/$(CHECKS_STAGE).def
 CHECKS_SLICE_DEF     ?= $(BUILD)/slice/$(CHECKS_STAGE).def
 CHECKS_TOP_SPEF      ?= $(BUILD)/top/$(CHECKS_STAGE).spef
 CHECKS_SLICE_SPEF    ?= $(BUILD)/slice/$(CHECKS_STAGE).spef
-CHECKS_TOP_CHAINS    ?= $(BUILD)/top/scan_chains.txt
-CHECKS_SLICE_CHAINS  ?= $(BUILD)/slice/scan_chains.txt
 CHECKS_SLICE_LEF     ?= $(BUILD)/slice/abstract/bgs_slice.lef
 CHECKS_BUMPS         ?= $(BUILD)/top/2_floorplan.bumps.txt
 
@@ -24,8 +22,11 @@ VERILATOR      ?= verilator
 STA            ?= sta
 CHECKS_LEFS    := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(BANK_LEF) $(QUEUE_LEF) $(CHECKS_SLICE_LEF)
 
-.PHONY: flat-timing shift-sim four-state targets flat-timing-fails shift-sim-fails four-state-fails \
-        targets-fails
+.PHONY: checks checks-fail flat-timing shift-sim four-state targets \
+        flat-timing-fails shift-sim-fails four-state-fails targets-fails
+
+checks: flat-timing shift-sim four-state targets
+checks-fail: flat-timing-fails shift-sim-fails four-state-fails targets-fails
 
 # $(call require,CHECK,FILES) fails with a plain message for each missing input.
 require = status=0; for file in $(2); do \
@@ -56,10 +57,12 @@ SHIFT          := $(CHECKS_OUT)/shift
 SHIFT_CYCLES   ?= 1200
 SHIFT_WINDOW   ?= 40
 SHIFT_SEED     ?= 1
-SHIFT_INPUTS   := $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_CHAINS) $(CHECKS_SLICE_CHAINS)
+SHIFT_INPUTS   := $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_LEFS)
 
-# The netlists carry no timescale, and their cells are judged by Liberty.
-SHIFT_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --trace-vcd -O1 \
+# The netlists carry no timescale.
+# Names that start with an underscore are traced too, since most of the
+# netlists' nets and cells have such names.
+SHIFT_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --trace-vcd --trace-underscore -O1 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(CHECKS_THREADS) --build-jobs $(CHECKS_THREADS)
 
 $(SHIFT)/bench/Vshift_bench: scripts/shift_bench.sv $(CHECKS_OUT)/cells.v $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST)
@@ -75,19 +78,23 @@ $(SHIFT)/samples.txt $(SHIFT)/activity.vcd &: $(SHIFT)/bench/Vshift_bench
 	    +seed=$(SHIFT_SEED) +samples=$(SHIFT)/samples.txt +activity=$(SHIFT)/activity.vcd \
 	    > $(SHIFT)/run.log 2>&1 || { tail -n 20 $(SHIFT)/run.log; exit 1; }
 
+# Each chain's flops and inversions, traced through the nets of both layouts
+$(CHECKS_OUT)/chains.txt: $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) scripts/scan_trace.py scripts/layout_data.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_trace.py --top-def $(CHECKS_TOP_DEF) --slice-def $(CHECKS_SLICE_DEF) \
+	    --lefs $(CHECKS_LEFS) --output $@
+
 shift-sim:
 	@$(call require,shift-sim,$(SHIFT_INPUTS))
-	@$(MAKE) --no-print-directory $(SHIFT)/samples.txt
+	@$(MAKE) --no-print-directory $(CHECKS_OUT)/chains.txt $(SHIFT)/samples.txt
 	@python3 scripts/shift_check.py --samples $(SHIFT)/samples.txt --package rtl/bgs_pkg.sv \
-	    --top-chains $(CHECKS_TOP_CHAINS) --slice-chains $(CHECKS_SLICE_CHAINS) | tee $(SHIFT)/report.txt; \
-	    exit $${PIPESTATUS[0]}
+	    --chains $(CHECKS_OUT)/chains.txt | tee $(SHIFT)/report.txt; exit $${PIPESTATUS[0]}
 
 # A chain whose bit is flipped once, in chains of one flop each
 shift-sim-fails:
 	@mkdir -p $(CHECKS)/fails
 	@python3 scripts/shift_check.py --samples tests/cases/shift_flipped_samples.txt --package rtl/bgs_pkg.sv \
-	    --top-chains tests/cases/shift_top_chains.txt --slice-chains tests/cases/shift_slice_chains.txt \
-	    --min-bits 16 > $(CHECKS)/fails/shift.log 2>&1; \
+	    --chains tests/cases/shift_chains.txt --min-bits 16 > $(CHECKS)/fails/shift.log 2>&1; \
 	$(call expect_failure,shift-sim,$(CHECKS)/fails/shift.log,MISS chain 13 )
 
 # =============================================================================

@@ -10,7 +10,6 @@ from pathlib import Path
 
 TOP_CHAINS = 8
 SLICE_CHAINS = 10
-SLICES = 4
 
 
 def fail(message):
@@ -38,18 +37,6 @@ def read_chain_list(path):
             fail(f"{path}:{number}: chain {index} lists {len(fields) - 3} flops, not {flops}")
         chains[index] = (flops, inversions)
     return chains
-
-
-def expected_chains(top_list, slice_list):
-    top = read_chain_list(top_list)
-    slice_chains = read_chain_list(slice_list)
-    expected = {}
-    for index, value in top.items():
-        expected[index] = value
-    for slice_index in range(SLICES):
-        for index, value in slice_chains.items():
-            expected[TOP_CHAINS + SLICE_CHAINS * slice_index + index] = value
-    return expected
 
 
 def chain_phase(chain):
@@ -105,21 +92,19 @@ def shifted_length(bits_in, bits_out, longest):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--samples", required=True)
-    parser.add_argument("--top-chains", required=True)
-    parser.add_argument("--slice-chains", required=True)
+    parser.add_argument("--chains", required=True, help="chain list of the layouts, in the top's numbering")
     parser.add_argument("--package", required=True)
     parser.add_argument("--min-bits", type=int, default=256)
     args = parser.parse_args()
 
-    for path in (args.samples, args.top_chains, args.slice_chains, args.package):
+    for path in (args.samples, args.chains, args.package):
         if not Path(path).is_file():
             fail(f"missing input {path}")
 
     design_chains = design_chain_count(args.package)
-    expected = expected_chains(args.top_chains, args.slice_chains)
+    expected = read_chain_list(args.chains)
     if sorted(expected) != list(range(design_chains)):
-        fail(f"the chain lists give chains {sorted(expected)[:3]}... ({len(expected)}), "
-             f"the design has {design_chains}")
+        fail(f"the chain list gives {len(expected)} chains, the design has {design_chains}")
     cycles, bits = read_samples(args.samples, design_chains)
 
     # -------------------------------------------------------------------------

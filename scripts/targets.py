@@ -10,6 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_data import InputError, core_box, footprint, read_def, read_lefs  # noqa: E402
+from scan_trace import design_chains  # noqa: E402
 
 # =============================================================================
 # Targets of the specification
@@ -26,9 +27,7 @@ UTILIZATION_BAND    = 1.0     # points either side
 
 SLICES              = 4
 HOLD_NAME           = re.compile(r"^hold\d+$")
-SCAN_FLOP           = re.compile(r"^SDF")
-PASS_THROUGH        = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF|DLL|DHL)")
-INVERTING           = re.compile(r"^(INV|CKINV)")
+REPEATER            = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 LOGIC_FILL_MIN      = 0.10    # logic cell area over gap area of a logic region
 
 results = []
@@ -91,106 +90,15 @@ def check_cells(top, slice_, masters):
 # Scan chains, traced through the nets of both levels
 # =============================================================================
 
-class ChainError(Exception):
-    pass
-
-
-def next_stops(design, masters, net, port_prefix, block_master, seen):
-    # chain pins reached from a net through buffers, inverters and latches
-    stops = []
-    for component_name, pin in design.nets.get(net, []):
-        if component_name == "PIN":
-            if pin.startswith(port_prefix):
-                stops.append(("port", pin, 0))
-            continue
-        component = design.components.get(component_name)
-        if component is None:
-            raise ChainError(f"net {net} names an unknown component {component_name}")
-        master_name = component.master
-        if SCAN_FLOP.match(master_name) and pin == "SI":
-            stops.append(("flop", component_name, 0))
-        elif master_name == block_master and pin.startswith("scan_in"):
-            stops.append(("block", (component_name, pin), 0))
-        elif PASS_THROUGH.match(master_name) and masters[master_name].pins.get(pin) == "INPUT":
-            if component_name in seen:
-                continue
-            seen.add(component_name)
-            outputs = [name for name, direction in masters[master_name].pins.items() if direction == "OUTPUT"]
-            inverted = 1 if INVERTING.match(master_name) else 0
-            for output in outputs:
-                next_net = design.pin_of.get((component_name, output))
-                if next_net is None:
-                    continue
-                for kind, where, inversions in next_stops(design, masters, next_net, port_prefix,
-                                                          block_master, seen):
-                    stops.append((kind, where, inversions + inverted))
-    return stops
-
-
-def trace(design, masters, start_net, port_prefix, block_master, block_chains):
-    # flops from a chain's input net to its output port
-    flops = 0
-    net = start_net
-    visited = set()
-    while True:
-        if net in visited:
-            raise ChainError(f"loop at net {net}")
-        visited.add(net)
-        stops = next_stops(design, masters, net, port_prefix, block_master, set())
-        if len(stops) != 1:
-            found = ", ".join(f"{kind} {where}" for kind, where, _ in stops[:4]) or "nothing"
-            raise ChainError(f"net {net} leads to {found}")
-        kind, where, _ = stops[0]
-        if kind == "port":
-            return flops, where
-        if kind == "flop":
-            flops += 1
-            net = design.pin_of.get((where, "QN"))
-            if net is None:
-                raise ChainError(f"{where} has no net on QN")
-            continue
-        component_name, pin = where
-        index = pin[pin.index("[") + 1:pin.index("]")] if "[" in pin else "0"
-        inner = block_chains.get(int(index))
-        if inner is None:
-            raise ChainError(f"{component_name} has no chain from {pin}")
-        inner_flops, inner_out = inner
-        flops += inner_flops
-        net = design.pin_of.get((component_name, inner_out))
-        if net is None:
-            raise ChainError(f"{component_name} {inner_out} has no net")
-
-
-def chains_of(design, masters, block_master="", block_chains=None):
-    chains = {}
-    for pin_name in sorted(design.pins):
-        found = re.match(r"^scan_in\[(\d+)\]$", pin_name)
-        if not found:
-            continue
-        net = design.pin_of.get(("PIN", pin_name))
-        if net is None:
-            chains[int(found.group(1))] = (0, "unconnected")
-            continue
-        try:
-            chains[int(found.group(1))] = trace(design, masters, net, "scan_out", block_master, block_chains or {})
-        except ChainError as error:
-            chains[int(found.group(1))] = (0, f"broken: {error}")
-    return chains
-
-
 def check_chains(top, slice_, masters):
-    slice_chains = chains_of(slice_, masters)
-    usable = {index: (flops, out) for index, (flops, out) in slice_chains.items() if out.startswith("scan_out")}
-    top_chains = chains_of(top, masters, "bgs_slice", usable)
-
     lengths = []
     broken = []
-    for index, (flops, out) in sorted(top_chains.items()):
-        if not out.startswith("scan_out") or flops == 0:
-            broken.append(f"scan_in[{index}] {out if flops or not out.startswith('scan_out') else 'holds no flop'}")
+    for index, chain in sorted(design_chains(top, slice_, masters).items()):
+        if chain.fault or not chain.flops:
+            broken.append(f"scan_in[{index}] {chain.fault or 'holds no flop'}")
             continue
-        lengths.append(flops)
-        print(f"chain scan_in[{index}] to {out}: {flops} flops")
+        lengths.append(len(chain.flops))
+        print(f"chain scan_in[{index}] to {chain.output}: {len(chain.flops)} flops")
     figure("scan_chains", len(lengths))
     judge("scan_chain_count", 0 < len(lengths) <= CHAINS_MAX and not broken,
           f"{len(lengths)} chains with flops, at most {CHAINS_MAX}"
@@ -275,7 +183,7 @@ def check_channels(top, masters):
         area = (gap[2] - gap[0]) * (gap[3] - gap[1])
         logic = 0.0
         for box, master_name in cells:
-            if PASS_THROUGH.match(master_name):
+            if REPEATER.match(master_name):
                 continue
             dx = overlap(box[0], box[2], gap[0], gap[2])
             dy = overlap(box[1], box[3], gap[1], gap[3])
