@@ -64,6 +64,9 @@ def main():
     if unknown:
         sys.exit("cell_models: FAIL no model for " + " ".join(unknown))
 
+    # Activity is read from the netlists' nets, so the cells' own signals
+    # are left out of any dump.
+    Path(args.output).write_text("/* verilator tracing_off */\n" + Path(args.output).read_text())
     with open(args.output, "a") as output:
         output.write("\n// physical cells, no function\n")
         for name in physical:

@@ -32,6 +32,23 @@ checks-fail: flat-timing-fails shift-sim-fails four-state-fails targets-fails
 require = status=0; for file in $(2); do \
     [ -f "$$file" ] || { echo "$(1): FAIL missing input $$file"; status=1; }; done; exit $$status
 
+# $(call input_stamp,NAME,FILES) keeps $(CHECKS_OUT)/NAME.inputs, which
+# changes when one of FILES changes. Layouts and netlists are other stages'
+# outputs: they are never prerequisites here, so that a check never starts
+# the flow that makes them.
+define input_stamp
+$(CHECKS_OUT)/$(1).inputs: checks-force
+	@mkdir -p $$(@D)
+	@stat -c '%n %s %Y' $(2) > $$@.new 2>/dev/null || { rm -f $$@.new; echo "$(1): FAIL missing input"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: checks-force
+checks-force:
+
+$(eval $(call input_stamp,netlists,$(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST)))
+$(eval $(call input_stamp,layouts,$(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_SLICE_LEF)))
+
 # $(call expect_failure,CHECK,LOG,PATTERN) passes only when the check failed
 # on its bad input with the expected message.
 expect_failure = status=$$?; \
@@ -45,7 +62,7 @@ expect_failure = status=$$?; \
 # macros use the project's models.
 CHECKS_MODEL_FILES := sim/ICGx1_ASAP7_75t_R.v sim/fakeram7_256x32.v sim/fakeregfile_64x64.v
 
-$(CHECKS_OUT)/cells.v: $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) scripts/cell_models.py $(CHECKS_MODEL_FILES)
+$(CHECKS_OUT)/cells.v: $(CHECKS_OUT)/netlists.inputs scripts/cell_models.py $(CHECKS_MODEL_FILES)
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --libs $(call kit_libs,TT) --extra $(CHECKS_MODEL_FILES) \
 	    --netlists $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) --output $@
@@ -65,7 +82,7 @@ SHIFT_INPUTS   := $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_DEF
 SHIFT_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --trace-vcd --trace-underscore -O1 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(CHECKS_THREADS) --build-jobs $(CHECKS_THREADS)
 
-$(SHIFT)/bench/Vshift_bench: scripts/shift_bench.sv $(CHECKS_OUT)/cells.v $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST)
+$(SHIFT)/bench/Vshift_bench: scripts/shift_bench.sv $(CHECKS_OUT)/cells.v
 	@mkdir -p $(SHIFT)
 	@echo '== shift-sim: building the bench on $(CHECKS_STAGE)'
 	@$(VERILATOR) $(SHIFT_VERILATOR_FLAGS) --top-module shift_bench --Mdir $(SHIFT)/bench \
@@ -79,7 +96,7 @@ $(SHIFT)/samples.txt $(SHIFT)/activity.vcd &: $(SHIFT)/bench/Vshift_bench
 	    > $(SHIFT)/run.log 2>&1 || { tail -n 20 $(SHIFT)/run.log; exit 1; }
 
 # Each chain's flops and inversions, traced through the nets of both layouts
-$(CHECKS_OUT)/chains.txt: $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) scripts/scan_trace.py scripts/layout_data.py
+$(CHECKS_OUT)/chains.txt: $(CHECKS_OUT)/layouts.inputs scripts/scan_trace.py scripts/layout_data.py
 	@mkdir -p $(@D)
 	@python3 scripts/scan_trace.py --top-def $(CHECKS_TOP_DEF) --slice-def $(CHECKS_SLICE_DEF) \
 	    --lefs $(CHECKS_LEFS) --output $@
