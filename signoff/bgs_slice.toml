@@ -79,6 +79,14 @@ stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement, so the RTL drives scan_out low"
 
 # -----------------------------------------------------------------------------
+# Ports that the slice does not read
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode bypasses the reset synchronizers, which stand in the top; the slice takes its resets already synchronized and keeps the port for the common test interface"
+
+# -----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # -----------------------------------------------------------------------------
 [[crossing]]
@@ -105,3 +113,9 @@ reason = "shadow registers are written only while no commit is requested, and ar
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+# The slice is tested where it stands, in the top's bench, which needs the
+# offset queue's model too.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
