@@ -174,26 +174,40 @@ if {$shifting} {
 }
 
 # stream and ring ports in shift, 2 ns against the phase of the registers
-# behind them: ring_out_* leave from u_slice3's ring node on scan_clk4, and
-# every other port meets the top's own registers on scan_clk0
+# behind them: ring_out_data leaves from u_slice3's ring node on scan_clk4,
+# and every other port meets the top's own registers on scan_clk0
 if {$mode eq "shift"} {
-    set ring_outputs   [get_ports {ring_out_valid ring_out_data[*]}]
-    set top_outputs    [get_ports {offs_tready feat_tready fused_tvalid fused_tdata[*] fused_tuser[*] map_tready}]
-    set top_phase      [at_mean_arrival scan_clk0]
-    set_input_delay  {*}$top_phase -max 2000 $stream_inputs
-    set_input_delay  {*}$top_phase -min 0    $stream_inputs
-    set_output_delay {*}$top_phase -max 2000 $top_outputs
-    set_output_delay {*}$top_phase -min 0    $top_outputs
-    set last_slice_phase [at_mean_arrival scan_clk4]
-    set_output_delay {*}$last_slice_phase -max 2000 $ring_outputs
-    set_output_delay {*}$last_slice_phase -min 0    $ring_outputs
+    set ring_data    [get_ports {ring_out_data[*]}]
+    set top_outputs  [get_ports {offs_tready feat_tready fused_tvalid fused_tdata[*] fused_tuser[*]
+                                 map_tready ring_out_valid}]
+    set top_phase    [at_mean_arrival scan_clk0]
+    set slice_phase  [at_mean_arrival scan_clk4]
+    set_input_delay  {*}$top_phase   -max 2000 $stream_inputs
+    set_input_delay  {*}$top_phase   -min 0    $stream_inputs
+    set_output_delay {*}$top_phase   -max 2000 $top_outputs
+    set_output_delay {*}$top_phase   -min 0    $top_outputs
+    set_output_delay {*}$slice_phase -max 2000 $ring_data
+    set_output_delay {*}$slice_phase -min 0    $ring_data
 }
 
-# scan ports in func and capture, given the streams' 380 ps against clk and
-# then cut below
+# scan ports in func and capture, given the NPU streams' 380 ps and then cut
+# below. The top's own chains start on ring_clk registers and the slices'
+# chains are timed against clk in their views, so each input is given the
+# clock of the registers behind it and the cut crosses no clock domain.
 if {$mode in {func capture}} {
-    set_input_delay  {*}$core -max 380 $scan_inputs
-    set_input_delay  {*}$core -min 0   $scan_inputs
+    set top_chain_inputs   {}
+    set slice_chain_inputs {}
+    for {set bit 0} {$bit < 48} {incr bit} {
+        if {$bit < 8} {
+            lappend top_chain_inputs [get_ports "scan_in\[$bit\]"]
+        } else {
+            lappend slice_chain_inputs [get_ports "scan_in\[$bit\]"]
+        }
+    }
+    set_input_delay  {*}$ring -max 380 $top_chain_inputs
+    set_input_delay  {*}$ring -min 0   $top_chain_inputs
+    set_input_delay  {*}$core -max 380 $slice_chain_inputs
+    set_input_delay  {*}$core -min 0   $slice_chain_inputs
     set_output_delay {*}$core -max 380 $scan_outputs
     set_output_delay {*}$core -min 0   $scan_outputs
 }
@@ -223,9 +237,16 @@ if {$functional} {
 
 # In shift every flop takes its scan input, so the ring's hop into each slice
 # and the slices' resets carry nothing that is captured. Each such hop runs
-# from one phase group into the next, 1 ns later, and is cut in shift only.
+# from one phase group into the next, 1 ns later, so it is bounded by one
+# shift period instead, without hold. ring_out_valid is also gated by the
+# top's port enable on scan_clk0, and the valid leaving u_slice3 on
+# scan_clk4 is bounded on its way out in the same way.
 if {$mode eq "shift"} {
-    set_false_path -to [get_pins {u_slice*/ring_in_valid u_slice*/ring_in_data[*] u_slice*/rst_n u_slice*/ring_rst_n}]
+    set ring_hops [get_pins {u_slice*/ring_in_valid u_slice*/ring_in_data[*] u_slice*/rst_n u_slice*/ring_rst_n}]
+    set_max_delay 5000 -ignore_clock_latency -to $ring_hops
+    set_false_path -hold -to $ring_hops
+    set_max_delay 5000 -ignore_clock_latency -through [get_pins u_slice3/ring_out_valid] -to [get_ports ring_out_valid]
+    set_false_path -hold -through [get_pins u_slice3/ring_out_valid] -to [get_ports ring_out_valid]
 }
 
 # In shift the resets are held by the tester, so one shift period bounds them.
