@@ -1,5 +1,5 @@
 # =============================================================================
-# final.tcl : top fill, extraction and final timing
+# final.tcl : top hold on extracted wires, fill and final timing
 # =============================================================================
 
 set flow     $::env(FLOW_DIR)
@@ -12,6 +12,22 @@ read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_modes $::env(FLOW_SDC)
 source $flow/common/layout_setup.tcl
+
+# -----------------------------------------------------------------------------
+# Hold on extracted wires
+# -----------------------------------------------------------------------------
+# The repair on global routes keeps no hold in hand, so an end can miss by a
+# picosecond or two once the wires are extracted. Such ends are mended on the
+# routed wires, and only the nets that change are routed again.
+read_spef $results/5_route.spef
+if {[worst_slack -min] < 0} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations \
+        -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+}
 
 # -----------------------------------------------------------------------------
 # Fill

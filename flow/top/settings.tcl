@@ -77,11 +77,18 @@ set route_setup_margin    5
 # padding ends that already meet hold: at 5 ps it added 3,402 buffers for
 # three ends that missed, and cost 50 ps of setup.
 set route_hold_margin     -0.5
+
+# Slew kept in hand on the scan_en and test_mode trees, which extraction
+# after detailed routing read 20% slower than the global routes.
+set test_slew_margin      25
 set route_iterations      64
 
 # -----------------------------------------------------------------------------
 # Finish
 # -----------------------------------------------------------------------------
+# Ends that miss hold on extracted wires are repaired to meet it, with a
+# margin just under zero so that ends which already meet it get no padding.
+set eco_hold_margin       -0.01
 # A gap takes fillers of its neighbours' threshold flavour.
 set filler_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
