@@ -42,20 +42,29 @@ module slice_config (
     logic [63:0]  bias_shadow;
     logic [511:0] table_shadow;
 
+    // Every half-word has its own decode and a constant select. A write at a
+    // variable offset flattens to a select starting below bit zero, which the
+    // simulator reads as zero instead of taking its in-range bits.
     always_ff @(posedge ring_clock) begin
         if (!ring_reset_n) begin
             weight_shadow <= '0;
             bias_shadow   <= '0;
             table_shadow  <= '0;
         end else if (register_write) begin
-            if (weight_selected) begin
-                weight_shadow[16*register_address[2:0] +: 16] <= register_write_data;
+            for (int w = 0; w < 8; w++) begin
+                if (weight_selected && register_address[2:0] == 3'(w)) begin
+                    weight_shadow[16*w +: 16] <= register_write_data;
+                end
             end
-            if (bias_selected) begin
-                bias_shadow[16*register_address[1:0] +: 16] <= register_write_data;
+            for (int w = 0; w < 4; w++) begin
+                if (bias_selected && register_address[1:0] == 2'(w)) begin
+                    bias_shadow[16*w +: 16] <= register_write_data;
+                end
             end
-            if (table_selected) begin
-                table_shadow[16*register_address[4:0] +: 16] <= register_write_data;
+            for (int w = 0; w < 32; w++) begin
+                if (table_selected && register_address[4:0] == 5'(w)) begin
+                    table_shadow[16*w +: 16] <= register_write_data;
+                end
             end
         end
     end
