@@ -14,6 +14,9 @@ package bgs_pkg;
     localparam int QUEUE_DEPTH = 64;
     localparam int SCAN_CHAINS = 48;
 
+    // Fill words offered to the scheduler at once
+    localparam int FILL_AHEAD  = 6;
+
     // Register stages on the grant bus between the scheduler and the slices
     localparam int BROADCAST_STAGES = 1;
 

@@ -260,10 +260,13 @@ module bgs_top
     logic [3:0]                   complete_slot;
     logic                         release_group;
     logic [15:0]                  resident_groups;
-    logic                         fill_request;
-    logic [2:0]                   fill_request_bank;
-    logic [7:0]                   fill_request_address;
+    logic [FILL_AHEAD-1:0]        fill_offer;
+    logic [FILL_AHEAD-1:0][2:0]   fill_offer_bank;
+    logic [FILL_AHEAD-1:0][7:0]   fill_offer_address;
+    logic [FILL_AHEAD-1:0][FILL_AHEAD-1:0] fill_offer_older;
+    logic [BANKS-1:0]             fill_escalate;
     logic                         fill_accept;
+    logic [FILL_AHEAD-1:0]        fill_accept_word;
     logic [127:0]                 fill_data;
 
     tap_generator u_tap_generator (
@@ -319,10 +322,13 @@ module bgs_top
         .allocate_group       (allocate_group),
         .complete             (complete),
         .complete_slot        (complete_slot),
-        .fill_request         (fill_request),
-        .fill_request_bank    (fill_request_bank),
-        .fill_request_address (fill_request_address),
+        .fill_offer           (fill_offer),
+        .fill_offer_bank      (fill_offer_bank),
+        .fill_offer_address   (fill_offer_address),
+        .fill_offer_older     (fill_offer_older),
+        .fill_escalate        (fill_escalate),
         .fill_accept          (fill_accept),
+        .fill_accept_word     (fill_accept_word),
         .fill_data            (fill_data)
     );
 
@@ -386,7 +392,6 @@ module bgs_top
     bank_scheduler u_bank_scheduler (
         .clock                (core_clock),
         .reset_n              (core_reset_n),
-        .tile_reset           (tile_reset),
         .cell_valid           (cell_valid),
         .cell_ready           (cell_ready),
         .cell_request         (cell_request),
@@ -398,10 +403,13 @@ module bgs_top
         .cell_error           (cell_error),
         .resident_groups      (resident_groups),
         .release_group        (release_group),
-        .fill_request         (fill_request),
-        .fill_request_bank    (fill_request_bank),
-        .fill_request_address (fill_request_address),
+        .fill_offer           (fill_offer),
+        .fill_offer_bank      (fill_offer_bank),
+        .fill_offer_address   (fill_offer_address),
+        .fill_offer_older     (fill_offer_older),
+        .fill_escalate        (fill_escalate),
         .fill_accept          (fill_accept),
+        .fill_accept_word     (fill_accept_word),
         .prior_available      (prior_available),
         .prior_sample         (prior_sample),
         .prior_take           (prior_take),

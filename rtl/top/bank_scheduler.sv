@@ -7,7 +7,6 @@ module bank_scheduler
 (
     input  logic                               clock,
     input  logic                               reset_n,
-    input  logic                               tile_reset,
 
     // Cell from the tap generator
     input  logic                               cell_valid,
@@ -28,10 +27,13 @@ module bank_scheduler
     output logic                               release_group,
 
     // Fill router
-    input  logic                               fill_request,
-    input  logic [2:0]                         fill_request_bank,
-    input  logic [7:0]                         fill_request_address,
+    input  logic [FILL_AHEAD-1:0]              fill_offer,
+    input  logic [FILL_AHEAD-1:0][2:0]         fill_offer_bank,
+    input  logic [FILL_AHEAD-1:0][7:0]         fill_offer_address,
+    input  logic [FILL_AHEAD-1:0][FILL_AHEAD-1:0] fill_offer_older,
+    input  logic [BANKS-1:0]                   fill_escalate,
     output logic                               fill_accept,
+    output logic [FILL_AHEAD-1:0]              fill_accept_word,
 
     // Prior sampler
     input  logic                               prior_available,
@@ -61,7 +63,6 @@ module bank_scheduler
     localparam int POINTER_BITS = $clog2(SLOTS);
     localparam int RANK_BITS    = $clog2(BANKS);
     localparam int CREDIT_BITS  = $clog2(OUT_DEPTH + 1);
-    localparam int FILL_PATIENCE = 8;
 
     // -------------------------------------------------------------------------
     // Window state
@@ -79,8 +80,6 @@ module bank_scheduler
     logic [POINTER_BITS-1:0]              head;
     logic [POINTER_BITS-1:0]              tail;
     logic [CREDIT_BITS-1:0]               credits;
-    logic [3:0]                           fill_wait;
-    logic [BANKS-1:0]                     fill_escalate;
 
     // -------------------------------------------------------------------------
     // Requests by bank
@@ -331,26 +330,33 @@ module bank_scheduler
     // Fill writes
     // -------------------------------------------------------------------------
 
-    // A fill word takes its bank when no tap is granted there. After waiting
-    // FILL_PATIENCE cycles its bank is masked from the picks, so it goes next.
-    assign fill_accept = fill_request & ~bank_grant[fill_request_bank];
+    // The oldest offered word whose bank has no tap granted is written. An
+    // overdue word's bank is masked from the picks, so it goes next.
+    logic [FILL_AHEAD-1:0]                fill_free;
+    logic [2:0]                           fill_chosen_bank;
+    logic [7:0]                           fill_chosen_address;
 
-    always_ff @(posedge clock) begin
-        if (!reset_n || tile_reset) begin
-            fill_wait     <= '0;
-            fill_escalate <= '0;
-        end else if (fill_request && !fill_accept) begin
-            if (32'(fill_wait) < FILL_PATIENCE) begin
-                fill_wait <= fill_wait + 1'b1;
+    always_comb begin
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            fill_free[w] = fill_offer[w] & ~bank_grant[fill_offer_bank[w]];
+        end
+        fill_chosen_bank    = '0;
+        fill_chosen_address = '0;
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            logic older_free;
+            older_free = 1'b0;
+            for (int v = 0; v < FILL_AHEAD; v++) begin
+                older_free = older_free | (fill_free[v] & fill_offer_older[v][w]);
             end
-            if (32'(fill_wait) >= FILL_PATIENCE - 1) begin
-                fill_escalate <= BANKS'(1) << fill_request_bank;
+            fill_accept_word[w] = fill_free[w] & ~older_free;
+            if (fill_accept_word[w]) begin
+                fill_chosen_bank    = fill_chosen_bank | fill_offer_bank[w];
+                fill_chosen_address = fill_chosen_address | fill_offer_address[w];
             end
-        end else begin
-            fill_wait     <= '0;
-            fill_escalate <= '0;
         end
     end
+
+    assign fill_accept = |fill_free;
 
     // -------------------------------------------------------------------------
     // Grant bus register
@@ -375,8 +381,8 @@ module bank_scheduler
         grant_lane_bank    <= lane_bank;
         grant_lane_slot    <= lane_slot;
         grant_lane_weight  <= lane_weight;
-        fill_bank          <= fill_request_bank;
-        fill_address       <= fill_request_address;
+        fill_bank          <= fill_chosen_bank;
+        fill_address       <= fill_chosen_address;
         retire_slot        <= 2'(head);
         retire_prior       <= prior_sample;
         retire_frame_start <= slot_frame_start[head];

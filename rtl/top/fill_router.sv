@@ -24,20 +24,24 @@ module fill_router
     output logic                          complete,
     output logic [3:0]                    complete_slot,
 
-    // Scheduler
-    output logic                          fill_request,
-    output logic [2:0]                    fill_request_bank,
-    output logic [7:0]                    fill_request_address,
+    // Fill words offered to the scheduler
+    output logic [FILL_AHEAD-1:0]         fill_offer,
+    output logic [FILL_AHEAD-1:0][2:0]    fill_offer_bank,
+    output logic [FILL_AHEAD-1:0][7:0]    fill_offer_address,
+    output logic [FILL_AHEAD-1:0][FILL_AHEAD-1:0] fill_offer_older,
+    output logic [BANKS-1:0]              fill_escalate,
     input  logic                          fill_accept,
+    input  logic [FILL_AHEAD-1:0]         fill_accept_word,
 
     // Fill data bus, a quarter per slice
     output logic [127:0]                  fill_data
 );
 
-    localparam int BUFFER_DEPTH = 2;
+    localparam int BUFFER_DEPTH  = 2;
+    localparam int FILL_PATIENCE = 8;
 
     // -------------------------------------------------------------------------
-    // Fill buffer
+    // Input buffer
     // -------------------------------------------------------------------------
 
     logic [BUFFER_DEPTH-1:0][127:0]       buffer_data;
@@ -51,11 +55,13 @@ module fill_router
     logic                                 pop;
     logic                                 head_valid;
     logic                                 head_first;
+    logic [127:0]                         head_data;
 
     assign feat_tready = ready & port_enable;
     assign push        = feat_tvalid & feat_tready;
     assign head_valid  = (buffer_count != 2'd0);
     assign head_first  = buffer_first[read_pointer];
+    assign head_data   = buffer_data[read_pointer];
 
     // A free entry takes the port's word every cycle, so the port's valid
     // only moves the pointers and never enables the wide registers
@@ -82,12 +88,6 @@ module fill_router
         end
     end
 
-    // The fill data register takes the head word every cycle, so it holds the
-    // accepted word in the cycle that the scheduler registers the write.
-    always_ff @(posedge clock) begin
-        fill_data <= buffer_data[read_pointer];
-    end
-
     // -------------------------------------------------------------------------
     // Group sequencing
     // -------------------------------------------------------------------------
@@ -104,13 +104,9 @@ module fill_router
     logic                                 row_end;
     logic                                 level_end;
     logic                                 group_end;
-
-    // A first word waits at the head while a group is filling
-    assign discard      = ~filling & head_valid & ~head_first;
-    assign fill_request = filling & allocated & head_valid & (~head_first | first_pending);
-    assign pop          = discard | fill_accept;
-
     logic                                 group_slot_free;
+    logic                                 word_ready;
+    logic                                 take;
 
     always_comb begin
         group_slot_free = 1'b0;
@@ -121,6 +117,11 @@ module fill_router
         end
     end
 
+    // A first word waits at the head while a group is filling
+    assign discard    = ~filling & head_valid & ~head_first;
+    assign word_ready = filling & allocated & head_valid & (~head_first | first_pending);
+    assign pop        = discard | take;
+
     assign allocate       = filling & ~allocated & group_slot_free;
     assign allocate_slot  = group_slot;
     assign allocate_group = group;
@@ -128,9 +129,6 @@ module fill_router
     assign row_end   = (column == (5'd31 >> level));
     assign level_end = row_end & (row == (2'd3 >> level));
     assign group_end = level_end & (level == 2'd2);
-
-    assign complete      = fill_accept & group_end;
-    assign complete_slot = group_slot;
 
     always_ff @(posedge clock) begin
         if (!reset_n || tile_reset) begin
@@ -150,7 +148,7 @@ module fill_router
             if (allocate) begin
                 allocated <= 1'b1;
             end
-            if (fill_accept) begin
+            if (take) begin
                 first_pending <= 1'b0;
                 column        <= row_end ? 5'd0 : column + 1'b1;
                 if (row_end) begin
@@ -168,32 +166,181 @@ module fill_router
         end
     end
 
-    // -------------------------------------------------------------------------
-    // Bank and word of the head word
-    // -------------------------------------------------------------------------
-
+    // Bank and word of the next word
     logic                                 pixel_y0;
     logic                                 pixel_y1;
+    logic [2:0]                           word_bank;
+    logic [7:0]                           word_address;
 
     always_comb begin
         case (level)
             2'd0: begin
-                pixel_y0             = row[0];
-                pixel_y1             = row[1];
-                fill_request_address = {group_slot, row[1], column[4:2]};
+                pixel_y0     = row[0];
+                pixel_y1     = row[1];
+                word_address = {group_slot, row[1], column[4:2]};
             end
             2'd1: begin
-                pixel_y0             = row[0];
-                pixel_y1             = group[0];
-                fill_request_address = {2'b11, group_slot, column[3:2]};
+                pixel_y0     = row[0];
+                pixel_y1     = group[0];
+                word_address = {2'b11, group_slot, column[3:2]};
             end
             default: begin
-                pixel_y0             = group[0];
-                pixel_y1             = group[1];
-                fill_request_address = {4'b1111, group_slot[3:1], column[2]};
+                pixel_y0     = group[0];
+                pixel_y1     = group[1];
+                word_address = {4'b1111, group_slot[3:1], column[2]};
             end
         endcase
-        fill_request_bank = {column[1] ^ pixel_y1, pixel_y0, column[0]};
+        word_bank = {column[1] ^ pixel_y1, pixel_y0, column[0]};
+    end
+
+    // -------------------------------------------------------------------------
+    // Words offered to the scheduler
+    // -------------------------------------------------------------------------
+
+    // Four consecutive words of a row lie in four banks, so offering the next
+    // FILL_AHEAD words lets a write find a bank that no tap takes. A written
+    // place takes a new word a cycle later, so FILL_AHEAD - 1 words are
+    // offered most of the time. Words of a group may be written out of order;
+    // the group turns resident when its last word has been taken in and none
+    // of its words is left.
+    logic [FILL_AHEAD-1:0][127:0]         word_data;
+    logic [FILL_AHEAD-1:0]                word_group;
+    logic [FILL_AHEAD-1:0][3:0]           word_wait;
+    logic [FILL_AHEAD-1:0]                free_word;
+    logic [FILL_AHEAD-1:0]                chosen;
+    logic                                 closing;
+    logic                                 closing_group;
+    logic [3:0]                           closing_slot;
+    logic [FILL_AHEAD-1:0]                accepted_word;
+
+    // Lowest free place for the next word. A new word is younger than every
+    // word offered now; the order of a place that empties is rewritten when
+    // it takes its next word.
+    always_comb begin
+        logic found;
+        found = 1'b0;
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            free_word[w] = ~fill_offer[w];
+            chosen[w]    = free_word[w] & ~found;
+            found        = found | free_word[w];
+        end
+    end
+
+    // The closing group's words must leave before the next group's last one
+    // comes in, which the buffer's size keeps from happening
+    assign take = word_ready & ~(&fill_offer) & ~(closing & group_end);
+
+    always_ff @(posedge clock) begin
+        if (!reset_n || tile_reset) begin
+            fill_offer       <= '0;
+            fill_offer_older <= '0;
+            closing          <= 1'b0;
+            accepted_word    <= '0;
+        end else begin
+            for (int w = 0; w < FILL_AHEAD; w++) begin
+                if (fill_accept && fill_accept_word[w]) begin
+                    fill_offer[w] <= 1'b0;
+                end
+                if (take && chosen[w]) begin
+                    fill_offer[w] <= 1'b1;
+                    for (int v = 0; v < FILL_AHEAD; v++) begin
+                        fill_offer_older[v][w] <= fill_offer[v];
+                        fill_offer_older[w][v] <= 1'b0;
+                    end
+                end
+            end
+            if (take && group_end) begin
+                closing <= 1'b1;
+            end else if (complete) begin
+                closing <= 1'b0;
+            end
+            accepted_word <= fill_accept_word & {FILL_AHEAD{fill_accept}};
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            if (take && chosen[w]) begin
+                word_data[w]          <= head_data;
+                word_group[w]         <= group[0];
+                fill_offer_bank[w]    <= word_bank;
+                fill_offer_address[w] <= word_address;
+            end
+        end
+        if (take && group_end) begin
+            closing_group <= group[0];
+            closing_slot  <= group_slot;
+        end
+    end
+
+    // A group is complete once its last word is in and no word of it is left
+    logic [FILL_AHEAD-1:0]                closing_words;
+
+    always_comb begin
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            closing_words[w] = fill_offer[w] & (word_group[w] == closing_group);
+        end
+    end
+
+    assign complete      = closing & ~(|closing_words);
+    assign complete_slot = closing_slot;
+
+    // -------------------------------------------------------------------------
+    // Waiting words
+    // -------------------------------------------------------------------------
+
+    // The oldest word that has waited FILL_PATIENCE cycles has its bank kept
+    // free of taps. The mask is set from registered state alone, so a word
+    // written in the cycle it turns due still masks its bank for one cycle.
+    logic [FILL_AHEAD-1:0]                overdue;
+    logic [BANKS-1:0]                     escalate_next;
+
+    always_comb begin
+        escalate_next = '0;
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            overdue[w] = fill_offer[w] & (32'(word_wait[w]) >= FILL_PATIENCE - 1);
+        end
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            logic older_overdue;
+            older_overdue = 1'b0;
+            for (int v = 0; v < FILL_AHEAD; v++) begin
+                older_overdue = older_overdue | (overdue[v] & fill_offer_older[v][w]);
+            end
+            if (overdue[w] && !older_overdue) begin
+                escalate_next = escalate_next | (BANKS'(1) << fill_offer_bank[w]);
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n || tile_reset) begin
+            fill_escalate <= '0;
+        end else begin
+            fill_escalate <= escalate_next;
+        end
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            if (take && chosen[w]) begin
+                word_wait[w] <= '0;
+            end else if (fill_offer[w] && 32'(word_wait[w]) < FILL_PATIENCE) begin
+                word_wait[w] <= word_wait[w] + 1'b1;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Fill data
+    // -------------------------------------------------------------------------
+
+    // The word written in the last cycle is selected by a registered choice
+    // and stays in place for that cycle, since a freed place takes a new
+    // word only a cycle after it is freed.
+    always_comb begin
+        fill_data = '0;
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            if (accepted_word[w]) begin
+                fill_data = fill_data | word_data[w];
+            end
+        end
     end
 
 endmodule
