@@ -122,25 +122,3 @@ lef    = "$slice_views/bgs_slice.lef"
 gds    = "$slice_gds"
 lib    = { slow = "$slice_views/bgs_slice_slow.lib", typical = "$slice_views/bgs_slice_typical.lib", fast = "$slice_views/bgs_slice_fast.lib" }
 report = "build/signoff/slice_full/report.json"
-
-# -----------------------------------------------------------------------------
-# Mutants
-# -----------------------------------------------------------------------------
-# Clock gates and clock muxes derive clocks in zero delay, and the order in
-# which a gated clock and the data beside it settle follows their structure,
-# so these wrappers are simulated as written.
-[[mutants.keep]]
-module = "bgs_clock_gate"
-reason = "a clock gate: its latch and gated clock must keep their zero-delay order against the data"
-
-[[mutants.keep]]
-module = "bgs_clock_mux"
-reason = "a clock mux: flattening it moves the derived clock by a delta against the registers it feeds"
-
-[[mutants.keep]]
-module = "bgs_sram_256x32"
-reason = "an SRAM wrapper holding a clock gate beside the macro's data pins"
-
-[[mutants.keep]]
-module = "bgs_regfile_64x64"
-reason = "a register file wrapper holding two clock gates beside the macro's data pins"
