@@ -16,6 +16,7 @@ HUB_STRIP     = 30.0   # west strip of the hub, between u_slice2 and u_slice1
 CHANNEL       = 10.0   # below u_slice0's port edge
 NORTH_MARGIN  = 4.0    # above u_slice0
 MACRO_CLEAR   = 0.5    # SRAM to slice or outline
+PIN_CLEAR     = 1.0    # offset queue to the nearest slice pin
 BANK_GAP      = 8.0    # pin-access gap shared by two prior banks
 BANK_START    = 40.0   # first prior bank, east of the bend
 BUMP_PITCH    = 50.0   # VDD and VSS bumps in a checkerboard
@@ -30,6 +31,24 @@ def macro_size(lef_path, name):
     if not found:
         raise SystemExit(f"floorplan.py: no SIZE of {name} in {lef_path}")
     return float(found.group(1)), float(found.group(2))
+
+
+def signal_pin_columns(lef_path, name):
+    """x of every signal pin of the macro, from its first rectangle."""
+    text = open(lef_path).read()
+    macro = re.search(r"MACRO\s+" + re.escape(name) + r"\b(.*?)\nEND\s+" + re.escape(name), text, re.S)
+    if not macro:
+        raise SystemExit(f"floorplan.py: no MACRO {name} in {lef_path}")
+    columns = []
+    for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", macro.group(1), re.S):
+        if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+            continue
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
+        if rect:
+            columns.append((float(rect.group(1)) + float(rect.group(3))) / 2)
+    if not columns:
+        raise SystemExit(f"floorplan.py: no signal pin of {name} in {lef_path}")
+    return sorted(columns)
 
 
 def tcl_number(value):
@@ -95,8 +114,17 @@ def main():
     # =========================================================================
     # Offset queue: west strip, pins facing east
     # =========================================================================
+    # The queue fills the strip's height, between the port edges of u_slice2
+    # and u_slice1, whose pins stand at the same x. It goes in the widest gap
+    # between their pins, which it would otherwise cut off from the strip.
 
-    queue_x = EDGE_MARGIN + 3 * queue_width
+    columns = [west_x + x for x in signal_pin_columns(args.slice_lef, "bgs_slice")]
+    gaps = sorted(((right - left, left) for left, right in zip(columns, columns[1:])), reverse=True)
+    gap_width, gap_left = gaps[0]
+    if gap_width < queue_width + 2 * PIN_CLEAR:
+        raise SystemExit(f"floorplan.py: the widest gap between slice pins, {gap_width:.2f} um, "
+                         "does not fit the offset queue")
+    queue_x = round(gap_left + (gap_width - queue_width) / 2, 3)
     queue_y = hub_bottom + (HUB_STRIP - queue_height) / 2
     if queue_y < hub_bottom + MACRO_CLEAR or queue_y + queue_height > hub_top - MACRO_CLEAR:
         raise SystemExit("floorplan.py: the offset queue does not fit the west strip")
