@@ -241,7 +241,7 @@ if {$functional} {
 # shift period instead, without hold. ring_out_valid is also gated by the
 # top's port enable on scan_clk0, and the valid leaving u_slice3 on
 # scan_clk4 is bounded on its way out in the same way.
-if {$mode eq "shift"} {
+if {$shifting} {
     set ring_hops [get_pins {u_slice*/ring_in_valid u_slice*/ring_in_data[*] u_slice*/rst_n u_slice*/ring_rst_n}]
     set_max_delay 5000 -ignore_clock_latency -to $ring_hops
     set_false_path -hold -to $ring_hops
