@@ -12,7 +12,11 @@ package bgs_pkg;
     localparam int GROUP_SLOTS = 12;
     localparam int OUT_DEPTH   = 16;
     localparam int QUEUE_DEPTH = 64;
-    localparam int SCAN_CHAINS = 48;
+
+    // Scan chains: the top's own, then each slice's, about 465 flops each
+    localparam int TOP_CHAINS   = 12;
+    localparam int SLICE_CHAINS = 9;
+    localparam int SCAN_CHAINS  = TOP_CHAINS + 4 * SLICE_CHAINS;
 
     // Fill words offered to the scheduler at once
     localparam int FILL_AHEAD  = 6;

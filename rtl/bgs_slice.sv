@@ -15,9 +15,9 @@ module bgs_slice #(
     // Test ports are declared for the scan insertion that follows synthesis
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic                test_mode,
-    input  logic [9:0]          scan_in,
+    input  logic [bgs_pkg::SLICE_CHAINS-1:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [9:0]          scan_out,
+    output logic [bgs_pkg::SLICE_CHAINS-1:0] scan_out,
     input  logic [7:0]          grant_bank_enable,
     input  logic [63:0]         grant_bank_address,
     input  logic [GROUPS-1:0]   grant_lane_valid,

@@ -46,7 +46,7 @@ module bgs_top
     input  logic                          scan_clk4,
     input  logic                          scan_en,
     input  logic                          test_mode,
-    // The top's own chains, scan_in[7:0], are stitched after placement
+    // The top's own chains, scan_in[TOP_CHAINS-1:0], are stitched after placement
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [SCAN_CHAINS-1:0]        scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -474,8 +474,8 @@ module bgs_top
         .scan_clk              (scan_clk1),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
-        .scan_in               (scan_in[17:8]),
-        .scan_out              (scan_out[17:8]),
+        .scan_in               (scan_in[TOP_CHAINS+0*SLICE_CHAINS +: SLICE_CHAINS]),
+        .scan_out              (scan_out[TOP_CHAINS+0*SLICE_CHAINS +: SLICE_CHAINS]),
         .grant_bank_enable     (bus_control_slice.bank_enable),
         .grant_bank_address    (bus_payload_slice.bank_address),
         .grant_lane_valid      (bus_control_slice.lane_valid),
@@ -507,8 +507,8 @@ module bgs_top
         .scan_clk              (scan_clk2),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
-        .scan_in               (scan_in[27:18]),
-        .scan_out              (scan_out[27:18]),
+        .scan_in               (scan_in[TOP_CHAINS+1*SLICE_CHAINS +: SLICE_CHAINS]),
+        .scan_out              (scan_out[TOP_CHAINS+1*SLICE_CHAINS +: SLICE_CHAINS]),
         .grant_bank_enable     (bus_control_slice.bank_enable),
         .grant_bank_address    (bus_payload_slice.bank_address),
         .grant_lane_valid      (bus_control_slice.lane_valid),
@@ -540,8 +540,8 @@ module bgs_top
         .scan_clk              (scan_clk3),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
-        .scan_in               (scan_in[37:28]),
-        .scan_out              (scan_out[37:28]),
+        .scan_in               (scan_in[TOP_CHAINS+2*SLICE_CHAINS +: SLICE_CHAINS]),
+        .scan_out              (scan_out[TOP_CHAINS+2*SLICE_CHAINS +: SLICE_CHAINS]),
         .grant_bank_enable     (bus_control_slice.bank_enable),
         .grant_bank_address    (bus_payload_slice.bank_address),
         .grant_lane_valid      (bus_control_slice.lane_valid),
@@ -573,8 +573,8 @@ module bgs_top
         .scan_clk              (scan_clk4),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
-        .scan_in               (scan_in[47:38]),
-        .scan_out              (scan_out[47:38]),
+        .scan_in               (scan_in[TOP_CHAINS+3*SLICE_CHAINS +: SLICE_CHAINS]),
+        .scan_out              (scan_out[TOP_CHAINS+3*SLICE_CHAINS +: SLICE_CHAINS]),
         .grant_bank_enable     (bus_control_slice.bank_enable),
         .grant_bank_address    (bus_payload_slice.bank_address),
         .grant_lane_valid      (bus_control_slice.lane_valid),
@@ -627,6 +627,6 @@ module bgs_top
     // Scan
     // =========================================================================
 
-    assign scan_out[7:0] = '0;
+    assign scan_out[TOP_CHAINS-1:0] = '0;
 
 endmodule
