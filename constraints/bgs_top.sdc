@@ -149,15 +149,15 @@ if {$functional} {
     set_output_delay {*}$ring -min 0    $ring_outputs
 }
 
-# scan chains, 2 ns against their own phase: the top's eight on scan_clk0,
-# then ten for each slice on the slice's phase
+# scan chains, 2 ns against their own phase: the top's twelve on scan_clk0,
+# then nine for each slice on the slice's phase
 if {$shifting} {
     foreach phase {0 1 2 3 4} {
         if {$phase == 0} {
-            set bits {0 7}
+            set bits {0 11}
         } else {
-            set first [expr {10 * $phase - 2}]
-            set bits [list $first [expr {$first + 9}]]
+            set first [expr {9 * $phase + 3}]
+            set bits [list $first [expr {$first + 8}]]
         }
         set chain_inputs  {}
         set chain_outputs {}

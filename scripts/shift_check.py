@@ -17,10 +17,12 @@ def fail(message):
 
 
 def design_chain_count(package):
-    found = re.search(r"SCAN_CHAINS\s*=\s*(\d+)", Path(package).read_text())
-    if not found:
-        fail(f"no SCAN_CHAINS in {package}")
-    return int(found.group(1))
+    text = Path(package).read_text()
+    top = re.search(r"TOP_CHAINS\s*=\s*(\d+)\s*;", text)
+    slice_ = re.search(r"SLICE_CHAINS\s*=\s*(\d+)\s*;", text)
+    if not top or not slice_:
+        fail(f"no TOP_CHAINS or SLICE_CHAINS in {package}")
+    return int(top.group(1)) + 4 * int(slice_.group(1))
 
 
 def read_chain_list(path):

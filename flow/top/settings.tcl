@@ -43,7 +43,7 @@ set pin_spacing_tracks    2
 # -----------------------------------------------------------------------------
 # The top's own flops, all on the scan_clk0 phase, in chains scan_in[7:0] to
 # scan_out[7:0]; the slices' chains keep their own ports.
-set scan_chains           8
+set scan_chains           12
 set scan_column           7.0
 
 # -----------------------------------------------------------------------------
