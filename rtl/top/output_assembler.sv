@@ -54,8 +54,8 @@ module output_assembler
     // Slice results
     // -------------------------------------------------------------------------
 
-    // Results are taken straight into the output register or the store, which
-    // are the top's only registers on this path.
+    // Results are taken straight into the output registers or the store,
+    // which are the top's only registers on this path.
     logic                                 result_loaded;
     logic [129:0]                         result_beat;
 
@@ -75,8 +75,8 @@ module output_assembler
     // Output buffer
     // -------------------------------------------------------------------------
 
-    // The output register and the store together hold OUT_DEPTH beats, and the
-    // scheduler's credits keep the cells in flight within that.
+    // The two output registers and the store together hold OUT_DEPTH beats,
+    // and the scheduler's credits keep the cells in flight within that.
     logic [STORE_DEPTH-1:0][129:0]        store;
     logic [STORE_BITS-1:0]                store_write;
     logic [STORE_BITS-1:0]                store_read;
@@ -84,13 +84,13 @@ module output_assembler
     logic                                 store_empty;
     logic                                 next_valid;
     logic [129:0]                         next_beat;
+    logic [129:0]                         store_head;
     logic                                 store_pop;
 
     // Every result is written to the store, and an empty store hands the new
     // result straight on
     assign store_empty = (store_count == '0);
     assign next_valid  = ~store_empty | result_loaded;
-    logic [129:0]                         store_head;
 
     always_comb begin
         store_head = '0;

@@ -100,7 +100,8 @@ module prior_sampler
     // Prior banks
     // -------------------------------------------------------------------------
 
-    // Prior position in 1/16 pixel. Pixel (x, y) lies in bank (x & 1) + 2 (y & 1) at word (y >> 1) * 16 + (x >> 1)
+    // Prior position in 1/16 pixel. Pixel (x, y) lies in bank
+    // (x & 1) + 2 (y & 1) at word (y >> 1) * 16 + (x >> 1).
     logic [4:0]                           left;
     logic [4:0]                           right;
     logic [4:0]                           top;
