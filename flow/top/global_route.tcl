@@ -25,6 +25,16 @@ global_route -allow_congestion -congestion_report_file $reports/5_1_grt_congesti
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+
+# Every mode holds scan_en and test_mode constant, so the repair above leaves
+# their trees alone, while sign-off still limits their slew. Their case
+# analysis is lifted for one more repair, with room for the routed wires.
+foreach mode $::env(FLOW_MODES) {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design -slew_margin $test_slew_margin
+read_modes $::env(FLOW_SDC)
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
