@@ -8,10 +8,9 @@ foreach lef [concat $::env(KIT_CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells, slices, SRAMs, pins and the clock trees' wires; signal and supply
-# wires, fillers and taps stay out.
+# Slices, SRAMs, pins and the top's own wires, M7 over u_slice1 among them;
+# the grid, fillers and taps stay out.
 save_image -width $::env(IMAGE_WIDTH) \
-    -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \

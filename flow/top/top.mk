@@ -144,7 +144,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def flow/common/stream_gds.py $(SLICE_GDS)
 # -----------------------------------------------------------------------------
 image-top: $(TOP_REPORTS)/bgs_top.png
 $(TOP_REPORTS)/bgs_top.png: $(TOP)/6_final.def flow/top/image.tcl
-	MACRO_LEFS='$(TOP_MACRO_LEFS)' IMAGE_DEF=$(TOP)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	MACRO_LEFS='$(TOP_MACRO_LEFS)' IMAGE_DEF=$(TOP)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=700 \
 	    QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/top/image.tcl > $(TOP_LOGS)/image.log 2>&1 \
 	    || { tail -n 20 $(TOP_LOGS)/image.log; exit 1; }
