@@ -191,23 +191,12 @@ if {$mode eq "shift"} {
 }
 
 # scan ports in func and capture, given the NPU streams' 380 ps and then cut
-# below. The top's own chains start on ring_clk registers and the slices'
-# chains are timed against clk in their views, so each input is given the
-# clock of the registers behind it and the cut crosses no clock domain.
+# below. Every chain, the top's and the slices', starts on ring_clk registers
+# and ends on clk registers, so the inputs are given ring_clk and the outputs
+# clk, and the cut crosses no clock domain.
 if {$mode in {func capture}} {
-    set top_chain_inputs   {}
-    set slice_chain_inputs {}
-    for {set bit 0} {$bit < 48} {incr bit} {
-        if {$bit < 8} {
-            lappend top_chain_inputs [get_ports "scan_in\[$bit\]"]
-        } else {
-            lappend slice_chain_inputs [get_ports "scan_in\[$bit\]"]
-        }
-    }
-    set_input_delay  {*}$ring -max 380 $top_chain_inputs
-    set_input_delay  {*}$ring -min 0   $top_chain_inputs
-    set_input_delay  {*}$core -max 380 $slice_chain_inputs
-    set_input_delay  {*}$core -min 0   $slice_chain_inputs
+    set_input_delay  {*}$ring -max 380 $scan_inputs
+    set_input_delay  {*}$ring -min 0   $scan_inputs
     set_output_delay {*}$core -max 380 $scan_outputs
     set_output_delay {*}$core -min 0   $scan_outputs
 }
