@@ -105,6 +105,15 @@ scheme = "qualified"
 from   = ["u_top_config.shadow_*"]
 reason = "the shadows hold still while a commit request is pending, and the active registers load them only on commit, which follows the synchronized request"
 
+# The slices' chain inputs are cut outside shift, which makes them
+# asynchronous inputs into the slices' first scan flops.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func", "capture"]
+reason = "with scan_en low every scan flop takes its functional input, so the chains' inputs reach no register outside shift, and the tester holds them still"
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
