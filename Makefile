@@ -9,6 +9,8 @@ SHELL   := /bin/bash
 THREADS ?= 8
 BUILD   := build
 
+.DEFAULT_GOAL := all
+
 include flow/common/kit.mk
 include tools/tools.mk
 
