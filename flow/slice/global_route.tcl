@@ -25,6 +25,17 @@ global_route -allow_congestion -congestion_report_file $reports/5_1_grt_congesti
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+
+# Both modes hold scan_en constant, so the repair above leaves its tree
+# alone, while sign-off still limits its slew. Its case analysis is lifted
+# for one more repair, with room for the routed wires, and then restored.
+foreach mode $::env(FLOW_MODES) {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+repair_design -slew_margin $test_slew_margin
+read_modes $::env(FLOW_SDC)
+
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -91,6 +91,7 @@ set hold_margin           5
 # detailed router's access to pins and vias.
 set route_adjustment      0.25
 set route_setup_margin    5
+set test_slew_margin      25
 set route_iterations      64
 
 # -----------------------------------------------------------------------------
