@@ -117,8 +117,17 @@ module fill_router
         end
     end
 
-    // A first word waits at the head while a group is filling
-    assign discard    = ~filling & head_valid & ~head_first;
+    // Every tile reset takes the next tile stream in order. A frame that ends
+    // before its stream begins leaves that stream owed, and it is discarded
+    // whole when it comes. A first word waits at the head while a group is
+    // filling.
+    logic [3:0]                           owed;
+    logic                                 owed_none;
+    logic                                 start;
+
+    assign owed_none  = (owed == 4'd0);
+    assign start      = ~filling & head_valid & head_first & owed_none;
+    assign discard    = ~filling & head_valid & (~head_first | ~owed_none);
     assign word_ready = filling & allocated & head_valid & (~head_first | first_pending);
     assign pop        = discard | take;
 
@@ -141,7 +150,7 @@ module fill_router
             row           <= '0;
             column        <= '0;
         end else begin
-            if (!filling && head_valid && head_first) begin
+            if (start) begin
                 filling       <= 1'b1;
                 first_pending <= 1'b1;
             end
@@ -163,6 +172,24 @@ module fill_router
                     group_slot <= (32'(group_slot) == GROUP_SLOTS - 1) ? 4'd0 : group_slot + 1'b1;
                 end
             end
+        end
+    end
+
+    // The stream of a reset tile is owed while its first word has not been
+    // taken in, also when that word still waits at the head
+    logic                                 owe;
+    logic                                 repay;
+
+    assign owe   = tile_reset & (~filling | first_pending);
+    assign repay = discard & head_first;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            owed <= '0;
+        end else if (owe && !repay && owed != 4'd15) begin
+            owed <= owed + 1'b1;
+        end else if (repay && !owe) begin
+            owed <= owed - 1'b1;
         end
     end
 
