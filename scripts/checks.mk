@@ -22,11 +22,11 @@ VERILATOR      ?= verilator
 STA            ?= sta
 CHECKS_LEFS    := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(BANK_LEF) $(QUEUE_LEF) $(CHECKS_SLICE_LEF)
 
-.PHONY: checks checks-fail flat-timing shift-sim four-state targets \
-        flat-timing-fails shift-sim-fails four-state-fails targets-fails
+.PHONY: checks checks-fail flat-timing shift-sim four-state targets ir \
+        flat-timing-fails shift-sim-fails four-state-fails targets-fails ir-fails
 
-checks: flat-timing shift-sim four-state targets
-checks-fail: flat-timing-fails shift-sim-fails four-state-fails targets-fails
+checks: flat-timing shift-sim four-state targets ir
+checks-fail: flat-timing-fails shift-sim-fails four-state-fails targets-fails ir-fails
 
 # $(call require,CHECK,FILES) fails with a plain message for each missing input.
 require = status=0; for file in $(2); do \
@@ -58,8 +58,8 @@ expect_failure = status=$$?; \
 # =============================================================================
 # Cell models for simulation
 # =============================================================================
-# Functions of the kit's cells come from their Liberty. The clock gate and the
-# macros use the project's models.
+# Functions of the kit's cells come from their Liberty, and clock gates get a
+# latch model. The SRAMs and the x1 clock gate use the project's models.
 CHECKS_MODEL_FILES := sim/ICGx1_ASAP7_75t_R.v sim/fakeram7_256x32.v sim/fakeregfile_64x64.v
 
 $(CHECKS_OUT)/cells.v: $(CHECKS_OUT)/netlists.inputs scripts/cell_models.py $(CHECKS_MODEL_FILES)
@@ -76,9 +76,8 @@ SHIFT_WINDOW   ?= 40
 SHIFT_SEED     ?= 1
 SHIFT_INPUTS   := $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_LEFS)
 
-# The netlists carry no timescale.
-# Names that start with an underscore are traced too, since most of the
-# netlists' nets and cells have such names.
+# The netlists carry no timescale, and most of their nets have names that
+# start with an underscore, which are traced only on request.
 SHIFT_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --trace-vcd --trace-underscore -O1 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(CHECKS_THREADS) --build-jobs $(CHECKS_THREADS)
 
@@ -157,7 +156,7 @@ flat-timing:
 	    echo "flat-timing: FAIL $$passed of $(words $(FLAT_SESSIONS)) sessions pass"; exit 1; fi; \
 	echo "flat-timing: PASS every mode at both corners"
 
-# The placed slice has no SPEF, so the session must stop on it.
+# Stand-in netlists without the slice's SPEF: the session must stop there.
 flat-timing-fails:
 	@mkdir -p $(CHECKS)/fails
 	@CHECKS_MODE=func CHECKS_CORNER=slow CHECKS_LIBS='$(FLAT_LIBS_SLOW)' CHECKS_SDC=$(TOP_SDC) \
@@ -224,3 +223,60 @@ four-state-fails:
 	@( $(call four_state_run,bad_input,tests/cases/four_state_top.sv,$(CHECKS)/fails/four_state.log) ) \
 	    > $(CHECKS)/fails/four_state.summary 2>&1; \
 	$(call expect_failure,four-state,$(CHECKS)/fails/four_state.log,offs_tready bit 0 is unknown)
+
+# =============================================================================
+# Static IR drop against the requirement
+# =============================================================================
+# Functional activity comes from the testbench's workload on the netlists of
+# CHECKS_STAGE, over a window of sustained sampling; shift activity from the
+# shift simulation's last cycles.
+IR                 := $(CHECKS_OUT)/ir
+WORKLOAD           := $(CHECKS_OUT)/workload
+WORKLOAD_START_NS  ?= 6000
+WORKLOAD_NS        ?= 1000
+IR_LIBS            := $(call kit_libs,TT) $(BANK_LIB) $(QUEUE_LIB)
+IR_SUPPLY          ?= 0.7
+IR_BUMP_SIZE       ?= 1.6
+IR_INPUTS          := $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_TOP_SPEF) $(CHECKS_SLICE_SPEF) \
+                      $(CHECKS_BUMPS) $(CHECKS_LEFS) $(SHIFT_INPUTS)
+WORKLOAD_FILES     := rtl/bgs_pkg.sv tb/bgs_tb_pkg.sv tb/bgs_tb.sv scripts/activity_window.sv
+
+$(WORKLOAD)/bench/Vbgs_tb: $(WORKLOAD_FILES) $(CHECKS_OUT)/cells.v
+	@mkdir -p $(WORKLOAD)
+	@echo '== ir: building the workload bench on $(CHECKS_STAGE)'
+	@$(VERILATOR) $(SHIFT_VERILATOR_FLAGS) --top-module bgs_tb --Mdir $(WORKLOAD)/bench $(WORKLOAD_FILES) \
+	    $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v $(CHECKS_MODEL_FILES) \
+	    > $(WORKLOAD)/build.log 2>&1 || { tail -n 20 $(WORKLOAD)/build.log; exit 1; }
+
+$(WORKLOAD)/activity.vcd $(WORKLOAD)/run.log &: $(WORKLOAD)/bench/Vbgs_tb
+	@echo '== ir: workload from $(WORKLOAD_START_NS) ns for $(WORKLOAD_NS) ns'
+	@$(WORKLOAD)/bench/Vbgs_tb +test=workload +activity_start_ns=$(WORKLOAD_START_NS) \
+	    +activity_ns=$(WORKLOAD_NS) +activity=$(WORKLOAD)/activity.vcd > $(WORKLOAD)/run.log 2>&1 \
+	    || { tail -n 20 $(WORKLOAD)/run.log; exit 1; }
+	@grep 'activity window' $(WORKLOAD)/run.log
+
+IR_ARGUMENTS = --top-def $(CHECKS_TOP_DEF) --slice-def $(CHECKS_SLICE_DEF) --top-spef $(CHECKS_TOP_SPEF) \
+    --slice-spef $(CHECKS_SLICE_SPEF) --lefs $(CHECKS_LEFS) --libs $(IR_LIBS) --rc $(KIT_RC) \
+    --bumps $(CHECKS_BUMPS) --bump-size $(IR_BUMP_SIZE) --supply $(IR_SUPPLY) --threads $(CHECKS_THREADS) \
+    --out $(IR)
+
+ir:
+	@$(call require,ir,$(IR_INPUTS))
+	@$(MAKE) --no-print-directory $(WORKLOAD)/activity.vcd $(SHIFT)/activity.vcd
+	@mkdir -p $(IR)
+	@status=0; \
+	python3 scripts/ir.py --mode func --vcd $(WORKLOAD)/activity.vcd --root bgs_tb.dut \
+	    --run-log $(WORKLOAD)/run.log $(IR_ARGUMENTS) | tee $(IR)/func.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 scripts/ir.py --mode shift --vcd $(SHIFT)/activity.vcd --root shift_bench.dut \
+	    $(IR_ARGUMENTS) | tee $(IR)/shift.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	exit $$status
+
+# A workload window that holds almost no fused beats
+ir-fails:
+	@mkdir -p $(CHECKS)/fails
+	@python3 scripts/ir.py --mode func --vcd tests/cases/ir_idle_workload.log --root bgs_tb.dut \
+	    --run-log tests/cases/ir_idle_workload.log --top-def tests/cases/targets_top.def \
+	    --slice-def tests/cases/targets_slice.def --top-spef tests/cases/flat_top.spef \
+	    --slice-spef tests/cases/flat_top.spef --lefs $(KIT_TECH_LEF) --libs $(BANK_LIB) --rc $(KIT_RC) \
+	    --bumps tests/cases/ir_bumps.txt --out $(CHECKS)/fails/ir > $(CHECKS)/fails/ir.log 2>&1; \
+	$(call expect_failure,ir,$(CHECKS)/fails/ir.log,not sustained sampling)

@@ -252,7 +252,9 @@ def check_skew(paths):
             clocks[(mode, corner, clock)] = (int(sinks), float(earliest), float(latest), float(skew))
             found = True
         if not found:
-            judge(f"clock_skew {Path(path).stem}", False, f"no skew measured, see {path}")
+            errors = [line.strip() for line in text.splitlines() if line.startswith("Error")]
+            judge(f"clock_skew {Path(path).stem}", False,
+                  f"no skew measured{': ' + errors[-1] if errors else ''} (see {path})")
     for (mode, corner, clock), (sinks, earliest, latest, skew) in sorted(clocks.items()):
         figure(f"clock_skew_{mode}_{corner}_{clock}_ns", f"{skew:.4f}")
         judge(f"clock_skew {mode} {corner} {clock}", sinks > 0 and skew <= SKEW_MAX_NS,
