@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import gzip
 import re
 import subprocess
 import sys
@@ -13,6 +14,35 @@ from pathlib import Path
 # module. Every other master must have a model.
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+
+
+GATE_MODEL = """module {name} (CLK, ENA, SE, GCLK);
+    input CLK, ENA, SE;
+    output GCLK;
+    reg enable_latched;
+    always @(CLK or ENA or SE)
+        if (!CLK) enable_latched = ENA | SE;
+    assign GCLK = CLK & enable_latched;
+endmodule
+"""
+
+
+def gate_kind(libs, name):
+    # the integrated clock gate class of a cell, from its Liberty
+    for lib in libs:
+        opener = gzip.open if lib.endswith(".gz") else open
+        with opener(lib, "rt") as text:
+            inside = False
+            for line in text:
+                if re.match(r"\s*cell\s*\(\s*" + re.escape(name) + r"\s*\)", line):
+                    inside = True
+                elif inside:
+                    found = re.match(r"\s*clock_gating_integrated_cell\s*:\s*\"?(\w+)", line)
+                    if found:
+                        return found.group(1)
+                    if re.match(r"\s*cell\s*\(", line):
+                        break
+    return None
 
 
 def masters_of(netlist):
@@ -59,8 +89,15 @@ def main():
         netlist_modules |= set(re.findall(r"^\s*module\s+(\w+)", Path(netlist).read_text(), re.M))
     missing = sorted(used - modelled - netlist_modules)
 
+    # Liberty gives a clock gate as a state table, which yosys leaves out. The
+    # kit's gates latch ENA or SE while CLK is low.
+    gates = [name for name in missing if name.startswith("ICG")]
+    for name in gates:
+        kind = gate_kind(args.libs, name)
+        if kind != "latch_posedge_precontrol":
+            sys.exit(f"cell_models: FAIL {name} is a clock gate of kind {kind}, which has no model here")
     physical = [name for name in missing if PHYSICAL.match(name)]
-    unknown = [name for name in missing if not PHYSICAL.match(name)]
+    unknown = [name for name in missing if not PHYSICAL.match(name) and name not in gates]
     if unknown:
         sys.exit("cell_models: FAIL no model for " + " ".join(unknown))
 
@@ -68,10 +105,13 @@ def main():
     # are left out of any dump.
     Path(args.output).write_text("/* verilator tracing_off */\n" + Path(args.output).read_text())
     with open(args.output, "a") as output:
+        output.write("\n// clock gates\n")
+        for name in gates:
+            output.write(GATE_MODEL.format(name=name))
         output.write("\n// physical cells, no function\n")
         for name in physical:
             output.write(f"module {name};\nendmodule\n")
-    print(f"cell_models: {len(modelled)} cells from Liberty, {len(physical)} physical cells")
+    print(f"cell_models: {len(modelled)} cells from Liberty, {len(gates)} clock gates, {len(physical)} physical cells")
 
 
 if __name__ == "__main__":
