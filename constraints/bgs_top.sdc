@@ -232,8 +232,8 @@ if {$functional} {
 # scan_clk4 is bounded on its way out in the same way.
 if {$shifting} {
     set ring_hops [get_pins {u_slice*/ring_in_valid u_slice*/ring_in_data[*] u_slice*/rst_n u_slice*/ring_rst_n}]
-    set_max_delay 5000 -ignore_clock_latency -to $ring_hops
-    set_false_path -hold -to $ring_hops
+    set_max_delay 5000 -ignore_clock_latency -through $ring_hops
+    set_false_path -hold -through $ring_hops
     set_max_delay 5000 -ignore_clock_latency -through [get_pins u_slice3/ring_out_valid] -to [get_ports ring_out_valid]
     set_false_path -hold -through [get_pins u_slice3/ring_out_valid] -to [get_ports ring_out_valid]
 }
