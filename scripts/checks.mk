@@ -81,11 +81,11 @@ SHIFT_INPUTS   := $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_DEF
 SHIFT_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --trace-vcd --trace-underscore -O1 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(CHECKS_THREADS) --build-jobs $(CHECKS_THREADS)
 
-$(SHIFT)/bench/Vshift_bench: scripts/shift_bench.sv $(CHECKS_OUT)/cells.v
+$(SHIFT)/bench/Vshift_bench: rtl/bgs_pkg.sv scripts/shift_bench.sv $(CHECKS_OUT)/cells.v
 	@mkdir -p $(SHIFT)
 	@echo '== shift-sim: building the bench on $(CHECKS_STAGE)'
 	@$(VERILATOR) $(SHIFT_VERILATOR_FLAGS) --top-module shift_bench --Mdir $(SHIFT)/bench \
-	    scripts/shift_bench.sv $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v \
+	    rtl/bgs_pkg.sv scripts/shift_bench.sv $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v \
 	    $(CHECKS_MODEL_FILES) > $(SHIFT)/build.log 2>&1 || { tail -n 20 $(SHIFT)/build.log; exit 1; }
 
 $(SHIFT)/samples.txt $(SHIFT)/activity.vcd &: $(SHIFT)/bench/Vshift_bench
@@ -109,7 +109,7 @@ shift-sim:
 # A chain whose bit is flipped once, in chains of one flop each
 shift-sim-fails:
 	@mkdir -p $(CHECKS)/fails
-	@python3 scripts/shift_check.py --samples tests/cases/shift_flipped_samples.txt --package rtl/bgs_pkg.sv \
+	@python3 scripts/shift_check.py --samples tests/cases/shift_flipped_samples.txt --package tests/cases/shift_package.sv \
 	    --chains tests/cases/shift_chains.txt --min-bits 16 > $(CHECKS)/fails/shift.log 2>&1; \
 	$(call expect_failure,shift-sim,$(CHECKS)/fails/shift.log,MISS chain 13 )
 

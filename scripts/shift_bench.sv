@@ -6,9 +6,9 @@ module shift_bench;
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam int  CHAINS      = 48;
-    localparam int  TOP_CHAINS  = 8;
-    localparam int  SLICE_CHAINS = 10;
+    localparam int  CHAINS       = bgs_pkg::SCAN_CHAINS;
+    localparam int  TOP_CHAINS   = bgs_pkg::TOP_CHAINS;
+    localparam int  SLICE_CHAINS = bgs_pkg::SLICE_CHAINS;
     localparam real PERIOD_NS   = 5.0;
     localparam real PHASE_NS    = 1.0;
 
@@ -118,7 +118,7 @@ module shift_bench;
 
         samples = $fopen(samples_file, "w");
         if (samples == 0) $fatal(1, "shift_bench: cannot write %s", samples_file);
-        $fwrite(samples, "# cycle phase scan_in scan_out (bit 47 first)\n");
+        $fwrite(samples, "# cycle phase scan_in scan_out (highest chain first)\n");
 
         #(PERIOD_NS - 0.5);
         for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -128,7 +128,7 @@ module shift_bench;
             end
             for (int phase = 0; phase < 5; phase++) begin
                 sampled[phase] = scan_out;
-                applied[phase] = {$urandom, $urandom};
+                applied[phase] = CHAINS'({$urandom, $urandom});
                 for (int chain = 0; chain < CHAINS; chain++) begin
                     if (chain_phase(chain) == phase) scan_in[chain] = applied[phase][chain];
                 end

@@ -8,8 +8,8 @@ import re
 import sys
 from pathlib import Path
 
-TOP_CHAINS = 8
-SLICE_CHAINS = 10
+# chains of the top and of each slice, from the design's package
+split = {"top": 0, "slice": 0}
 
 
 def fail(message):
@@ -22,7 +22,8 @@ def design_chain_count(package):
     slice_ = re.search(r"SLICE_CHAINS\s*=\s*(\d+)\s*;", text)
     if not top or not slice_:
         fail(f"no TOP_CHAINS or SLICE_CHAINS in {package}")
-    return int(top.group(1)) + 4 * int(slice_.group(1))
+    split["top"], split["slice"] = int(top.group(1)), int(slice_.group(1))
+    return split["top"] + 4 * split["slice"]
 
 
 def read_chain_list(path):
@@ -42,7 +43,7 @@ def read_chain_list(path):
 
 
 def chain_phase(chain):
-    return 0 if chain < TOP_CHAINS else 1 + (chain - TOP_CHAINS) // SLICE_CHAINS
+    return 0 if chain < split["top"] else 1 + (chain - split["top"]) // split["slice"]
 
 
 def read_samples(path, chains):
