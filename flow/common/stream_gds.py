@@ -6,6 +6,7 @@
 #         [-rd blocks='B ...']
 # KLayout hands the -rd values over as globals of this script.
 
+import os
 import re
 import sys
 
@@ -14,13 +15,17 @@ import pya
 # -----------------------------------------------------------------------------
 # DEF with the LEF views, under the kit's layer map
 # -----------------------------------------------------------------------------
-# The LEF files are given with their full paths, since the layer file's own
-# list counts from the DEF's folder and would lose the vias.
+# The LEF files are given with their full paths, since the reader counts a
+# relative path from the DEF's folder: it would lose the vias, and a block's
+# missing LEF leaves a dummy cell that a mirrored instance misplaces.
 technology = pya.Technology()
 technology.load(layers)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lefs.split()
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+for path in config.lef_files:
+    if not os.path.isfile(path):
+        sys.exit(f"stream_gds: no LEF file {path}")
 config.read_lef_with_def = False
 options.lefdef_config = config
 
