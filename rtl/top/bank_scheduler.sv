@@ -283,7 +283,14 @@ module bank_scheduler
 
     assign groups_resident = ~(|(cell_groups & ~resident_groups));
 
-    assign cell_ready = ~slot_valid[tail] & (|credits) & groups_resident;
+    // A full window takes the next cell into the head's slot in the cycle the
+    // head retires. The head's completion comes from registered state, so
+    // this stays off the grant loop, and the new cell's taps are granted
+    // from the next cycle on, after the retire that closes the slot.
+    logic                                 tail_open;
+
+    assign tail_open  = ~slot_valid[tail] | (retire & (head == tail));
+    assign cell_ready = tail_open & (|credits) & groups_resident;
     assign entry      = cell_valid & cell_ready;
 
     always_ff @(posedge clock) begin
@@ -305,13 +312,13 @@ module bank_scheduler
         end
     end
 
-    // The free tail slot follows the offered cell every cycle, so entry only
+    // The open tail slot follows the offered cell every cycle, so entry only
     // sets its valid bit and never drives the wide slot registers.
     always_ff @(posedge clock) begin
         for (int i = 0; i < SLOTS; i++) begin
-            if (slot_valid[i]) begin
+            if (tail != POINTER_BITS'(i) || !tail_open) begin
                 slot_pending[i] <= remaining[i];
-            end else if (tail == POINTER_BITS'(i)) begin
+            end else begin
                 slot_pending[i]     <= cell_request;
                 for (int q = 0; q < 4; q++) begin
                     slot_word0[i][q] <= cell_address[0][q];
