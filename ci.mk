@@ -34,5 +34,9 @@ function-slice:
 early-slice: $(SLICE)/3_1_global.odb
 	$(SIGNOFF) run signoff/bgs_slice.toml --early $(SLICE)/3_1_global.def --out $(CI_OUT)/ci_slice_early
 
-early-top: $(BUILD)/top/1_synth.v
+# The slice's views are made by a make of their own, so that the top's
+# synthesis settings are not inherited by the slice's stages.
+early-top:
+	$(MAKE) slice-abstract
+	$(MAKE) synth-top
 	$(SIGNOFF) run signoff/bgs_top.toml --early $(BUILD)/top/1_synth.v --out $(CI_OUT)/ci_top_early

@@ -70,7 +70,15 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=ring",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

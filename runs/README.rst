@@ -17,4 +17,11 @@ Each run that decided something has a record in this folder. The table lists eve
    S02    slice    synthesis     e967baf, 28 ln   -54       n/a        n/a        n/a       n/a    3,574        first_synthesis.rst
    S03    slice    placement     24 lanes         +29.9     0          +29.8      0         n/a    3,796        first_synthesis.rst
    T01    top      placement     e242224, 24 ln   +43.4     0          +5.1       0         n/a    4,804        n/a
+   S04    slice    routed        9d788ec          +16.9     0          +9.7       0         0      4,198        n/a
+   S05    slice    sign-off 1    964f25c          +29.7     0          +11.4      0         0      4,217        n/a
+   S06    slice    sign-off 3    022f59a          +29.4     0          +8.4       0         0      4,217        excerpts/bgs_slice_signoff.txt
+   T02    top      routed        794a80b          +47.5     0          +8.1       0         n/a    n/a          n/a
+   T03    top      routed        426c51d          +66.2     0          +8.1       0         n/a    n/a          n/a
    =====  =======  ============  ===============  ========  =========  =========  ========  =====  ===========  ==========================
+
+Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. The top's whole sign-off run had not finished when this table was last written. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF.
