@@ -24,7 +24,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - ``rst_n`` falls 500 ps after an edge. ``offs_tready`` is a boundary flop with a synchronous reset, so it stays high to the next edge, the NPU completes a transfer there, and the input register resets on that same edge: one cell is lost and the NPU runs one cell ahead.
      - serious
      - Handshake outputs are disabled from a register before the logic behind them is reset (finding 12 replaced the first fix, an asynchronous gate).
-     - Testbench reset runs: each reset asserted at several points inside a cycle and in mid-traffic; no transfer at an edge where the logic is in reset.
+     - Testbench runs ``reset`` (seeds 1 and 2) and ``ring``: each reset asserted at five points inside a cycle and in mid-traffic; no transfer at an edge where the logic is in reset.
    * - 2
      - At synthesis (3,250 + 2,809 + 70 taps) / 11,360 = 54.0%. With 8 to 24% cell growth to routing, a routed slice reaches 56 to 61% and the L would be redrawn.
      - serious
@@ -34,7 +34,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A tap on level-0 row 4B-1, one above the window, has the bank and word of the last row of group B+11; depending on fill timing it reads right data, wrong data, or waits for a fill and then reads wrong data.
      - moderate
      - The tap generator compares each tap's row group with the window base; the scoreboard keeps each slot's group number; such a tap is invalid, reads nothing and sets ``fused_tuser[0]``.
-     - Ordering model with the aliased row; testbench ordering run with taps one row above and 44 to 47 rows below the window.
+     - Ordering message model with the aliased rows; testbench run ``cases`` (the ``rows`` case) with taps one row above and 44 to 47 rows below the window.
    * - 4
      - 943 - 30 - 90 - 35 - 35 - 10 to 30 leaves 730 to 750 ps, not 850; an 8:1 crossbar in front of an 8x8 multiplier misses that in RVT in all 96 lanes.
      - moderate
@@ -44,7 +44,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - At 32 lanes the 12 taps use all 12 bank slots of a cell; fills (f = 1.31 words a cell) make the banks bind at 1.66 cycles, 11% slower.
      - moderate
      - Bank bound stated as (12 + f)/8; ``LANES`` kept between 16 and 28.
-     - Workload run with fills running, reporting ``cycles_per_cell``, ``lanes`` and ``fill_words_per_cell``.
+     - Testbench run ``workload`` with fills running, reporting ``cycles_per_cell``, ``lanes`` and ``fill_words_per_cell``.
    * - 6
      - The SRAM view charges 1.345 pJ on each clock edge; adding the requirement's 1.5 mW on top would count 4.35 mW a bank, about 160 mW for 37 SRAMs.
      - moderate
@@ -64,19 +64,19 @@ The plan was reviewed before design work by readers who had only the requirement
      - With a 30 degree pose and 32 cells a line, line 2 starts in group 0 again after line 1 has walked groups 0 to 4. Releasing a group after the last cell in flight refills it too early; releasing it after the last cell ever is unknowable and stalls the feature stream. No signal moved the window base.
      - serious
      - The offset beat carries ``advance``: the sender promises that no later cell uses the oldest group; the slot is released when that cell retires from the window, after every older cell.
-     - Ordering model (release on advance); testbench ordering run with lines that revisit a group.
+     - Ordering models (release on advance, counted releases); testbench runs ``cases`` and ``random`` with rotated rasters whose lines revisit a group and early advances.
    * - 10
      - The four prior banks hold exactly one raster. A map fill for the next frame finds free cycles and overwrites words that queued cells of the current frame still need, or a new cell is sampled before its prior arrives.
      - serious
      - The prior raster is loading, fresh or used; ``map_tready`` is high only while loading; a frame-start cell that finds it used starts a new load and waits for it; cells wait while it loads.
-     - Ordering model with the prior rule; testbench frame-switch run that sends the next prior early.
+     - Ordering prior model; testbench runs ``cases`` (frame switch with a new prior) and ``random`` (five frames, the next raster offered early).
    * - 11
      - The host writes the next frame's pose and tables while cells of the current frame are queued; the walker and each slice change tables several cells apart, so one fused beat mixes old and new gate tables, and a pose can be half written.
      - serious
      - Ring writes go to shadow registers; a frame-start cell waits until every older cell has its fused beat and every node has a commit pending; the top commits as the cell leaves the walker and each slice as it receives the cell's retire.
-     - Testbench frame-switch run checking that every channel of a cell uses one configuration; ring run with writes refused while busy.
+     - Testbench runs ``cases`` and ``random``, whose model checks every channel of a cell against one configuration; run ``ring`` with writes refused while busy and ``reset`` with a core reset in each point of a commit handshake.
    * - 12
      - Only this block is reset while the NPU runs. With an asynchronous gate, ``offs_tready`` drops 200 ps before an edge, inside the NPU's 380 ps input delay, so NPU registers disagree on whether a transfer happened.
      - serious
      - Reset assertion is synchronized too: handshake outputs are driven low from a ``clk`` register first and the logic is reset one cycle later; the cycles are counted in the minimum reset length.
-     - Testbench reset runs checking that handshake outputs change only just after a rising edge.
+     - Testbench runs ``reset``: handshake outputs checked to change only just after a rising edge of ``clk``.
