@@ -277,7 +277,7 @@ Here bank 5 takes three taps and bank 1 none, so the cell needs at least three c
 5.2 Row groups and residency
 ----------------------------
 
-The fill router, the scheduler and the retire path share one scoreboard. Each of the 12 group slots holds a state (free, filling or resident) and the number of the group it holds, and the scoreboard counts the groups released since the last tile reset (``released``, 9 bits, never wrapping within a tile). Group ``G`` is resident when slot ``G mod 12`` is resident and holds ``G``. The fill router fills groups 0, 1, 2 and so on, in order, writing its words in the order received. Group ``G`` is written into slot ``G mod 12`` once ``G < 12 + released``, whatever the slot's state, and the slot becomes resident after the group's 168th word is written. A slot is free only after a tile reset.
+The fill router, the scheduler and the retire path share one scoreboard. Each of the 12 group slots holds a state (free, filling or resident) and the number of the group it holds, and the scoreboard counts the groups released since the last tile reset (``released``, 9 bits, never wrapping within a tile). Group ``G`` is resident when slot ``G mod 12`` is resident and holds ``G``. The fill router fills groups 0, 1, 2 and so on, in order. Within a group it may write the words in any order, since it writes the oldest offered word whose bank no tap takes. Group ``G`` is written into slot ``G mod 12`` once ``G < 12 + released``, whatever the slot's state, and the slot becomes resident once all 168 of the group's words are written. A slot is free only after a tile reset.
 
 A cell enters the scheduler window only when every group that its issued taps address is resident. Groups outside ``[B, B+7]`` are never waited for, because such taps are invalid (section 4.3). A tap on the row one above the window, or on a level 0 row 44 to 47 below the base, maps to a resident slot's bank and word but is invalid, so it reads nothing: this is the aliased-row case.
 

@@ -22,7 +22,7 @@ The table lists each target of the requirements, its measured figure and the run
 | Ring and shift clocks | 100 MHz, 200 MHz, asynchronous | constrained, bounded crossings | slice sign-off run 3 (sdc, constrained, crossings pass) | met at the slice |
 | Port budgets | 380, 470 ps, 4 ns, 2 ns | in the SDC of both levels | early sign-off of both levels in CI | met in the constraints |
 | Sustained rate | one cell in 48/28 = 1.714 cycles | 1.988 cycles (ratio 1.16) | workload run, CI trial of 39895fb | open: the scheduler's window of four cells, see `tb/known_failures.rst` |
-| Latency with banks free | 28 cycles | within 28 (the latency run fails beyond it) | latency run | met |
+| Latency with banks free | 28 cycles | 21 cycles (20 for a cell granted in two cycles) | latency run | met |
 | Slice utilization | 54% | 57.96% routed | targets check | open |
 | Routing layers | slice M1-M6, top M1-M7, M8/M9 power | slice routing check passes at M6 | slice sign-off run 3 | met at the slice; the top's whole run is not finished |
 | Channels | under 12 um | 10.0 um widest | targets check | met |
