@@ -21,8 +21,8 @@ The table lists each target of the requirements, its measured figure and the run
 | Shift mode, flat across the levels | 0 ps | setup -807.8 ps at SS between phases | flat-timing | open (`signoff/pending`) |
 | Ring and shift clocks | 100 MHz, 200 MHz, asynchronous | constrained, bounded crossings | slice sign-off run 3 (sdc, constrained, crossings pass) | met at the slice |
 | Port budgets | 380, 470 ps, 4 ns, 2 ns | in the SDC of both levels | early sign-off of both levels in CI | met in the constraints |
-| Sustained rate | one cell in 48/28 = 1.714 cycles | 1.988 cycles (ratio 1.16) | workload run, CI trial of 39895fb | open: the scheduler's window of four cells, see `tb/known_failures.rst` |
-| Latency with banks free | 28 cycles | 21 cycles (20 for a cell granted in two cycles) | latency run | met |
+| Sustained rate | one cell in 48/28 = 1.714 cycles | 1.989 cycles (ratio 1.16) | workload run at 3ecca50 | open: the scheduler's window of four cells, see `tb/known_failures.rst` |
+| Latency with banks free | 28 cycles | 21 cycles (20 for a cell granted in two cycles) | latency run at 3ecca50 | met |
 | Slice utilization | 54% | 57.96% routed | targets check | open |
 | Routing layers | slice M1-M6, top M1-M7, M8/M9 power | slice routing check passes at M6 | slice sign-off run 3 | met at the slice; the top's whole run is not finished |
 | Channels | under 12 um | 10.0 um widest | targets check | met |
@@ -31,7 +31,7 @@ The table lists each target of the requirements, its measured figure and the run
 | Skew | 100 ps | 75.5 ps flat on clk; 19.5 to 34.1 ps per shift phase | targets check | met |
 | Scan chains | at most 48, within 10% | 48 chains of 458 to 555 flops (17.5%), every chain shifts | targets and shift-sim checks | open on balance |
 | Static IR drop at 1.25 times peak | 3% a rail | func 3.52% VDD, 3.67% VSS; shift 2.79%, 2.98%; the slice's own sign-off 0.47% of its 0.6% | ir check; slice sign-off run 3 | open in func |
-| Mutants at the top | 85% and 70% | 83.3% of 30, control draw passes | CI trial of 39895fb | open |
+| Mutants at the top | 85% and 70% | 96.7% of 30, 100% of the control draw | bench and mutants at 3ecca50, all nine runs | met |
 | Whole sign-off, slice | SIGNOFF PASS | 27 checks pass; record failed for want of its first row, now recorded | slice sign-off run 3, record run | rerun due |
 | Whole sign-off, top | SIGNOFF PASS | not finished in this session | | open |
 
