@@ -14,14 +14,20 @@ read_modes $::env(FLOW_SDC)
 source $flow/common/layout_setup.tcl
 
 # -----------------------------------------------------------------------------
-# Hold on extracted wires
+# Timing on extracted wires
 # -----------------------------------------------------------------------------
-# The repair on global routes keeps no hold in hand, so an end can miss by a
-# picosecond or two once the wires are extracted. Such ends are mended on the
-# routed wires, and only the nets that change are routed again.
+# The repairs on global routes keep little in hand, so an end can miss setup
+# or hold by a few picoseconds once the wires are extracted. Such ends are
+# mended on the routed wires, and only the nets that change are routed again.
 read_spef $results/5_route.spef
-if {[worst_slack -min] < 0} {
+set setup_missed [expr {[worst_slack -max] < 0}]
+set hold_missed  [expr {[worst_slack -min] < 0}]
+if {$setup_missed || $hold_missed} {
     global_route -start_incremental
+    # Sizing alone, so that the routes change only at the resized cells.
+    if {$setup_missed} {
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence size
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     global_route -end_incremental

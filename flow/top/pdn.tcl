@@ -22,10 +22,12 @@ add_pdn_stripe -grid hub -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offs
 add_pdn_stripe -grid hub -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.5
 add_pdn_stripe -grid hub -layer M7 -width 0.544 -spacing 1.0   -pitch 10.8 -offset 2.0
 
-# Power-only layers: one VDD and VSS pair every 10 um, so that a pair runs
-# under every bump site of the 50 um checkerboard (pair centres at 5 + 10k).
-add_pdn_stripe -grid hub -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 3.7
-add_pdn_stripe -grid hub -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 3.7
+# Power-only layers: a VDD and VSS pair every 5 um, centred on multiples of
+# 5 um, so that pairs run under every bump site of the 50 um checkerboard.
+# The slices' current crosses these straps to reach the M6 pins under them:
+# with one pair of 1.6 um straps every 10 um the drop there read 2.8%.
+add_pdn_stripe -grid hub -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 3.75
+add_pdn_stripe -grid hub -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 3.75
 
 # Vias above M6 use wider cut pitches to keep V6 and V8 cut spacing legal.
 add_pdn_connect -grid hub -layers {M1 M2}

@@ -86,8 +86,10 @@ set route_iterations      64
 # -----------------------------------------------------------------------------
 # Finish
 # -----------------------------------------------------------------------------
-# Ends that miss hold on extracted wires are repaired to meet it, with a
-# margin just under zero so that ends which already meet it get no padding.
+# Ends that miss on extracted wires are repaired: setup with a little in
+# hand, hold with a margin just under zero so that ends which already meet
+# it get no padding.
+set eco_setup_margin      3
 set eco_hold_margin       -0.01
 # A gap takes fillers of its neighbours' threshold flavour.
 set filler_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -27,6 +27,9 @@ TOP_MACRO_LIBS_FAST := $(BANK_LIB) $(QUEUE_LIB) $(SLICE_VIEWS)/bgs_slice_fast.li
 # The slices' GDS, merged into the top's
 SLICE_GDS     ?= $(BUILD)/slice/6_final.gds
 
+# Sign-off feeds the grid at the bumps, from a file kept with the configuration.
+TOP_BUMPS     := signoff/bgs_top_bumps.toml
+
 top_env = FLOW_DIR=flow FLOW_RESULTS=$(TOP) FLOW_REPORTS=$(TOP_REPORTS) \
           FLOW_NETLIST=$(TOP)/1_synth.v FLOW_SDC=$(TOP_SDC) FLOW_CORNER=slow \
           MACRO_LEFS='$(TOP_MACRO_LEFS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' \
@@ -71,9 +74,6 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(call stamp,top,floorplan)
 	python3 flow/top/floorplan.py --slice-lef $(SLICE_VIEWS)/bgs_slice.lef --bank-lef $(BANK_LEF) \
 	    --queue-lef $(QUEUE_LEF) --output $(TOP)/2_floorplan.plan.tcl
 	$(top_env) $(call layout,flow/top/floorplan.tcl,$(TOP_LOGS)/2_floorplan.log)
-
-# Sign-off feeds the grid at the bumps, from a file kept with the configuration.
-TOP_BUMPS     := signoff/bgs_top_bumps.toml
 
 bumps-top: $(TOP_BUMPS)
 $(TOP_BUMPS): $(TOP)/2_floorplan.odb flow/top/bump_sources.py
