@@ -67,6 +67,14 @@ modes  = ["shift"]
 driver = "BUFx4_ASAP7_75t_R"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["offs_tdata[62]", "offs_tdata[63]"]
+reason = "bits 63:62 of the offset beat are reserved and ignored (Ratsnake-BGS interface, section 3.1)"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
