@@ -19,12 +19,14 @@ source $flow/common/layout_setup.tcl
 # The repairs on global routes keep little in hand, so an end can miss setup
 # or hold by a few picoseconds once the wires are extracted. Such ends are
 # mended on the routed wires, and only the nets that change are routed again.
+# A full repair of limits here rerouted too much to close over the queue.
 read_spef $results/5_route.spef
 set setup_missed [expr {[worst_slack -max] < 0}]
 set hold_missed  [expr {[worst_slack -min] < 0}]
 if {$setup_missed || $hold_missed} {
     global_route -start_incremental
-    # Sizing alone, so that the routes change only at the resized cells.
+
+    # Sizing alone for setup, so that the routes change only at resized cells.
     if {$setup_missed} {
         repair_timing -setup -setup_margin $eco_setup_margin -sequence size
     }

@@ -20,7 +20,7 @@ PIN_CLEAR     = 1.0    # offset queue to the nearest slice pin
 BANK_GAP      = 8.0    # pin-access gap shared by two prior banks
 BANK_START    = 40.0   # first prior bank, east of the bend
 BUMP_PITCH    = 50.0   # VDD and VSS bumps in a checkerboard
-BUMP_PAD      = 16.0   # pad of a bump, square, over the M9 straps
+BUMP_PAD      = 20.0   # pad of a bump, square, over the M9 straps
 PIN_INSET     = 0.5    # pin range kept clear of a slice corner
 NOTCH_CLEAR   = 1.0    # rows stop short of the notch edges
 
