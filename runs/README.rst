@@ -23,6 +23,7 @@ Each run that decided something has a record in this folder. The table lists eve
    T02    top      routed        794a80b          +47.5     0          +8.1       0         n/a    n/a          n/a
    T03    top      routed        426c51d          +66.2     0          +8.1       0         n/a    n/a          n/a
    T04    top      sign-off      about 5d494b3    +42.2     0          +6.8       0         208    n/a          signoff/pending
+   T05    top      sign-off      4591e10          +30.5     0          +5.9       0         0      5,368        excerpts/bgs_top_signoff.txt
    =====  =======  ============  ===============  ========  =========  =========  ========  =====  ===========  ==========================
 
 Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. Run T04 is the top's first whole sign-off run; its failing checks stand in ``signoff/pending``. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF.

@@ -16,8 +16,8 @@ The table lists each target of the requirements, its measured figure and the run
 
 | Target | Required | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV and 30 ps | 943 ps | slice +29.4 ps; top +42.2 ps; flat func and capture +46.9 ps | whole sign-off runs S06 and T04; flat-timing on the layouts of 01:26 | met in func and capture |
-| Hold at SS and FF, 8 ps | 0 ps | slice +8.4 ps; top +6.8 ps; flat +4.5 ps at FF | as above | met |
+| Core clock, setup at SS with 5% OCV and 30 ps | 943 ps | slice +29.4 ps; top +30.5 ps; flat func and capture +46.9 ps | whole sign-off run S06 and the top's final-layout run T05; flat-timing on the layouts of 01:26 | met in func and capture |
+| Hold at SS and FF, 8 ps | 0 ps | slice +8.4 ps; top +5.9 ps; flat +4.5 ps at FF | as above | met |
 | Shift mode, flat across the levels | 0 ps | setup -807.8 ps at SS between phases | flat-timing | open (`signoff/pending`) |
 | Ring and shift clocks | 100 MHz, 200 MHz, asynchronous | constrained, bounded crossings | slice sign-off run 3 (sdc, constrained, crossings pass) | met at the slice |
 | Port budgets | 380, 470 ps, 4 ns, 2 ns | in the SDC of both levels | early sign-off of both levels in CI | met in the constraints |
@@ -33,7 +33,7 @@ The table lists each target of the requirements, its measured figure and the run
 | Static IR drop at 1.25 times peak | 3% a rail | func 3.52% VDD, 3.67% VSS; shift 2.79%, 2.98%; the slice's own sign-off 0.47% of its 0.6% | ir check; slice sign-off run 3 | open in func |
 | Mutants at the top | 85% and 70% | 96.7% of 30, 100% of the control draw | bench and mutants at 3ecca50, all nine runs | met |
 | Whole sign-off, slice | SIGNOFF PASS | 27 checks pass; record failed for want of its first row, now recorded | slice sign-off run 3, record run | rerun due |
-| Whole sign-off, top | SIGNOFF PASS | timing, clocks, electrical, routing, crossings and equivalence pass; rtl (layout older than the RTL), structure, IR (2.80% against 1.8%), DRC and LVS (mirrored slices in the GDS), levels, the rate goal and record fail | T04 | open |
+| Whole sign-off, top | SIGNOFF PASS | on the current RTL: timing, DRC, LVS, routing, rtl, structure and crossings pass; slew (14 pins, worst 622 ps), IR (1.82% against 1.8%), levels, the rate goal and record are open | T05 and the final-layout run (`runs/excerpts/bgs_top_signoff.txt`) | open |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
