@@ -30,7 +30,7 @@ The sizes below are fixed by the package ``bgs_pkg``. ``LANES`` is the default o
    ``GROUP_SLOTS``    12       row-group slots in the tile ring
    ``OUT_DEPTH``      16       fused beats held in the output buffer
    ``QUEUE_DEPTH``    64       offset beats held in the offset queue
-   ``SCAN_CHAINS``    48       12 in the top (``TOP_CHAINS``), 9 in each slice (``SLICE_CHAINS``)
+   ``SCAN_CHAINS``    45       13 in the top (``TOP_CHAINS``), 8 in each slice (``SLICE_CHAINS``)
    =================  =======  ===================================================
 
 2 Ports
@@ -71,8 +71,8 @@ All stream ports follow AXI4-Stream: a beat transfers at a rising edge of ``clk`
    ``scan_clk0``..``4``    in   1                  east    shift phases, 5 ns, rising at 0, 1, 2, 3, 4 ns
    ``scan_en``             in   1      static      east    shift enable
    ``test_mode``           in   1      static      east    test mode, bypasses the reset synchronizers
-   ``scan_in``             in   48     phase       east    chain inputs (section 8)
-   ``scan_out``            out  48     phase       east    chain outputs
+   ``scan_in``             in   45     phase       east    chain inputs (section 8)
+   ``scan_out``            out  45     phase       east    chain outputs
    ======================  ===  =====  ==========  ======  ===============================================
 
 2.2 Slice, ``bgs_slice``
@@ -92,8 +92,8 @@ Every slice port lies on the slice's port edge. All ``grant_``, ``fill_``, ``ret
    ``scan_clk``                in   1                  this slice's shift phase
    ``scan_en``                 in   1      static      shift enable
    ``test_mode``               in   1      static      test mode
-   ``scan_in``                 in   9      scan_clk    chain inputs
-   ``scan_out``                out  9      scan_clk    chain outputs
+   ``scan_in``                 in   8      scan_clk    chain inputs
+   ``scan_out``                out  8      scan_clk    chain outputs
    ``grant_bank_enable``       in   8      clk         read bank ``b``
    ``grant_bank_address``      in   64     clk         word address for bank ``b``, 8 bits each
    ``grant_lane_valid``        in   G      clk         lane group ``g`` takes a tap
@@ -440,4 +440,4 @@ The first access after a reset may be offered in the first cycle after the reset
 8 Test
 ======
 
-With ``test_mode`` and ``scan_en`` high, every register domain is clocked by its shift phase: ``scan_clk0`` in the top and ``scan_clk1`` to ``scan_clk4`` in ``u_slice0`` to ``u_slice3``. The top connects each slice's ``scan_clk`` to its phase. Chains stay inside their phase group. ``scan_in[11:0]`` and ``scan_out[11:0]`` are the top's chains; ``scan_in[9s+20:9s+12]`` and ``scan_out[9s+20:9s+12]`` are ``u_slice<s>``'s. SRAM chip enables are held low while ``scan_en`` is high. Clock gates take ``scan_en`` as their test enable. Clocks are stopped while ``scan_en`` changes. In the RTL the chains are not yet stitched and ``scan_out`` is driven low.
+With ``test_mode`` and ``scan_en`` high, every register domain is clocked by its shift phase: ``scan_clk0`` in the top and ``scan_clk1`` to ``scan_clk4`` in ``u_slice0`` to ``u_slice3``. The top connects each slice's ``scan_clk`` to its phase. Chains stay inside their phase group. ``scan_in[12:0]`` and ``scan_out[12:0]`` are the top's chains; ``scan_in[8s+20:8s+13]`` and ``scan_out[8s+20:8s+13]`` are ``u_slice<s>``'s. SRAM chip enables are held low while ``scan_en`` is high. Clock gates take ``scan_en`` as their test enable. Clocks are stopped while ``scan_en`` changes. In the RTL the chains are not yet stitched and ``scan_out`` is driven low.

@@ -134,7 +134,7 @@ Sign-off times three modes, which all constraints and limits name.
 5 Scan
 ======
 
-Each slice shifts only its own flops, so chains stay inside their phase group and balance comes from the number of chains in each group. The plan's estimate of 4,500 flops in a slice and 3,500 in the top gave 10 chains a slice and 8 in the top. The first synthesis at 28 lanes gave about 4,120 flops in a slice and 5,830 in the top, so the top has 12 chains of about 486 flops and each slice 9 of about 458: 48 chains within 6% of each other. A chain that must cross a group does so through a lockup latch clocked by the launching phase, and only into a phase that lags by 1 or 2 ns, since the latch holds only while the launching phase is high (2.5 ns). Clock gates are the kit's ICG cells with their test enable on ``scan_en``. The RTL declares the scan ports. Scan flops replace the plain flops after the floorplan, and chains are stitched by location after a first global placement.
+Each slice shifts only its own flops, so chains stay inside their phase group and balance comes from the number of chains in each group. The plan's estimate of 4,500 flops in a slice and 3,500 in the top gave 10 chains a slice and 8 in the top. The first synthesis at 28 lanes gave about 4,120 flops in a slice and 5,830 in the top, which set 12 chains in the top and 9 in each slice. After scan insertion and the scheduler's changes the top holds 6,648 flops and a slice 4,125, so that split left chains of 555 and 458 flops, 17.5% apart. The top therefore has 13 chains of about 511 flops and each slice 8 of about 516: 45 chains within 1% of each other. A chain that must cross a group does so through a lockup latch clocked by the launching phase, and only into a phase that lags by 1 or 2 ns, since the latch holds only while the launching phase is high (2.5 ns). Clock gates are the kit's ICG cells with their test enable on ``scan_en``. The RTL declares the scan ports. Scan flops replace the plain flops after the floorplan, and chains are stitched by location after a first global placement.
 
 6 Floorplan
 ===========

@@ -13,9 +13,10 @@ package bgs_pkg;
     localparam int OUT_DEPTH   = 16;
     localparam int QUEUE_DEPTH = 64;
 
-    // Scan chains: the top's own, then each slice's, about 465 flops each
-    localparam int TOP_CHAINS   = 12;
-    localparam int SLICE_CHAINS = 9;
+    // Scan chains: the top's own, then each slice's, about 513 flops each
+    // (6,648 flops in the top, 4,125 in a slice)
+    localparam int TOP_CHAINS   = 13;
+    localparam int SLICE_CHAINS = 8;
     localparam int SCAN_CHAINS  = TOP_CHAINS + 4 * SLICE_CHAINS;
 
     // Fill words offered to the scheduler at once

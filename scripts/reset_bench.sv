@@ -29,7 +29,7 @@ module reset_bench;
     logic          map_tready;
     logic          ring_out_valid;
     logic [31:0]   ring_out_data;
-    logic [47:0]   scan_out;
+    logic [bgs_pkg::SCAN_CHAINS-1:0] scan_out;
 
     bgs_top dut (
         .clk            (clk),
@@ -61,7 +61,7 @@ module reset_bench;
         .scan_clk4      (1'b0),
         .scan_en        (1'b0),
         .test_mode      (1'b0),
-        .scan_in        (48'd0),
+        .scan_in        ('0),
         .scan_out       (scan_out)
     );
 

@@ -41,9 +41,9 @@ set pin_spacing_tracks    2
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-# The top's own flops, all on the scan_clk0 phase, in chains scan_in[7:0] to
-# scan_out[7:0]; the slices' chains keep their own ports.
-set scan_chains           12
+# The top's own flops, all on the scan_clk0 phase, in chains scan_in[12:0] to
+# scan_out[12:0]; the slices' chains keep their own ports.
+set scan_chains           13
 set scan_column           7.0
 
 # -----------------------------------------------------------------------------
@@ -72,6 +72,11 @@ set hold_margin           5
 # detailed router's access to pins and vias.
 set route_adjustment      0.25
 set route_setup_margin    5
+
+# Slew kept in hand on global routes: over the hub strip some detailed
+# routes ran far longer than their global routes, and 14 pins then broke the
+# slew limit on the extracted wires.
+set route_slew_margin     20
 
 # A hold margin just under zero keeps the repair on global routes from
 # padding ends that already meet hold: at 5 ps it added 3,402 buffers for

@@ -32,8 +32,8 @@ module bgs_top (
     input  logic          scan_clk4,
     input  logic          scan_en,
     input  logic          test_mode,
-    input  logic [47:0]   scan_in,
-    output logic [47:0]   scan_out
+    input  logic [bgs_pkg::SCAN_CHAINS-1:0] scan_in,
+    output logic [bgs_pkg::SCAN_CHAINS-1:0] scan_out
 );
 
     // The fault: a handshake register without reset
