@@ -118,7 +118,8 @@ module output_assembler
     // fused_tready reaches three flops. The emptied register is refilled from
     // registered state in the next cycle, which keeps one beat a cycle going.
     logic [1:0]                           out_valid;
-    logic [1:0][129:0]                    out_beat;
+    logic [1:0][127:0]                    out_data;
+    logic [1:0][1:0]                      out_flags;
     logic                                 out_head;
     logic                                 out_fill;
     logic                                 fire;
@@ -155,14 +156,24 @@ module output_assembler
         end
     end
 
+    // The flags are reset, so that fused_tuser is known from reset on; the
+    // data bits are not, as fused_tdata means nothing without fused_tvalid.
     always_ff @(posedge clock) begin
         if (store_pop) begin
-            out_beat[out_fill] <= next_beat;
+            out_data[out_fill] <= next_beat[127:0];
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            out_flags <= '0;
+        end else if (store_pop) begin
+            out_flags[out_fill] <= next_beat[129:128];
         end
     end
 
     assign fused_tvalid = out_valid[out_head] & port_enable;
-    assign fused_tdata  = out_beat[out_head][127:0];
-    assign fused_tuser  = out_beat[out_head][129:128];
+    assign fused_tdata  = out_data[out_head];
+    assign fused_tuser  = out_flags[out_head];
 
 endmodule
