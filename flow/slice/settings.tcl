@@ -6,10 +6,10 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# 2630 sites by 326 rows; the core keeps two rows and ten sites clear of the
+# 2630 sites by 356 rows; the core keeps two rows and ten sites clear of the
 # die edge for the pins and the rails' ends.
 set die_width             142.020
-set die_height            88.020
+set die_height            96.120
 set core_margin_x         0.540
 set core_margin_y         0.540
 set site                  asap7sc7p5t
@@ -55,7 +55,7 @@ set pin_depth             0.480
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-set scan_chains           9
+set scan_chains           8
 set scan_balance          0.10
 set scan_column           7.0
 
