@@ -149,15 +149,17 @@ if {$functional} {
     set_output_delay {*}$ring -min 0    $ring_outputs
 }
 
-# scan chains, 2 ns against their own phase: the top's twelve on scan_clk0,
-# then nine for each slice on the slice's phase
+# scan chains, 2 ns against their own phase: the top's thirteen on
+# scan_clk0, then eight for each slice on the slice's phase
+set top_chains   13
+set slice_chains 8
 if {$shifting} {
     foreach phase {0 1 2 3 4} {
         if {$phase == 0} {
-            set bits {0 11}
+            set bits [list 0 [expr {$top_chains - 1}]]
         } else {
-            set first [expr {9 * $phase + 3}]
-            set bits [list $first [expr {$first + 8}]]
+            set first [expr {$top_chains + $slice_chains * ($phase - 1)}]
+            set bits [list $first [expr {$first + $slice_chains - 1}]]
         }
         set chain_inputs  {}
         set chain_outputs {}
