@@ -64,6 +64,13 @@ prove_equal = \
 # Simulation
 # -----------------------------------------------------------------------------
 SIM            := poppy
+SIM_THREADS    ?= 4
+
+# $(call simulate,FILE_LIST,TOP,LOG) runs TOP in four states from the file
+# list and fails on the bench's $$error or a failed assertion. Netlists run
+# with their cells' specify blocks off.
+simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) -nospecify \
+    --timescale 1ns/1ps > $(3) 2>&1
 
 # -----------------------------------------------------------------------------
 # Versions, for tools/README.rst
