@@ -147,6 +147,11 @@ FLAT_SESSIONS  := func_slow func_fast capture_slow capture_fast shift_slow shift
 flat-timing:
 	@$(call require,flat-timing,$(FLAT_INPUTS))
 	@echo '== flat-timing: $(words $(FLAT_SESSIONS)) sessions on $(CHECKS_STAGE)'
+	@mkdir -p $(FLAT)
+	@python3 scripts/scan_mux_proof.py --libs $(FLAT_LIBS_SLOW) $(FLAT_LIBS_FAST) \
+	    --netlists $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) > $(FLAT)/scan_mux_proof.txt \
+	    || { tail -n 1 $(FLAT)/scan_mux_proof.txt; echo "flat-timing: FAIL the shift-mode exception is not proved"; exit 1; }
+	@tail -n 1 $(FLAT)/scan_mux_proof.txt
 	@$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_SESSIONS),$(FLAT))
 	@passed=0; for session in $(FLAT_SESSIONS); do \
 	    grep -h -E '^(FIGURE|flat-timing:)' $(FLAT)/$$session.log || echo "flat-timing: FAIL $$session gave no verdict"; \
@@ -165,6 +170,8 @@ flat-timing-fails:
 	    CHECKS_SLICE_SPEF=tests/cases/flat_slice_missing.spef \
 	    $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/fails/flat.log 2>&1; \
 	$(call expect_failure,flat-timing,$(CHECKS)/fails/flat.log,FAIL no SPEF)
+	@python3 scripts/scan_mux_proof.py --libs tests/cases/scan_mux_bad.lib > $(CHECKS)/fails/scan_mux_proof.txt; \
+	$(call expect_failure,scan-mux-proof,$(CHECKS)/fails/scan_mux_proof.txt,still follows D)
 
 # =============================================================================
 # Layout targets
@@ -212,7 +219,7 @@ four-state:
 	@mkdir -p $(FOUR_STATE)
 	@status=0; \
 	( $(call four_state_run,rtl,$(FOUR_STATE_RTL) $(CHECKS_MODEL_FILES),$(FOUR_STATE)/rtl.log) ) || status=1; \
-	( $(call four_state_run,netlist,$(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v \
+	( $(call four_state_run,netlist,rtl/bgs_pkg.sv $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v \
 	    $(CHECKS_MODEL_FILES),$(FOUR_STATE)/netlist.log) ) || status=1; \
 	exit $$status
 
@@ -220,7 +227,7 @@ four-state:
 four-state-fails:
 	@mkdir -p $(CHECKS)/fails $(FOUR_STATE)
 	@$(if $(value simulate),true,echo "four-state: FAIL the tool layer has no simulate function"; exit 1)
-	@( $(call four_state_run,bad_input,tests/cases/four_state_top.sv,$(CHECKS)/fails/four_state.log) ) \
+	@( $(call four_state_run,bad_input,rtl/bgs_pkg.sv tests/cases/four_state_top.sv,$(CHECKS)/fails/four_state.log) ) \
 	    > $(CHECKS)/fails/four_state.summary 2>&1; \
 	$(call expect_failure,four-state,$(CHECKS)/fails/four_state.log,offs_tready bit 0 is unknown)
 

@@ -15,8 +15,23 @@ set report [input_file CHECKS_REPORT]
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc [input_file CHECKS_SDC]
-if {$mode eq "shift"} { open_clock_gates }
 set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Shift: scan flops load SI alone
+# -----------------------------------------------------------------------------
+# While scan_en is high a scan flop loads SI and never D, as the libraries'
+# next_state functions show (scan_mux_proof.py, run before this session),
+# but their setup and hold arcs at D carry no condition on SE. Functional
+# paths into D, such as the ring from the top into u_slice0 across two shift
+# phases, are therefore not timed in shift mode.
+if {$mode eq "shift"} {
+    open_clock_gates
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    if {[llength $scan_flops] == 0} { fail "shift: no scan flop found" }
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+    puts "$check_name: shift: D of [llength $scan_flops] scan flops not timed"
+}
 
 # -----------------------------------------------------------------------------
 # Reports
