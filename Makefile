@@ -218,6 +218,22 @@ slice-signoff: $(SLICE)/6_final.gds slice-abstract
 	signoff run signoff/bgs_slice.toml --out $(SIGNOFF_OUT)/slice_full
 
 # =============================================================================
+# Whole sign-off from the sources
+# =============================================================================
+# Both layouts to GDS, then the command on the slice and on the top, one
+# after the other, and the project's own checks with their failing inputs.
+# Every part runs; the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) slice slice-abstract slice-image
+	$(MAKE) top
+	@status=0; \
+	$(MAKE) slice-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) -k checks checks-fail || status=1; \
+	if [ $$status -ne 0 ]; then echo 'signoff: a part failed, see above'; fi; exit $$status
+
+# =============================================================================
 # Checks
 # =============================================================================
 CHECK_DEF ?= $(SLICE)/3_place.def

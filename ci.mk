@@ -19,14 +19,14 @@ test-model:
 	python3 -m pytest -q model
 
 # -----------------------------------------------------------------------------
-# Function: design, bench and mutants at the top, design and bench in place
-# for the slice
+# Function: design, bench, coverage and mutants at the top, design, bench
+# and coverage in place for the slice
 # -----------------------------------------------------------------------------
 function-top:
-	$(SIGNOFF) run signoff/bgs_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_top_function
+	$(SIGNOFF) run signoff/bgs_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
 
 function-slice:
-	$(SIGNOFF) run signoff/bgs_slice.toml --only lock,design,bench --out $(CI_OUT)/ci_slice_function
+	$(SIGNOFF) run signoff/bgs_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_slice_function
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing

@@ -149,5 +149,18 @@ $(TOP_REPORTS)/bgs_top.png: $(TOP)/6_final.def flow/top/image.tcl
 	    $(OPENROAD) -no_init -no_splash -exit flow/top/image.tcl > $(TOP_LOGS)/image.log 2>&1 \
 	    || { tail -n 20 $(TOP_LOGS)/image.log; exit 1; }
 
+# -----------------------------------------------------------------------------
+# Sign-off of the top
+# -----------------------------------------------------------------------------
+# The slice's views and GDS must come from the slice's own signed-off run.
+.PHONY: top-signoff top-signoff-timing
+top-signoff-timing: $(TOP)/6_final.gds
+	signoff run signoff/bgs_top.toml --only slack,electrical --out $(SIGNOFF_OUT)/top_timing
+
+top-signoff: $(TOP)/6_final.gds $(TOP_BUMPS)
+	@if pgrep -af 'signoff run' | grep -v -e --only -e --early -e pgrep; then \
+	    echo 'top-signoff: another whole sign-off run is going'; exit 1; fi
+	signoff run signoff/bgs_top.toml --out $(SIGNOFF_OUT)/top_full
+
 clean-top:
 	rm -rf $(TOP)
