@@ -12,7 +12,7 @@ import re
 
 EDGE_MARGIN   = 2.0    # die edge to a slice
 SLICE_GAP     = 8.0    # between u_slice2 and u_slice3, carries map and ring
-HUB_STRIP     = 30.0   # west strip of the hub, between u_slice2 and u_slice1
+HUB_STRIP     = 40.0   # west strip of the hub, between u_slice2 and u_slice1
 CHANNEL       = 10.0   # below u_slice0's port edge
 NORTH_MARGIN  = 4.0    # above u_slice0
 MACRO_CLEAR   = 0.5    # SRAM to slice or outline

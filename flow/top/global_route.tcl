@@ -24,7 +24,7 @@ global_route -allow_congestion -congestion_report_file $reports/5_1_grt_congesti
 # -----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 
 # Every mode holds scan_en and test_mode constant, so the repair above leaves
 # their trees alone, while sign-off still limits their slew. Their case

@@ -17,10 +17,11 @@ define_pdn_grid -name hub -voltage_domains CORE
 add_pdn_stripe -grid hub -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid hub -layer M2 -width 0.018 -followpins
 
-# signal layers, sparse
+# signal layers, sparse; M7 a little denser, since each slice draws its
+# whole current through the M7 to M6 vias over it
 add_pdn_stripe -grid hub -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid hub -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.5
-add_pdn_stripe -grid hub -layer M7 -width 0.544 -spacing 1.0   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid hub -layer M7 -width 0.544 -spacing 1.0   -pitch 7.2  -offset 2.0
 
 # Power-only layers: a VDD and VSS pair every 5 um, centred on multiples of
 # 5 um, so that pairs run under every bump site of the 50 um checkerboard.
