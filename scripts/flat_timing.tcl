@@ -18,6 +18,16 @@ read_sdc [input_file CHECKS_SDC]
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
+# Register to register paths only
+# -----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the top's registers,
+# which sign-off judges at each level. Linked flat, that mean falls among the
+# slices' registers, so a port path here would be timed against the wrong
+# reference.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
+# -----------------------------------------------------------------------------
 # Shift: scan flops load SI alone
 # -----------------------------------------------------------------------------
 # While scan_en is high a scan flop loads SI and never D, as the libraries'
