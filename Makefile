@@ -132,7 +132,8 @@ $(SLICE)/4_cts.odb $(SLICE)/4_cts.def &: $(call stamp,slice,cts) | $(SLICE)/3_pl
 # Layout ideas are judged at global route; the detailed routes start only
 # from a global route without overflow.
 $(eval $(call hashed,slice,groute,$(call stamp,slice,cts) flow/slice/global_route.tcl,$(LAYOUT_VERSION) $(THREADS)))
-$(eval $(call hashed,slice,route,$(call stamp,slice,groute) flow/slice/route.tcl,$(LAYOUT_VERSION) $(THREADS)))
+$(eval $(call hashed,slice,route,$(call stamp,slice,groute) flow/slice/route.tcl flow/common/detailed_route.tcl,\
+    $(LAYOUT_VERSION) $(THREADS)))
 
 slice-groute: $(SLICE)/5_1_grt.odb
 $(SLICE)/5_1_grt.odb &: $(call stamp,slice,groute) | $(SLICE)/4_cts.odb
@@ -152,7 +153,8 @@ $(SLICE)/5_route.odb $(SLICE)/5_route.def &: $(call stamp,slice,route) | $(SLICE
 # -----------------------------------------------------------------------------
 # 6 Fill, extraction, final reports and GDS
 # -----------------------------------------------------------------------------
-$(eval $(call hashed,slice,final,$(call stamp,slice,route) flow/slice/final.tcl,$(LAYOUT_VERSION) $(THREADS)))
+$(eval $(call hashed,slice,final,$(call stamp,slice,route) flow/slice/final.tcl flow/common/finish.tcl,\
+    $(LAYOUT_VERSION) $(THREADS)))
 
 slice-final: $(SLICE)/6_final.odb
 $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(call stamp,slice,final) | $(SLICE)/5_route.odb
@@ -209,13 +211,16 @@ doc/images/bgs_slice.png: $(SLICE_REPORTS)/bgs_slice.png
 # A whole run takes most of the machine: only one may run at a time.
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_FLAGS ?=
+
 slice-signoff-timing: $(SLICE)/6_final.gds
 	signoff run signoff/bgs_slice.toml --only slack,electrical --out $(SIGNOFF_OUT)/slice_timing
 
 slice-signoff: $(SLICE)/6_final.gds slice-abstract
 	@if pgrep -af 'signoff run' | grep -v -e --only -e --early -e pgrep; then \
 	    echo 'slice-signoff: another whole sign-off run is going'; exit 1; fi
-	signoff run signoff/bgs_slice.toml --out $(SIGNOFF_OUT)/slice_full
+	signoff run signoff/bgs_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/slice_full
 
 # =============================================================================
 # Whole sign-off from the sources

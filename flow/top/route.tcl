@@ -13,29 +13,4 @@ set ::clock_tree_built 1
 read_modes $::env(FLOW_SDC)
 source $flow/common/layout_setup.tcl
 
-# -----------------------------------------------------------------------------
-# Guides
-# -----------------------------------------------------------------------------
-# Without -allow_congestion the routes stop here on any overflow.
-set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $route_adjustment
-global_route
-
-# -----------------------------------------------------------------------------
-# Detailed routes
-# -----------------------------------------------------------------------------
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route_iterations \
-    -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
-check_antennas -report_file $reports/5_route_antenna.rpt
-
-# -----------------------------------------------------------------------------
-# Reports and results
-# -----------------------------------------------------------------------------
-write_db  $results/5_route.odb
-write_def $results/5_route.def
-
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-source $flow/common/report_timing.tcl
-report_timing_summary $reports/5_route
-report_clock_trees $reports/5_route
+source $flow/common/detailed_route.tcl
