@@ -158,9 +158,9 @@ if {$mode ne "shift"} {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
     # Core to ring: hold has no meaning between unrelated clocks.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-    # A chain that starts on a ring register is no crossing: scan flops load
-    # SI only while scan_en is high, which is shift mode, where the chain is
-    # timed on scan_clk. Left in, the crossing's bound of one core period
+    # A chain that starts on a ring register carries no data across: scan
+    # flops load SI only while scan_en is high, in shift mode, where the chain
+    # is timed on scan_clk. Its bound is two core periods, since one period
     # from the port kept hold repair off the shift path into that register.
-    set_false_path -from $scan_inputs -to [get_clocks ring_clk]
+    set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $scan_inputs -to [get_clocks ring_clk]
 }

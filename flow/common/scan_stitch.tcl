@@ -79,6 +79,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lengths $length
 }
 
+# A chain must not end on a synchronizer's first stage, which would then
+# drive a scan port straight from a possibly metastable flop. Such a last
+# flop trades places with the nearest flop before it in its chain.
+set first 0
+foreach length $lengths {
+    set last [expr {$first + $length - 1}]
+    set index $last
+    while {$index > $first && [string match *first_stage* [[lindex $order $index] getName]]} {
+        incr index -1
+    }
+    if {$index != $last} {
+        set swapped [lindex $order $last]
+        lset order $last [lindex $order $index]
+        lset order $index $swapped
+    }
+    set first [expr {$last + 1}]
+}
+
 set flops [llength $order]
 set ties {}
 set chain_list [open $results/scan_chains.txt w]

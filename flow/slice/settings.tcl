@@ -6,10 +6,10 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# 2630 sites by 356 rows; the core keeps two rows and ten sites clear of the
+# 2630 sites by 352 rows; the core keeps two rows and ten sites clear of the
 # die edge for the pins and the rails' ends.
 set die_width             142.020
-set die_height            96.120
+set die_height            95.040
 set core_margin_x         0.540
 set core_margin_y         0.540
 set site                  asap7sc7p5t
