@@ -128,6 +128,38 @@ foreach entry $moved {
 }
 puts $gates [format "register mean arrival of clk %.1f ps" [register_mean_arrival clk]]
 close $gates
+
+# -----------------------------------------------------------------------------
+# Slices' clock pins
+# -----------------------------------------------------------------------------
+# The tree builder balances a slice's clk pin by the longest clock path of
+# its view, which ends at the slice's SRAMs, about 80 ps after its registers.
+# Flat, the slices' registers then came up to 113 ps ahead of the top's. Each
+# slice's clk pin is delayed to the latest slice pin plus slice_clock_delay.
+set slice_pins {}
+foreach slice [get_cells -filter "ref_name == $slice_master"] {
+    lappend slice_pins [get_full_name $slice]/clk
+}
+set latest_pin 0.0
+foreach pin $slice_pins {
+    set latest_pin [expr {max($latest_pin, [rise_arrival $pin])}]
+}
+set pin_target [expr {$latest_pin + $slice_clock_delay}]
+set delays [open $reports/4_cts.slice_clocks.txt w]
+puts $delays [format "%-16s %9s %9s %8s" pin before_ps after_ps buffers]
+foreach pin $slice_pins {
+    set before [rise_arrival $pin]
+    set buffers 0
+    while {[rise_arrival $pin] < $pin_target - $slice_clock_step / 2.0 && $buffers < 8} {
+        insert_buffer -load_pins [list $pin] -buffer_cell $slice_clock_buffer \
+            -buffer_name slice_clock_delay -net_name slice_clock_delay
+        estimate_parasitics -placement
+        incr buffers
+    }
+    puts $delays [format "%-16s %9.1f %9.1f %8d" $pin $before [rise_arrival $pin] $buffers]
+}
+puts $delays [format "target %.1f ps, register mean arrival of clk %.1f ps" $pin_target [register_mean_arrival clk]]
+close $delays
 report_timing_summary $reports/4_1_tree
 
 # -----------------------------------------------------------------------------

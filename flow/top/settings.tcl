@@ -59,6 +59,12 @@ set setup_margin          0
 set clock_wire_layer      M5
 set clock_max_skew        40
 
+# Delay at SS added to the latest slice clk pin, and the cell that makes it,
+# about 20 ps a stage
+set slice_clock_delay     60
+set slice_clock_buffer    BUFx4_ASAP7_75t_R
+set slice_clock_step      20
+
 # -----------------------------------------------------------------------------
 # Repair after the trees
 # -----------------------------------------------------------------------------

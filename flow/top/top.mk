@@ -98,14 +98,15 @@ $(eval $(call hashed,top,cts,$(call stamp,top,place) flow/top/cts.tcl,$(LAYOUT_V
 cts-top: $(TOP)/4_cts.odb
 $(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(call stamp,top,cts) | $(TOP)/3_place.odb
 	$(top_modes_env) $(call layout,flow/top/cts.tcl,$(TOP_LOGS)/4_cts.log)
-	@cat $(TOP_REPORTS)/4_cts.summary.txt $(TOP_REPORTS)/4_cts.sram_gates.txt
+	@cat $(TOP_REPORTS)/4_cts.summary.txt $(TOP_REPORTS)/4_cts.sram_gates.txt $(TOP_REPORTS)/4_cts.slice_clocks.txt
 
 # -----------------------------------------------------------------------------
 # 5 Routing: global routes and repair on them, then detailed routes
 # -----------------------------------------------------------------------------
 # The detailed routes start only from a global route without overflow.
 $(eval $(call hashed,top,groute,$(call stamp,top,cts) flow/top/global_route.tcl,$(LAYOUT_VERSION) $(THREADS)))
-$(eval $(call hashed,top,route,$(call stamp,top,groute) flow/top/route.tcl,$(LAYOUT_VERSION) $(THREADS)))
+$(eval $(call hashed,top,route,$(call stamp,top,groute) flow/top/route.tcl flow/common/detailed_route.tcl,\
+    $(LAYOUT_VERSION) $(THREADS)))
 
 groute-top: $(TOP)/5_1_grt.odb
 $(TOP)/5_1_grt.odb: $(call stamp,top,groute) | $(TOP)/4_cts.odb
@@ -121,7 +122,8 @@ $(TOP)/5_route.odb $(TOP)/5_route.def &: $(call stamp,top,route) | $(TOP)/5_1_gr
 # -----------------------------------------------------------------------------
 # 6 Fill, extraction, final reports and GDS
 # -----------------------------------------------------------------------------
-$(eval $(call hashed,top,final,$(call stamp,top,route) flow/top/final.tcl,$(LAYOUT_VERSION) $(THREADS)))
+$(eval $(call hashed,top,final,$(call stamp,top,route) flow/top/final.tcl flow/common/finish.tcl,\
+    $(LAYOUT_VERSION) $(THREADS)))
 
 final-top: $(TOP)/6_final.odb
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(call stamp,top,final) | $(TOP)/5_route.odb
@@ -160,7 +162,7 @@ top-signoff-timing: $(TOP)/6_final.gds
 top-signoff: $(TOP)/6_final.gds $(TOP_BUMPS)
 	@if pgrep -af 'signoff run' | grep -v -e --only -e --early -e pgrep; then \
 	    echo 'top-signoff: another whole sign-off run is going'; exit 1; fi
-	signoff run signoff/bgs_top.toml --out $(SIGNOFF_OUT)/top_full
+	signoff run signoff/bgs_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/top_full
 
 clean-top:
 	rm -rf $(TOP)
