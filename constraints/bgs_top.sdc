@@ -149,9 +149,9 @@ if {$functional} {
     set_output_delay {*}$ring -min 0    $ring_outputs
 }
 
-# scan chains, 2 ns against their own phase: the top's thirteen on
+# scan chains, 2 ns against their own phase: the top's fifteen on
 # scan_clk0, then eight for each slice on the slice's phase
-set top_chains   13
+set top_chains   15
 set slice_chains 8
 if {$shifting} {
     foreach phase {0 1 2 3 4} {

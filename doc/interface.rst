@@ -30,7 +30,7 @@ The sizes below are fixed by the package ``bgs_pkg``. ``LANES`` is the default o
    ``GROUP_SLOTS``    12       row-group slots in the tile ring
    ``OUT_DEPTH``      16       fused beats held in the output buffer
    ``QUEUE_DEPTH``    64       offset beats held in the offset queue
-   ``SCAN_CHAINS``    45       13 in the top (``TOP_CHAINS``), 8 in each slice (``SLICE_CHAINS``)
+   ``SCAN_CHAINS``    47       15 in the top (``TOP_CHAINS``), 8 in each slice (``SLICE_CHAINS``)
    =================  =======  ===================================================
 
 2 Ports
@@ -71,8 +71,8 @@ All stream ports follow AXI4-Stream: a beat transfers at a rising edge of ``clk`
    ``scan_clk0``..``4``    in   1                  east    shift phases, 5 ns, rising at 0, 1, 2, 3, 4 ns
    ``scan_en``             in   1      static      east    shift enable
    ``test_mode``           in   1      static      east    test mode, bypasses the reset synchronizers
-   ``scan_in``             in   45     phase       east    chain inputs (section 8)
-   ``scan_out``            out  45     phase       east    chain outputs
+   ``scan_in``             in   47     phase       east    chain inputs (section 8)
+   ``scan_out``            out  47     phase       east    chain outputs
    ======================  ===  =====  ==========  ======  ===============================================
 
 2.2 Slice, ``bgs_slice``
@@ -289,7 +289,7 @@ The window base ``B`` (9 bits) starts at 0 at every tile reset. A cell with ``ad
 5.4 Fill writes and bank grants
 -------------------------------
 
-A fill word that has waited 8 cycles takes its bank first: that bank is left out of the per-bank picks and of the lane cap. Then, each cycle, the scheduler picks, for every other bank, the oldest cell in the window that has an issued, ungranted tap on that bank (its lowest tap index first). It takes these picks in order of cell age and bank number until ``LANE_GROUPS`` are taken; the ``j``-th pick drives lane group ``j``. A fill word that has waited fewer cycles is written in a cycle in which no tap is granted on its bank. One fill word is written each cycle at most, into the same bank and address in all four slices.
+A fill word that has waited 8 cycles takes its bank first: that bank is left out of the per-bank picks and of the lane cap. Then, each cycle, the scheduler picks, for every other bank, the oldest cell in the window that has an issued, ungranted tap on that bank (its lowest tap index first). It takes these picks in order of cell age and bank number until ``LANE_GROUPS`` are taken; the ``j``-th pick drives lane group ``j``. A bank that is read can serve more than one cell. When the picks leave a lane group free, a younger cell whose lowest ungranted tap on a picked bank has the same level and word address as the pick takes that word in the same cycle. One such shared tap is granted a cycle, that of the oldest such cell at the lowest bank number, and it drives lane group ``LANE_GROUPS - 1``. A fill word that has waited fewer cycles is written in a cycle in which no tap is granted on its bank. One fill word is written each cycle at most, into the same bank and address in all four slices.
 
 A fill write and a tap on the same word are ordered by their cycles (section 2.3). A tap is only issued on a resident group, and a resident group is never written, so no tap reads a word that a fill is changing.
 
@@ -320,6 +320,7 @@ The block never stalls for senders that keep to these rules: the offset sender s
    ========================================================  ===========================================================
    Two taps of one cell on one bank                          lower tap index first; the other one cycle later or after
    Taps of different cells on one bank                       oldest cell first
+   Taps of different cells on one word of one bank           one read, also taken by a younger cell while a lane group is free (section 5.4)
    More than ``LANE_GROUPS`` picks in a cycle                oldest cells first, then lower bank number
    Fill write against taps on its bank                       taps first, unless the fill word has waited 8 cycles
    Fill write to a slot that a window cell reads             cannot happen: only a free slot is filled
@@ -440,4 +441,4 @@ The first access after a reset may be offered in the first cycle after the reset
 8 Test
 ======
 
-With ``test_mode`` and ``scan_en`` high, every register domain is clocked by its shift phase: ``scan_clk0`` in the top and ``scan_clk1`` to ``scan_clk4`` in ``u_slice0`` to ``u_slice3``. The top connects each slice's ``scan_clk`` to its phase. Chains stay inside their phase group. ``scan_in[12:0]`` and ``scan_out[12:0]`` are the top's chains; ``scan_in[8s+20:8s+13]`` and ``scan_out[8s+20:8s+13]`` are ``u_slice<s>``'s. SRAM chip enables are held low while ``scan_en`` is high. Clock gates take ``scan_en`` as their test enable. Clocks are stopped while ``scan_en`` changes. In the RTL the chains are not yet stitched and ``scan_out`` is driven low.
+With ``test_mode`` and ``scan_en`` high, every register domain is clocked by its shift phase: ``scan_clk0`` in the top and ``scan_clk1`` to ``scan_clk4`` in ``u_slice0`` to ``u_slice3``. The top connects each slice's ``scan_clk`` to its phase. Chains stay inside their phase group. ``scan_in[14:0]`` and ``scan_out[14:0]`` are the top's chains; ``scan_in[8s+22:8s+15]`` and ``scan_out[8s+22:8s+15]`` are ``u_slice<s>``'s. SRAM chip enables are held low while ``scan_en`` is high. Clock gates take ``scan_en`` as their test enable. Clocks are stopped while ``scan_en`` changes. In the RTL the chains are not yet stitched and ``scan_out`` is driven low.

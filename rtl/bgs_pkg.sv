@@ -13,14 +13,14 @@ package bgs_pkg;
     localparam int OUT_DEPTH   = 16;
     localparam int QUEUE_DEPTH = 64;
 
-    // Scan chains: the top's own, then each slice's, about 513 flops each
-    // (6,648 flops in the top, 4,125 in a slice)
-    localparam int TOP_CHAINS   = 13;
+    // Scan chains: the top's own, then each slice's, about 510 flops each
+    // (7,632 flops in the top, 4,125 in a slice)
+    localparam int TOP_CHAINS   = 15;
     localparam int SLICE_CHAINS = 8;
     localparam int SCAN_CHAINS  = TOP_CHAINS + 4 * SLICE_CHAINS;
 
     // Fill words offered to the scheduler at once
-    localparam int FILL_AHEAD  = 6;
+    localparam int FILL_AHEAD  = 12;
 
     // Register stages on the grant bus between the scheduler and the slices
     localparam int BROADCAST_STAGES = 1;

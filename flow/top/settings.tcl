@@ -41,9 +41,9 @@ set pin_spacing_tracks    2
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-# The top's own flops, all on the scan_clk0 phase, in chains scan_in[12:0] to
-# scan_out[12:0]; the slices' chains keep their own ports.
-set scan_chains           13
+# The top's own flops, all on the scan_clk0 phase, in chains scan_in[14:0] to
+# scan_out[14:0]; the slices' chains keep their own ports.
+set scan_chains           15
 set scan_column           7.0
 
 # -----------------------------------------------------------------------------

@@ -63,6 +63,8 @@ module bank_scheduler
     localparam int POINTER_BITS = $clog2(SLOTS);
     localparam int RANK_BITS    = $clog2(BANKS);
     localparam int CREDIT_BITS  = $clog2(OUT_DEPTH + 1);
+    localparam int SHARED_TAPS  = 1;
+    localparam int CANDIDATES   = (SLOTS - 1) * BANKS;
 
     // -------------------------------------------------------------------------
     // Window state
@@ -206,6 +208,116 @@ module bank_scheduler
     end
 
     // -------------------------------------------------------------------------
+    // Shared reads
+    // -------------------------------------------------------------------------
+
+    // Word equality between window slots, from registered state alone, so it
+    // settles while the picks are made.
+    logic [SLOTS-1:0][SLOTS-1:0][2:0][3:0] same_word;
+
+    always_comb begin
+        for (int i = 0; i < SLOTS; i++) begin
+            for (int j = 0; j < SLOTS; j++) begin
+                for (int q = 0; q < 4; q++) begin
+                    same_word[i][j][0][q] = (slot_word0[i][q] == slot_word0[j][q]);
+                    same_word[i][j][1][q] = (slot_word1[i][q] == slot_word1[j][q]);
+                    same_word[i][j][2][q] = (slot_word2[i][q] == slot_word2[j][q]);
+                end
+            end
+        end
+    end
+
+    // State in age order, age 0 at the head
+    logic [SLOTS-1:0][POINTER_BITS-1:0]   age_slot;
+    logic [SLOTS-1:0][BANKS-1:0][2:0]     age_first;
+    logic [SLOTS-1:0][2:0][3:0][7:0]      age_weight;
+    logic [SLOTS-1:0][SLOTS-1:0][2:0][3:0] age_same_word;
+
+    always_comb begin
+        for (int a = 0; a < SLOTS; a++) begin
+            age_slot[a] = POINTER_BITS'(head + POINTER_BITS'(a));
+        end
+        for (int a = 0; a < SLOTS; a++) begin
+            age_weight[a] = slot_weight[age_slot[a]];
+            for (int b = 0; b < BANKS; b++) begin
+                age_first[a][b] = first_level[age_slot[a]][b] & {3{slot_valid[age_slot[a]]}};
+            end
+            for (int c = 0; c < SLOTS; c++) begin
+                age_same_word[a][c] = same_word[age_slot[a]][age_slot[c]];
+            end
+        end
+    end
+
+    // A younger cell whose first tap on a bank is on the word that the bank's
+    // pick reads can take that word too. The head is every bank's pick, so
+    // only ages 1 and up are candidates, in order of age and bank number.
+    logic [SLOTS-1:0][BANKS-1:0][2:0]     share_level;
+    logic [CANDIDATES-1:0]                candidate;
+
+    always_comb begin
+        share_level = '0;
+        for (int a = 1; a < SLOTS; a++) begin
+            for (int b = 0; b < BANKS; b++) begin
+                for (int l = 0; l < 3; l++) begin
+                    logic pick_match;
+                    pick_match = 1'b0;
+                    for (int c = 0; c < a; c++) begin
+                        pick_match = pick_match | (pick_age[b][c] & age_first[c][b][l] & age_same_word[a][c][l][b % 4]);
+                    end
+                    share_level[a][b][l] = age_first[a][b][l] & pick_match;
+                end
+                candidate[(a - 1) * BANKS + b] = |share_level[a][b];
+            end
+        end
+    end
+
+    // Candidates ahead of each one, counted up to SHARED_TAPS as a thermometer
+    // of wide ORs rather than a chain of adders.
+    logic [SHARED_TAPS-1:0][CANDIDATES-1:0] ahead_at_least;
+
+    always_comb begin
+        for (int r = 0; r < SHARED_TAPS; r++) begin
+            for (int k = 0; k < CANDIDATES; k++) begin
+                ahead_at_least[r][k] = 1'b0;
+                for (int m = 0; m < k; m++) begin
+                    if (r == 0) begin
+                        ahead_at_least[r][k] = ahead_at_least[r][k] | candidate[m];
+                    end else begin
+                        ahead_at_least[r][k] = ahead_at_least[r][k] | (candidate[m] & ahead_at_least[r - 1][m]);
+                    end
+                end
+            end
+        end
+    end
+
+    // The picks keep the low lane groups. Shared tap r takes lane group
+    // LANE_GROUPS-1-r when the picks leave it free, so the two never meet.
+    logic [3:0]                           pick_count;
+    logic [SHARED_TAPS-1:0]               share_room;
+    logic [SHARED_TAPS-1:0][CANDIDATES-1:0] share_order;
+    logic [CANDIDATES-1:0]                share_grant;
+
+    always_comb begin
+        pick_count = '0;
+        for (int b = 0; b < BANKS; b++) begin
+            pick_count = pick_count + 4'(bank_pick[b]);
+        end
+        for (int r = 0; r < SHARED_TAPS; r++) begin
+            share_room[r] = (32'(pick_count) + r < LANE_GROUPS);
+        end
+        share_grant = '0;
+        for (int r = 0; r < SHARED_TAPS; r++) begin
+            for (int k = 0; k < CANDIDATES; k++) begin
+                share_order[r][k] = candidate[k] & ~ahead_at_least[r][k];
+                if (r > 0) begin
+                    share_order[r][k] = share_order[r][k] & ahead_at_least[r - 1][k];
+                end
+                share_grant[k] = share_grant[k] | (share_order[r][k] & share_room[r]);
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Lane groups
     // -------------------------------------------------------------------------
 
@@ -229,6 +341,23 @@ module bank_scheduler
                 end
             end
         end
+
+        for (int r = 0; r < SHARED_TAPS; r++) begin
+            for (int a = 1; a < SLOTS; a++) begin
+                for (int b = 0; b < BANKS; b++) begin
+                    if (share_order[r][(a - 1) * BANKS + b] && share_room[r]) begin
+                        lane_valid[LANE_GROUPS - 1 - r]  = 1'b1;
+                        lane_bank[LANE_GROUPS - 1 - r]   = lane_bank[LANE_GROUPS - 1 - r] | 3'(b);
+                        lane_slot[LANE_GROUPS - 1 - r]   = lane_slot[LANE_GROUPS - 1 - r] | 2'(age_slot[a]);
+                        for (int l = 0; l < 3; l++) begin
+                            if (share_level[a][b][l]) begin
+                                lane_weight[LANE_GROUPS - 1 - r] = lane_weight[LANE_GROUPS - 1 - r] | age_weight[a][l][b % 4];
+                            end
+                        end
+                    end
+                end
+            end
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -239,11 +368,21 @@ module bank_scheduler
     logic                                 head_done;
     logic                                 retire;
 
+    logic [SLOTS-1:0][2:0][BANKS-1:0]     shared_taken;
+
     always_comb begin
+        shared_taken = '0;
+        for (int a = 1; a < SLOTS; a++) begin
+            for (int l = 0; l < 3; l++) begin
+                for (int b = 0; b < BANKS; b++) begin
+                    shared_taken[age_slot[a]][l][b] = share_grant[(a - 1) * BANKS + b] & share_level[a][b][l];
+                end
+            end
+        end
         for (int i = 0; i < SLOTS; i++) begin
             for (int l = 0; l < 3; l++) begin
                 for (int b = 0; b < BANKS; b++) begin
-                    remaining[i][l][b] = slot_pending[i][l][b] & ~(bank_grant[b] & pick_slot[b][i] & first_level[i][b][l]);
+                    remaining[i][l][b] = slot_pending[i][l][b] & ~(bank_grant[b] & pick_slot[b][i] & first_level[i][b][l]) & ~shared_taken[i][l][b];
                 end
             end
         end
