@@ -52,7 +52,7 @@ The estimates below add up to the requirement's figures, 16,000 cells in the top
    ================================  =====  ==================================================================  =======
    Unit                              Level  Function                                                            Cells
    ================================  =====  ==================================================================  =======
-   ``bank_scheduler``                top    window of four samples, one grant per bank per cycle, fill slots    4,500
+   ``bank_scheduler``                top    window of four samples, one read per bank a cycle, shared reads    4,500
    ``tap_generator``                 top    floor and fraction per level, bank map, bilinear times level weight 3,000
    ``fill_router``                   top    feature stream, group sequencing, fill buffer, fill requests        2,500
    ``prior_sampler``                 top    map stream, four prior banks, bilinear prior sample                 1,500
@@ -134,7 +134,7 @@ Sign-off times three modes, which all constraints and limits name.
 5 Scan
 ======
 
-Each slice shifts only its own flops, so chains stay inside their phase group and balance comes from the number of chains in each group. The plan's estimate of 4,500 flops in a slice and 3,500 in the top gave 10 chains a slice and 8 in the top. The first synthesis at 28 lanes gave about 4,120 flops in a slice and 5,830 in the top, which set 12 chains in the top and 9 in each slice. After scan insertion and the scheduler's changes the top holds 6,648 flops and a slice 4,125, so that split left chains of 555 and 458 flops, 17.5% apart. The top therefore has 13 chains of about 511 flops and each slice 8 of about 516: 45 chains within 1% of each other. A chain that must cross a group does so through a lockup latch clocked by the launching phase, and only into a phase that lags by 1 or 2 ns, since the latch holds only while the launching phase is high (2.5 ns). Clock gates are the kit's ICG cells with their test enable on ``scan_en``. The RTL declares the scan ports. Scan flops replace the plain flops after the floorplan, and chains are stitched by location after a first global placement.
+Each slice shifts only its own flops, so chains stay inside their phase group and balance comes from the number of chains in each group. The plan's estimate of 4,500 flops in a slice and 3,500 in the top gave 10 chains a slice and 8 in the top. The first synthesis at 28 lanes gave about 4,120 flops in a slice and 5,830 in the top, which set 12 chains in the top and 9 in each slice. After scan insertion and the scheduler's changes the top holds 7,632 flops and a slice 4,125, and that split would leave chains of 636 and 458 flops, 28% apart. The top therefore has 15 chains of about 509 flops and each slice 8 of about 516: 47 chains within 2% of each other. A chain that must cross a group does so through a lockup latch clocked by the launching phase, and only into a phase that lags by 1 or 2 ns, since the latch holds only while the launching phase is high (2.5 ns). Clock gates are the kit's ICG cells with their test enable on ``scan_en``. The RTL declares the scan ports. Scan flops replace the plain flops after the floorplan, and chains are stitched by location after a first global placement.
 
 6 Floorplan
 ===========
@@ -142,16 +142,18 @@ Each slice shifts only its own flops, so chains stay inside their phase group an
 6.1 Slice
 ---------
 
-The slice outline is 142 by 88 um (12,496 um2), with its port edge on a long edge (south in R0). Utilization counts cells, taps and macros over the core. The estimate is 3,250 um2 of cells at synthesis and 2,809 um2 of banks (eight of 8.36 by 42 um). Scan, the clock tree, repair and hold buffers are allowed 20% growth of the cells:
+The plan's slice outline was 142 by 88 um (12,496 um2), with its port edge on a long edge (south in R0). Utilization counts cells, taps and macros over the core. The estimate was 3,250 um2 of cells at synthesis and 2,809 um2 of banks (eight of 8.36 by 42 um). Scan, the clock tree, repair and hold buffers are allowed 20% growth of the cells:
 
 ``(1.2 x 3,250 + 2,809) / 12,496 = 54%``
 
-The eight banks stand in a row along the far edge in back-to-back pairs, their pins facing pin-access gaps. The lanes, accumulators and gate lie between the banks and the port edge. Slices route on M1 to M6 and bring their supplies out on M6. The outline is fixed from the first routed slice at RTL freeze.
+At 28 lanes the routed slice holds about 4,200 um2 of cells, so that outline gave 57.96%. The outline is therefore fixed at 142.02 by 95.04 um (2,630 sites by 352 rows, 13,497 um2), which the routed slice fills to 53.6%. The port edge stays the south edge, so the pins and banks keep their places along the long edges.
+
+The eight banks stand in a row along the far edge in back-to-back pairs, their pins facing pin-access gaps. The lanes, accumulators and gate lie between the banks and the port edge. Slices route on M1 to M6 and bring their supplies out on M6.
 
 6.2 Top
 -------
 
-The top's outline is the SoC's L: a box of 296 by 310 um without its northeast quarter (x above 148 um and y above 155 um), which holds the safety-island CPU cluster. The notch edges carry no pins, and no cell, wire or strap lies over the notch. The box is sized from the slices. Every slice faces the hub or a channel that is fed over one slice on M7, which runs north and south.
+The top's outline is the SoC's L: a box of 296.04 by 341.12 um without its northeast quarter (x above 148.02 um and y above 170.56 um), which holds the safety-island CPU cluster. The plan's box of 296 by 310 um grew with the slices' outline and with a hub strip of 40 um instead of 30, in which the routes over the offset queue had run long enough to break the slew limit. The notch edges carry no pins, and no cell, wire or strap lies over the notch. The box is sized from the slices. Every slice faces the hub or a channel that is fed over one slice on M7, which runs north and south.
 
 .. table:: Regions of the top
 
@@ -159,12 +161,12 @@ The top's outline is the SoC's L: a box of 296 by 310 um without its northeast q
    Region                Lower left (um)          Orientation          Faces
    ====================  =======================  ===================  =================================================
    ``u_slice2``          (2, 2)                   MX, port edge north  hub
-   ``u_slice3``          (152, 2)                 MX, port edge north  hub, east part
-   hub, west strip       (0, 90) to (148, 120)                         NPU pins on the west edge
-   hub, east part        (148, 90) to (296, 155)                       scheduler at the bend, prior banks, scan pins
-   ``u_slice1``          (2, 120)                 R0, port edge south  hub
-   channel               y from 208 to 218                             ``u_slice0``'s port edge, fed on M7
-   ``u_slice0``          (2, 218)                 R0, port edge south  channel
+   ``u_slice3``          (152.02, 2)              MX, port edge north  hub, east part
+   hub, west strip       (0, 97.04) to (148, 137.04)                   NPU pins on the west edge
+   hub, east part        (148, 97.04) to (296, 170.56)                 scheduler at the bend, prior banks, scan pins
+   ``u_slice1``          (2, 137.04)              R0, port edge south  hub
+   channel               y from 232.08 to 242.08                       ``u_slice0``'s port edge, fed on M7
+   ``u_slice0``          (2, 242.08)              R0, port edge south  channel
    ====================  =======================  ===================  =================================================
 
 The scheduler sits near (148, 105), about 90 um from three port edges and 190 um from ``u_slice0``'s, so the grant bus has one full cycle from the scheduler's register to the slice's input register. The map fill and ring pins lie on the south edge around the gap between ``u_slice2`` and ``u_slice3`` and reach the hub through that gap and on M7. The offset queue, fill router and output assembler sit in the west strip next to the NPU pins. The prior banks and the map fill logic sit in the east part. Channels between partitions and macros are under 12 um.
@@ -211,4 +213,4 @@ The project's own scripts measure the targets that sign-off does not: slice util
 8 Status
 ========
 
-The RTL is not frozen. The outline of the slice and of the box follows the first routed slice.
+The RTL is frozen at commit 5ce2a10. The routed slice's outline is 142.02 by 95.04 um (2,630 sites by 352 rows), with cells, taps and banks over 53.6% of its core, and the top's box is 296.04 by 341.12 um. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with it.
