@@ -24,6 +24,16 @@ Each run that decided something has a record in this folder. The table lists eve
    T03    top      routed        426c51d          +66.2     0          +8.1       0         n/a    n/a          n/a
    T04    top      sign-off      about 5d494b3    +42.2     0          +6.8       0         208    n/a          signoff/pending
    T05    top      sign-off      4591e10          +30.5     0          +5.9       0         0      5,368        excerpts/bgs_top_signoff.txt
+   S07    slice    routed        3b801bf, 356 r   +10.7     0          -28.9      0         0      4,243        rtl_freeze.rst
+   S08    slice    sign-off      ecf4b4b          +28.7     0          +9.3       0         0      4,202        rtl_freeze.rst
+   T06    top      routed        ecf4b4b          -1,505.8  -4,194.1   +6.3       0         n/a    5,207        rtl_freeze.rst
+   T07    top      routed        0123082          +40.7     0          +6.7       0         n/a    5,269        rtl_freeze.rst
+   S09    slice    routed        6a73550          +25.2     0          +8.5       0         0      4,217        rtl_freeze.rst
+   T08    top      placement     6a73550          n/a       n/a        n/a        n/a       n/a    n/a          rtl_freeze.rst
+   S10    slice    sign-off      6a73550          +25.2     0          +8.5       0         0      4,217        rtl_freeze.rst
+   T09    top      routed        19c14a3          +28.2     0          +5.1       0         n/a    n/a          rtl_freeze.rst
+   T10    top      routed        trial            +53.5     0          +5.7       0         n/a    n/a          rtl_freeze.rst
+   T11    top      sign-off      5ce2a10          +35.4     0          +3.7       0         n/a    6,281        rtl_freeze.rst
    =====  =======  ============  ===============  ========  =========  =========  ========  =====  ===========  ==========================
 
-Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. Run T04 is the top's first whole sign-off run; its failing checks stand in ``signoff/pending``. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF.
+Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. Run T04 is the top's first whole sign-off run; its failing checks stand in ``signoff/pending``. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF. Runs S07 to T11 led to the RTL freeze at 5ce2a10, and ``rtl_freeze.rst`` records them; S10 and T11 are the layouts of the freeze.
