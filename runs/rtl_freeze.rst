@@ -62,4 +62,22 @@ On T09 the project's IR check gave 2.46% on VDD and 2.03% on VSS in func at 1.25
 
 The workload held the rate at 1.989 cycles a cell, against 1.714. A count on the scheduler's signals showed the window waiting on residency, paced by the fill writes, rather than on bank conflicts. Shared reads alone gave 1.976, and twelve offered fill words alone 1.934. Together they gave 1.812 at seed 1 (T10), and sixteen words gave the same. The frozen RTL has both, with one shared tap a cycle, since three a cycle took the grant loop to -7.6 ps at synthesis for the same rate. ``tb/known_failures.rst`` gives the measurements. The top then holds 7,632 flops, so it has 15 chains of about 509 flops, and T11 is that RTL's layout.
 
+4 Sign-off of the frozen layouts
+================================
+
+The slice's whole run on S10 says SIGNOFF PASS with 27 checks, and its figures are recorded in ``runs/signoff.csv``. The top's whole run on T11, with those slices, says SIGNOFF OPEN: 28 checks pass, ``levels`` among them, and only the goal ``cell_rate_ratio`` is open at 1.057. Excerpts of both runs are in ``excerpts/``.
+
+.. table:: Sign-off figures of the frozen layouts
+
+   =====================  ==============  ==============
+   Figure                 Slice (S10)     Top (T11)
+   =====================  ==============  ==============
+   Setup slack at SS      +29.2 ps        +41.0 ps
+   Hold slack at FF       +7.6 ps         +6.2 ps
+   Power                  25.6 mW         130.3 mW
+   IR drop                0.557% of 0.6%  1.27% of 1.8%
+   Placed cells           28,409          42,604
+   Mutants, all/control   100%, 95%       93.3%, 95%
+   =====================  ==============  ==============
+
 Not run on these layouts: the equivalence proof of the top's netlist against the RTL outside sign-off, and the Murphi ordering models with shared reads.
