@@ -23,9 +23,5 @@ check_antennas -report_file $reports/5_route_antenna.rpt
 write_db  $results/5_route.odb
 write_def $results/5_route.def
 
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
 source $flow/common/report_timing.tcl
-report_timing_summary $reports/5_route
-report_clock_trees $reports/5_route
+report_extracted $results $reports 5_route

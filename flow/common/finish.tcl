@@ -22,10 +22,5 @@ write_verilog $results/6_final.v
 # -----------------------------------------------------------------------------
 # Extraction and final timing
 # -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-
 source $flow/common/report_timing.tcl
-report_timing_summary $reports/6_final
-report_clock_trees $reports/6_final
+report_extracted $results $reports 6_final

@@ -9,6 +9,15 @@ proc timing_scenes {} {
     return [expr {[llength $names] > 1 ? $names : {}}]
 }
 
+# Extraction into the stage's SPEF, then its timing and clock summaries
+proc report_extracted {results reports stage} {
+    extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
+    write_spef $results/$stage.spef
+    read_spef $results/$stage.spef
+    report_timing_summary $reports/$stage
+    report_clock_trees $reports/$stage
+}
+
 proc report_timing_summary {stem} {
     set summary [open $stem.summary.txt w]
     set setup_wns [worst_slack -max]
