@@ -19,6 +19,8 @@ MACRO_PORTS = {
     "fakeregfile_64x64": [("wclk", "wen_in"), ("rclk", "ren_in")],
 }
 BLOCK = "bgs_slice"
+GATE = re.compile(r"^ICG")
+GATE_PINS = ("CLK", "ENA", "SE", "GCLK")
 
 
 def fail(message):
@@ -109,19 +111,29 @@ def bit_name(name, width, low, bit):
 # =============================================================================
 
 class Windows:
-    def __init__(self, count, period, width, offset):
+    def __init__(self, count, period, width, offset, intervals=None):
         self.count = count
         self.period = period
         self.width = width
         self.offset = offset
+        # one (start, end) a window when each window is a single slot
+        self.intervals = intervals
 
     def index(self, time):
+        if self.intervals is not None:
+            for window, (start, end) in enumerate(self.intervals):
+                if start <= time < end:
+                    return window
+            return None
         if self.count == 1:
             return 0
         return int(((time - self.offset) % self.period) // self.width) % self.count
 
     def covered(self, time, window):
         # time spent in slots of this window from the offset up to time
+        if self.intervals is not None:
+            start, end = self.intervals[window]
+            return min(max(time - start, 0), end - start)
         if self.count == 1:
             return time
         shifted = time - self.offset
@@ -144,18 +156,17 @@ def read_changes(dump, signals, windows, macro_codes):
 
     def close_time():
         # an access samples the enable as it was before this time step
-        for key, clock_code, enable_code in rising:
-            enable = signals.get(enable_code)
-            if enable is None:
-                continue
+        for key, (enable_code, enable_bit) in rising:
+            enable = signals[enable_code]
             value = enable.previous if enable.changed == time else enable.value
-            if value[-1] == "1":
-                accesses[key][windows.index(time)] += 1
+            window = windows.index(time)
+            if value[enable.width - 1 - enable_bit] == "1" and window is not None:
+                accesses[key][window] += 1
         rising.clear()
 
     clock_users = {}
-    for key, (clock_code, enable_code) in macro_codes.items():
-        clock_users.setdefault(clock_code, []).append((key, clock_code, enable_code))
+    for key, (clock, enable) in macro_codes.items():
+        clock_users.setdefault(clock, []).append((key, enable))
 
     for line in dump:
         if not line or line[0] in "$\n":
@@ -196,10 +207,10 @@ def read_changes(dump, signals, windows, macro_codes):
             if before == after:
                 continue
             settle(signal, bit, time)
-            if before in "01" and after in "01":
+            if before in "01" and after in "01" and window is not None:
                 signal.toggles[bit][window] += 1
-                if after == "1" and code in clock_users:
-                    rising.extend(clock_users[code])
+                if after == "1" and (code, bit) in clock_users:
+                    rising.extend(clock_users[(code, bit)])
         if signal.changed != time:
             signal.previous = old
             signal.changed = time
@@ -217,8 +228,99 @@ def read_changes(dump, signals, windows, macro_codes):
 
 
 # =============================================================================
+# Worst slot of each window
+# =============================================================================
+
+def slot_weights(dump, signals, windows):
+    # Toggles of every period's slots, each weighted by the pins on its net,
+    # as a stand-in for the switched capacitance.
+    weights = {}
+    values = {}
+    pins_per_bit = {code: [0] * signal.width for code, signal in signals.items()}
+    for code, signal in signals.items():
+        for _, _, _, bit in signal.pins:
+            pins_per_bit[code][bit] += 1
+    time = None
+    for line in dump:
+        if not line or line[0] in "$\n":
+            continue
+        head = line[0]
+        if head == "#":
+            time = int(line[1:])
+            continue
+        if head in "01xzXZ":
+            value, code = head.lower(), line[1:].strip()
+        elif head in "bB":
+            parts = line[1:].split()
+            if len(parts) != 2:
+                fail(f"unparsed change '{line.strip()}'")
+            value, code = parts[0].lower(), parts[1]
+        elif head in "rR":
+            continue
+        else:
+            fail(f"unparsed change '{line.strip()}'")
+        signal = signals.get(code)
+        if signal is None:
+            continue
+        if time is None:
+            fail("a value change before the first time step")
+        width = signal.width
+        value = value.rjust(width, "0" if value[0] in "01" else value[0])[-width:]
+        old = values.get(code, "x" * width)
+        weight = 0
+        for bit in range(width):
+            before, after = old[width - 1 - bit], value[width - 1 - bit]
+            if before != after and before in "01" and after in "01":
+                weight += pins_per_bit[code][bit]
+        values[code] = value
+        if weight:
+            period, rest = divmod(time - windows.offset, windows.period)
+            key = (int(period), int(rest // windows.width) % windows.count)
+            weights[key] = weights.get(key, 0) + weight
+    return weights, time
+
+
+def worst_slots(weights, windows, start, end):
+    # the period of each slot with the most weighted toggles, among slots
+    # that lie wholly inside the dump
+    chosen = []
+    for window in range(windows.count):
+        candidates = []
+        for (period, slot), weight in weights.items():
+            low = windows.offset + period * windows.period + slot * windows.width
+            if slot == window and low >= start and low + windows.width <= end:
+                candidates.append((weight, period, low))
+        if not candidates:
+            fail(f"window {window} has no whole slot in the dump")
+        weight, period, low = max(candidates)
+        mean = sum(candidate[0] for candidate in candidates) / len(candidates)
+        chosen.append({"period": period, "start": low, "end": low + windows.width, "weight": weight,
+                       "mean_weight": mean, "candidates": len(candidates)})
+    return chosen
+
+
+# =============================================================================
 # SAIF per window
 # =============================================================================
+
+def gate_activity(signals, gates, window):
+    # Clock edges into and out of the gates. A gate that passes fewer edges
+    # than it takes was closed for part of the window.
+    found = {"gates": len(gates), "missing_pins": 0, "clocked": 0, "passing": 0, "clock_toggles": 0,
+             "gated_toggles": 0}
+    for pins in gates.values():
+        if None in pins.values():
+            found["missing_pins"] += 1
+            continue
+        clock = signals[pins["CLK"][0]].toggles[pins["CLK"][1]][window]
+        gated = signals[pins["GCLK"][0]].toggles[pins["GCLK"][1]][window]
+        found["clock_toggles"] += clock
+        found["gated_toggles"] += gated
+        if clock:
+            found["clocked"] += 1
+            found["passing"] += gated == clock
+    return found
+
 
 def write_saif(path, signals, window, duration, scale_ps, top_name):
     tree = {}
@@ -259,6 +361,8 @@ def main():
     parser.add_argument("--windows", type=int, default=1)
     parser.add_argument("--period-ns", type=float, default=5.0)
     parser.add_argument("--offset-ns", type=float, default=0.0)
+    parser.add_argument("--worst-slot", action="store_true",
+                        help="each window is the one period's slot with the most toggles")
     parser.add_argument("--output", required=True, help="prefix of the SAIF files and the summary")
     args = parser.parse_args()
 
@@ -295,7 +399,7 @@ def main():
         by_pin = {}
         for code, signal in signals.items():
             for level, instance, pin, bit in signal.pins:
-                by_pin[(level, instance, pin)] = code
+                by_pin[(level, instance, pin)] = (code, bit)
         macro_codes = {}
         missing = []
         for level, design in [("top", top)] + [(name, slice_design) for name in slices]:
@@ -311,6 +415,39 @@ def main():
         if missing:
             fail(f"no clock or enable in the dump for {', '.join(missing[:3])}")
 
+        # Clock gates, whose pins show whether each passes its clock
+        gates = {}
+        for level, design in [("top", top)] + [(name, slice_design) for name in slices]:
+            for name, component in design.components.items():
+                if GATE.match(component.master):
+                    instance = name.replace("\\", "")
+                    key = f"{'' if level == 'top' else level + '/'}{instance}"
+                    gates[key] = {pin: by_pin.get((level, instance, pin)) for pin in GATE_PINS}
+
+        chosen = None
+        if args.worst_slot:
+            # A first pass finds each window's worst slot, and the second
+            # measures that slot alone.
+            dump_start = None
+            for line in dump:
+                if line.startswith("#"):
+                    dump_start = int(line[1:])
+                    break
+            dump.seek(0)
+            for line in dump:
+                if line.startswith("$enddefinitions"):
+                    break
+            weights, dump_end = slot_weights(dump, signals, windows)
+            if dump_start is None or dump_end is None:
+                fail("the dump has no value changes")
+            chosen = worst_slots(weights, windows, dump_start, dump_end)
+            windows = Windows(args.windows, period, period / args.windows, windows.offset,
+                              [(slot["start"], slot["end"]) for slot in chosen])
+            dump.seek(0)
+            for line in dump:
+                if line.startswith("$enddefinitions"):
+                    break
+
         start, end, accesses = read_changes(dump, signals, windows, macro_codes)
 
     # -------------------------------------------------------------------------
@@ -318,20 +455,33 @@ def main():
     # -------------------------------------------------------------------------
     pins = sum(len(signal.pins) for signal in signals.values())
     summary = {"dump": args.vcd, "start_ps": start * scale_ps, "end_ps": end * scale_ps,
-               "pins": pins, "windows": []}
+               "pins": pins, "worst_slot": bool(chosen), "windows": []}
     for window in range(args.windows):
         duration = round((windows.covered(end, window) - windows.covered(start, window)) * scale_ps)
         if duration <= 0:
             fail(f"window {window} holds no time of the dump")
         path = f"{args.output}_w{window}.saif"
         write_saif(path, signals, window, duration, scale_ps, "bgs_top")
-        summary["windows"].append({
+        entry = {
             "window": window,
             "saif": path,
             "duration_ps": duration,
             "sram_accesses": {key: counts[window] for key, counts in accesses.items()},
-        })
+            "clock_gates": gate_activity(signals, gates, window),
+        }
+        if chosen:
+            slot = chosen[window]
+            entry.update({"start_ps": slot["start"] * scale_ps, "end_ps": slot["end"] * scale_ps,
+                          "period": slot["period"], "weight": slot["weight"],
+                          "mean_weight": round(slot["mean_weight"], 1), "candidates": slot["candidates"]})
+            print(f"activity: window {window} is period {slot['period']}, from {slot['start'] * scale_ps / 1000.0:.1f} "
+                  f"ns, {slot['weight']} weighted toggles against a mean of {slot['mean_weight']:.0f} "
+                  f"over {slot['candidates']} periods")
+        summary["windows"].append(entry)
+        gates_seen = entry["clock_gates"]
         print(f"activity: window {window}, {duration / 1000.0:.1f} ns, {path}")
+        print(f"activity: window {window}, {gates_seen['gates']} clock gates, {gates_seen['clocked']} clocked, "
+              f"{gates_seen['passing']} passing every edge, {gates_seen['missing_pins']} with a pin not in the dump")
     Path(f"{args.output}.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"activity: {pins} pins from {len(signals)} signals, {len(macro_codes)} SRAM ports, "
           f"{(end - start) * scale_ps / 1000.0:.1f} ns")

@@ -9,20 +9,22 @@ CHECKS_THREADS ?= 4
 CHECKS         := $(BUILD)/checks
 CHECKS_OUT     := $(CHECKS)/$(CHECKS_STAGE)
 
-CHECKS_TOP_NETLIST   ?= $(BUILD)/top/$(CHECKS_STAGE).v
-CHECKS_SLICE_NETLIST ?= $(BUILD)/slice/$(CHECKS_STAGE).v
-CHECKS_TOP_DEF       ?= $(BUILD)/top/$(CHECKS_STAGE).def
-CHECKS_SLICE_DEF     ?= $(BUILD)/slice/$(CHECKS_STAGE).def
-CHECKS_TOP_SPEF      ?= $(BUILD)/top/$(CHECKS_STAGE).spef
-CHECKS_SLICE_SPEF    ?= $(BUILD)/slice/$(CHECKS_STAGE).spef
-CHECKS_SLICE_LEF     ?= $(BUILD)/slice/abstract/bgs_slice.lef
-CHECKS_BUMPS         ?= $(BUILD)/top/2_floorplan.bumps.txt
+# CHECKS_LAYOUTS holds the folders top and slice of the layouts to check.
+CHECKS_LAYOUTS       ?= $(BUILD)
+CHECKS_TOP_NETLIST   ?= $(CHECKS_LAYOUTS)/top/$(CHECKS_STAGE).v
+CHECKS_SLICE_NETLIST ?= $(CHECKS_LAYOUTS)/slice/$(CHECKS_STAGE).v
+CHECKS_TOP_DEF       ?= $(CHECKS_LAYOUTS)/top/$(CHECKS_STAGE).def
+CHECKS_SLICE_DEF     ?= $(CHECKS_LAYOUTS)/slice/$(CHECKS_STAGE).def
+CHECKS_TOP_SPEF      ?= $(CHECKS_LAYOUTS)/top/$(CHECKS_STAGE).spef
+CHECKS_SLICE_SPEF    ?= $(CHECKS_LAYOUTS)/slice/$(CHECKS_STAGE).spef
+CHECKS_SLICE_LEF     ?= $(CHECKS_LAYOUTS)/slice/abstract/bgs_slice.lef
+CHECKS_BUMPS         ?= $(CHECKS_LAYOUTS)/top/2_floorplan.bumps.txt
 
 VERILATOR      ?= verilator
 STA            ?= sta
 CHECKS_LEFS    := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(BANK_LEF) $(QUEUE_LEF) $(CHECKS_SLICE_LEF)
 
-.PHONY: checks checks-fail flat-timing shift-sim four-state targets ir \
+.PHONY: checks checks-fail flat-timing shift-sim four-state targets ir ir-maps \
         flat-timing-fails shift-sim-fails four-state-fails targets-fails ir-fails
 
 checks: flat-timing shift-sim four-state targets ir
@@ -70,7 +72,12 @@ $(CHECKS_OUT)/cells.v: $(CHECKS_OUT)/netlists.inputs scripts/cell_models.py $(CH
 # =============================================================================
 # Shift simulation through every chain
 # =============================================================================
+# Each level's final netlist is shifted on its own: the slice alone, the top
+# with each slice replaced by a stub of one register a chain, and the top
+# linked with the slice netlists (flat). The flat run also dumps the shift
+# activity for the IR check.
 SHIFT          := $(CHECKS_OUT)/shift
+SHIFT_LEVELS   := slice top flat
 SHIFT_CYCLES   ?= 1200
 SHIFT_WINDOW   ?= 40
 SHIFT_SEED     ?= 1
@@ -81,30 +88,73 @@ SHIFT_INPUTS   := $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_TOP_DEF
 SHIFT_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --trace-vcd --trace-underscore -O1 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(CHECKS_THREADS) --build-jobs $(CHECKS_THREADS)
 
-$(SHIFT)/bench/Vshift_bench: rtl/bgs_pkg.sv scripts/shift_bench.sv $(CHECKS_OUT)/cells.v
-	@mkdir -p $(SHIFT)
-	@echo '== shift-sim: building the bench on $(CHECKS_STAGE)'
-	@$(VERILATOR) $(SHIFT_VERILATOR_FLAGS) --top-module shift_bench --Mdir $(SHIFT)/bench \
-	    rtl/bgs_pkg.sv scripts/shift_bench.sv $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v \
-	    $(CHECKS_MODEL_FILES) > $(SHIFT)/build.log 2>&1 || { tail -n 20 $(SHIFT)/build.log; exit 1; }
+# $(call shift_bench,LEVEL,TOP,FILES) builds the bench of one level.
+shift_bench = mkdir -p $(SHIFT)/$(1); \
+    echo '== shift-sim: building the $(1) bench on $(CHECKS_STAGE)'; \
+    $(VERILATOR) $(SHIFT_VERILATOR_FLAGS) --top-module $(2) --Mdir $(SHIFT)/$(1)/bench $(3) \
+        > $(SHIFT)/$(1)/build.log 2>&1 || { tail -n 20 $(SHIFT)/$(1)/build.log; exit 1; }
 
-$(SHIFT)/samples.txt $(SHIFT)/activity.vcd &: $(SHIFT)/bench/Vshift_bench
-	@echo '== shift-sim: $(SHIFT_CYCLES) shift cycles, activity over the last $(SHIFT_WINDOW)'
-	@$(SHIFT)/bench/Vshift_bench +cycles=$(SHIFT_CYCLES) +activity_cycles=$(SHIFT_WINDOW) \
-	    +seed=$(SHIFT_SEED) +samples=$(SHIFT)/samples.txt +activity=$(SHIFT)/activity.vcd \
-	    > $(SHIFT)/run.log 2>&1 || { tail -n 20 $(SHIFT)/run.log; exit 1; }
+$(SHIFT)/flat/bench/Vshift_bench: rtl/bgs_pkg.sv scripts/shift_bench.sv $(CHECKS_OUT)/cells.v
+	@$(call shift_bench,flat,shift_bench,rtl/bgs_pkg.sv scripts/shift_bench.sv $(CHECKS_TOP_NETLIST) \
+	    $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v $(CHECKS_MODEL_FILES))
 
-# Each chain's flops and inversions, traced through the nets of both layouts
-$(CHECKS_OUT)/chains.txt: $(CHECKS_OUT)/layouts.inputs scripts/scan_trace.py scripts/layout_data.py
+$(SHIFT)/top/slice_stub.v: $(CHECKS_OUT)/netlists.inputs scripts/slice_stub.py
 	@mkdir -p $(@D)
-	@python3 scripts/scan_trace.py --top-def $(CHECKS_TOP_DEF) --slice-def $(CHECKS_SLICE_DEF) \
+	@python3 scripts/slice_stub.py --netlist $(CHECKS_SLICE_NETLIST) --output $@
+
+$(SHIFT)/top/bench/Vshift_bench: rtl/bgs_pkg.sv scripts/shift_bench.sv $(SHIFT)/top/slice_stub.v $(CHECKS_OUT)/cells.v
+	@$(call shift_bench,top,shift_bench,rtl/bgs_pkg.sv scripts/shift_bench.sv $(CHECKS_TOP_NETLIST) \
+	    $(SHIFT)/top/slice_stub.v $(CHECKS_OUT)/cells.v $(CHECKS_MODEL_FILES))
+
+$(SHIFT)/slice/bench/Vshift_bench_slice: rtl/bgs_pkg.sv scripts/shift_bench_slice.sv $(CHECKS_OUT)/cells.v
+	@$(call shift_bench,slice,shift_bench_slice,rtl/bgs_pkg.sv scripts/shift_bench_slice.sv \
+	    $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v $(CHECKS_MODEL_FILES))
+
+$(SHIFT)/flat/samples.txt $(SHIFT)/flat/activity.vcd &: $(SHIFT)/flat/bench/Vshift_bench
+	@echo '== shift-sim: flat, $(SHIFT_CYCLES) shift cycles, activity over the last $(SHIFT_WINDOW)'
+	@$< +cycles=$(SHIFT_CYCLES) +activity_cycles=$(SHIFT_WINDOW) +seed=$(SHIFT_SEED) \
+	    +samples=$(SHIFT)/flat/samples.txt +activity=$(SHIFT)/flat/activity.vcd \
+	    > $(SHIFT)/flat/run.log 2>&1 || { tail -n 20 $(SHIFT)/flat/run.log; exit 1; }
+
+$(SHIFT)/top/samples.txt: $(SHIFT)/top/bench/Vshift_bench
+	@echo '== shift-sim: top with slice stubs, $(SHIFT_CYCLES) shift cycles'
+	@$< +cycles=$(SHIFT_CYCLES) +seed=$(SHIFT_SEED) +samples=$@ \
+	    > $(SHIFT)/top/run.log 2>&1 || { tail -n 20 $(SHIFT)/top/run.log; exit 1; }
+
+$(SHIFT)/slice/samples.txt: $(SHIFT)/slice/bench/Vshift_bench_slice
+	@echo '== shift-sim: slice alone, $(SHIFT_CYCLES) shift cycles'
+	@$< +cycles=$(SHIFT_CYCLES) +seed=$(SHIFT_SEED) +samples=$@ \
+	    > $(SHIFT)/slice/run.log 2>&1 || { tail -n 20 $(SHIFT)/slice/run.log; exit 1; }
+
+# Each chain's flops and inversions, traced through the nets of the layouts
+$(SHIFT)/%/chains.txt: $(CHECKS_OUT)/layouts.inputs scripts/scan_trace.py scripts/layout_data.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_trace.py --level $* --top-def $(CHECKS_TOP_DEF) --slice-def $(CHECKS_SLICE_DEF) \
 	    --lefs $(CHECKS_LEFS) --output $@
+
+# $(call shift_level,LEVEL) checks every chain of one level.
+shift_level = python3 scripts/shift_check.py --level $(1) --samples $(SHIFT)/$(1)/samples.txt \
+    --package rtl/bgs_pkg.sv --chains $(SHIFT)/$(1)/chains.txt --report $(SHIFT)/$(1)/chains_report.txt \
+    > $(SHIFT)/$(1)/report.txt; status=$$?; grep -h -E '^(FIGURE|MISS|shift-sim:)' $(SHIFT)/$(1)/report.txt; \
+    grep -q '^shift-sim: PASS' $(SHIFT)/$(1)/report.txt || status=1
+
+.PHONY: $(addprefix shift-sim-,$(SHIFT_LEVELS)) shift-sim-gates
+
+$(addprefix shift-sim-,$(SHIFT_LEVELS)): shift-sim-%:
+	@$(call require,shift-sim,$(SHIFT_INPUTS))
+	@$(MAKE) --no-print-directory $(SHIFT)/$*/chains.txt $(SHIFT)/$*/samples.txt
+	@$(call shift_level,$*); exit $$status
 
 shift-sim:
 	@$(call require,shift-sim,$(SHIFT_INPUTS))
-	@$(MAKE) --no-print-directory $(CHECKS_OUT)/chains.txt $(SHIFT)/samples.txt
-	@python3 scripts/shift_check.py --samples $(SHIFT)/samples.txt --package rtl/bgs_pkg.sv \
-	    --chains $(CHECKS_OUT)/chains.txt | tee $(SHIFT)/report.txt; exit $${PIPESTATUS[0]}
+	@status=0; for level in $(SHIFT_LEVELS); do \
+	    $(MAKE) --no-print-directory shift-sim-$$level || status=1; done; \
+	python3 scripts/shift_excerpt.py --stage $(CHECKS_STAGE) --netlists $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) \
+	    --levels $(foreach level,$(SHIFT_LEVELS),$(level):$(SHIFT)/$(level)) \
+	    --summary $(SHIFT)/summary.txt --excerpt $(SHIFT)/excerpt.txt || status=1; \
+	cat $(SHIFT)/summary.txt 2>/dev/null; \
+	if [ $$status -ne 0 ]; then echo "shift-sim: FAIL on at least one level"; exit 1; fi; \
+	echo "shift-sim: PASS every chain of every level"
 
 # A chain whose bit is flipped once, in chains of one flop each
 shift-sim-fails:
@@ -112,6 +162,40 @@ shift-sim-fails:
 	@python3 scripts/shift_check.py --samples tests/cases/shift_flipped_samples.txt --package tests/cases/shift_package.sv \
 	    --chains tests/cases/shift_chains.txt --min-bits 16 > $(CHECKS)/fails/shift.log 2>&1; \
 	$(call expect_failure,shift-sim,$(CHECKS)/fails/shift.log,MISS chain 13 )
+
+# -----------------------------------------------------------------------------
+# Clock gates in the shift path
+# -----------------------------------------------------------------------------
+# The slice netlist is shifted again with every scan flop behind an added
+# clock gate whose functional enable is held low, so that only its test
+# enable on scan_en lets the chains shift. The same netlist with one gate's
+# test enable tied low must fail.
+SHIFT_GATES := $(SHIFT)/gates
+
+$(SHIFT_GATES)/%/slice.v: $(CHECKS_OUT)/netlists.inputs scripts/gate_insert.py
+	@mkdir -p $(@D)
+	@python3 scripts/gate_insert.py --netlist $(CHECKS_SLICE_NETLIST) --output $@ \
+	    $(if $(filter broken,$*),--tie-off-first)
+
+$(SHIFT_GATES)/%/samples.txt: $(SHIFT_GATES)/%/slice.v rtl/bgs_pkg.sv scripts/shift_bench_slice.sv $(CHECKS_OUT)/cells.v
+	@echo '== shift-sim-gates: building the $* gated slice'
+	@$(VERILATOR) $(SHIFT_VERILATOR_FLAGS) --top-module shift_bench_slice --Mdir $(SHIFT_GATES)/$*/bench \
+	    rtl/bgs_pkg.sv scripts/shift_bench_slice.sv $(SHIFT_GATES)/$*/slice.v $(CHECKS_OUT)/cells.v \
+	    $(CHECKS_MODEL_FILES) > $(SHIFT_GATES)/$*/build.log 2>&1 || { tail -n 20 $(SHIFT_GATES)/$*/build.log; exit 1; }
+	@$(SHIFT_GATES)/$*/bench/Vshift_bench_slice +cycles=$(SHIFT_CYCLES) +seed=$(SHIFT_SEED) +samples=$@ \
+	    > $(SHIFT_GATES)/$*/run.log 2>&1 || { tail -n 20 $(SHIFT_GATES)/$*/run.log; exit 1; }
+
+shift-sim-gates:
+	@$(call require,shift-sim-gates,$(SHIFT_INPUTS))
+	@$(MAKE) --no-print-directory $(SHIFT)/slice/chains.txt $(SHIFT_GATES)/gated/samples.txt \
+	    $(SHIFT_GATES)/broken/samples.txt
+	@python3 scripts/shift_check.py --level slice --samples $(SHIFT_GATES)/gated/samples.txt \
+	    --package rtl/bgs_pkg.sv --chains $(SHIFT)/slice/chains.txt > $(SHIFT_GATES)/gated.log 2>&1; \
+	status=$$?; tail -n 1 $(SHIFT_GATES)/gated.log; \
+	if [ $$status -ne 0 ]; then echo "shift-sim-gates: FAIL the gated slice does not shift"; exit 1; fi
+	@python3 scripts/shift_check.py --level slice --samples $(SHIFT_GATES)/broken/samples.txt \
+	    --package rtl/bgs_pkg.sv --chains $(SHIFT)/slice/chains.txt > $(SHIFT_GATES)/broken.log 2>&1; \
+	$(call expect_failure,shift-sim-gates,$(SHIFT_GATES)/broken.log,^MISS chain)
 
 # =============================================================================
 # Flat sessions in the timer
@@ -206,8 +290,11 @@ FOUR_STATE       := $(CHECKS_OUT)/four_state
 FOUR_STATE_RTL   := $(TOP_RTL) $(filter-out $(TOP_RTL),$(SLICE_RTL))
 FOUR_STATE_INPUTS := $(FOUR_STATE_RTL) $(CHECKS_MODEL_FILES) $(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST)
 
-# $(call four_state_run,NAME,FILES,LOG) runs the reset bench on FILES.
-four_state_run = printf '%s\n' $(2) scripts/reset_bench.sv > $(FOUR_STATE)/$(1).f; \
+# $(call four_state_run,NAME,FILES,LOG) runs the reset bench on FILES, with
+# the enable check bound to each clock-gate cell that FILES instantiate.
+four_state_run = grep -ohE '^\s*ICG\w+' $(2) | tr -d ' \t' | sort -u \
+        | sed 's/.*/bind & clock_gate_check u_enable_check (.CLK(CLK), .ENA(ENA));/' > $(FOUR_STATE)/$(1)_gates.sv; \
+    printf '%s\n' $(2) $(FOUR_STATE)/$(1)_gates.sv scripts/reset_bench.sv > $(FOUR_STATE)/$(1).f; \
     $(call simulate,$(FOUR_STATE)/$(1).f,reset_bench,$(3)); status=$$?; \
     grep -h -e '^four-state:' -e 'is unknown' $(3) | sed 's/ at [0-9.]* ns//' | sort | uniq -c | sort -rn | head -n 8; \
     if [ $$status -ne 0 ] || ! grep -q '^four-state: PASS' $(3); then echo "four-state: FAIL on the $(1)"; exit 1; fi
@@ -223,20 +310,24 @@ four-state:
 	    $(CHECKS_MODEL_FILES),$(FOUR_STATE)/netlist.log) ) || status=1; \
 	exit $$status
 
-# A stand-in top whose offs_tready has no reset
+# A stand-in top whose offs_tready has no reset, and one whose clock gate
+# takes its enable from a register without reset
 four-state-fails:
 	@mkdir -p $(CHECKS)/fails $(FOUR_STATE)
 	@$(if $(value simulate),true,echo "four-state: FAIL the tool layer has no simulate function"; exit 1)
 	@( $(call four_state_run,bad_input,rtl/bgs_pkg.sv tests/cases/four_state_top.sv,$(CHECKS)/fails/four_state.log) ) \
 	    > $(CHECKS)/fails/four_state.summary 2>&1; \
 	$(call expect_failure,four-state,$(CHECKS)/fails/four_state.log,offs_tready bit 0 is unknown)
+	@( $(call four_state_run,bad_gate,rtl/bgs_pkg.sv tests/cases/four_state_gate_top.sv sim/ICGx1_ASAP7_75t_R.v,$(CHECKS)/fails/four_state_gate.log) ) \
+	    > $(CHECKS)/fails/four_state_gate.summary 2>&1; \
+	$(call expect_failure,four-state,$(CHECKS)/fails/four_state_gate.log,u_hold_clock_gate.u_enable_check is unknown)
 
 # =============================================================================
 # Static IR drop against the requirement
 # =============================================================================
 # Functional activity comes from the testbench's workload on the netlists of
-# CHECKS_STAGE, over a window of sustained sampling; shift activity from the
-# shift simulation's last cycles.
+# CHECKS_STAGE, over a window of sustained sampling. Shift activity comes
+# from the last cycles of the flat shift simulation.
 IR                 := $(CHECKS_OUT)/ir
 WORKLOAD           := $(CHECKS_OUT)/workload
 WORKLOAD_START_NS  ?= 6000
@@ -266,17 +357,34 @@ IR_ARGUMENTS = --top-def $(CHECKS_TOP_DEF) --slice-def $(CHECKS_SLICE_DEF) --top
     --slice-spef $(CHECKS_SLICE_SPEF) --lefs $(CHECKS_LEFS) --libs $(IR_LIBS) --rc $(KIT_RC) \
     --bumps $(CHECKS_BUMPS) --bump-size $(IR_BUMP_SIZE) --supply $(IR_SUPPLY) --threads $(CHECKS_THREADS) \
     --out $(IR)
+IR_FUNC_SOURCE  = the testbench workload test (sustained sampling with fills) on the $(CHECKS_STAGE) netlists, \
+    dumped from $(WORKLOAD_START_NS) ns for $(WORKLOAD_NS) ns
+IR_SHIFT_SOURCE = the flat shift simulation with random fill (seed $(SHIFT_SEED)) on the $(CHECKS_STAGE) \
+    netlists, the last $(SHIFT_WINDOW) of $(SHIFT_CYCLES) periods of 5 ns, the worst 1 ns slot of each phase
+
+# $(call ir_mode,MODE,DUMP,ROOT,SOURCE_VARIABLE,OPTIONS) judges one mode and draws its drop map.
+ir_mode = python3 scripts/ir.py --mode $(1) --vcd $(2) --root $(3) --source '$(strip $($(4)))' $(5) \
+    $(IR_ARGUMENTS) | tee $(IR)/$(1).txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+    if [ -f $(IR)/$(1)_summary.json ]; then \
+        python3 scripts/drop_map.py --summary $(IR)/$(1)_summary.json --output $(IR)/$(1)_drop.png \
+        || { echo "ir: FAIL no drop map of $(1)"; status=1; }; fi
 
 ir:
 	@$(call require,ir,$(IR_INPUTS))
-	@$(MAKE) --no-print-directory $(WORKLOAD)/activity.vcd $(SHIFT)/activity.vcd
+	@$(MAKE) --no-print-directory $(WORKLOAD)/activity.vcd $(SHIFT)/flat/activity.vcd
 	@mkdir -p $(IR)
+	@rm -f $(IR)/func_summary.json $(IR)/shift_summary.json
 	@status=0; \
-	python3 scripts/ir.py --mode func --vcd $(WORKLOAD)/activity.vcd --root bgs_tb.dut \
-	    --run-log $(WORKLOAD)/run.log $(IR_ARGUMENTS) | tee $(IR)/func.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	python3 scripts/ir.py --mode shift --vcd $(SHIFT)/activity.vcd --root shift_bench.dut \
-	    $(IR_ARGUMENTS) | tee $(IR)/shift.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(call ir_mode,func,$(WORKLOAD)/activity.vcd,bgs_tb.dut,IR_FUNC_SOURCE,--run-log $(WORKLOAD)/run.log); \
+	$(call ir_mode,shift,$(SHIFT)/flat/activity.vcd,shift_bench.dut,IR_SHIFT_SOURCE); \
+	ls -l $(IR)/*_drop.png $(IR)/*_excerpt.txt 2>/dev/null; \
 	exit $$status
+
+# Drop maps again from the last summaries
+ir-maps:
+	@for mode in func shift; do \
+	    python3 scripts/drop_map.py --summary $(IR)/$${mode}_summary.json --output $(IR)/$${mode}_drop.png \
+	    || exit 1; done
 
 # A workload window that holds almost no fused beats
 ir-fails:

@@ -73,6 +73,9 @@ def main():
     parser.add_argument("--sram-mw", type=float, default=1.5)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit-pct", type=float, default=3.0)
+    parser.add_argument("--top-share-pct", type=float, default=1.8, help="the top's share at 1.0 times")
+    parser.add_argument("--slice-share-pct", type=float, default=0.6, help="a slice's share at 1.0 times")
+    parser.add_argument("--source", default="", help="where the activity comes from, for the excerpt")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--openroad", default="openroad")
@@ -88,6 +91,7 @@ def main():
     # -------------------------------------------------------------------------
     # The functional window must hold sustained sampling
     # -------------------------------------------------------------------------
+    window_note = ""
     if args.mode == "func":
         text = Path(args.run_log).read_text() if args.run_log and Path(args.run_log).is_file() else ""
         found = re.search(r"activity window: to [\d.]+ ns, (\d+) cycles, (\d+) fused beats", text)
@@ -95,19 +99,24 @@ def main():
             fail(f"no activity window in the workload's log {args.run_log or '(none given)'}")
         cycles, beats = int(found.group(1)), int(found.group(2))
         rate = beats / max(cycles, 1)
+        window_note = f"{cycles} cycles, {beats} fused beats ({rate:.3f} a cycle)"
         print(f"FIGURE ir_func_window_cycles {cycles}")
         print(f"FIGURE ir_func_window_beats_per_cycle {rate:.3f}")
         if rate < BEATS_PER_CYCLE_MIN:
             fail(f"the window holds {beats} fused beats in {cycles} cycles, not sustained sampling")
 
     # -------------------------------------------------------------------------
-    # Activity by window: one window in func, five 1 ns phase windows in shift
+    # Activity by window: one window in func, the worst 1 ns slot of each
+    # shift phase in shift
     # -------------------------------------------------------------------------
     windows = 1 if args.mode == "func" else 5
     prefix = out / f"{args.mode}_activity"
-    status = run([sys.executable, str(HERE / "activity.py"), "--vcd", args.vcd, "--root", args.root,
-                  "--top-def", args.top_def, "--slice-def", args.slice_def, "--lefs", *args.lefs,
-                  "--windows", str(windows), "--output", str(prefix)], out / f"{args.mode}_activity.log")
+    command = [sys.executable, str(HERE / "activity.py"), "--vcd", args.vcd, "--root", args.root,
+               "--top-def", args.top_def, "--slice-def", args.slice_def, "--lefs", *args.lefs,
+               "--windows", str(windows), "--output", str(prefix)]
+    if args.mode == "shift":
+        command.append("--worst-slot")
+    status = run(command, out / f"{args.mode}_activity.log")
     if status != 0:
         fail("activity: " + Path(out / f"{args.mode}_activity.log").read_text().strip().splitlines()[-1])
     summary = json.loads(Path(f"{prefix}.json").read_text())
@@ -135,11 +144,14 @@ def main():
     for window in summary["windows"]:
         seconds = window["duration_ps"] * 1e-12
         powers = {}
+        rates = {}
         for key, accesses in window["sram_accesses"].items():
             instance = key.rsplit("/", 1)[0]
             rate = accesses * args.core_period_ns * 1e-9 / seconds
+            rates[key] = rate
             powers[instance] = powers.get(instance, 0.0) + args.sram_mw * 1e-3 * rate
         window["sram_power"] = powers
+        window["sram_rates"] = rates
         path = out / f"{args.mode}_w{window['window']}_sram.txt"
         path.write_text("".join(f"{name} {power:.6e}\n" for name, power in sorted(powers.items())))
         window["sram_file"] = str(path)
@@ -147,8 +159,7 @@ def main():
     base = {"IR_LEFS": " ".join(args.lefs), "IR_LIBS": " ".join(args.libs), "IR_RC": args.rc,
             "IR_SUPPLY": str(args.supply)}
 
-    def grid(level, window, extra):
-        tag = f"{args.mode}_w{window['window']}_{level}"
+    def grid(level, tag, window, extra):
         environment = dict(os.environ, **base, **extra, IR_LEVEL=level,
                            IR_SAIF=window["saif"], IR_SRAM_POWER=window["sram_file"],
                            IR_REPORT=str(out / f"{tag}.txt"))
@@ -157,66 +168,179 @@ def main():
         return session_lines(out / f"{tag}.txt", out / f"{tag}.log")
 
     # -------------------------------------------------------------------------
-    # Slices first, since the top takes their power
+    # Each slice instance on the slice's grid, then the top with their powers
     # -------------------------------------------------------------------------
     slice_names = sorted({key.split("/")[0] for window in summary["windows"]
                           for key in window["sram_accesses"] if key.startswith("u_slice")})
     if not slice_names:
         fail("no slice SRAM in the activity, so no slice instance was found")
-    slice_extra = {"IR_DEF": args.slice_def, "IR_SPEF": args.slice_spef,
-                   "IR_SCOPES": " ".join(f"bgs_top/{name}" for name in slice_names)}
+    slice_jobs = [(window, name) for window in summary["windows"] for name in slice_names]
+
+    def slice_grid(job):
+        window, name = job
+        return grid("slice", f"{args.mode}_w{window['window']}_{name}", window,
+                    {"IR_DEF": args.slice_def, "IR_SPEF": args.slice_spef, "IR_SCOPES": f"bgs_top/{name}"})
+
     with ThreadPoolExecutor(max_workers=args.threads) as pool:
-        slice_results = list(pool.map(lambda window: grid("slice", window, slice_extra), summary["windows"]))
+        slice_results = dict(zip([(window["window"], name) for window, name in slice_jobs],
+                                 pool.map(slice_grid, slice_jobs)))
 
     top_jobs = []
-    for window, (powers, _) in zip(summary["windows"], slice_results):
+    for window in summary["windows"]:
         path = out / f"{args.mode}_w{window['window']}_slices.txt"
-        path.write_text("".join(f"{scope.split('/')[-1]} {power:.6e}\n" for scope, power in sorted(powers.items())))
+        lines = []
+        for name in slice_names:
+            powers, _ = slice_results[(window["window"], name)]
+            lines.append(f"{name} {powers[f'bgs_top/{name}']:.6e}\n")
+        path.write_text("".join(lines))
         top_jobs.append((window, {"IR_DEF": args.top_def, "IR_SPEF": args.top_spef, "IR_SCOPES": "bgs_top",
                                   "IR_BLOCK_POWER": str(path),
                                   "IR_SOURCES_VDD": str(out / "bumps_VDD.csv"),
                                   "IR_SOURCES_VSS": str(out / "bumps_VSS.csv")}))
     with ThreadPoolExecutor(max_workers=args.threads) as pool:
-        top_results = list(pool.map(lambda job: grid("top", *job), top_jobs))
+        top_results = list(pool.map(lambda job: grid("top", f"{args.mode}_w{job[0]['window']}_top", *job),
+                                    top_jobs))
 
     # -------------------------------------------------------------------------
     # Drops of the two levels added, at the requirement's power
     # -------------------------------------------------------------------------
     # The grid is linear in its currents, and each current is a power over the
-    # supply, so the drop at 1.25 times the power is 1.25 times this drop.
+    # supply, so the drop at 1.25 times the power is 1.25 times this drop. A
+    # slice's drop adds to the top's, so the worst slice of the window counts.
+    def percent(volts):
+        return 100.0 * args.scale * volts / args.supply
+
+    results = []
     worst = {}
-    for window, (slice_powers, slice_drops), (top_powers, top_drops) in zip(summary["windows"], slice_results,
-                                                                            top_results):
+    for window, (top_powers, top_drops) in zip(summary["windows"], top_results):
+        number = window["window"]
+        slice_powers = {name: slice_results[(number, name)][0][f"bgs_top/{name}"] for name in slice_names}
         top_power = top_powers["bgs_top"]
         design_power = top_power + sum(slice_powers.values())
         sram = sum(window["sram_power"].values())
-        print(f"ir: {args.mode} window {window['window']}: {design_power * 1e3:.2f} mW in all, top alone "
+        print(f"ir: {args.mode} window {number}: {design_power * 1e3:.2f} mW in all, top alone "
               f"{top_power * 1e3:.2f} mW, slices " + ", ".join(f"{power * 1e3:.2f}" for power in
                                                         slice_powers.values())
               + f" mW, SRAMs {sram * 1e3:.2f} mW")
+        entry = {"window": number, "power_w": {"top": top_power, **slice_powers}, "sram_w": sram,
+                 "drops_v": {}, "files": {}}
         for net in ("VDD", "VSS"):
-            slice_scope, slice_drop = slice_drops[net]
-            _, top_drop = top_drops[net]
-            total = args.scale * (top_drop + slice_drop)
-            percent = 100.0 * total / args.supply
-            print(f"ir: {args.mode} window {window['window']} {net}: top {top_drop * 1e3:.2f} mV + "
-                  f"{slice_scope.split('/')[-1]} {slice_drop * 1e3:.2f} mV, times {args.scale} = "
-                  f"{total * 1e3:.2f} mV, {percent:.2f}% of {args.supply} V")
-            if net not in worst or percent > worst[net][0]:
-                worst[net] = (percent, window["window"])
+            slice_drops = {name: slice_results[(number, name)][1][net][1] for name in slice_names}
+            worst_slice = max(slice_drops, key=slice_drops.get)
+            top_drop = top_drops[net][1]
+            total = percent(top_drop + slice_drops[worst_slice])
+            print(f"ir: {args.mode} window {number} {net}: top {top_drop * 1e3:.2f} mV + "
+                  f"{worst_slice} {slice_drops[worst_slice] * 1e3:.2f} mV (slices "
+                  + ", ".join(f"{drop * 1e3:.2f}" for drop in slice_drops.values())
+                  + f"), times {args.scale} = {args.scale * (top_drop + slice_drops[worst_slice]) * 1e3:.2f} mV, "
+                  f"{total:.2f}% of {args.supply} V")
+            entry["drops_v"][net] = {"top": top_drop, **slice_drops}
+            entry["files"][net] = {"top": str(out / f"{args.mode}_w{number}_top.txt.{net}.csv"),
+                                   **{name: str(out / f"{args.mode}_w{number}_{name}.txt.{net}.csv")
+                                      for name in slice_names}}
+            if net not in worst or total > worst[net][0]:
+                worst[net] = (total, number, worst_slice)
+        results.append(entry)
 
     print("ir: estimates: power at the typical corner from zero-delay activity, SRAMs at the requirement's "
           f"{args.sram_mw} mW an access a cycle, feed squares of {args.bump_size} um at the bump points")
+    top_share = args.scale * args.top_share_pct
+    slice_share = args.scale * args.slice_share_pct
     passed = True
-    for net, (percent, window) in sorted(worst.items()):
-        print(f"FIGURE ir_{args.mode}_{net}_pct {percent:.3f}")
-        verdict = percent <= args.limit_pct
+    for net, (total, number, worst_slice) in sorted(worst.items()):
+        drops = results[number]["drops_v"][net]
+        top_pct = percent(drops["top"])
+        slice_pct = percent(drops[worst_slice])
+        print(f"FIGURE ir_{args.mode}_{net}_pct {total:.3f}")
+        print(f"FIGURE ir_{args.mode}_{net}_top_pct {top_pct:.3f}")
+        print(f"FIGURE ir_{args.mode}_{net}_slice_pct {slice_pct:.3f}")
+        print(f"ir: {args.mode} {net} by level in window {number}: top {top_pct:.3f}% against its share of "
+              f"{top_share:.2f}%, {worst_slice} {slice_pct:.3f}% against {slice_share:.2f}%")
+        verdict = total <= args.limit_pct
         passed = passed and verdict
-        print(f"{'PASS' if verdict else 'FAIL'} ir {args.mode} {net}: {percent:.3f}% in window {window}, "
+        print(f"{'PASS' if verdict else 'FAIL'} ir {args.mode} {net}: {total:.3f}% in window {number}, "
               f"at most {args.limit_pct}%")
+
+    # -------------------------------------------------------------------------
+    # Summary for the drop map, and the excerpt of the run
+    # -------------------------------------------------------------------------
+    record = {"mode": args.mode, "supply": args.supply, "scale": args.scale, "limit_pct": args.limit_pct,
+              "top_share_pct": top_share, "slice_share_pct": slice_share, "top_def": args.top_def,
+              "slice_def": args.slice_def, "lefs": args.lefs, "slices": slice_names, "results": results,
+              "worst": {net: {"pct": total, "window": number, "slice": name}
+                        for net, (total, number, name) in worst.items()}}
+    (out / f"{args.mode}_summary.json").write_text(json.dumps(record, indent=1) + "\n")
+    write_excerpt(out / f"{args.mode}_excerpt.txt", args, summary, record, window_note, passed)
+
     if not passed:
         fail(f"{args.mode} misses {args.limit_pct}% on a rail")
     print(f"ir: PASS {args.mode}")
+
+
+def rate_text(rates):
+    return f"{sum(rates) / len(rates):.3f}" if len(set(round(rate, 3) for rate in rates)) == 1 else \
+        f"{sum(rates) / len(rates):.3f} ({min(rates):.3f} to {max(rates):.3f})"
+
+
+def write_excerpt(path, args, summary, record, window_note, passed):
+    # A few lines for the run record: activity, SRAM rates, power and drops
+    lines = [f"IR drop in {args.mode}, at {args.scale} times the power of the activity below, "
+             f"{args.supply} V supply"]
+    if args.source:
+        lines.append(f"activity: {args.source}")
+    lines.append(f"dump: {summary['dump']}, {summary['start_ps'] / 1000.0:.1f} to "
+                 f"{summary['end_ps'] / 1000.0:.1f} ns")
+    if window_note:
+        lines.append(f"window: {window_note}")
+    for window in summary["windows"]:
+        if "start_ps" in window:
+            lines.append(f"window {window['window']}: {window['start_ps'] / 1000.0:.1f} to "
+                         f"{window['end_ps'] / 1000.0:.1f} ns, the worst of {window['candidates']} periods "
+                         f"({window['weight']} pin toggles against a mean of {window['mean_weight']:.0f})")
+        gates = window["clock_gates"]
+        lines.append(f"window {window['window']}: {gates['gates']} clock gates, {gates['clocked']} clocked, "
+                     f"{gates['passing']} of them passing every clock edge")
+
+    # SRAM access rates by group, in accesses a core cycle
+    lines.append(f"SRAM access rates, accesses a {args.core_period_ns} ns cycle, {args.sram_mw} mW at 1.0:")
+    for window in summary["windows"]:
+        groups = {}
+        for key, rate in window["sram_rates"].items():
+            instance, port = key.rsplit("/", 1)
+            unit = instance.split(".")[0]
+            group = "slice banks" if "/" in instance else unit if port == "clk" else f"{unit} {port}"
+            groups.setdefault(group, []).append(rate)
+        lines.append(f"  window {window['window']}: " + ", ".join(
+            f"{group} {rate_text(rates)}" for group, rates in sorted(groups.items())))
+
+    # Power and drop of each level in each window
+    lines.append("power at 1.0 (mW) and drop at the scale (mV) by level and window:")
+    header = ["window", "level", "power", "VDD mV", "VDD %", "VSS mV", "VSS %", "share %"]
+    rows = []
+    for result in record["results"]:
+        for level in ["top"] + record["slices"]:
+            share = record["top_share_pct"] if level == "top" else record["slice_share_pct"]
+            row = [str(result["window"]), level, f"{result['power_w'][level] * 1e3:.2f}"]
+            for net in ("VDD", "VSS"):
+                drop = result["drops_v"][net][level] * args.scale
+                row += [f"{drop * 1e3:.2f}", f"{100.0 * drop / args.supply:.3f}"]
+            rows.append(row + [f"{share:.2f}"])
+        sums = [str(result["window"]), "sum", f"{(sum(result['power_w'].values())) * 1e3:.2f}"]
+        for net in ("VDD", "VSS"):
+            drops = result["drops_v"][net]
+            total = args.scale * (drops["top"] + max(drops[name] for name in record["slices"]))
+            sums += [f"{total * 1e3:.2f}", f"{100.0 * total / args.supply:.3f}"]
+        rows.append(sums + [f"{args.limit_pct:.2f}"])
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    for row in [header] + rows:
+        lines.append("  " + "  ".join(cell.rjust(width) for cell, width in zip(row, widths)))
+    lines.append("The sum adds the top's worst drop and the worst slice's, and is judged against the limit. "
+                 "Level shares are shown, not judged.")
+    for net, worst in sorted(record["worst"].items()):
+        lines.append(f"{'PASS' if worst['pct'] <= args.limit_pct else 'FAIL'} {net}: {worst['pct']:.3f}% in "
+                     f"window {worst['window']}, at most {args.limit_pct}%")
+    lines.append(f"ir: {'PASS' if passed else 'FAIL'} {args.mode}")
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -78,8 +78,8 @@ set output [open $report w]
 # -----------------------------------------------------------------------------
 # Power of each scope in this window
 # -----------------------------------------------------------------------------
-# A slice layout serves all four instances: each is read in turn, and the
-# grid is solved for the one that draws the most.
+# IR_SCOPES can name several instances of one layout: each is read in turn,
+# and the grid is solved for the one that draws the most.
 set worst ""
 set worst_power 0.0
 foreach scope [setting IR_SCOPES] {

@@ -1,5 +1,5 @@
 // =============================================================================
-// reset_bench.sv : control outputs of bgs_top known after reset
+// reset_bench.sv : control outputs and gate enables known after reset
 // =============================================================================
 
 module reset_bench;
@@ -84,6 +84,7 @@ module reset_bench;
     // output from its register.
 
     int  errors = 0;
+    int  gates_judged = 0;
     bit  core_checked = 0;
     bit  ring_checked = 0;
 
@@ -137,13 +138,47 @@ module reset_bench;
 
         repeat (CORE_CHECKED) @(posedge clk);
         repeat (4) @(posedge ring_clk);
-        if (errors == 0) begin
-            $display("four-state: PASS every control output known from the end of reset for %0d cycles",
-                     CORE_CHECKED);
+        if (gates_judged == 0) begin
+            $error("four-state: no clock gate was judged");
+            $display("four-state: FAIL no clock gate was judged");
+        end else if (errors == 0) begin
+            $display("four-state: PASS every control output and %0d clock-gate enables known from the end of reset for %0d cycles",
+                     gates_judged, CORE_CHECKED);
         end else begin
-            $display("four-state: FAIL %0d unknown control outputs", errors);
+            $display("four-state: FAIL %0d unknown control outputs or clock-gate enables", errors);
         end
         $finish;
+    end
+
+endmodule
+
+// =============================================================================
+// Clock-gate enable check
+// =============================================================================
+// The run binds this to every clock-gate cell that its files instantiate. The
+// enable is judged while the latch is open, at each falling edge of the
+// cell's clock, once both resets have reached their last cycle. A gate does
+// not tell its clock domain, and the synchronized ring reset reaches the
+// slices only a few ring cycles after the core reset has ended.
+
+module clock_gate_check (
+    input wire CLK,
+    input wire ENA
+);
+
+    bit judged = 0;
+
+    always @(negedge CLK) begin
+        if (reset_bench.core_checked && reset_bench.ring_checked) begin
+            if (!judged) begin
+                judged = 1;
+                reset_bench.gates_judged++;
+            end
+            if ($isunknown(ENA)) begin
+                reset_bench.errors++;
+                $error("four-state: clock gate enable in %m is unknown at %0.3f ns", $realtime);
+            end
+        end
     end
 
 endmodule

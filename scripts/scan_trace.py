@@ -117,9 +117,22 @@ def chains_of(design, masters, block_chains=None):
     return chains
 
 
-def design_chains(top, slice_design, masters):
-    # the top's chains, each slice chain counted where the top passes it
-    return chains_of(top, masters, chains_of(slice_design, masters))
+def design_chains(top, slice_design, masters, level="flat"):
+    # flat: the top's chains, each slice chain counted where the top passes it;
+    # top: the same with each slice chain cut down to the one register of the
+    # slice stub; slice: the slice's own chains
+    slice_chains = chains_of(slice_design, masters)
+    if level == "slice":
+        return slice_chains
+    if level == "top":
+        for index, chain in slice_chains.items():
+            if chain.fault:
+                continue
+            if chain.output != f"scan_out[{index}]":
+                chain.fault = f"ends at {chain.output}, and the slice stub passes scan_in[{index}] to scan_out[{index}]"
+            chain.flops = [f"scan_stub[{index}]"]
+            chain.inversions = 0
+    return chains_of(top, masters, slice_chains)
 
 
 def main():
@@ -127,24 +140,25 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--slice-def", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--level", choices=["flat", "top", "slice"], default="flat")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
         masters, _ = read_lefs(args.lefs)
         chains = design_chains(read_def(args.top_def, with_nets=True),
-                               read_def(args.slice_def, with_nets=True), masters)
+                               read_def(args.slice_def, with_nets=True), masters, args.level)
     except InputError as error:
         sys.exit(f"scan_trace: FAIL {error}")
     broken = [f"scan_in[{index}]: {chain.fault}" for index, chain in sorted(chains.items()) if chain.fault]
     if broken:
         sys.exit("scan_trace: FAIL " + "; ".join(broken[:4]))
     with open(args.output, "w") as output:
-        output.write(f"# Written by scan_trace.py from {args.top_def} and {args.slice_def}\n")
+        output.write(f"# Written by scan_trace.py from {args.top_def} and {args.slice_def}, {args.level} level\n")
         output.write("# chain flops inversions: then the flops from scan_in to scan_out\n")
         for index, chain in sorted(chains.items()):
             output.write(f"{index} {len(chain.flops)} {chain.inversions} {' '.join(chain.flops)}\n")
-    print(f"scan_trace: {len(chains)} chains of {min(len(chain.flops) for chain in chains.values())} to "
+    print(f"scan_trace: {args.level} level, {len(chains)} chains of {min(len(chain.flops) for chain in chains.values())} to "
           f"{max(len(chain.flops) for chain in chains.values())} flops")
 
 

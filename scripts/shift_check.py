@@ -9,20 +9,23 @@ import sys
 from pathlib import Path
 
 # chains of the top and of each slice, from the design's package
-split = {"top": 0, "slice": 0}
+split = {"top": 0, "slice": 0, "level": "flat"}
+PATTERN_BITS = 32
 
 
 def fail(message):
     sys.exit(f"shift-sim: FAIL {message}")
 
 
-def design_chain_count(package):
+def design_chain_count(package, level):
     text = Path(package).read_text()
     top = re.search(r"TOP_CHAINS\s*=\s*(\d+)\s*;", text)
     slice_ = re.search(r"SLICE_CHAINS\s*=\s*(\d+)\s*;", text)
     if not top or not slice_:
         fail(f"no TOP_CHAINS or SLICE_CHAINS in {package}")
-    split["top"], split["slice"] = int(top.group(1)), int(slice_.group(1))
+    split["top"], split["slice"], split["level"] = int(top.group(1)), int(slice_.group(1)), level
+    if level == "slice":
+        return split["slice"]
     return split["top"] + 4 * split["slice"]
 
 
@@ -43,7 +46,18 @@ def read_chain_list(path):
 
 
 def chain_phase(chain):
+    # a slice alone has the one phase of its scan_clk port
+    if split["level"] == "slice":
+        return 0
     return 0 if chain < split["top"] else 1 + (chain - split["top"]) // split["slice"]
+
+
+def clock_name(chain):
+    return "scan_clk" if split["level"] == "slice" else f"scan_clk{chain_phase(chain)}"
+
+
+def bit_string(bits):
+    return "".join(str(bit) for bit in bits)
 
 
 def read_samples(path, chains):
@@ -68,7 +82,7 @@ def read_samples(path, chains):
         sampled[(cycle, phase)] = bits_out
     cycles = 1 + max((cycle for cycle, _ in applied), default=-1)
     for cycle in range(cycles):
-        for phase in range(5):
+        for phase in sorted({chain_phase(chain) for chain in range(chains)}):
             if (cycle, phase) not in applied:
                 fail(f"{path}: no sample of phase {phase} in cycle {cycle}")
     bits = {}
@@ -97,6 +111,8 @@ def main():
     parser.add_argument("--samples", required=True)
     parser.add_argument("--chains", required=True, help="chain list of the layouts, in the top's numbering")
     parser.add_argument("--package", required=True)
+    parser.add_argument("--level", choices=["flat", "top", "slice"], default="flat")
+    parser.add_argument("--report", default="", help="table of every chain")
     parser.add_argument("--min-bits", type=int, default=256)
     args = parser.parse_args()
 
@@ -104,7 +120,7 @@ def main():
         if not Path(path).is_file():
             fail(f"missing input {path}")
 
-    design_chains = design_chain_count(args.package)
+    design_chains = design_chain_count(args.package, args.level)
     expected = read_chain_list(args.chains)
     if sorted(expected) != list(range(design_chains)):
         fail(f"the chain list gives {len(expected)} chains, the design has {design_chains}")
@@ -116,16 +132,24 @@ def main():
     passed = 0
     misses = []
     lengths = []
+    rows = []
     for chain in range(design_chains):
         flops, inversions = expected[chain]
         bits_in, bits_out = bits[chain]
         compared = cycles - flops
+        polarity = inversions % 2
+        shown = max(0, min(PATTERN_BITS, compared))
+        pattern_in = bit_string(bits_in[:shown])
+        pattern_out = bit_string(bits_out[flops:flops + shown])
+        row = [str(chain), clock_name(chain), str(flops), str(inversions), str(max(compared, 0)),
+               pattern_in, pattern_out]
         if compared < args.min_bits:
             misses.append(f"chain {chain}: {compared} bits compared, fewer than {args.min_bits}")
+            rows.append(row + ["-", "FAIL"])
             continue
-        polarity = inversions % 2
         wrong = [cycle for cycle in range(flops, cycles)
                  if bits_out[cycle] != bits_in[cycle - flops] ^ polarity]
+        rows.append(row + [str(len(wrong)), "FAIL" if wrong else "PASS"])
         if not wrong:
             passed += 1
             lengths.append(flops)
@@ -143,8 +167,25 @@ def main():
                       f"{inversions} inversions, {seen}")
 
     # -------------------------------------------------------------------------
+    # Table of every chain
+    # -------------------------------------------------------------------------
+    # Patterns hold the first bits into scan_in and the bits seen at scan_out
+    # a chain length later, first bit on the left. An odd inversion count
+    # makes the second the complement of the first.
+    if args.report:
+        header = ["chain", "clock", "flops", "inversions", "compared", f"in_first_{PATTERN_BITS}",
+                  f"out_first_{PATTERN_BITS}", "wrong", "result"]
+        widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+        with open(args.report, "w") as report:
+            report.write(f"# Written by shift_check.py from {args.samples} and {args.chains}, "
+                         f"{args.level} level, {cycles} shift cycles\n")
+            for row in [header] + rows:
+                report.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
+
+    # -------------------------------------------------------------------------
     # Figures and verdict
     # -------------------------------------------------------------------------
+    print(f"FIGURE shift_level {args.level}")
     print(f"FIGURE shift_chains_passed {passed}")
     print(f"FIGURE shift_chains_design {design_chains}")
     print(f"FIGURE shift_cycles {cycles}")

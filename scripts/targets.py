@@ -29,6 +29,8 @@ SLICES              = 4
 HOLD_NAME           = re.compile(r"^hold\d+$")
 REPEATER            = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 LOGIC_FILL_MIN      = 0.10    # logic cell area over gap area of a logic region
+FLOP                = re.compile(r"^(SDF|DFF)")
+CLOCK_GATE          = re.compile(r"^ICG")
 
 results = []
 
@@ -84,6 +86,84 @@ def check_cells(top, slice_, masters):
     judge("hold_buffer_area", hold_share < HOLD_AREA_MAX,
           f"{total['holds']} hold buffers take {hold_share:.2f}% of {total['area']:.0f} um2 of cells, "
           f"under {HOLD_AREA_MAX:.0f}%")
+
+
+# =============================================================================
+# Clock gating: flops behind a clock gate, through the clock tree's repeaters
+# =============================================================================
+
+def driver_of(design, masters, net):
+    for component_name, pin in design.nets.get(net, []):
+        if component_name == "PIN":
+            continue
+        master = masters[design.components[component_name].master]
+        if master.pins.get(pin) == "OUTPUT":
+            return component_name
+    return None
+
+
+def sinks_behind(design, masters, net, seen):
+    sinks = 0
+    for component_name, pin in design.nets.get(net, []):
+        if component_name == "PIN" or component_name in seen:
+            continue
+        master_name = design.components[component_name].master
+        if masters[master_name].pins.get(pin) != "INPUT":
+            continue
+        if not REPEATER.match(master_name):
+            sinks += 1
+            continue
+        seen.add(component_name)
+        for output, direction in masters[master_name].pins.items():
+            next_net = design.pin_of.get((component_name, output))
+            if direction == "OUTPUT" and next_net is not None:
+                sinks += sinks_behind(design, masters, next_net, seen)
+    return sinks
+
+
+def gating_figures(design, masters):
+    flops = gated = 0
+    for name, component in design.components.items():
+        if not FLOP.match(component.master):
+            continue
+        flops += 1
+        net = design.pin_of.get((name, "CLK"))
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            source = driver_of(design, masters, net)
+            if source is None:
+                break
+            master_name = design.components[source].master
+            if CLOCK_GATE.match(master_name):
+                gated += 1
+                break
+            if not REPEATER.match(master_name):
+                break
+            net = design.pin_of.get((source, "A"))
+    gate_loads = {}
+    for name, component in design.components.items():
+        if CLOCK_GATE.match(component.master):
+            net = design.pin_of.get((name, "GCLK"))
+            gate_loads[name] = 0 if net is None else sinks_behind(design, masters, net, set())
+    return flops, gated, gate_loads
+
+
+def check_gating(top, slice_, masters):
+    levels = {"top": gating_figures(top, masters), "slice": gating_figures(slice_, masters)}
+    idle = []
+    for level, (flops, gated, gate_loads) in levels.items():
+        figure(f"flops_{level}", flops)
+        figure(f"clock_gates_{level}", len(gate_loads))
+        figure(f"flops_gated_{level}_pct", f"{100.0 * gated / max(flops, 1):.2f}")
+        idle += [f"{level} {name}" for name, loads in gate_loads.items() if loads == 0]
+    flops = levels["top"][0] + SLICES * levels["slice"][0]
+    gated = levels["top"][1] + SLICES * levels["slice"][1]
+    gates = len(levels["top"][2]) + SLICES * len(levels["slice"][2])
+    figure("flops_gated_design_pct", f"{100.0 * gated / max(flops, 1):.2f}")
+    judge("clock_gates", gates > 0 and not idle,
+          f"{gates} clock gates clock {gated} of {flops} flops"
+          + (f"; gates that clock nothing: {', '.join(idle[:4])}" if idle else ""))
 
 
 # =============================================================================
@@ -280,6 +360,7 @@ def main():
         slice_ = read_def(args.slice_def, with_nets=True)
         print(f"targets: top {args.top_def}, slice {args.slice_def}")
         check_cells(top, slice_, masters)
+        check_gating(top, slice_, masters)
         check_chains(top, slice_, masters)
         check_channels(top, masters)
         check_utilization(slice_, masters, sites)
