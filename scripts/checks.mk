@@ -272,12 +272,14 @@ targets:
 	    --lefs $(CHECKS_LEFS) --skew $(foreach session,$(SKEW_SESSIONS),$(TARGETS)/$(session).log) \
 	    | tee $(TARGETS)/report.txt; exit $${PIPESTATUS[0]}
 
-# A slice whose cells are mostly SLVT
+# A slice whose cells are mostly SLVT, and no clock gate in either level
 targets-fails:
 	@mkdir -p $(CHECKS)/fails
 	@python3 scripts/targets.py --top-def tests/cases/targets_top.def --slice-def tests/cases/targets_slice.def \
 	    --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) > $(CHECKS)/fails/targets.log 2>&1; \
-	$(call expect_failure,targets,$(CHECKS)/fails/targets.log,^FAIL slvt_share)
+	$(call expect_failure,targets,$(CHECKS)/fails/targets.log,^FAIL slvt_share); \
+	grep -q '^FAIL clock_gates' $(CHECKS)/fails/targets.log \
+	    || { echo "targets: no clock-gate miss on a layout without clock gates"; exit 1; }
 
 # =============================================================================
 # Four-state simulation of the reset
