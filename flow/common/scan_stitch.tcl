@@ -6,8 +6,12 @@
 # each group is walked in a snake over columns from west to east. Every chain
 # takes an equal share of each group's walk, the smaller groups first, so
 # that every chain ends in the largest group: outside shift, scan_out is then
-# timed against the same clock as the ports beside it. SDFH has only QN, so
-# every flop inverts the shifted bit; the chain list says how many times.
+# timed against the same clock as the ports beside it. Within a group the
+# flops behind one clock gate follow each other, in the order in which the
+# snake first meets each gate, so that a chain crosses between gated
+# branches, whose shift clocks are skewed, as seldom as possible. SDFH has
+# only QN, so every flop inverts the shifted bit; the chain list says how
+# many times.
 
 proc clock_root {iterm} {
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -30,6 +34,25 @@ proc clock_root {iterm} {
     return ""
 }
 
+# The clock gate nearest to a clock pin, through repeaters, or none
+proc clock_gate {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} { return [$inst getName] }
+        if {![regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master]} { return "" }
+        set iterm [$inst findITerm A]
+    }
+    return ""
+}
+
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set column_width [expr {round($scan_column * $micron)}]
@@ -47,7 +70,8 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set column [expr {$x / $column_width}]
     set height [expr {$column % 2 ? -$y : $y}]
-    dict lappend groups $root [list $column $height [$inst getName] $inst]
+    set gate [clock_gate [$inst findITerm CLK]]
+    dict lappend groups $root [list $column $height [$inst getName] $inst $gate]
 }
 
 set by_size {}
@@ -59,8 +83,12 @@ foreach entry [lsort -integer -index 0 $by_size] {
     set root [lindex $entry 1]
     set members [lsort -integer -index 1 [dict get $groups $root]]
     set members [lsort -integer -index 0 $members]
-    puts "scan_stitch: [llength $members] flops behind $root"
-    lappend walks [lmap member $members { lindex $member 3 }]
+    set by_gate [dict create]
+    foreach member $members {
+        dict lappend by_gate [lindex $member 4] [lindex $member 3]
+    }
+    puts "scan_stitch: [llength $members] flops behind $root, [dict size $by_gate] gated branches"
+    lappend walks [concat {*}[dict values $by_gate]]
 }
 
 # -----------------------------------------------------------------------------
