@@ -22,6 +22,15 @@ global_placement -timing_driven -density $place_density -random_seed 1
 # -----------------------------------------------------------------------------
 source $flow/common/scan_stitch.tcl
 buffer_ports -inputs -outputs
+
+# Timing-driven placement rebuffers nets by itself, and once moved a port's
+# loads past its buffer (ring_rst_n), so the port nets are held as buffered.
+set clock_ports {clk ring_clk scan_clk}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] ni $clock_ports} {
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
 global_placement -incremental -timing_driven -density $place_density -random_seed 1
 estimate_parasitics -placement
 
