@@ -6,10 +6,10 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# 2630 sites by 352 rows; the core keeps two rows and ten sites clear of the
+# 2630 sites by 342 rows; the core keeps two rows and ten sites clear of the
 # die edge for the pins and the rails' ends.
 set die_width             142.020
-set die_height            95.040
+set die_height            92.340
 set core_margin_x         0.540
 set core_margin_y         0.540
 set site                  asap7sc7p5t
@@ -80,9 +80,10 @@ set bank_clock_gate       ICGx4_ASAP7_75t_R
 # Repair after the trees
 # -----------------------------------------------------------------------------
 # Hold is repaired this far past the constraints' 8 ps, which flat timing of
-# the top takes back.
+# the top takes back. Detailed routes of the bank clocks took up to 8 ps more
+# from the gated write-data registers than the global routes showed.
 set tree_setup_margin     10
-set hold_margin           5
+set hold_margin           12
 
 # -----------------------------------------------------------------------------
 # Routing
