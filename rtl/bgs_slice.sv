@@ -100,7 +100,7 @@ module bgs_slice #(
         .ring_reset_n        (ring_rst_n),
         .clock               (core_clock),
         .reset_n             (rst_n),
-        .scan_en             (scan_en),
+        .test_enable         (scan_en),
         .register_write      (register_write),
         .register_address    (register_address),
         .register_write_data (register_write_data),
@@ -124,7 +124,8 @@ module bgs_slice #(
     // =========================================================================
 
     logic        retire_valid_stage [1:6];
-    logic [1:0]  retire_slot_stage  [1:6];
+    logic [1:0]  retire_slot_held;
+    logic [1:0]  retire_slot_stage  [2:6];
     logic        frame_start_held;
     logic [31:0] prior_held;
 
@@ -137,12 +138,19 @@ module bgs_slice #(
         end
     end
 
-    always_ff @(posedge core_clock) begin
-        if (retire_valid) begin
-            retire_slot_stage[1] <= retire_slot;
-            frame_start_held     <= retire_frame_start;
-            prior_held           <= retire_prior;
-        end
+    logic retire_clock;
+
+    bgs_clock_gate u_retire_clock_gate (
+        .clock       (core_clock),
+        .enable      (retire_valid),
+        .test_enable (scan_en),
+        .gated_clock (retire_clock)
+    );
+
+    always_ff @(posedge retire_clock) begin
+        retire_slot_held     <= retire_slot;
+        frame_start_held     <= retire_frame_start;
+        prior_held           <= retire_prior;
     end
 
     // A frame start commits before its cell reads the configuration. Older
@@ -160,9 +168,17 @@ module bgs_slice #(
             end
         end
 
-        always_ff @(posedge core_clock) begin
-            if (retire_valid_stage[i-1]) begin
-                retire_slot_stage[i] <= retire_slot_stage[i-1];
+        if (i == 2) begin : g_first
+            always_ff @(posedge core_clock) begin
+                if (retire_valid_stage[i-1]) begin
+                    retire_slot_stage[i] <= retire_slot_held;
+                end
+            end
+        end else begin : g_next
+            always_ff @(posedge core_clock) begin
+                if (retire_valid_stage[i-1]) begin
+                    retire_slot_stage[i] <= retire_slot_stage[i-1];
+                end
             end
         end
     end
@@ -176,7 +192,7 @@ module bgs_slice #(
     bank_array u_bank_array (
         .clock              (core_clock),
         .reset_n            (rst_n),
-        .scan_en            (scan_en),
+        .test_enable        (scan_en),
         .grant_bank_enable  (grant_bank_enable),
         .grant_bank_address (grant_bank_address),
         .fill_valid         (fill_valid),
@@ -190,10 +206,10 @@ module bgs_slice #(
     // Lane grants, held until the read data is registered
     // =========================================================================
 
-    logic [GROUPS-1:0]   lane_valid  [1:3];
-    logic [3*GROUPS-1:0] lane_bank   [1:3];
-    logic [2*GROUPS-1:0] lane_slot   [1:3];
-    logic [8*GROUPS-1:0] lane_weight [1:3];
+    logic [GROUPS-1:0]   lane_valid [1:3];
+    logic [3*GROUPS-1:0] lane_bank;
+    logic [2*GROUPS-1:0] lane_slot;
+    logic [8*GROUPS-1:0] lane_weight;
 
     always_ff @(posedge core_clock) begin
         if (!rst_n) begin
@@ -207,24 +223,51 @@ module bgs_slice #(
         end
     end
 
+    // Bank, slot and weight of a group, one register and gate a stage
     for (genvar g = 0; g < GROUPS; g++) begin : g_lane_stage
-        always_ff @(posedge core_clock) begin
-            if (grant_lane_valid[g]) begin
-                lane_bank[1][3*g +: 3]   <= grant_lane_bank[3*g +: 3];
-                lane_slot[1][2*g +: 2]   <= grant_lane_slot[2*g +: 2];
-                lane_weight[1][8*g +: 8] <= grant_lane_weight[8*g +: 8];
-            end
+        logic [12:0] grant_1;
+        logic [12:0] grant_2;
+        logic [12:0] grant_3;
+        logic        grant_1_clock;
+        logic        grant_2_clock;
+        logic        grant_3_clock;
+
+        bgs_clock_gate u_grant_1_clock_gate (
+            .clock       (core_clock),
+            .enable      (grant_lane_valid[g]),
+            .test_enable (scan_en),
+            .gated_clock (grant_1_clock)
+        );
+
+        bgs_clock_gate u_grant_2_clock_gate (
+            .clock       (core_clock),
+            .enable      (lane_valid[1][g]),
+            .test_enable (scan_en),
+            .gated_clock (grant_2_clock)
+        );
+
+        bgs_clock_gate u_grant_3_clock_gate (
+            .clock       (core_clock),
+            .enable      (lane_valid[2][g]),
+            .test_enable (scan_en),
+            .gated_clock (grant_3_clock)
+        );
+
+        always_ff @(posedge grant_1_clock) begin
+            grant_1 <= {grant_lane_bank[3*g +: 3], grant_lane_slot[2*g +: 2], grant_lane_weight[8*g +: 8]};
         end
 
-        for (genvar i = 2; i <= 3; i++) begin : g_delay
-            always_ff @(posedge core_clock) begin
-                if (lane_valid[i-1][g]) begin
-                    lane_bank[i][3*g +: 3]   <= lane_bank[i-1][3*g +: 3];
-                    lane_slot[i][2*g +: 2]   <= lane_slot[i-1][2*g +: 2];
-                    lane_weight[i][8*g +: 8] <= lane_weight[i-1][8*g +: 8];
-                end
-            end
+        always_ff @(posedge grant_2_clock) begin
+            grant_2 <= grant_1;
         end
+
+        always_ff @(posedge grant_3_clock) begin
+            grant_3 <= grant_2;
+        end
+
+        assign lane_bank[3*g +: 3]   = grant_3[12:10];
+        assign lane_slot[2*g +: 2]   = grant_3[9:8];
+        assign lane_weight[8*g +: 8] = grant_3[7:0];
     end
 
     // =========================================================================
@@ -241,11 +284,12 @@ module bgs_slice #(
     ) u_tap_crossbar (
         .clock       (core_clock),
         .reset_n     (rst_n),
+        .test_enable (scan_en),
         .read_word   (read_word),
         .lane_valid  (lane_valid[3]),
-        .lane_bank   (lane_bank[3]),
-        .lane_slot   (lane_slot[3]),
-        .lane_weight (lane_weight[3]),
+        .lane_bank   (lane_bank),
+        .lane_slot   (lane_slot),
+        .lane_weight (lane_weight),
         .tap_valid   (tap_valid),
         .tap_slot    (tap_slot),
         .tap_weight  (tap_weight),
@@ -269,11 +313,12 @@ module bgs_slice #(
 
         for (genvar c = 0; c < 4; c++) begin : g_lane
             mac_lane u_mac_lane (
-                .clock   (core_clock),
-                .enable  (tap_valid[g]),
-                .feature (tap_word[32*g+8*c +: 8]),
-                .weight  (tap_weight[8*g +: 8]),
-                .product (product[16*(4*g+c) +: 16])
+                .clock       (core_clock),
+                .test_enable (scan_en),
+                .enable      (tap_valid[g]),
+                .feature     (tap_word[32*g+8*c +: 8]),
+                .weight      (tap_weight[8*g +: 8]),
+                .product     (product[16*(4*g+c) +: 16])
             );
         end
     end
@@ -290,6 +335,7 @@ module bgs_slice #(
     ) u_slot_accumulator (
         .clock         (core_clock),
         .reset_n       (rst_n),
+        .test_enable   (scan_en),
         .product_mask  (product_mask),
         .product       (product),
         .retire_valid  (retire_valid_stage[6]),
@@ -301,6 +347,7 @@ module bgs_slice #(
     prior_gate u_prior_gate (
         .clock         (core_clock),
         .reset_n       (rst_n),
+        .test_enable   (scan_en),
         .prior_valid   (retire_valid_stage[1]),
         .prior         (prior_held),
         .weight        (weight),

@@ -5,7 +5,7 @@
 module bank_array (
     input  logic         clock,
     input  logic         reset_n,
-    input  logic         scan_en,
+    input  logic         test_enable,
     input  logic [7:0]   grant_bank_enable,
     input  logic [63:0]  grant_bank_address,
     input  logic         fill_valid,
@@ -42,10 +42,17 @@ module bank_array (
         write_address <= fill_address;
     end
 
-    always_ff @(posedge clock) begin
-        if (fill_valid) begin
-            write_data <= fill_data;
-        end
+    logic write_data_clock;
+
+    bgs_clock_gate u_write_data_clock_gate (
+        .clock       (clock),
+        .enable      (fill_valid),
+        .test_enable (test_enable),
+        .gated_clock (write_data_clock)
+    );
+
+    always_ff @(posedge write_data_clock) begin
+        write_data <= fill_data;
     end
 
     // =========================================================================
@@ -66,7 +73,7 @@ module bank_array (
 
         bgs_sram_256x32 u_sram (
             .clock      (clock),
-            .scan_en    (scan_en),
+            .scan_en    (test_enable),
             .enable     (bank_enable),
             .write      (bank_write),
             .address    (bank_address),
@@ -75,11 +82,21 @@ module bank_array (
         );
 
         // Read data registered before any logic
-        always_ff @(posedge clock) begin
-            if (read_done[b]) begin
-                read_word[32*b +: 32] <= bank_data;
-            end
+        logic        read_data_clock;
+        logic [31:0] read_data;
+
+        bgs_clock_gate u_read_data_clock_gate (
+            .clock       (clock),
+            .enable      (read_done[b]),
+            .test_enable (test_enable),
+            .gated_clock (read_data_clock)
+        );
+
+        always_ff @(posedge read_data_clock) begin
+            read_data <= bank_data;
         end
+
+        assign read_word[32*b +: 32] = read_data;
     end
 
     always_ff @(posedge clock) begin

@@ -5,6 +5,7 @@
 module prior_gate (
     input  logic         clock,
     input  logic         reset_n,
+    input  logic         test_enable,
     input  logic         prior_valid,
     input  logic [31:0]  prior,
     input  logic [127:0] weight,           // W[c][k] at byte 4c+k
@@ -24,11 +25,17 @@ module prior_gate (
     // first, so the weights are read after a frame-start commit has landed.
 
     logic [31:0] prior_held;
+    logic        prior_held_clock;
 
-    always_ff @(posedge clock) begin
-        if (prior_valid) begin
-            prior_held <= prior;
-        end
+    bgs_clock_gate u_prior_held_clock_gate (
+        .clock       (clock),
+        .enable      (prior_valid),
+        .test_enable (test_enable),
+        .gated_clock (prior_held_clock)
+    );
+
+    always_ff @(posedge prior_held_clock) begin
+        prior_held <= prior;
     end
 
     logic [15:0] term [4][4];
@@ -102,20 +109,27 @@ module prior_gate (
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (total_valid) begin
-            for (int c = 0; c < 4; c++) begin
-                logic [11:0] scaled;
-                scaled = total[20*c+8 +: 12];
-                if (!scaled[11] && (scaled[10:7] != 4'd0)) begin
-                    feature[c] <= 8'h7F;
-                end else if (scaled[11] && (scaled[10:7] != 4'hF)) begin
-                    feature[c] <= 8'h80;
-                end else begin
-                    feature[c] <= scaled[7:0];
-                end
-                gate[c] <= sigmoid_table[8*index[2][c] +: 8];
+    logic lookup_clock;
+
+    bgs_clock_gate u_lookup_clock_gate (
+        .clock       (clock),
+        .enable      (total_valid),
+        .test_enable (test_enable),
+        .gated_clock (lookup_clock)
+    );
+
+    always_ff @(posedge lookup_clock) begin
+        for (int c = 0; c < 4; c++) begin
+            logic [11:0] scaled;
+            scaled = total[20*c+8 +: 12];
+            if (!scaled[11] && (scaled[10:7] != 4'd0)) begin
+                feature[c] <= 8'h7F;
+            end else if (scaled[11] && (scaled[10:7] != 4'hF)) begin
+                feature[c] <= 8'h80;
+            end else begin
+                feature[c] <= scaled[7:0];
             end
+            gate[c] <= sigmoid_table[8*index[2][c] +: 8];
         end
     end
 
@@ -131,16 +145,23 @@ module prior_gate (
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (gate_valid) begin
-            for (int c = 0; c < 4; c++) begin
-                // The shift by 8 drops the low byte of the product
-                /* verilator lint_off UNUSEDSIGNAL */
-                logic [15:0] gated;
-                /* verilator lint_on UNUSEDSIGNAL */
-                gated = 16'(signed'(feature[c]) * signed'({1'b0, gate[c]}));
-                result_data[8*c +: 8] <= gated[15:8];
-            end
+    logic result_data_clock;
+
+    bgs_clock_gate u_result_data_clock_gate (
+        .clock       (clock),
+        .enable      (gate_valid),
+        .test_enable (test_enable),
+        .gated_clock (result_data_clock)
+    );
+
+    always_ff @(posedge result_data_clock) begin
+        for (int c = 0; c < 4; c++) begin
+            // The shift by 8 drops the low byte of the product
+            /* verilator lint_off UNUSEDSIGNAL */
+            logic [15:0] gated;
+            /* verilator lint_on UNUSEDSIGNAL */
+            gated = 16'(signed'(feature[c]) * signed'({1'b0, gate[c]}));
+            result_data[8*c +: 8] <= gated[15:8];
         end
     end
 

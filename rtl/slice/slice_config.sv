@@ -7,7 +7,7 @@ module slice_config (
     input  logic         ring_reset_n,
     input  logic         clock,
     input  logic         reset_n,
-    input  logic         scan_en,
+    input  logic         test_enable,
     input  logic         register_write,
     input  logic [7:0]   register_address,
     input  logic [15:0]  register_write_data,
@@ -38,33 +38,82 @@ module slice_config (
     // Shadow registers, ring domain
     // =========================================================================
 
+    // Each half-word loads on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     logic [127:0] weight_shadow;
     logic [63:0]  bias_shadow;
     logic [511:0] table_shadow;
+    /* verilator lint_on MULTIDRIVEN */
 
-    // Every half-word has its own decode and a constant select. A write at a
-    // variable offset flattens to a select starting below bit zero, which the
-    // simulator reads as zero instead of taking its in-range bits.
-    always_ff @(posedge ring_clock) begin
-        if (!ring_reset_n) begin
-            weight_shadow <= '0;
-            bias_shadow   <= '0;
-            table_shadow  <= '0;
-        end else if (register_write) begin
-            for (int w = 0; w < 8; w++) begin
-                if (weight_selected && register_address[2:0] == 3'(w)) begin
-                    weight_shadow[16*w +: 16] <= register_write_data;
-                end
+    // Every half-word has its own decode, gate and a constant select. A
+    // write at a variable offset flattens to a select starting below bit
+    // zero, which the simulator reads as zero instead of taking its in-range
+    // bits. The reset term keeps each gate open, so the clear takes effect.
+    for (genvar w = 0; w < 8; w++) begin : g_weight_shadow
+        logic weight_shadow_enable;
+        logic weight_shadow_clock;
+
+        assign weight_shadow_enable = (register_write & weight_selected & (register_address[2:0] == 3'(w)))
+                                    | ~ring_reset_n;
+
+        bgs_clock_gate u_weight_shadow_clock_gate (
+            .clock       (ring_clock),
+            .enable      (weight_shadow_enable),
+            .test_enable (test_enable),
+            .gated_clock (weight_shadow_clock)
+        );
+
+        always_ff @(posedge weight_shadow_clock) begin
+            if (!ring_reset_n) begin
+                weight_shadow[16*w +: 16] <= '0;
+            end else begin
+                weight_shadow[16*w +: 16] <= register_write_data;
             end
-            for (int w = 0; w < 4; w++) begin
-                if (bias_selected && register_address[1:0] == 2'(w)) begin
-                    bias_shadow[16*w +: 16] <= register_write_data;
-                end
+        end
+    end
+
+    for (genvar w = 0; w < 4; w++) begin : g_bias_shadow
+        logic bias_shadow_enable;
+        logic bias_shadow_clock;
+
+        assign bias_shadow_enable = (register_write & bias_selected & (register_address[1:0] == 2'(w)))
+                                  | ~ring_reset_n;
+
+        bgs_clock_gate u_bias_shadow_clock_gate (
+            .clock       (ring_clock),
+            .enable      (bias_shadow_enable),
+            .test_enable (test_enable),
+            .gated_clock (bias_shadow_clock)
+        );
+
+        always_ff @(posedge bias_shadow_clock) begin
+            if (!ring_reset_n) begin
+                bias_shadow[16*w +: 16] <= '0;
+            end else begin
+                bias_shadow[16*w +: 16] <= register_write_data;
             end
-            for (int w = 0; w < 32; w++) begin
-                if (table_selected && register_address[4:0] == 5'(w)) begin
-                    table_shadow[16*w +: 16] <= register_write_data;
-                end
+        end
+    end
+
+    for (genvar w = 0; w < 32; w++) begin : g_table_shadow
+        logic table_shadow_enable;
+        logic table_shadow_clock;
+
+        assign table_shadow_enable = (register_write & table_selected & (register_address[4:0] == 5'(w)))
+                                   | ~ring_reset_n;
+
+        bgs_clock_gate u_table_shadow_clock_gate (
+            .clock       (ring_clock),
+            .enable      (table_shadow_enable),
+            .test_enable (test_enable),
+            .gated_clock (table_shadow_clock)
+        );
+
+        always_ff @(posedge table_shadow_clock) begin
+            if (!ring_reset_n) begin
+                table_shadow[16*w +: 16] <= '0;
+            end else begin
+                table_shadow[16*w +: 16] <= register_write_data;
             end
         end
     end
@@ -86,13 +135,16 @@ module slice_config (
     // Active registers, core domain
     // =========================================================================
 
+    logic active_enable;
     logic active_clock;
 
     // Clock also runs in reset, so the synchronous clear takes effect
+    assign active_enable = commit | ~reset_n;
+
     bgs_clock_gate u_active_clock_gate (
         .clock       (clock),
-        .enable      (commit | ~reset_n),
-        .test_enable (scan_en),
+        .enable      (active_enable),
+        .test_enable (test_enable),
         .gated_clock (active_clock)
     );
 

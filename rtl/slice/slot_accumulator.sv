@@ -7,6 +7,7 @@ module slot_accumulator #(
 ) (
     input  logic                 clock,
     input  logic                 reset_n,
+    input  logic                 test_enable,
     input  logic [4*GROUPS-1:0]  product_mask,   // group g adds to slot s at bit 4g+s
     input  logic [64*GROUPS-1:0] product,        // group g, channel c at 16(4g+c)
     input  logic                 retire_valid,
@@ -73,11 +74,18 @@ module slot_accumulator #(
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (retire_valid) begin
-            for (int c = 0; c < 4; c++) begin
-                total[20*c +: 20] <= accumulator[retire_slot][c] + 20'(signed'(slot_sum[retire_slot][c]));
-            end
+    logic total_clock;
+
+    bgs_clock_gate u_total_clock_gate (
+        .clock       (clock),
+        .enable      (retire_valid),
+        .test_enable (test_enable),
+        .gated_clock (total_clock)
+    );
+
+    always_ff @(posedge total_clock) begin
+        for (int c = 0; c < 4; c++) begin
+            total[20*c +: 20] <= accumulator[retire_slot][c] + 20'(signed'(slot_sum[retire_slot][c]));
         end
     end
 

@@ -7,6 +7,7 @@ module tap_crossbar #(
 ) (
     input  logic                 clock,
     input  logic                 reset_n,
+    input  logic                 test_enable,
     input  logic [255:0]         read_word,      // bank b at 32b
     input  logic [GROUPS-1:0]    lane_valid,
     input  logic [3*GROUPS-1:0]  lane_bank,
@@ -31,13 +32,27 @@ module tap_crossbar #(
 
         assign bank = lane_bank[3*g +: 3];
 
-        always_ff @(posedge clock) begin
-            if (lane_valid[g]) begin
-                tap_word[32*g +: 32] <= read_word[32*bank +: 32];
-                tap_slot[2*g +: 2]   <= lane_slot[2*g +: 2];
-                tap_weight[8*g +: 8] <= lane_weight[8*g +: 8];
-            end
+        logic        tap_clock;
+        logic [31:0] word;
+        logic [1:0]  slot;
+        logic [7:0]  weight;
+
+        bgs_clock_gate u_tap_clock_gate (
+            .clock       (clock),
+            .enable      (lane_valid[g]),
+            .test_enable (test_enable),
+            .gated_clock (tap_clock)
+        );
+
+        always_ff @(posedge tap_clock) begin
+            word   <= read_word[32*bank +: 32];
+            slot   <= lane_slot[2*g +: 2];
+            weight <= lane_weight[8*g +: 8];
         end
+
+        assign tap_word[32*g +: 32] = word;
+        assign tap_slot[2*g +: 2]   = slot;
+        assign tap_weight[8*g +: 8] = weight;
     end
 
 endmodule

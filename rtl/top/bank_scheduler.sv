@@ -7,6 +7,7 @@ module bank_scheduler
 (
     input  logic                               clock,
     input  logic                               reset_n,
+    input  logic                               test_enable,
 
     // Cell from the tap generator
     input  logic                               cell_valid,
@@ -72,6 +73,7 @@ module bank_scheduler
 
     logic [SLOTS-1:0]                     slot_valid;
     logic [SLOTS-1:0][2:0][BANKS-1:0]     slot_pending;
+    /* verilator lint_off MULTIDRIVEN */
     logic [SLOTS-1:0][3:0][7:0]           slot_word0;
     logic [SLOTS-1:0][3:0][5:0]           slot_word1;
     logic [SLOTS-1:0][3:0][3:0]           slot_word2;
@@ -79,6 +81,7 @@ module bank_scheduler
     logic [SLOTS-1:0]                     slot_advance;
     logic [SLOTS-1:0]                     slot_frame_start;
     logic [SLOTS-1:0]                     slot_error;
+    /* verilator lint_on MULTIDRIVEN */
     logic [POINTER_BITS-1:0]              head;
     logic [POINTER_BITS-1:0]              tail;
     logic [CREDIT_BITS-1:0]               credits;
@@ -458,17 +461,35 @@ module bank_scheduler
             if (tail != POINTER_BITS'(i) || !tail_open) begin
                 slot_pending[i] <= remaining[i];
             end else begin
-                slot_pending[i]     <= cell_request;
-                for (int q = 0; q < 4; q++) begin
-                    slot_word0[i][q] <= cell_address[0][q];
-                    slot_word1[i][q] <= cell_address[1][q][5:0];
-                    slot_word2[i][q] <= cell_address[2][q][3:0];
-                end
-                slot_weight[i]      <= cell_weight;
-                slot_advance[i]     <= cell_advance;
-                slot_frame_start[i] <= cell_frame_start;
-                slot_error[i]       <= cell_error;
+                slot_pending[i] <= cell_request;
             end
+        end
+    end
+
+    // Cell of each slot
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+        logic slot_enable;
+        logic slot_clock;
+
+        assign slot_enable = (tail == POINTER_BITS'(i)) & tail_open;
+
+        bgs_clock_gate u_slot_clock_gate (
+            .clock       (clock),
+            .enable      (slot_enable),
+            .test_enable (test_enable),
+            .gated_clock (slot_clock)
+        );
+
+        always_ff @(posedge slot_clock) begin
+            for (int q = 0; q < 4; q++) begin
+                slot_word0[i][q] <= cell_address[0][q];
+                slot_word1[i][q] <= cell_address[1][q][5:0];
+                slot_word2[i][q] <= cell_address[2][q][3:0];
+            end
+            slot_weight[i]      <= cell_weight;
+            slot_advance[i]     <= cell_advance;
+            slot_frame_start[i] <= cell_frame_start;
+            slot_error[i]       <= cell_error;
         end
     end
 

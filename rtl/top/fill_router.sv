@@ -9,6 +9,7 @@ module fill_router
     input  logic                          reset_n,
     input  logic                          port_enable,
     input  logic                          tile_reset,
+    input  logic                          test_enable,
 
     // Feature stream
     input  logic                          feat_tvalid,
@@ -26,8 +27,10 @@ module fill_router
 
     // Fill words offered to the scheduler
     output logic [FILL_AHEAD-1:0]         fill_offer,
+    /* verilator lint_off MULTIDRIVEN */
     output logic [FILL_AHEAD-1:0][2:0]    fill_offer_bank,
     output logic [FILL_AHEAD-1:0][7:0]    fill_offer_address,
+    /* verilator lint_on MULTIDRIVEN */
     output logic [FILL_AHEAD-1:0][FILL_AHEAD-1:0] fill_offer_older,
     output logic [BANKS-1:0]              fill_escalate,
     input  logic                          fill_accept,
@@ -44,8 +47,11 @@ module fill_router
     // Input buffer
     // -------------------------------------------------------------------------
 
+    // Each entry loads on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     logic [BUFFER_DEPTH-1:0][127:0]       buffer_data;
     logic [BUFFER_DEPTH-1:0]              buffer_first;
+    /* verilator lint_on MULTIDRIVEN */
     logic                                 write_pointer;
     logic                                 read_pointer;
     logic [1:0]                           buffer_count;
@@ -65,10 +71,22 @@ module fill_router
 
     // A free entry takes the port's word every cycle, so the port's valid
     // only moves the pointers and never enables the wide registers
-    always_ff @(posedge clock) begin
-        if (32'(buffer_count) < BUFFER_DEPTH) begin
-            buffer_data[write_pointer]  <= feat_tdata;
-            buffer_first[write_pointer] <= feat_tuser;
+    for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
+        logic buffer_enable;
+        logic buffer_clock;
+
+        assign buffer_enable = (32'(buffer_count) < BUFFER_DEPTH) & (write_pointer == 1'(e));
+
+        bgs_clock_gate u_buffer_clock_gate (
+            .clock       (clock),
+            .enable      (buffer_enable),
+            .test_enable (test_enable),
+            .gated_clock (buffer_clock)
+        );
+
+        always_ff @(posedge buffer_clock) begin
+            buffer_data[e]  <= feat_tdata;
+            buffer_first[e] <= feat_tuser;
         end
     end
 
@@ -144,11 +162,8 @@ module fill_router
             filling       <= 1'b0;
             first_pending <= 1'b0;
             allocated     <= 1'b0;
-            group         <= '0;
-            group_slot    <= '0;
             level         <= '0;
             row           <= '0;
-            column        <= '0;
         end else begin
             if (start) begin
                 filling       <= 1'b1;
@@ -159,7 +174,6 @@ module fill_router
             end
             if (take) begin
                 first_pending <= 1'b0;
-                column        <= row_end ? 5'd0 : column + 1'b1;
                 if (row_end) begin
                     row <= level_end ? 2'd0 : row + 1'b1;
                 end
@@ -167,11 +181,53 @@ module fill_router
                     level <= group_end ? 2'd0 : level + 1'b1;
                 end
                 if (group_end) begin
-                    allocated  <= 1'b0;
-                    group      <= group + 1'b1;
-                    group_slot <= (32'(group_slot) == GROUP_SLOTS - 1) ? 4'd0 : group_slot + 1'b1;
+                    allocated <= 1'b0;
                 end
             end
+        end
+    end
+
+    // Column of the next word
+    logic                                 column_enable;
+    logic                                 column_clock;
+
+    assign column_enable = take | ~reset_n | tile_reset;
+
+    bgs_clock_gate u_column_clock_gate (
+        .clock       (clock),
+        .enable      (column_enable),
+        .test_enable (test_enable),
+        .gated_clock (column_clock)
+    );
+
+    always_ff @(posedge column_clock) begin
+        if (!reset_n || tile_reset) begin
+            column <= '0;
+        end else begin
+            column <= row_end ? 5'd0 : column + 1'b1;
+        end
+    end
+
+    // Group number and slot
+    logic                                 group_enable;
+    logic                                 group_clock;
+
+    assign group_enable = (take & group_end) | ~reset_n | tile_reset;
+
+    bgs_clock_gate u_group_clock_gate (
+        .clock       (clock),
+        .enable      (group_enable),
+        .test_enable (test_enable),
+        .gated_clock (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+        if (!reset_n || tile_reset) begin
+            group      <= '0;
+            group_slot <= '0;
+        end else begin
+            group      <= group + 1'b1;
+            group_slot <= (32'(group_slot) == GROUP_SLOTS - 1) ? 4'd0 : group_slot + 1'b1;
         end
     end
 
@@ -179,16 +235,30 @@ module fill_router
     // taken in, also when that word still waits at the head
     logic                                 owe;
     logic                                 repay;
+    logic                                 owed_up;
+    logic                                 owed_down;
+    logic                                 owed_enable;
+    logic                                 owed_clock;
 
-    assign owe   = tile_reset & (~filling | first_pending);
-    assign repay = discard & head_first;
+    assign owe         = tile_reset & (~filling | first_pending);
+    assign repay       = discard & head_first;
+    assign owed_up     = owe & ~repay & (owed != 4'd15);
+    assign owed_down   = repay & ~owe;
+    assign owed_enable = owed_up | owed_down | ~reset_n;
 
-    always_ff @(posedge clock) begin
+    bgs_clock_gate u_owed_clock_gate (
+        .clock       (clock),
+        .enable      (owed_enable),
+        .test_enable (test_enable),
+        .gated_clock (owed_clock)
+    );
+
+    always_ff @(posedge owed_clock) begin
         if (!reset_n) begin
             owed <= '0;
-        end else if (owe && !repay && owed != 4'd15) begin
+        end else if (owed_up) begin
             owed <= owed + 1'b1;
-        end else if (repay && !owe) begin
+        end else begin
             owed <= owed - 1'b1;
         end
     end
@@ -230,9 +300,11 @@ module fill_router
     // offered most of the time. Words of a group may be written out of order;
     // the group turns resident when its last word has been taken in and none
     // of its words is left.
+    /* verilator lint_off MULTIDRIVEN */
     logic [FILL_AHEAD-1:0][127:0]         word_data;
     logic [FILL_AHEAD-1:0]                word_group;
     logic [FILL_AHEAD-1:0][3:0]           word_wait;
+    /* verilator lint_on MULTIDRIVEN */
     logic [FILL_AHEAD-1:0]                free_word;
     logic [FILL_AHEAD-1:0]                chosen;
     logic                                 closing;
@@ -285,19 +357,43 @@ module fill_router
         end
     end
 
-    always_ff @(posedge clock) begin
-        for (int w = 0; w < FILL_AHEAD; w++) begin
-            if (take && chosen[w]) begin
-                word_data[w]          <= head_data;
-                word_group[w]         <= group[0];
-                fill_offer_bank[w]    <= word_bank;
-                fill_offer_address[w] <= word_address;
-            end
+    for (genvar w = 0; w < FILL_AHEAD; w++) begin : g_word
+        logic word_enable;
+        logic word_clock;
+
+        assign word_enable = take & chosen[w];
+
+        bgs_clock_gate u_word_clock_gate (
+            .clock       (clock),
+            .enable      (word_enable),
+            .test_enable (test_enable),
+            .gated_clock (word_clock)
+        );
+
+        always_ff @(posedge word_clock) begin
+            word_data[w]          <= head_data;
+            word_group[w]         <= group[0];
+            fill_offer_bank[w]    <= word_bank;
+            fill_offer_address[w] <= word_address;
         end
-        if (take && group_end) begin
-            closing_group <= group[0];
-            closing_slot  <= group_slot;
-        end
+    end
+
+    // Closing group
+    logic                                 closing_enable;
+    logic                                 closing_clock;
+
+    assign closing_enable = take & group_end;
+
+    bgs_clock_gate u_closing_clock_gate (
+        .clock       (clock),
+        .enable      (closing_enable),
+        .test_enable (test_enable),
+        .gated_clock (closing_clock)
+    );
+
+    always_ff @(posedge closing_clock) begin
+        closing_group <= group[0];
+        closing_slot  <= group_slot;
     end
 
     // A group is complete once its last word is in and no word of it is left
@@ -345,10 +441,25 @@ module fill_router
         end else begin
             fill_escalate <= escalate_next;
         end
-        for (int w = 0; w < FILL_AHEAD; w++) begin
+    end
+
+    for (genvar w = 0; w < FILL_AHEAD; w++) begin : g_wait
+        logic wait_enable;
+        logic wait_clock;
+
+        assign wait_enable = (take & chosen[w]) | (fill_offer[w] & (32'(word_wait[w]) < FILL_PATIENCE));
+
+        bgs_clock_gate u_wait_clock_gate (
+            .clock       (clock),
+            .enable      (wait_enable),
+            .test_enable (test_enable),
+            .gated_clock (wait_clock)
+        );
+
+        always_ff @(posedge wait_clock) begin
             if (take && chosen[w]) begin
                 word_wait[w] <= '0;
-            end else if (fill_offer[w] && 32'(word_wait[w]) < FILL_PATIENCE) begin
+            end else begin
                 word_wait[w] <= word_wait[w] + 1'b1;
             end
         end

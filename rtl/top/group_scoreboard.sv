@@ -8,6 +8,7 @@ module group_scoreboard
     input  logic                          clock,
     input  logic                          reset_n,
     input  logic                          tile_reset,
+    input  logic                          test_enable,
 
     // Fill router
     input  logic                          allocate,
@@ -29,7 +30,9 @@ module group_scoreboard
     } slot_state_t;
 
     slot_state_t [GROUP_SLOTS-1:0]        state;
+    /* verilator lint_off MULTIDRIVEN */
     logic [GROUP_SLOTS-1:0][8:0]          group;
+    /* verilator lint_on MULTIDRIVEN */
     logic [8:0]                           oldest;
     logic [3:0]                           oldest_slot;
 
@@ -39,9 +42,7 @@ module group_scoreboard
 
     always_ff @(posedge clock) begin
         if (!reset_n || tile_reset) begin
-            state       <= {GROUP_SLOTS{FREE}};
-            oldest      <= '0;
-            oldest_slot <= '0;
+            state <= {GROUP_SLOTS{FREE}};
         end else begin
             if (allocate) begin
                 state[allocate_slot] <= FILLING;
@@ -51,15 +52,49 @@ module group_scoreboard
             end
             if (release_group) begin
                 state[oldest_slot] <= FREE;
-                oldest             <= oldest + 1'b1;
-                oldest_slot        <= (32'(oldest_slot) == GROUP_SLOTS - 1) ? 4'd0 : oldest_slot + 1'b1;
             end
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (allocate) begin
-            group[allocate_slot] <= allocate_group;
+    // Oldest group
+    logic                                 release_enable;
+    logic                                 release_clock;
+
+    assign release_enable = release_group | ~reset_n | tile_reset;
+
+    bgs_clock_gate u_release_clock_gate (
+        .clock       (clock),
+        .enable      (release_enable),
+        .test_enable (test_enable),
+        .gated_clock (release_clock)
+    );
+
+    always_ff @(posedge release_clock) begin
+        if (!reset_n || tile_reset) begin
+            oldest      <= '0;
+            oldest_slot <= '0;
+        end else begin
+            oldest      <= oldest + 1'b1;
+            oldest_slot <= (32'(oldest_slot) == GROUP_SLOTS - 1) ? 4'd0 : oldest_slot + 1'b1;
+        end
+    end
+
+    // Group number of each slot
+    for (genvar s = 0; s < GROUP_SLOTS; s++) begin : g_group
+        logic group_enable;
+        logic group_clock;
+
+        assign group_enable = allocate & (allocate_slot == 4'(s));
+
+        bgs_clock_gate u_group_clock_gate (
+            .clock       (clock),
+            .enable      (group_enable),
+            .test_enable (test_enable),
+            .gated_clock (group_clock)
+        );
+
+        always_ff @(posedge group_clock) begin
+            group[s] <= allocate_group;
         end
     end
 

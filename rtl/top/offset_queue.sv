@@ -8,7 +8,7 @@ module offset_queue
     input  logic                          clock,
     input  logic                          reset_n,
     input  logic                          port_enable,
-    input  logic                          scan_en,
+    input  logic                          test_enable,
 
     // Offset stream
     input  logic                          offs_tvalid,
@@ -65,7 +65,7 @@ module offset_queue
 
     bgs_regfile_64x64 u_queue (
         .clock         (clock),
-        .scan_en       (scan_en),
+        .scan_en       (test_enable),
         .write_enable  (input_valid),
         .write_address (write_pointer),
         .write_data    ({2'b00, input_data}),
@@ -98,7 +98,9 @@ module offset_queue
 
     // Reads are issued from registered counts only, so the read enable, which
     // gates the macro's clock, never waits on the walker.
+    /* verilator lint_off MULTIDRIVEN */
     logic [HEAD_DEPTH-1:0][61:0]          head;
+    /* verilator lint_on MULTIDRIVEN */
     logic                                 head_write;
     logic                                 head_read;
     logic [1:0]                           head_count;
@@ -119,9 +121,21 @@ module offset_queue
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (read_pending) begin
-            head[head_write] <= read_data[61:0];
+    for (genvar h = 0; h < HEAD_DEPTH; h++) begin : g_head
+        logic head_enable;
+        logic head_clock;
+
+        assign head_enable = read_pending & (head_write == 1'(h));
+
+        bgs_clock_gate u_head_clock_gate (
+            .clock       (clock),
+            .enable      (head_enable),
+            .test_enable (test_enable),
+            .gated_clock (head_clock)
+        );
+
+        always_ff @(posedge head_clock) begin
+            head[h] <= read_data[61:0];
         end
     end
 

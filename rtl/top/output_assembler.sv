@@ -8,8 +8,10 @@ module output_assembler
     input  logic                          clock,
     input  logic                          reset_n,
     input  logic                          port_enable,
+    input  logic                          test_enable,
 
-    // Retire record as the scheduler registers it
+    // Retire error as the scheduler registers it, frame start as the
+    // slices see it on the grant bus
     input  logic                          retire_error,
     input  logic                          retire_frame_start,
 
@@ -44,10 +46,14 @@ module output_assembler
     // Flags of each cell, in step with its result
     // -------------------------------------------------------------------------
 
-    logic [FLAG_DELAY-1:0][1:0]           flag;
+    // The frame start is taken from the broadcast register, which already
+    // holds it for the slices, so it needs SLICE_LATENCY stages of its own
+    logic [FLAG_DELAY-1:0]                error_delay;
+    logic [SLICE_LATENCY-1:0]             frame_start_delay;
 
     always_ff @(posedge clock) begin
-        flag <= {flag[FLAG_DELAY-2:0], {retire_frame_start, retire_error}};
+        error_delay       <= {error_delay[FLAG_DELAY-2:0], retire_error};
+        frame_start_delay <= {frame_start_delay[SLICE_LATENCY-2:0], retire_frame_start};
     end
 
     // -------------------------------------------------------------------------
@@ -68,7 +74,7 @@ module output_assembler
     end
 
     assign result_loaded = result_valid[0];
-    assign result_beat   = {flag[FLAG_DELAY-1], result_data};
+    assign result_beat   = {frame_start_delay[SLICE_LATENCY-1], error_delay[FLAG_DELAY-1], result_data};
     assign cell_done     = result_loaded;
 
     // -------------------------------------------------------------------------
@@ -77,7 +83,9 @@ module output_assembler
 
     // The two output registers and the store together hold OUT_DEPTH beats,
     // and the scheduler's credits keep the cells in flight within that.
+    /* verilator lint_off MULTIDRIVEN */
     logic [STORE_DEPTH-1:0][129:0]        store;
+    /* verilator lint_on MULTIDRIVEN */
     logic [STORE_BITS-1:0]                store_write;
     logic [STORE_BITS-1:0]                store_read;
     logic [STORE_BITS:0]                  store_count;
@@ -103,9 +111,21 @@ module output_assembler
 
     assign next_beat   = store_empty ? result_beat : store_head;
 
-    always_ff @(posedge clock) begin
-        if (result_loaded) begin
-            store[store_write] <= result_beat;
+    for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_store
+        logic store_enable;
+        logic store_clock;
+
+        assign store_enable = result_loaded & (store_write == STORE_BITS'(e));
+
+        bgs_clock_gate u_store_clock_gate (
+            .clock       (clock),
+            .enable      (store_enable),
+            .test_enable (test_enable),
+            .gated_clock (store_clock)
+        );
+
+        always_ff @(posedge store_clock) begin
+            store[e] <= result_beat;
         end
     end
 
@@ -118,7 +138,9 @@ module output_assembler
     // fused_tready reaches three flops. The emptied register is refilled from
     // registered state in the next cycle, which keeps one beat a cycle going.
     logic [1:0]                           out_valid;
+    /* verilator lint_off MULTIDRIVEN */
     logic [1:0][127:0]                    out_data;
+    /* verilator lint_on MULTIDRIVEN */
     logic [1:0][1:0]                      out_flags;
     logic                                 out_head;
     logic                                 out_fill;
@@ -127,22 +149,53 @@ module output_assembler
     assign fire      = fused_tvalid & fused_tready;
     assign store_pop = next_valid & ~out_valid[out_fill];
 
+    // Store pointers
+    logic                                 store_write_enable;
+    logic                                 store_write_clock;
+    logic                                 store_read_enable;
+    logic                                 store_read_clock;
+
+    assign store_write_enable = result_loaded | ~reset_n;
+    assign store_read_enable  = store_pop | ~reset_n;
+
+    bgs_clock_gate u_store_write_clock_gate (
+        .clock       (clock),
+        .enable      (store_write_enable),
+        .test_enable (test_enable),
+        .gated_clock (store_write_clock)
+    );
+
+    always_ff @(posedge store_write_clock) begin
+        if (!reset_n) begin
+            store_write <= '0;
+        end else begin
+            store_write <= (32'(store_write) == STORE_DEPTH - 1) ? '0 : store_write + 1'b1;
+        end
+    end
+
+    bgs_clock_gate u_store_read_clock_gate (
+        .clock       (clock),
+        .enable      (store_read_enable),
+        .test_enable (test_enable),
+        .gated_clock (store_read_clock)
+    );
+
+    always_ff @(posedge store_read_clock) begin
+        if (!reset_n) begin
+            store_read <= '0;
+        end else begin
+            store_read <= (32'(store_read) == STORE_DEPTH - 1) ? '0 : store_read + 1'b1;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            store_write   <= '0;
-            store_read    <= '0;
             store_count   <= '0;
             out_valid     <= '0;
             out_head      <= 1'b0;
             out_fill      <= 1'b0;
             credit_return <= 1'b0;
         end else begin
-            if (result_loaded) begin
-                store_write <= (32'(store_write) == STORE_DEPTH - 1) ? '0 : store_write + 1'b1;
-            end
-            if (store_pop) begin
-                store_read <= (32'(store_read) == STORE_DEPTH - 1) ? '0 : store_read + 1'b1;
-            end
             store_count <= store_count + (STORE_BITS + 1)'(result_loaded) - (STORE_BITS + 1)'(store_pop);
             if (store_pop) begin
                 out_valid[out_fill] <= 1'b1;
@@ -158,9 +211,21 @@ module output_assembler
 
     // The flags are reset, so that fused_tuser is known from reset on; the
     // data bits are not, as fused_tdata means nothing without fused_tvalid.
-    always_ff @(posedge clock) begin
-        if (store_pop) begin
-            out_data[out_fill] <= next_beat[127:0];
+    for (genvar o = 0; o < 2; o++) begin : g_out
+        logic out_enable;
+        logic out_clock;
+
+        assign out_enable = store_pop & (out_fill == 1'(o));
+
+        bgs_clock_gate u_out_clock_gate (
+            .clock       (clock),
+            .enable      (out_enable),
+            .test_enable (test_enable),
+            .gated_clock (out_clock)
+        );
+
+        always_ff @(posedge out_clock) begin
+            out_data[o] <= next_beat[127:0];
         end
     end
 

@@ -8,7 +8,7 @@ module prior_sampler
     input  logic                          clock,
     input  logic                          reset_n,
     input  logic                          port_enable,
-    input  logic                          scan_en,
+    input  logic                          test_enable,
 
     // Map stream
     input  logic                          map_tvalid,
@@ -145,7 +145,7 @@ module prior_sampler
     for (genvar b = 0; b < 4; b++) begin : g_bank
         bgs_sram_256x32 u_bank (
             .clock      (clock),
-            .scan_en    (scan_en),
+            .scan_en    (test_enable),
             .enable     (bank_enable[b]),
             .write      (word_valid),
             .address    (bank_address[b]),
@@ -233,14 +233,28 @@ module prior_sampler
 
     // Holds a sample from the cell's walk to its retire, at most one cell in
     // the walker output, two in the tap generator and four in the window
+    /* verilator lint_off MULTIDRIVEN */
     logic [SAMPLE_DEPTH-1:0][31:0]        queue;
+    /* verilator lint_on MULTIDRIVEN */
     logic [SAMPLE_BITS-1:0]               queue_write;
     logic [SAMPLE_BITS-1:0]               queue_read;
     logic [SAMPLE_BITS:0]                 queue_count;
 
-    always_ff @(posedge clock) begin
-        if (row_valid) begin
-            queue[queue_write] <= channel_sample;
+    for (genvar e = 0; e < SAMPLE_DEPTH; e++) begin : g_queue
+        logic queue_enable;
+        logic queue_clock;
+
+        assign queue_enable = row_valid & (queue_write == SAMPLE_BITS'(e));
+
+        bgs_clock_gate u_queue_clock_gate (
+            .clock       (clock),
+            .enable      (queue_enable),
+            .test_enable (test_enable),
+            .gated_clock (queue_clock)
+        );
+
+        always_ff @(posedge queue_clock) begin
+            queue[e] <= channel_sample;
         end
     end
 

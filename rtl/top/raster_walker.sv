@@ -7,6 +7,7 @@ module raster_walker
 (
     input  logic                          clock,
     input  logic                          reset_n,
+    input  logic                          test_enable,
 
     // Offset beat at the head of the queue
     input  logic                          head_valid,
@@ -144,7 +145,19 @@ module raster_walker
     assign next_column = current_column + 1'b1;
     assign line_end    = (next_column == line_length);
 
-    always_ff @(posedge clock) begin
+    logic                                 walk_enable;
+    logic                                 walk_clock;
+
+    assign walk_enable = leave | ~reset_n;
+
+    bgs_clock_gate u_walk_clock_gate (
+        .clock       (clock),
+        .enable      (walk_enable),
+        .test_enable (test_enable),
+        .gated_clock (walk_clock)
+    );
+
+    always_ff @(posedge walk_clock) begin
         if (!reset_n) begin
             position_x <= '0;
             position_y <= '0;
@@ -153,24 +166,22 @@ module raster_walker
             column     <= '0;
             prior_x    <= '0;
             prior_y    <= '0;
-        end else if (leave) begin
-            if (line_end) begin
-                position_x <= current_line_x + {{8{row_step_x[15]}}, row_step_x};
-                position_y <= current_line_y + {{8{row_step_y[15]}}, row_step_y};
-                line_x     <= current_line_x + {{8{row_step_x[15]}}, row_step_x};
-                line_y     <= current_line_y + {{8{row_step_y[15]}}, row_step_y};
-                column     <= '0;
-                prior_x    <= '0;
-                prior_y    <= current_prior_y + 12'(prior_step);
-            end else begin
-                position_x <= current_x + {{8{column_step_x[15]}}, column_step_x};
-                position_y <= current_y + {{8{column_step_y[15]}}, column_step_y};
-                line_x     <= current_line_x;
-                line_y     <= current_line_y;
-                column     <= next_column;
-                prior_x    <= current_prior_x + 12'(prior_step);
-                prior_y    <= current_prior_y;
-            end
+        end else if (line_end) begin
+            position_x <= current_line_x + {{8{row_step_x[15]}}, row_step_x};
+            position_y <= current_line_y + {{8{row_step_y[15]}}, row_step_y};
+            line_x     <= current_line_x + {{8{row_step_x[15]}}, row_step_x};
+            line_y     <= current_line_y + {{8{row_step_y[15]}}, row_step_y};
+            column     <= '0;
+            prior_x    <= '0;
+            prior_y    <= current_prior_y + 12'(prior_step);
+        end else begin
+            position_x <= current_x + {{8{column_step_x[15]}}, column_step_x};
+            position_y <= current_y + {{8{column_step_y[15]}}, column_step_y};
+            line_x     <= current_line_x;
+            line_y     <= current_line_y;
+            column     <= next_column;
+            prior_x    <= current_prior_x + 12'(prior_step);
+            prior_y    <= current_prior_y;
         end
     end
 
@@ -192,18 +203,25 @@ module raster_walker
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (leave) begin
-            out_position_x   <= current_x[23:8];
-            out_position_y   <= current_y[23:8];
-            out_offset_x     <= {head_data[39:32], head_data[23:16], head_data[7:0]};
-            out_offset_y     <= {head_data[47:40], head_data[31:24], head_data[15:8]};
-            out_level_weight <= head_data[59:48];
-            out_advance      <= head_data[60];
-            out_frame_start  <= head_frame_start;
-            cell_prior_x     <= current_prior_x[11:2];
-            cell_prior_y     <= current_prior_y[11:2];
-        end
+    logic                                 cell_clock;
+
+    bgs_clock_gate u_cell_clock_gate (
+        .clock       (clock),
+        .enable      (leave),
+        .test_enable (test_enable),
+        .gated_clock (cell_clock)
+    );
+
+    always_ff @(posedge cell_clock) begin
+        out_position_x   <= current_x[23:8];
+        out_position_y   <= current_y[23:8];
+        out_offset_x     <= {head_data[39:32], head_data[23:16], head_data[7:0]};
+        out_offset_y     <= {head_data[47:40], head_data[31:24], head_data[15:8]};
+        out_level_weight <= head_data[59:48];
+        out_advance      <= head_data[60];
+        out_frame_start  <= head_frame_start;
+        cell_prior_x     <= current_prior_x[11:2];
+        cell_prior_y     <= current_prior_y[11:2];
     end
 
 endmodule

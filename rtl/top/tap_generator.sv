@@ -8,6 +8,7 @@ module tap_generator
     input  logic                          clock,
     input  logic                          reset_n,
     input  logic                          tile_reset,
+    input  logic                          test_enable,
 
     // Cell from the walker
     input  logic                          in_valid,
@@ -96,18 +97,28 @@ module tap_generator
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (in_ready && in_valid) begin
-            for (int l = 0; l < 3; l++) begin
-                point_x[l]            <= sample_x[l][15:4];
-                point_y[l]            <= sample_y[l][15:4];
-                point_bilinear[l]     <= bilinear[l];
-                point_level_weight[l] <= in_level_weight[l];
-                point_nonzero[l]      <= nonzero[l];
-            end
-            point_advance     <= in_advance;
-            point_frame_start <= in_frame_start;
+    logic                      point_enable;
+    logic                      point_clock;
+
+    assign point_enable = in_ready & in_valid;
+
+    bgs_clock_gate u_point_clock_gate (
+        .clock       (clock),
+        .enable      (point_enable),
+        .test_enable (test_enable),
+        .gated_clock (point_clock)
+    );
+
+    always_ff @(posedge point_clock) begin
+        for (int l = 0; l < 3; l++) begin
+            point_x[l]            <= sample_x[l][15:4];
+            point_y[l]            <= sample_y[l][15:4];
+            point_bilinear[l]     <= bilinear[l];
+            point_level_weight[l] <= in_level_weight[l];
+            point_nonzero[l]      <= nonzero[l];
         end
+        point_advance     <= in_advance;
+        point_frame_start <= in_frame_start;
     end
 
     // -------------------------------------------------------------------------
@@ -118,13 +129,24 @@ module tap_generator
     logic [3:0]                base_slot;
     logic                      point_take;
 
-    assign point_take = point_valid & point_ready;
+    logic                      base_enable;
+    logic                      base_clock;
 
-    always_ff @(posedge clock) begin
+    assign point_take  = point_valid & point_ready;
+    assign base_enable = (point_take & point_advance) | ~reset_n | tile_reset;
+
+    bgs_clock_gate u_base_clock_gate (
+        .clock       (clock),
+        .enable      (base_enable),
+        .test_enable (test_enable),
+        .gated_clock (base_clock)
+    );
+
+    always_ff @(posedge base_clock) begin
         if (!reset_n || tile_reset) begin
             base      <= '0;
             base_slot <= '0;
-        end else if (point_take && point_advance) begin
+        end else begin
             base      <= base + 1'b1;
             base_slot <= (32'(base_slot) == GROUP_SLOTS - 1) ? 4'd0 : base_slot + 1'b1;
         end
@@ -238,20 +260,27 @@ module tap_generator
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (point_take) begin
-            out_request     <= record_request;
-            for (int q = 0; q < 4; q++) begin
-                out_word0[q] <= record_address[0][q];
-                out_word1[q] <= record_address[1][q][5:0];
-                out_word2[q] <= record_address[2][q][3:0];
-            end
-            out_weight      <= record_weight;
-            out_groups      <= record_groups;
-            out_advance     <= point_advance;
-            out_frame_start <= point_frame_start;
-            out_error       <= |tap_row_invalid;
+    logic                      record_clock;
+
+    bgs_clock_gate u_record_clock_gate (
+        .clock       (clock),
+        .enable      (point_take),
+        .test_enable (test_enable),
+        .gated_clock (record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+        out_request     <= record_request;
+        for (int q = 0; q < 4; q++) begin
+            out_word0[q] <= record_address[0][q];
+            out_word1[q] <= record_address[1][q][5:0];
+            out_word2[q] <= record_address[2][q][3:0];
         end
+        out_weight      <= record_weight;
+        out_groups      <= record_groups;
+        out_advance     <= point_advance;
+        out_frame_start <= point_frame_start;
+        out_error       <= |tap_row_invalid;
     end
 
 endmodule

@@ -7,6 +7,7 @@ module top_config (
     input  logic                          ring_reset_n,
     input  logic                          clock,
     input  logic                          reset_n,
+    input  logic                          test_enable,
 
     // Ring node register port
     input  logic                          register_write,
@@ -45,8 +46,10 @@ module top_config (
     // Shadow registers, ring_clk domain
     // -------------------------------------------------------------------------
 
+    /* verilator lint_off MULTIDRIVEN */
     logic [23:0]                          shadow_origin_x;
     logic [23:0]                          shadow_origin_y;
+    /* verilator lint_on MULTIDRIVEN */
     logic [15:0]                          shadow_column_step_x;
     logic [15:0]                          shadow_column_step_y;
     logic [15:0]                          shadow_row_step_x;
@@ -54,30 +57,186 @@ module top_config (
     logic [9:0]                           shadow_line_length;
     logic [7:0]                           shadow_prior_step;
 
-    always_ff @(posedge ring_clock) begin
+    // Write selects, with the reset so that the shadows clear
+    logic                                 origin_x_low_enable;
+    logic                                 origin_x_low_clock;
+    logic                                 origin_x_high_enable;
+    logic                                 origin_x_high_clock;
+    logic                                 origin_y_low_enable;
+    logic                                 origin_y_low_clock;
+    logic                                 origin_y_high_enable;
+    logic                                 origin_y_high_clock;
+    logic                                 column_step_x_enable;
+    logic                                 column_step_x_clock;
+    logic                                 column_step_y_enable;
+    logic                                 column_step_y_clock;
+    logic                                 row_step_x_enable;
+    logic                                 row_step_x_clock;
+    logic                                 row_step_y_enable;
+    logic                                 row_step_y_clock;
+    logic                                 line_length_enable;
+    logic                                 line_length_clock;
+    logic                                 prior_step_enable;
+    logic                                 prior_step_clock;
+
+    assign origin_x_low_enable  = (register_write & (register_address == ORIGIN_X_LOW)) | ~ring_reset_n;
+    assign origin_x_high_enable = (register_write & (register_address == ORIGIN_X_HIGH)) | ~ring_reset_n;
+    assign origin_y_low_enable  = (register_write & (register_address == ORIGIN_Y_LOW)) | ~ring_reset_n;
+    assign origin_y_high_enable = (register_write & (register_address == ORIGIN_Y_HIGH)) | ~ring_reset_n;
+    assign column_step_x_enable = (register_write & (register_address == COLUMN_STEP_X)) | ~ring_reset_n;
+    assign column_step_y_enable = (register_write & (register_address == COLUMN_STEP_Y)) | ~ring_reset_n;
+    assign row_step_x_enable    = (register_write & (register_address == ROW_STEP_X)) | ~ring_reset_n;
+    assign row_step_y_enable    = (register_write & (register_address == ROW_STEP_Y)) | ~ring_reset_n;
+    assign line_length_enable   = (register_write & (register_address == LINE_LENGTH)) | ~ring_reset_n;
+    assign prior_step_enable    = (register_write & (register_address == PRIOR_STEP)) | ~ring_reset_n;
+
+    bgs_clock_gate u_origin_x_low_clock_gate (
+        .clock       (ring_clock),
+        .enable      (origin_x_low_enable),
+        .test_enable (test_enable),
+        .gated_clock (origin_x_low_clock)
+    );
+
+    always_ff @(posedge origin_x_low_clock) begin
         if (!ring_reset_n) begin
-            shadow_origin_x      <= '0;
-            shadow_origin_y      <= '0;
+            shadow_origin_x[15:0] <= '0;
+        end else begin
+            shadow_origin_x[15:0] <= register_write_data;
+        end
+    end
+
+    bgs_clock_gate u_origin_x_high_clock_gate (
+        .clock       (ring_clock),
+        .enable      (origin_x_high_enable),
+        .test_enable (test_enable),
+        .gated_clock (origin_x_high_clock)
+    );
+
+    always_ff @(posedge origin_x_high_clock) begin
+        if (!ring_reset_n) begin
+            shadow_origin_x[23:16] <= '0;
+        end else begin
+            shadow_origin_x[23:16] <= register_write_data[7:0];
+        end
+    end
+
+    bgs_clock_gate u_origin_y_low_clock_gate (
+        .clock       (ring_clock),
+        .enable      (origin_y_low_enable),
+        .test_enable (test_enable),
+        .gated_clock (origin_y_low_clock)
+    );
+
+    always_ff @(posedge origin_y_low_clock) begin
+        if (!ring_reset_n) begin
+            shadow_origin_y[15:0] <= '0;
+        end else begin
+            shadow_origin_y[15:0] <= register_write_data;
+        end
+    end
+
+    bgs_clock_gate u_origin_y_high_clock_gate (
+        .clock       (ring_clock),
+        .enable      (origin_y_high_enable),
+        .test_enable (test_enable),
+        .gated_clock (origin_y_high_clock)
+    );
+
+    always_ff @(posedge origin_y_high_clock) begin
+        if (!ring_reset_n) begin
+            shadow_origin_y[23:16] <= '0;
+        end else begin
+            shadow_origin_y[23:16] <= register_write_data[7:0];
+        end
+    end
+
+    bgs_clock_gate u_column_step_x_clock_gate (
+        .clock       (ring_clock),
+        .enable      (column_step_x_enable),
+        .test_enable (test_enable),
+        .gated_clock (column_step_x_clock)
+    );
+
+    always_ff @(posedge column_step_x_clock) begin
+        if (!ring_reset_n) begin
             shadow_column_step_x <= '0;
+        end else begin
+            shadow_column_step_x <= register_write_data;
+        end
+    end
+
+    bgs_clock_gate u_column_step_y_clock_gate (
+        .clock       (ring_clock),
+        .enable      (column_step_y_enable),
+        .test_enable (test_enable),
+        .gated_clock (column_step_y_clock)
+    );
+
+    always_ff @(posedge column_step_y_clock) begin
+        if (!ring_reset_n) begin
             shadow_column_step_y <= '0;
-            shadow_row_step_x    <= '0;
-            shadow_row_step_y    <= '0;
-            shadow_line_length   <= '0;
-            shadow_prior_step    <= '0;
-        end else if (register_write) begin
-            case (register_address)
-                ORIGIN_X_LOW:  shadow_origin_x[15:0]  <= register_write_data;
-                ORIGIN_X_HIGH: shadow_origin_x[23:16] <= register_write_data[7:0];
-                ORIGIN_Y_LOW:  shadow_origin_y[15:0]  <= register_write_data;
-                ORIGIN_Y_HIGH: shadow_origin_y[23:16] <= register_write_data[7:0];
-                COLUMN_STEP_X: shadow_column_step_x   <= register_write_data;
-                COLUMN_STEP_Y: shadow_column_step_y   <= register_write_data;
-                ROW_STEP_X:    shadow_row_step_x      <= register_write_data;
-                ROW_STEP_Y:    shadow_row_step_y      <= register_write_data;
-                LINE_LENGTH:   shadow_line_length     <= register_write_data[9:0];
-                PRIOR_STEP:    shadow_prior_step      <= register_write_data[7:0];
-                default:       ;
-            endcase
+        end else begin
+            shadow_column_step_y <= register_write_data;
+        end
+    end
+
+    bgs_clock_gate u_row_step_x_clock_gate (
+        .clock       (ring_clock),
+        .enable      (row_step_x_enable),
+        .test_enable (test_enable),
+        .gated_clock (row_step_x_clock)
+    );
+
+    always_ff @(posedge row_step_x_clock) begin
+        if (!ring_reset_n) begin
+            shadow_row_step_x <= '0;
+        end else begin
+            shadow_row_step_x <= register_write_data;
+        end
+    end
+
+    bgs_clock_gate u_row_step_y_clock_gate (
+        .clock       (ring_clock),
+        .enable      (row_step_y_enable),
+        .test_enable (test_enable),
+        .gated_clock (row_step_y_clock)
+    );
+
+    always_ff @(posedge row_step_y_clock) begin
+        if (!ring_reset_n) begin
+            shadow_row_step_y <= '0;
+        end else begin
+            shadow_row_step_y <= register_write_data;
+        end
+    end
+
+    bgs_clock_gate u_line_length_clock_gate (
+        .clock       (ring_clock),
+        .enable      (line_length_enable),
+        .test_enable (test_enable),
+        .gated_clock (line_length_clock)
+    );
+
+    always_ff @(posedge line_length_clock) begin
+        if (!ring_reset_n) begin
+            shadow_line_length <= '0;
+        end else begin
+            shadow_line_length <= register_write_data[9:0];
+        end
+    end
+
+    bgs_clock_gate u_prior_step_clock_gate (
+        .clock       (ring_clock),
+        .enable      (prior_step_enable),
+        .test_enable (test_enable),
+        .gated_clock (prior_step_clock)
+    );
+
+    always_ff @(posedge prior_step_clock) begin
+        if (!ring_reset_n) begin
+            shadow_prior_step <= '0;
+        end else begin
+            shadow_prior_step <= register_write_data[7:0];
         end
     end
 
@@ -101,9 +260,21 @@ module top_config (
     // Active registers, clk domain
     // -------------------------------------------------------------------------
 
+    logic                                 active_enable;
+    logic                                 active_clock;
+
+    assign active_enable = commit | ~reset_n;
+
+    bgs_clock_gate u_active_clock_gate (
+        .clock       (clock),
+        .enable      (active_enable),
+        .test_enable (test_enable),
+        .gated_clock (active_clock)
+    );
+
     // The shadows hold still while a commit request is pending, since the node
     // refuses writes then, so they are sampled here as settled data.
-    always_ff @(posedge clock) begin
+    always_ff @(posedge active_clock) begin
         if (!reset_n) begin
             origin_x      <= '0;
             origin_y      <= '0;
@@ -113,7 +284,7 @@ module top_config (
             row_step_y    <= '0;
             line_length   <= '0;
             prior_step    <= '0;
-        end else if (commit) begin
+        end else begin
             origin_x      <= shadow_origin_x;
             origin_y      <= shadow_origin_y;
             column_step_x <= shadow_column_step_x;
