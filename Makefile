@@ -281,6 +281,7 @@ model:
 include flow/top/top.mk
 -include scripts/checks.mk
 include ci.mk
+include handoff.mk
 
 clean-slice:
 	rm -rf $(SLICE)
