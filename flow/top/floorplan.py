@@ -21,6 +21,7 @@ BANK_GAP      = 8.0    # pin-access gap shared by two prior banks
 BANK_START    = 40.0   # first prior bank, east of the bend
 BUMP_PITCH    = 50.0   # VDD and VSS bumps in a checkerboard
 BUMP_PAD      = 20.0   # pad of a bump, square, over the M9 straps
+BUMP_EDGE     = 6.0    # pad to the outline, beyond the M9 straps' ends
 PIN_INSET     = 0.5    # pin range kept clear of a slice corner
 NOTCH_CLEAR   = 1.0    # rows stop short of the notch edges
 
@@ -156,23 +157,21 @@ def main():
     }
 
     # =========================================================================
-    # Bumps: checkerboard of VDD and VSS, none over the notch
+    # Bumps: checkerboard of VDD and VSS, no pad over the notch
     # =========================================================================
 
+    # The array is centred on each axis, with every pad inside the outline.
+    def bump_positions(length):
+        count = int((length - BUMP_PAD - 2 * BUMP_EDGE) // BUMP_PITCH) + 1
+        start = (length - (count - 1) * BUMP_PITCH) / 2
+        return [start + index * BUMP_PITCH for index in range(count)]
+
     bumps = []
-    column = 0
-    x = BUMP_PITCH / 2
-    while x < width:
-        row = 0
-        y = BUMP_PITCH / 2
-        while y < height:
-            if not (x > notch_x and y > notch_y):
+    for column, x in enumerate(bump_positions(width)):
+        for row, y in enumerate(bump_positions(height)):
+            if not (x + BUMP_PAD / 2 > notch_x and y + BUMP_PAD / 2 > notch_y):
                 net = "VDD" if (column + row) % 2 == 0 else "VSS"
                 bumps.append((net, x, y))
-            row += 1
-            y += BUMP_PITCH
-        column += 1
-        x += BUMP_PITCH
 
     # =========================================================================
     # Tcl values for the floorplan script
