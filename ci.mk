@@ -6,9 +6,21 @@
 SIGNOFF     ?= signoff
 CI_OUT      := $(BUILD)/signoff
 
-.PHONY: ci test test-model function-top function-slice early-slice early-top
+.PHONY: ci ci-function ci-layout test test-model function-top function-slice early-slice early-top
 
-ci: test function-slice ci-flow ci-equivalence check-floorplan check-floorplan-fails early-slice early-top
+# The function runs and the layout runs share nothing, so they go side by
+# side; the function log is printed once both have ended.
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) ci-function > $(BUILD)/ci-function.log 2>&1 & function=$$!; \
+	status=0; $(MAKE) ci-layout || status=1; \
+	wait $$function || status=1; \
+	cat $(BUILD)/ci-function.log; \
+	if [ $$status -ne 0 ]; then echo 'ci: a part failed, see above'; fi; exit $$status
+
+ci-function: test function-slice
+
+ci-layout: ci-flow ci-equivalence check-floorplan check-floorplan-fails early-slice early-top
 
 test: test-model function-top
 
