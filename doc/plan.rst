@@ -45,29 +45,123 @@ The measured latency is the figure ``latency_cycles`` of the testbench's latency
 2 Units
 =======
 
-The estimates below add up to the requirement's figures, 16,000 cells in the top and 25,000 in each slice, with the 24 lanes first planned. The first synthesis replaces them, and its counts by unit are recorded with the run that made them.
+2.1 Estimates
+-------------
+
+The estimates below add up to the requirement's figures, 16,000 cells in the top and 25,000 in each slice, with the 24 lanes first planned. The counts of the final layouts replace them in section 2.2.
 
 .. table:: Units and estimated cell counts
 
-   ================================  =====  ==================================================================  =======
-   Unit                              Level  Function                                                            Cells
-   ================================  =====  ==================================================================  =======
-   ``bank_scheduler``                top    window of four samples, one read per bank a cycle, shared reads    4,500
-   ``tap_generator``                 top    floor and fraction per level, bank map, bilinear times level weight 3,000
-   ``fill_router``                   top    feature stream, group sequencing, fill buffer, fill requests        2,500
-   ``prior_sampler``                 top    map stream, four prior banks, bilinear prior sample                 1,500
-   ``output_assembler``              top    results, output buffer, credits, fused stream                       1,500
-   ``raster_walker``, ``offset_queue``  top  raster walk, offset stream and queue                                1,600
-   ``ring_node``, ``top_config``     top    register ring node and configuration commit                         1,000
-   reset, clock and test logic       top    reset control, clock muxes, boundary and broadcast registers         400
-   ``mac_lane`` (28)                 slice  INT8 feature times 8-bit tap weight                                 7,000
-   ``slot_accumulator``              slice  four slots by four channels, masked adder per slot                  5,000
-   ``prior_gate``                    slice  1x1 convolution of the prior, sigmoid table, gate product           5,000
-   ``tap_crossbar``                  slice  eight bank words to seven lane groups                               2,500
-   ``bank_array``                    slice  eight bank wrappers, address and enable registers, read registers   2,000
-   ``ring_node``, ``slice_config``   slice  slice ring node, weights, bias and table                            1,500
-   boundary registers and control    slice  grant, retire and result registers, clock gates                     2,000
-   ================================  =====  ==================================================================  =======
+   ===================================  =====  ===================================================================  =====
+   Unit                                 Level  Function                                                             Cells
+   ===================================  =====  ===================================================================  =====
+   ``bank_scheduler``                   top    window of four samples, one read per bank a cycle, shared reads      4,500
+   ``tap_generator``                    top    floor and fraction per level, bank map, bilinear times level weight  3,000
+   ``fill_router``                      top    feature stream, group sequencing, fill buffer, fill requests         2,500
+   ``prior_sampler``                    top    map stream, four prior banks, bilinear prior sample                  1,500
+   ``output_assembler``                 top    results, output buffer, credits, fused stream                        1,500
+   ``raster_walker``, ``offset_queue``  top    raster walk, offset stream and queue                                 1,600
+   ``ring_node``, ``top_config``        top    register ring node and configuration commit                          1,000
+   reset, clock and test logic          top    reset control, clock muxes, boundary and broadcast registers           400
+   ``mac_lane`` (28)                    slice  INT8 feature times 8-bit tap weight                                  7,000
+   ``slot_accumulator``                 slice  four slots by four channels, masked adder per slot                   5,000
+   ``prior_gate``                       slice  1x1 convolution of the prior, sigmoid table, gate product            5,000
+   ``tap_crossbar``                     slice  eight bank words to seven lane groups                                2,500
+   ``bank_array``                       slice  eight bank wrappers, address and enable registers, read registers    2,000
+   ``ring_node``, ``slice_config``      slice  slice ring node, weights, bias and table                             1,500
+   boundary registers and control       slice  grant, retire and result registers, clock gates                      2,000
+   ===================================  =====  ===================================================================  =====
+
+2.2 Cells of the final layouts
+------------------------------
+
+The clock-gated RTL is routed as run S15 for the slice and run T14 for the top. A cell belongs to the unit named first in its instance path. Cells that synthesis named after its own nets are given the unit of the nearest named cell through the nets, and the cells that the layout adds are counted by kind from their name. Fill, tap and end cells are not placed cells. Each table is printed by ``python3 scripts/cells_by_unit.py 6_final.v --synthesis 1_synth.v --rst --run NAME`` on the level's routed and synthesized netlists.
+
+The top's units are counted below.
+
+.. table:: Cells of the top by unit, run T14
+
+   ========================================  =======  =========  ============  =====  ========
+   Unit or kind                              Planned  Synthesis  Placed (T14)  Flops  Off plan
+   ========================================  =======  =========  ============  =====  ========
+   ``bank_scheduler``                          4,500      6,883         6,782  1,012      +51%
+   ``tap_generator``                           3,000      3,142         3,095    432       +3%
+   ``fill_router``, ``group_scoreboard``       2,500      5,031         5,014  2,363     +101%
+   ``prior_sampler``                           1,500      3,028         2,967    582      +98%
+   ``output_assembler``                        1,500      3,564         3,462  2,121     +131%
+   ``raster_walker``, ``offset_queue``         1,600      1,560         1,599    466       -0%
+   ``ring_node``, ``top_config``               1,000        790           779    299      -22%
+   reset, clocks, test, broadcast registers      400      1,055           877    356     +119%
+   clock tree                                                             853      0
+   hold buffers                                                         3,095      0
+   timing repair                                                        3,535      0
+   slew and load repair                                                   222      0
+   port buffers                                                           511      0
+   placed cells                               16,000     25,054        32,791  7,631     +105%
+   tap cells                                                              923
+   end caps                                                             3,682
+   fill cells                                                         325,867
+   ========================================  =======  =========  ============  =====  ========
+
+The slice's units are counted below.
+
+.. table:: Cells of the slice by unit, run S15
+
+   ===============================  =======  =========  ============  =====  ========
+   Unit or kind                     Planned  Synthesis  Placed (S15)  Flops  Off plan
+   ===============================  =======  =========  ============  =====  ========
+   ``mac_lane`` (28)                  7,000      4,265         4,174    448      -40%
+   ``slot_accumulator``               5,000      6,676         6,577    673      +32%
+   ``prior_gate``                     5,000      4,966         4,929    502       -1%
+   ``tap_crossbar``                   2,500      1,399         1,440    301      -42%
+   ``bank_array``                     2,000        558           563    380      -72%
+   ``ring_node``, ``slice_config``    1,500      2,786         2,780  1,447      +85%
+   boundary registers and control     2,000        651           627    374      -69%
+   clock tree                                                    502      0
+   hold buffers                                                1,923      0
+   timing repair                                               1,433      0
+   slew and load repair                                            4      0
+   port buffers                                                  368      0
+   placed cells                      25,000     21,313        25,320  4,125       +1%
+   tap cells                                                     440
+   end caps                                                    1,988
+   fill cells                                                178,764
+   ===============================  =======  =========  ============  =====  ========
+
+Every unit that lies more than 25% off its estimate is explained below from its RTL and the registers of its synthesized netlist.
+
+.. table:: Causes of the differences from the estimates
+
+   ======================================  =====  ========  =============================================================================================================================
+   Unit                                    Level  Off plan  Cause
+   ======================================  =====  ========  =============================================================================================================================
+   ``bank_scheduler``                      top    +51%      The window keeps twelve word addresses and twelve weights for each of four cells (``slot_word0`` to ``slot_word2``, 288 bits, and ``slot_weight``, 384 bits), and its picks serve seven lane groups at 28 lanes with shared reads and an age order over twelve offered fill words.
+   ``fill_router``, ``group_scoreboard``   top    +101%     Twelve offered fill words of 128 bits are held in flops (``word_data``, 1,536 bits, raised from six for the cell rate) with their age matrix (144 bits), and the fill data bus selects one of the twelve.
+   ``prior_sampler``                       top    +98%      The bilinear sample takes twelve product operators (eight of 8 by 5 bits and four sums of two 12 by 5 products), a 128-bit read register and a queue of eight 32-bit samples (256 bits) that holds each sample from the cell's walk to its retire.
+   ``output_assembler``                    top    +131%     The output buffer holds its 16 beats of 130 bits in flops (``store``, 1,820 bits, and two output registers), and every result bit reaches 14 entries and a 14-to-1 read multiplexer.
+   reset, clocks, test, broadcast          top    +119%     The broadcast stage registers the whole grant bus in the top (``bus_payload``, 329 bits, and ``bus_control``, 17 bits), which is 346 of the row's 356 flops.
+   ``mac_lane`` (28)                       slice  -40%      Each lane is one signed 8 by 8 product into a gated 16-bit register, about 149 cells a lane against the 292 estimated at 24 lanes.
+   ``slot_accumulator``                    slice  +32%      Each of four slots and four channels adds the masked products of seven lane groups (``slot_sum``, 304 bits) into a 20-bit accumulator (320 bits), so sixteen adder trees of seven inputs are built instead of six.
+   ``tap_crossbar``                        slice  -42%      Seven registered 8-to-1 selections of a 32-bit bank word (301 flops) behind clock gates need less logic than estimated.
+   ``bank_array``                          slice  -72%      Around the eight bank wrappers the unit holds only the read registers (256 bits), the read addresses (64 bits) and the write word (32 bits), and the gated read registers need no recirculation.
+   ``ring_node``, ``slice_config``         slice  +85%      The sigmoid table (512 bits), the weights (128 bits) and the biases (64 bits) are each held twice in flops, as shadows in the ring domain and as the active copy that a commit loads, with a read-back selection of the shadows.
+   boundary registers and control          slice  -69%      The slice's own flops are mainly the three stages of lane grants (294 bits) and the retire stages, all but the valid bits behind clock gates, with little logic between them.
+   ======================================  =====  ========  =============================================================================================================================
+
+Clock gating took the recirculating multiplexers out of every gated register, so the top's synthesized cells fell from 35,352 to 25,054 and the slice's from 25,097 to 21,313 with the same registers. The layout adds 7,737 cells to the top, 24% of its placed cells. About half of its 3,095 hold buffers delay the stream inputs, whose minimum input delay is zero, and about 400 delay scan inputs between gated branches. The scan chains keep the flops behind one clock gate together, which took the top from 7,408 hold buffers to 3,095 and the slice from 2,874 to 1,923. A search of both synthesized netlists for flops with one data net found three pairs in the top and none in the slice. The frame start of a retire, which the broadcast stage and the output assembler both registered, is now taken from the broadcast register. The other two pairs are the lowest bits of the prior sampler's factor pairs, whose sum is always 16, and they stay, because the second factor of each pair spares a subtraction ahead of its product on one of the top's slowest paths.
+
+2.3 Size of the top
+-------------------
+
+The top was estimated at 16,000 cells with 3,500 flops. The clock-gated RTL synthesizes to 25,054 cells with 7,631 flops, and the routed top places 32,791 cells. The difference has the following causes:
+
+- The output buffer and the twelve offered fill words are storage in flops that the estimate did not size. With the group scoreboard these units place 8,476 cells and 4,484 flops against 4,000 cells estimated.
+- The scheduler serves seven lane groups at 28 lanes with shared reads and twelve fill offers, which adds 2,282 cells.
+- The prior sampler's product operators and sample queue add 1,467 cells.
+- The broadcast registers, which the estimate counted within 400 cells for reset, clocks and test, hold the whole grant bus in 346 flops.
+- The layout adds 7,737 cells for hold, timing repair, port buffers and the clock tree.
+
+The planned size of the top is therefore 25,000 cells at synthesis and 32,800 placed, with 7,631 flops. The chain count in section 5 and the top's layout rest on these figures. With four slices of 25,320 placed cells the block places 134,071 cells, 16% more than the requirement's figure of about 116,000.
 
 3 Memories
 ==========
@@ -131,6 +225,13 @@ Sign-off times three modes, which all constraints and limits name.
    ``shift``    1            1              ``scan_clk0`` to ``4``       scan ports at 2 ns, each phase against its group
    ===========  ===========  =============  ===========================  =============================================
 
+4.5 Clock gating
+----------------
+
+Every register group of four or more bits that loads under one common enable is clocked through its own clock gate, the kit's ICG cell behind the wrapper ``bgs_clock_gate``. The gate's enable is the group's load condition, with the synchronous reset ORed in, so that a reset always reaches the group. Groups of fewer than four bits and registers that load every cycle keep their clock and recirculating multiplexer, since a gate costs the area of about two multiplexer bits. The gates take their domain's clock below the clock mux, so shift and capture pass through them. Their test enable is ``scan_en``, so every flop shifts, and in capture the functional enables act and the gates are tested at speed.
+
+The gates are written in the RTL. Synthesis infers none here, because every register's clock comes through the clock mux of its domain. The clock tree builder balances each gated branch against the free ones, and the skew target of section 7.3 holds for the gated registers too.
+
 5 Scan
 ======
 
@@ -146,35 +247,35 @@ The plan's slice outline was 142 by 88 um (12,496 um2), with its port edge on a 
 
 ``(1.2 x 3,250 + 2,809) / 12,496 = 54%``
 
-At 28 lanes the routed slice holds about 4,200 um2 of cells, so that outline gave 57.96%. The outline is therefore fixed at 142.02 by 95.04 um (2,630 sites by 352 rows, 13,497 um2), which the routed slice fills to 53.6%. The port edge stays the south edge, so the pins and banks keep their places along the long edges.
+At 28 lanes the routed slice held about 4,200 um2 of cells, so that outline gave 57.96%, and the outline was frozen with the RTL at 142.02 by 95.04 um (2,630 sites by 352 rows), which the routed slice filled to 53.6%. Clock gating took the slice to about 3,970 um2 of cells and 51.6% of that core, so the outline is now 142.02 by 92.34 um (2,630 sites by 342 rows, 13,114 um2), which the routed slice fills to 53.2%. The port edge stays the south edge, so the pins and banks keep their places along the long edges.
 
 The eight banks stand in a row along the far edge in back-to-back pairs, their pins facing pin-access gaps. The lanes, accumulators and gate lie between the banks and the port edge. Slices route on M1 to M6 and bring their supplies out on M6.
 
 6.2 Top
 -------
 
-The top's outline is the SoC's L: a box of 296.04 by 341.12 um without its northeast quarter (x above 148.02 um and y above 170.56 um), which holds the safety-island CPU cluster. The plan's box of 296 by 310 um grew with the slices' outline and with a hub strip of 40 um instead of 30, in which the routes over the offset queue had run long enough to break the slew limit. The notch edges carry no pins, and no cell, wire or strap lies over the notch. The box is sized from the slices. Every slice faces the hub or a channel that is fed over one slice on M7, which runs north and south.
+The top's outline is the SoC's L: a box of 296.04 by 333.02 um without its northeast quarter (x above 148.02 um and y above 166.51 um), which holds the safety-island CPU cluster. The plan's box of 296 by 310 um grew with the slices' outline and with a hub strip of 40 um instead of 30, in which the routes over the offset queue had run long enough to break the slew limit. The notch edges carry no pins, and no cell, wire or strap lies over the notch. The box is sized from the slices. Every slice faces the hub or a channel that is fed over one slice on M7, which runs north and south.
 
 .. table:: Regions of the top
 
-   ====================  =======================  ===================  =================================================
-   Region                Lower left (um)          Orientation          Faces
-   ====================  =======================  ===================  =================================================
-   ``u_slice2``          (2, 2)                   MX, port edge north  hub
-   ``u_slice3``          (152.02, 2)              MX, port edge north  hub, east part
-   hub, west strip       (0, 97.04) to (148, 137.04)                   NPU pins on the west edge
-   hub, east part        (148, 97.04) to (296, 170.56)                 scheduler at the bend, prior banks, scan pins
-   ``u_slice1``          (2, 137.04)              R0, port edge south  hub
-   channel               y from 232.08 to 242.08                       ``u_slice0``'s port edge, fed on M7
-   ``u_slice0``          (2, 242.08)              R0, port edge south  channel
-   ====================  =======================  ===================  =================================================
+   ====================  ===============================  ===================  =============================================
+   Region                Lower left or extent (um)        Orientation          Faces
+   ====================  ===============================  ===================  =============================================
+   ``u_slice2``          (2, 2)                           MX, port edge north  hub
+   ``u_slice3``          (152.02, 2)                      MX, port edge north  hub, east part
+   hub, west strip       (0, 94.34) to (148, 134.34)                           NPU pins on the west edge
+   hub, east part        (148, 94.34) to (296, 166.51)                         scheduler at the bend, prior banks, scan pins
+   ``u_slice1``          (2, 134.34)                      R0, port edge south  hub
+   channel               y from 226.68 to 236.68                               ``u_slice0``'s port edge, fed on M7
+   ``u_slice0``          (2, 236.68)                      R0, port edge south  channel
+   ====================  ===============================  ===================  =============================================
 
 The scheduler sits near (148, 105), about 90 um from three port edges and 190 um from ``u_slice0``'s, so the grant bus has one full cycle from the scheduler's register to the slice's input register. The map fill and ring pins lie on the south edge around the gap between ``u_slice2`` and ``u_slice3`` and reach the hub through that gap and on M7. The offset queue, fill router and output assembler sit in the west strip next to the NPU pins. The prior banks and the map fill logic sit in the east part. Channels between partitions and macros are under 12 um.
 
 6.3 Power
 ---------
 
-The top routes signals on M1 to M7, so only M7 crosses a slice. M8 and M9 carry power only, as a mesh fed from VDD and VSS bumps on a 50 um grid in a checkerboard, none over the notch. Sign-off and the project's own IR script feed the grid at the bump sites.
+The top routes signals on M1 to M7, so only M7 crosses a slice. M8 and M9 carry power only, as a mesh fed from VDD and VSS bumps on a 50 um grid in a checkerboard. The array is centred on each axis of the box, and every bump pad lies inside the outline and clear of the notch. Sign-off and the project's own IR script feed the grid at the bump sites.
 
 7 Budgets
 =========
@@ -213,4 +314,4 @@ The project's own scripts measure the targets that sign-off does not: slice util
 8 Status
 ========
 
-The RTL is frozen at commit 5ce2a10. The routed slice's outline is 142.02 by 95.04 um (2,630 sites by 352 rows), with cells, taps and banks over 53.6% of its core, and the top's box is 296.04 by 341.12 um. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with it.
+The RTL was frozen at commit 5ce2a10. Clock gating throughout (section 4.5) was added after the freeze, since the requirement for it was not met, and is recorded in ``runs/clock_gating.rst``. The routed slice's outline is now 142.02 by 92.34 um (2,630 sites by 342 rows), with cells, taps and banks over 53.2% of its core, and the top's box is 296.04 by 333.02 um. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with it.
