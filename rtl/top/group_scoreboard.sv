@@ -40,6 +40,16 @@ module group_scoreboard
     // Slot states
     // -------------------------------------------------------------------------
 
+    // A group can be released before its last word is written, by advance
+    // cells that read nothing of it. Its slot then stays filling and turns
+    // free, not resident, when the group completes, since no cell will read
+    // it and the next group for the slot waits for it to be free.
+    logic [8:0]                           complete_distance;
+    logic                                 complete_released;
+
+    assign complete_distance = group[complete_slot] - oldest;
+    assign complete_released = complete_distance[8] | (release_group & (complete_slot == oldest_slot));
+
     always_ff @(posedge clock) begin
         if (!reset_n || tile_reset) begin
             state <= {GROUP_SLOTS{FREE}};
@@ -48,9 +58,9 @@ module group_scoreboard
                 state[allocate_slot] <= FILLING;
             end
             if (complete) begin
-                state[complete_slot] <= RESIDENT;
+                state[complete_slot] <= complete_released ? FREE : RESIDENT;
             end
-            if (release_group) begin
+            if (release_group && state[oldest_slot] == RESIDENT) begin
                 state[oldest_slot] <= FREE;
             end
         end
