@@ -97,7 +97,10 @@
       "+test=random +seed=3",
       "+test=ring",
       "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=tile_reset",
+      "+test=shared_alias",
+      "+test=early_release"
     ]
   },
   "spec": "doc/interface.rst",

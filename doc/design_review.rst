@@ -9,7 +9,7 @@ Design review findings
 1 Findings
 ==========
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported faults that they could show with a failing case. A second reading of the plan gave findings 9 to 12. Each row gives the failing case, its severity, the fix now in the plan or the interface document, and the test or run that covers it.
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported faults that they could show with a failing case. A second reading of the plan gave findings 9 to 12, and a reading of the shared reads and the twelve offered fill words gave findings 13 to 19. Each row gives the failing case, its severity, the fix now in the plan or the interface document, and the test or run that covers it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -80,3 +80,43 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - Reset assertion is synchronized too: handshake outputs are driven low from a ``clk`` register first and the logic is reset one cycle later; the cycles are counted in the minimum reset length.
      - Testbench runs ``reset``: handshake outputs checked to change only just after a rising edge of ``clk``.
+   * - 13
+     - A tile reset comes while the offered fill words hold the last words of group 5 and the first of group 6. The text dropped only the waiting word's group, so group 6's words would be written after the reset and counted towards the next tile's group 6, which could turn resident with words of the old tile.
+     - serious (text only)
+     - The tile reset drops every offered word, of whichever group, as the router already does; the core reset's list names the offered words. Residency counts no words, since a group turns resident only when its last word has been taken and none of its words is offered.
+     - Testbench run ``tile_reset``: a tile reset swept across a group boundary of a previous tile streamed at full rate, the router's state at each reset counted, and every word of the boundary groups of the next tile read and checked.
+   * - 14
+     - The number of offered words, when a word's wait starts and whether the router takes words of a group whose slot is still held were not stated. If it did, an overdue word of group 12 could be forced over group 0 while window cells read it.
+     - minor (text only)
+     - ``FILL_AHEAD`` is in the parameter table. Offered words are defined, a word is taken only once its group is placed in a free slot, and its wait counts from the cycle after it is taken. The overdue bank is stated exactly, one bank a cycle from the oldest word.
+     - Testbench runs ``workload`` and ``random``, whose tiles stream past group 12 while window cells still read the oldest groups, every sample checked.
+   * - 15
+     - The tie-break between two younger cells that can share in one cycle read either as age first or as bank first, and the two readings grant different words on lane group 6.
+     - minor (text only)
+     - Age first, then the lowest bank among that cell's candidates, as the scheduler orders its candidates.
+     - Not checked at the block's ports, where both readings give the same fused beats; the grant bus is not compared with a cycle model.
+   * - 16
+     - The share rule omitted "issued", so an invalid tap whose row aliases the picked word could take that word and add a wrong pixel.
+     - minor (text only)
+     - Only a requested tap (issued, weight not 0) can share, and an invalid tap is never shared. The scheduler holds only requested taps, so it never saw the invalid one.
+     - Testbench run ``shared_alias``: level 2 taps on rows -1 and 8 that alias words read by an older cell on the same bank in the same cycle, with two older cells holding that bank.
+   * - 17
+     - The row for a fill write to a slot that window cells read said that only a free slot is filled, while the text also said that a slot is free only after a tile reset, so group 12 could never be written.
+     - minor (text only)
+     - A slot is free after a tile reset and after its group is released, and the row says so.
+     - Testbench runs ``workload`` and ``random``, whose frames advance through more than 12 groups.
+   * - 18
+     - "Oldest cell first" for taps of different cells on one bank failed where a younger cell shares the older cell's read before the older cell's second tap on that bank.
+     - minor (text only)
+     - The row names the shared read as the exception.
+     - Not checked at the block's ports (same fused beats either way).
+   * - 19
+     - A weight-0 tap "may be skipped", and the share rule looked at the lowest ungranted tap, so the grants and a cell's finishing cycle depended on the reading.
+     - minor (text only)
+     - A weight-0 tap requests no bank and is never granted, and its row group is still waited for.
+     - Not checked at the block's ports, where only the timing of a fused beat differs.
+   * - 20
+     - A row group released by advance cells before its last word was written still turned its slot resident when it completed, so the group twelve later never found its slot free and the block stopped with the feature stream held.
+     - serious (design)
+     - A release frees only a resident slot. A group that completes after its release leaves its slot free.
+     - Testbench run ``early_release``: five advance cells that read nothing release groups 0 to 4 before they are filled, then 30 cells read group 12 and above.

@@ -28,6 +28,7 @@ The sizes below are fixed by the package ``bgs_pkg``. ``LANES`` is the default o
    ``BANKS``          8        tile banks in each slice, 256 words of 32 bits
    ``SLOTS``          4        samples in the scheduler window
    ``GROUP_SLOTS``    12       row-group slots in the tile ring
+   ``FILL_AHEAD``     12       fill words offered to the scheduler at most
    ``OUT_DEPTH``      16       fused beats held in the output buffer
    ``QUEUE_DEPTH``    64       offset beats held in the offset queue
    ``SCAN_CHAINS``    47       15 in the top (``TOP_CHAINS``), 8 in each slice (``SLICE_CHAINS``)
@@ -277,7 +278,11 @@ Here bank 5 takes three taps and bank 1 none, so the cell needs at least three c
 5.2 Row groups and residency
 ----------------------------
 
-The fill router, the scheduler and the retire path share one scoreboard. Each of the 12 group slots holds a state (free, filling or resident) and the number of the group it holds, and the scoreboard counts the groups released since the last tile reset (``released``, 9 bits, never wrapping within a tile). Group ``G`` is resident when slot ``G mod 12`` is resident and holds ``G``. The fill router fills groups 0, 1, 2 and so on, in order. Within a group it may write the words in any order, since it writes the oldest offered word whose bank no tap takes. Group ``G`` is written into slot ``G mod 12`` once ``G < 12 + released``, whatever the slot's state, and the slot becomes resident once all 168 of the group's words are written. A slot is free only after a tile reset.
+The fill router, the scheduler and the retire path share one scoreboard. Each of the 12 group slots holds a state (free, filling or resident) and the number of the group it holds, and the scoreboard counts the groups released since the last tile reset (``released``, 9 bits, never wrapping within a tile). Group ``G`` is resident when slot ``G mod 12`` is resident and holds ``G``. A slot is free after a tile reset and after the group it holds is released (section 5.3).
+
+The fill router fills groups 0, 1, 2 and so on, in order. It places group ``G`` in slot ``G mod 12`` when that slot is free, which for ``G`` of 12 or more is only after group ``G - 12`` has been released (``G < 12 + released``). The slot is then filling. The router takes the words of the placed group from the feature stream in stream order, one a cycle at most. Words of a group that is not yet placed are not taken: they wait in the feature port, which holds two words, and ``feat_tready`` is low while both places are full.
+
+The words that the router has taken and not yet written are the offered words, at most ``FILL_AHEAD`` of them. A word taken in cycle t is offered from cycle t + 1 on. Its wait is the number of cycles in which it has been offered and not written, so it is 0 in cycle t + 1. Each cycle the oldest offered word whose bank no tap takes is written (section 5.4), so the words of a group may be written in any order. The last word of a group is taken only once the group before it is resident, so the offered words belong to two consecutive groups at most. A group turns resident once its last word has been taken and none of its words is offered.
 
 A cell enters the scheduler window only when every group that its issued taps address is resident. Groups outside ``[B, B+7]`` are never waited for, because such taps are invalid (section 4.3). A tap on the row one above the window, or on a level 0 row 44 to 47 below the base, maps to a resident slot's bank and word but is invalid, so it reads nothing: this is the aliased-row case.
 
@@ -289,7 +294,13 @@ The window base ``B`` (9 bits) starts at 0 at every tile reset. A cell with ``ad
 5.4 Fill writes and bank grants
 -------------------------------
 
-A fill word that has waited 8 cycles takes its bank first: that bank is left out of the per-bank picks and of the lane cap. Then, each cycle, the scheduler picks, for every other bank, the oldest cell in the window that has an issued, ungranted tap on that bank (its lowest tap index first). It takes these picks in order of cell age and bank number until ``LANE_GROUPS`` are taken; the ``j``-th pick drives lane group ``j``. A bank that is read can serve more than one cell. When the picks leave a lane group free, a younger cell whose lowest ungranted tap on a picked bank has the same level and word address as the pick takes that word in the same cycle. One such shared tap is granted a cycle, that of the oldest such cell at the lowest bank number, and it drives lane group ``LANE_GROUPS - 1``. A fill word that has waited fewer cycles is written in a cycle in which no tap is granted on its bank. One fill word is written each cycle at most, into the same bank and address in all four slices.
+A tap requests its bank when it is issued (section 4.3) and its weight is not 0. An issued tap with weight 0 requests no bank and is never granted, and the cell completes without it, but its row group is still waited for at entry (section 5.2). An invalid tap requests no bank either.
+
+Each cycle, the scheduler first leaves one bank out of the per-bank picks and of the lane cap: the bank of the word that was the oldest offered fill word in the cycle before, if that word had then waited 7 cycles or more. The bank is left out also when that word was written in the cycle before. The scheduler then picks, for every other bank, the oldest cell in the window that has a requested, ungranted tap on that bank (its lowest tap index first). It takes these picks in order of cell age and bank number until ``LANE_GROUPS`` are taken. The ``j``-th pick drives lane group ``j``.
+
+A bank that is read can serve more than one cell. When the picks leave a lane group free, a younger cell whose lowest requested, ungranted tap on a picked bank has the same level and word address as the pick takes that word in the same cycle. An invalid tap is never shared, also where its row aliases the picked word. One such shared tap is granted a cycle. It is that of the oldest such cell, and of that cell's candidates the one on the lowest bank number, and it drives lane group ``LANE_GROUPS - 1``.
+
+Each cycle the oldest offered fill word whose bank has no tap granted is written, so a word whose bank was left out is written in that cycle if it is still offered. One fill word is written each cycle at most, into the same bank and address in all four slices.
 
 A fill write and a tap on the same word are ordered by their cycles (section 2.3). A tap is only issued on a resident group, and a resident group is never written, so no tap reads a word that a fill is changing.
 
@@ -302,9 +313,9 @@ A frame starts with a cell whose ``frame_start`` is set. That cell waits in the 
 2. every ring node (the top and the four slices) has a configuration commit pending (section 6.4),
 3. if the tile is to be reset (below), the fill router has taken the first word of the current tile.
 
-Only then does it look at the prior raster (below). It then commits the top's configuration and restarts the walk (section 4.1). If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and the fill word that waits for its bank is dropped with the rest of its group. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set.
+Only then does it look at the prior raster (below). It then commits the top's configuration and restarts the walk (section 4.1). If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and every offered fill word dropped, of whichever group. The router then places group 0 next. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set.
 
-After a tile reset the fill router discards feature words until a word with ``feat_tuser`` high, which becomes the first word of group 0. From the first word of a tile until the next tile reset, a word with ``feat_tuser`` high waits, also when the tile is complete. After the block's reset the router waits for such a word.
+After a tile reset the fill router discards feature words, also those waiting in the feature port, until a word with ``feat_tuser`` high, which becomes the first word of group 0. From the first word of a tile until the next tile reset, a word with ``feat_tuser`` high waits, also when the tile is complete. After the block's reset the router waits for such a word.
 
 The prior raster is loaded from the map stream and is either loading, fresh (loaded, not read) or used. ``map_tready`` is high only while loading. A cell reads the prior after its frame-start wait, and waits while the raster is loading. A frame-start cell that, after its wait, finds the raster used starts a new load (1,024 words) and waits for it. After reset the raster is loading.
 
@@ -313,23 +324,29 @@ The block never stalls for senders that keep to these rules: the offset sender s
 5.6 Where requests meet
 -----------------------
 
+The table below gives the outcome wherever two requests meet on one bank, word, slot or port.
+
 .. table:: Meeting requests and their outcomes
 
-   ========================================================  ===========================================================
-   Case                                                      Outcome
-   ========================================================  ===========================================================
-   Two taps of one cell on one bank                          lower tap index first; the other one cycle later or after
-   Taps of different cells on one bank                       oldest cell first
-   Taps of different cells on one word of one bank           one read, also taken by a younger cell while a lane group is free (section 5.4)
-   More than ``LANE_GROUPS`` picks in a cycle                oldest cells first, then lower bank number
-   Fill write against taps on its bank                       taps first, unless the fill word has waited 8 cycles
-   Fill write to a slot that a window cell reads             cannot happen: only a free slot is filled
-   Tap on a row above or below the window (aliased row)      invalid: reads nothing, sets ``fused_tuser[0]``
+   =========================================================  =======================================================================================
+   Case                                                       Outcome
+   =========================================================  =======================================================================================
+   Two taps of one cell on one bank                           lower tap index first; the other one cycle later or after
+   Taps of different cells on one bank                        oldest cell first, except a word shared as in the next row
+   Taps of different cells on one word of one bank            one read, also taken by a younger cell while a lane group is free (section 5.4)
+   Several younger cells that can share in one cycle          one shared tap, of the oldest such cell at its lowest bank number
+   More than ``LANE_GROUPS`` picks in a cycle                 oldest cells first, then lower bank number
+   Issued tap with weight 0                                   requests no bank and is never granted; its row group is still waited for
+   Tap on a row above or below the window (aliased row)       invalid: reads nothing, is never shared, sets ``fused_tuser[0]``
+   Fill write against taps on its bank                        taps first, unless its bank was left out of the picks (section 5.4)
+   Fill write to a slot that a window cell reads              cannot happen: a slot is written only after a tile reset or after its group is released
+   Feature word of a group that is not yet placed             not taken; waits in the feature port (section 5.2)
+   Tile reset while fill words are offered                    every offered word is dropped, of whichever group (section 5.5)
    Ring write to a shadow register while a commit is pending  ignored (section 6.4)
-   Ring write while cells run                                only the shadow changes; cells see it after the next frame start
-   Map word while the raster is fresh or used                not accepted (``map_tready`` low)
-   Feature word with ``feat_tuser`` high while filling       waits for the next tile reset
-   ========================================================  ===========================================================
+   Ring write while cells run                                 only the shadow changes; cells see it after the next frame start
+   Map word while the raster is fresh or used                 not accepted (``map_tready`` low)
+   Feature word with ``feat_tuser`` high while filling        waits for the next tile reset
+   =========================================================  =======================================================================================
 
 6 Register ring
 ===============
@@ -415,7 +432,7 @@ A node commits only while its request is pending, so a frame start can never cop
 
 ``rst_n`` is synchronized to ``clk`` in the top by two flip-flops, in both directions. Its synchronized value first drives every handshake output low (``offs_tready``, ``feat_tready``, ``map_tready`` and ``fused_tvalid``) from a ``clk`` register, and one cycle later resets the logic behind them. On release the logic leaves reset first and the handshake outputs are enabled one cycle later. A handshake output therefore changes only just after a rising edge of ``clk``, and no transfer completes at an edge at which the logic behind the port is in reset.
 
-A core reset alone clears the offset queue, the walk, the window, the scoreboard (the tile is reset), the prior raster's state (loading, no words), the output buffer, the top's and slices' active configuration, and the commit acknowledges. Beats accepted before the handshakes fell and not yet sent as fused beats are discarded. It keeps the ring, the shadow registers, and a request raised over the ring, which is seen as pending again once the reset ends. Memory contents are not cleared and are never read before being written again.
+A core reset alone clears the offset queue, the walk, the window, the scoreboard (the tile is reset), the fill router's offered words and the words in the feature port, the prior raster's state (loading, no words), the output buffer, the top's and slices' active configuration, and the commit acknowledges. Beats accepted before the handshakes fell and not yet sent as fused beats are discarded. It keeps the ring, the shadow registers, and a request raised over the ring, which is seen as pending again once the reset ends. Memory contents are not cleared and are never read before being written again.
 
 The slices' ``rst_n`` is the top's internal reset, registered.
 
