@@ -34,6 +34,15 @@ Each run that decided something has a record in this folder. The table lists eve
    T09    top      routed        19c14a3          +28.2     0          +5.1       0         n/a    n/a          rtl_freeze.rst
    T10    top      routed        trial            +53.5     0          +5.7       0         n/a    n/a          rtl_freeze.rst
    T11    top      sign-off      5ce2a10          +35.4     0          +3.7       0         n/a    6,281        rtl_freeze.rst
+   S11    slice    routed        1249c95, 352 r   +16.0     0          +6.8       0         0      3,951        clock_gating.rst
+   S12    slice    sign-off      1249c95, 336 r   +30.2     0          +14.1      0         0      4,009        clock_gating.rst
+   T12    top      routed        1249c95          +28.9     0          +4.4       0         n/a    5,599        clock_gating.rst
+   S13    slice    routed        1249c95, 336 r   +14.5     0          +11.2      0         0      4,078        clock_gating.rst
+   S14    slice    routed        1249c95, 342 r   +24.5     0          +9.7       0         0      4,055        clock_gating.rst
+   T13    top      routed        1249c95          +3.5      0          +7.5       0         n/a    5,703        clock_gating.rst
+   S15    slice    sign-off      1249c95          +28.2     0          +14.3      0         0      3,967        clock_gating.rst
+   T14    top      sign-off      1249c95          +14.1     0          +13.6      0         n/a    5,397        clock_gating.rst
+   T15    top      sign-off      e690719          +5.9      0          +2.0       0         n/a    5,398        make_signoff.rst
    =====  =======  ============  ===============  ========  =========  =========  ========  =====  ===========  ==========================
 
-Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. Run T04 is the top's first whole sign-off run; its failing checks stand in ``signoff/pending``. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF. Runs S07 to T11 led to the RTL freeze at 5ce2a10, and ``rtl_freeze.rst`` records them; S10 and T11 are the layouts of the freeze.
+Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. Run T04 is the top's first whole sign-off run; its failing checks stand in ``signoff/pending``. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF. Runs S07 to T11 led to the RTL freeze at 5ce2a10, and ``rtl_freeze.rst`` records them; S10 and T11 are the layouts of the freeze. Runs S11 to T14 add clock gating after the freeze (``clock_gating.rst``), and T15 is the top with the release fix of the grant-rule review, built with everything else by one ``make signoff`` from a clean clone (``make_signoff.rst``), whose slice run repeats S15 exactly.
