@@ -13,13 +13,20 @@ const
   LAST_GROUP       : 4;
   WINDOW_CELLS     : 2;
   TAPS             : 2;
+  FILL_AHEAD       : 2;
   FRAME_TAGS       : 3;
 
-  -- Each switch set false gives the rule as the interface document states it.
+  -- Each switch set false gives a rule as the interface document first
+  -- stated it.
   RELEASE_COUNTED  : true;
   RESET_DROPS_FILL : true;
   RESET_WHEN_USED  : true;
   RESET_WAITS_TILE : true;
+
+  -- Each switch set false breaks one rule, to show that a check fails.
+  RESIDENT_LAST    : true;
+  WINDOW_CHECK     : true;
+  FRAME_WAITS      : true;
 
 type
   group_t      : 0..LAST_GROUP;
@@ -29,6 +36,7 @@ type
   word_t       : 0..GROUP_WORDS - 1;
   cell_t       : 0..WINDOW_CELLS - 1;
   tap_t        : 0..TAPS - 1;
+  fill_t       : 0..FILL_AHEAD - 1;
   frame_t      : 0..FRAME_TAGS - 1;
   choice_t     : 0..(WINDOW_GROUPS + 2) * GROUP_WORDS;
 
@@ -83,7 +91,7 @@ var
   released        : base_t;
   slot            : array [slot_t] of slot_r;
   memory          : array [slot_t] of array [word_t] of data_r;
-  fill            : fill_r;
+  fill            : array [fill_t] of fill_r;
   router          : router_t;
   router_group    : base_t;
   router_word     : word_t;
@@ -113,8 +121,15 @@ end;
 
 procedure clear_fill();
 begin
-  undefine fill;
-  fill.valid := false;
+  for e : fill_t do
+    undefine fill[e];
+    fill[e].valid := false;
+  end;
+end;
+
+function fill_full() : boolean;
+begin
+  return fill[FILL_AHEAD - 1].valid;
 end;
 
 function resident(group : group_t) : boolean;
@@ -142,11 +157,7 @@ end;
 
 function may_claim(group : group_t) : boolean;
 begin
-  if RELEASE_COUNTED then
-    return group < released + GROUP_SLOTS;
-  else
-    return slot[group % GROUP_SLOTS].state = FREE;
-  end;
+  return slot[group % GROUP_SLOTS].state = FREE;
 end;
 
 function tap_order(a : tap_r; b : tap_r) : boolean;
@@ -170,34 +181,60 @@ procedure claim_slot(group : group_t);
 var target : slot_t;
 begin
   target := group % GROUP_SLOTS;
-  if slot_read_pending(target) then
-    error "fill claims a slot that a window cell reads";
-  end;
-  if slot[target].state = FILLING then
-    error "claim of a slot that is filling";
-  end;
-  if slot[target].state = RESIDENT & slot[target].group + GROUP_SLOTS != group then
-    error "claim of a slot whose group is not released";
+  if slot_read_pending(target) | slot[target].state != FREE then
+    error "fill claims a slot that is still in use";
   end;
   cover "fill claims the slot of a released group"
-    slot[target].state = RESIDENT;
+    group >= GROUP_SLOTS;
   slot[target].state := FILLING;
   slot[target].group := group;
 end;
 
-procedure write_fill();
+-- Offered words are written in any order and kept oldest first. A group is
+-- complete once its last word has been taken and none of its words is left.
+-- A group released before it completes leaves its slot free, since no cell
+-- will read it and the group twelve later needs a free slot.
+procedure write_fill(entry : fill_t);
+var target : slot_t;
+var group : group_t;
 begin
-  if !(slot[fill.slot].state = FILLING & slot[fill.slot].group = fill.group) then
+  target := fill[entry].slot;
+  group := fill[entry].group;
+  if !(slot[target].state = FILLING & slot[target].group = group) then
     error "fill word into a slot that is not filling its group";
   end;
-  if slot_read_pending(fill.slot) then
+  if slot_read_pending(target) then
     error "fill word into a slot that a window cell reads";
   end;
-  memory[fill.slot][fill.word] := fill.data;
-  if fill.word = GROUP_WORDS - 1 then
-    slot[fill.slot].state := RESIDENT;
+  cover "fill word written ahead of an older word of its group"
+    entry != 0 & fill[0].group = group;
+  cover "last word of a group written before an earlier word"
+    fill[entry].word = GROUP_WORDS - 1
+    & exists e : fill_t do e < entry & fill[e].valid & fill[e].group = group end;
+  cover "words of two groups offered"
+    exists e : fill_t do fill[e].valid & fill[e].group != group end;
+  memory[target][fill[entry].word] := fill[entry].data;
+  if !RESIDENT_LAST & fill[entry].word = GROUP_WORDS - 1 then
+    slot[target].state := RESIDENT;
   end;
-  clear_fill();
+  for e : fill_t do
+    if e >= entry & e < FILL_AHEAD - 1 then
+      fill[e] := fill[e + 1];
+    end;
+  end;
+  undefine fill[FILL_AHEAD - 1];
+  fill[FILL_AHEAD - 1].valid := false;
+  if router = RUN & router_group > group
+     & !exists e : fill_t do fill[e].valid & fill[e].group = group end then
+    if RELEASE_COUNTED & group < released then
+      cover "released group completes into a free slot"
+        true;
+      undefine slot[target];
+      slot[target].state := FREE;
+    else
+      slot[target].state := RESIDENT;
+    end;
+  end;
 end;
 
 procedure read_taps(cell : cell_r);
@@ -229,9 +266,14 @@ begin
   if group != released then
     error "release out of group order";
   end;
-  if !RELEASE_COUNTED then
-    target := group % GROUP_SLOTS;
-    if !(slot[target].state = RESIDENT & slot[target].group = group) then
+  target := group % GROUP_SLOTS;
+  if RELEASE_COUNTED then
+    if resident(group) then
+      undefine slot[target];
+      slot[target].state := FREE;
+    end;
+  else
+    if !resident(group) then
       error "release of a slot that does not hold the base group";
     end;
     undefine slot[target];
@@ -248,7 +290,7 @@ begin
     error "tile reset with cells in the window";
   end;
   cover "tile reset while a fill word waits"
-    fill.valid;
+    fill[0].valid;
   base := 0;
   released := 0;
   for s : slot_t do
@@ -264,9 +306,13 @@ begin
   undefine router_word;
   if RESET_DROPS_FILL then
     clear_fill();
-  elsif fill.valid then
-    undefine fill.data.group;
-    fill.data.stale := true;
+  else
+    for e : fill_t do
+      if fill[e].valid then
+        undefine fill[e].data.group;
+        fill[e].data.stale := true;
+      end;
+    end;
   end;
   tile_used := false;
   feature_tile := (feature_tile + FRAME_TAGS - offset_frame) % FRAME_TAGS;
@@ -295,7 +341,8 @@ begin
       cover "tap below the window on a slot in use"
         row = base + GROUP_SLOTS - 1 & row <= LAST_GROUP
         & slot[row % GROUP_SLOTS].state != FREE;
-      if !(row < 0 | row > LAST_GROUP | row < base | row >= base + WINDOW_GROUPS) then
+      if !(row < 0 | row > LAST_GROUP | (WINDOW_CHECK & row < base)
+           | row >= base + WINDOW_GROUPS) then
         cell.tap[k].issued := true;
         cell.tap[k].group := row;
         cell.tap[k].bank := (choice - 1) % GROUP_WORDS;
@@ -330,16 +377,23 @@ begin
 end;
 
 procedure accept_feature_word();
+var entry : fill_t;
 begin
   if router_word = 0 then
     claim_slot(router_group);
   end;
-  fill.valid := true;
-  fill.slot := router_group % GROUP_SLOTS;
-  fill.word := router_word;
-  fill.group := router_group;
-  fill.data.stale := false;
-  fill.data.group := feature_group;
+  entry := FILL_AHEAD - 1;
+  for e : fill_t do
+    if !fill[e].valid & e < entry then
+      entry := e;
+    end;
+  end;
+  fill[entry].valid := true;
+  fill[entry].slot := router_group % GROUP_SLOTS;
+  fill[entry].word := router_word;
+  fill[entry].group := router_group;
+  fill[entry].data.stale := false;
+  fill[entry].data.group := feature_group;
   if router_word < GROUP_WORDS - 1 then
     router_word := router_word + 1;
   else
@@ -409,7 +463,7 @@ ruleset choice0 : choice_t; choice1 : choice_t do
   rule "leave walker"
     head.valid & !head.generated
     & (head.frame_start ->
-         (window_empty()
+         ((window_empty() | !FRAME_WAITS)
           & ((RESET_WAITS_TILE & (tile_used | !RESET_WHEN_USED)) -> router = RUN)))
   ==>
   begin
@@ -490,7 +544,7 @@ end;
 
 rule "take first word"
   router = WAIT_FIRST & feature_group = 0 & feature_word = 0
-  & !fill.valid & may_claim(0)
+  & !fill_full() & may_claim(0)
 ==>
 begin
   if feature_tile != 0 then
@@ -502,9 +556,13 @@ begin
   accept_feature_word();
 end;
 
+-- A group's last word is taken only when no word of an earlier group is
+-- left, as the router keeps one closing group.
 rule "take feature word"
   router = RUN & !(feature_group = 0 & feature_word = 0)
-  & !fill.valid & (router_word != 0 | may_claim(router_group))
+  & !fill_full() & (router_word != 0 | may_claim(router_group))
+  & (router_word = GROUP_WORDS - 1 ->
+       !exists e : fill_t do fill[e].valid & fill[e].group < router_group end)
 ==>
 begin
   if !(feature_group = router_group & feature_word = router_word) then
@@ -513,11 +571,13 @@ begin
   accept_feature_word();
 end;
 
-rule "write fill word"
-  fill.valid
-==>
-begin
-  write_fill();
+ruleset entry : fill_t do
+  rule "write fill word"
+    fill[entry].valid
+  ==>
+  begin
+    write_fill(entry);
+  end;
 end;
 
 -- -----------------------------------------------------------------------------
