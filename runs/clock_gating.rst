@@ -70,7 +70,20 @@ The table compares the frozen layouts with the gated ones. Sign-off figures are 
 
 The top's IR drop stays at 1.28% with fewer bumps (the array is centred in the smaller box) and 10% less power. Flat skew on ``clk`` is 55.4 ps at SS and 36.1 ps at FF, and 11 to 32 ps within each shift phase (targets check on S15 and T14), against 36.2 ps flat before.
 
-Equivalence, the bench (all runs), coverage, mutants and the four-state run pass on the gated netlists at both levels in S15 and T14; the four-state run now also fails on an unknown clock-gate enable after reset and judges 589 gate enables. The project's IR check in both modes, before and after, is given in ``runs/make_signoff.rst`` from the clean run.
+Equivalence, the bench (all runs), coverage, mutants and the four-state run pass on the gated netlists at both levels in S15 and T14; the four-state run now also fails on an unknown clock-gate enable after reset and judges 589 gate enables. The project's IR check at 1.25 times peak, in both modes, is compared below. Both columns are measured by the same script, which takes the worst 1 ns slot of each shift phase; the frozen layouts were measured after that script was extended, so their figures differ from the earlier record (2.62%, 2.10%, 1.83%, 1.68%).
+
+.. table:: Own IR check at 1.25 times peak, frozen (S10, T11) against gated (S15, T15)
+
+   ==========  ==========  ==========
+   Mode, rail  Frozen      Gated
+   ==========  ==========  ==========
+   func, VDD   2.619%      2.420%
+   func, VSS   2.103%      2.080%
+   shift, VDD  2.023%      1.845%
+   shift, VSS  2.128%      2.315%
+   ==========  ==========  ==========
+
+The shift VSS figure rose with the smaller bump array. It is set by a slice's bottom VSS rail near its port edge, beside the large ring input buffers, which switch in the phase before the slice's own (``runs/excerpts/ir_shift.txt``). Every figure is within the 3% limit, but the slice's share of the split (0.75% at 1.25 times peak) is passed in shift by one slice at 1.227% on VSS (window 4), which the check reports and does not judge.
 
 4 Not checked
 =============
