@@ -11,7 +11,7 @@ Ratsnake-BGS integration notes
 
 ``bgs_top`` is one hard block of the driver-assist SoC, which carries two of them. It contains four instances of the hardened partition ``bgs_slice``, 37 SRAM macros and the top's own logic, and is delivered as a routed layout in ASAP7 with LEF, Liberty, netlist, parasitics and constraints for each of the two levels. Its function, ports and formats are specified in the Ratsnake-BGS interface document, and its structure and budgets in the Ratsnake-BGS design plan. These notes give what the SoC needs to place, supply, clock, constrain and test the block.
 
-The views described here were written from the frozen layouts, runs S10 (slice) and T11 (top). The design is not signed off: the top's sign-off is open on the sustained cell rate (section 10).
+The views described here are written by ``make handoff`` from the final layouts, runs S15 (slice) and T15 (top). The design is not signed off: the top's sign-off is open on the sustained cell rate (section 10).
 
 2 Outline and pins
 ==================
@@ -130,20 +130,20 @@ The block draws nothing on the pad layer above M9, which is left to the SoC's bu
 
 Static IR drop must stay within 3% of the supply on each rail at 1.25 times peak power, in function and in shift. The drops of the top and of a slice add, so sign-off holds the top to 1.8% and each slice to 0.6% at its own power. The project's IR check judges the requirement at 1.25 times peak in both modes, with each SRAM at 1.5 mW times its access rate and shift judged in the worst 1 ns phase window.
 
-**Provisional.** The figures below are those of the frozen runs S10 and T11 and of the project's IR check on those layouts. They are replaced by the figures of the final sign-off runs.
+The figures below are those of the final sign-off runs S15 and T15 and of the project's IR check on those layouts.
 
-.. table:: Power and IR drop (provisional, runs S10 and T11)
+.. table:: Power and IR drop (runs S15 and T15)
 
    =============================================  ================  ================  =========
    Figure                                         Function          Shift             Limit
    =============================================  ================  ================  =========
-   Power, sign-off, top with its slices           130.3 mW (T11)    not measured
-   Power, sign-off, one slice                     25.6 mW (S10)     not measured
-   Power in the IR check (whole block)            122.3 mW          35.8 mW, phase 0
-   Drop, sign-off, top                            1.27% (T11)       not measured      1.8%
-   Drop, sign-off, slice                          0.557% (S10)      not measured      0.6%
-   Drop at 1.25 times peak, VDD                   2.62%             1.83%, phase 3    3%
-   Drop at 1.25 times peak, VSS                   2.10%             1.68%, phase 4    3%
+   Power, sign-off, top with its slices           117.7 mW (T15)    not measured
+   Power, sign-off, one slice                     24.6 mW (S15)     not measured
+   Power in the IR check (whole block)            111.0 mW          36.2 mW, phase 0
+   Drop, sign-off, top                            1.28% (T15)       not measured      1.8%
+   Drop, sign-off, slice                          0.405% (S15)      not measured      0.6%
+   Drop at 1.25 times peak, VDD                   2.42%             1.85%, phase 4    3%
+   Drop at 1.25 times peak, VSS                   2.08%             2.32%, phase 4    3%
    =============================================  ================  ================  =========
 
 Functional activity comes from the testbench's sustained workload on the routed netlists, and shift activity from a shift simulation with random fill. The IR check takes power at the typical corner and a 0.7 V supply.
@@ -154,20 +154,20 @@ Functional activity comes from the testbench's sustained workload on the routed 
 4.1 Clocks at the ports
 -----------------------
 
-The block has three clock domains, asynchronous to each other. The shift clock is five ports, one phase a port. The clocks are listed below with the mean insertion delay from the port to the registers of the top (run T11).
+The block has three clock domains, asynchronous to each other. The shift clock is five ports, one phase a port. The clocks are listed below with the mean insertion delay from the port to the registers of the top (run T15).
 
 .. table:: Clocks of bgs_top
 
    ======================  ==========  ================================  =====================  ======================
    Clock                   Period      Waveform                          Insertion, SS (ps)     Insertion, FF (ps)
    ======================  ==========  ================================  =====================  ======================
-   ``clk``                 943 ps      rising at 0, 50% duty             627                    352
-   ``ring_clk``            10 ns       rising at 0, 50% duty             502                    289
-   ``scan_clk0``           5 ns        rising at 0 ns, falling 2.5 ns    425                    237
+   ``clk``                 943 ps      rising at 0, 50% duty             617                    350
+   ``ring_clk``            10 ns       rising at 0, 50% duty             583                    324
+   ``scan_clk0``           5 ns        rising at 0 ns, falling 2.5 ns    491                    270
    ``scan_clk1`` to ``4``  5 ns        rising at 1 to 4 ns, high 2.5 ns  into each slice
    ======================  ==========  ================================  =====================  ======================
 
-Skew of ``clk`` among the top's registers is 10.1 ps at SS, and within each shift phase below 20 ps. The Liberty views carry the latencies from each clock port to every register that a port meets.
+Skew of ``clk`` among the top's registers is 22.1 ps at SS, 29.5 ps flat across the levels, and within each shift phase below 30 ps. The Liberty views carry the latencies from each clock port to every register that a port meets.
 
 4.2 Test clock controller
 -------------------------
@@ -258,7 +258,7 @@ Every scan flop of the kit outputs the inverse of its data, so a chain inverts w
 7.3 Clock gates
 ---------------
 
-In the frozen layouts the only clock gates are those of the SRAMs, which gate each macro's clock with its chip enable. Clock gating of the registers is being added: every register group that loads under one common enable gets the kit's ICG cell, with its test enable on ``scan_en``. In shift every gated flop is then clocked, and in capture the functional enables act, so the gates are tested at speed. These gates change the netlists, the clock insertion delays and the views of this hand-off, which are written again from the layouts that include them.
+Every register group of four or more bits that loads under one common enable is clocked through the kit's ICG cell, 123 gates in a slice and 97 in the top, which with the SRAMs' gates clock 74.2% of the block's 24,131 flops. Each SRAM's clock is gated by its chip enable. The gates' test enable is ``scan_en``, so in shift every gated flop is clocked and the SRAM chip enables are held low, and in capture the functional enables act, so the gates are tested at speed. The test clock controller needs no control of its own for them.
 
 8 Hand-off views
 ================
@@ -293,7 +293,7 @@ The SRAM views of the kit are typical only, so every figure that rests on them i
 
 * every path through an SRAM in the Liberty models and in the port budgets' reference arrival at the SRAMs,
 * the SRAM share of the sign-off power, which the views charge at 1.345 pJ a clock edge,
-* the IR figures of section 3.3, which take cell power at the typical corner from zero-delay activity and each SRAM at 1.5 mW an access a cycle (43.1 mW of the 122.3 mW in the functional window).
+* the IR figures of section 3.3, which take cell power at the typical corner from zero-delay activity and each SRAM at 1.5 mW an access a cycle (43.1 mW of the 111.0 mW in the functional window).
 
 10 Open items
 =============
@@ -301,8 +301,7 @@ The SRAM views of the kit are typical only, so every figure that rests on them i
 The following are open at hand-off:
 
 * The design is not signed off. The top's sign-off is open on the sustained cell rate, 1.812 cycles a cell against 1.714 (a ratio of 1.057), after three attempts.
-* The power and IR figures of section 3.3 are provisional, and shift power is not measured by sign-off.
-* Register clock gating (section 7.3) is not yet in the layouts, so the views change with it.
+* Shift power is not measured by sign-off, only by the project's IR check.
 * The timing models leave out path exceptions given with ``-through`` or ``-to``. These are the ring's hops and resets in shift and the crossings between ``clk`` and ``ring_clk``, so the models are tighter than the block there.
 * The flow extracts one RC corner only, so no SPEF is handed off at the worst or best RC.
 * The LEF gives the bounding box as the macro's size (section 2.1). A placer that does not read obstructions sees the notch as occupied.

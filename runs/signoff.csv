@@ -20,17 +20,17 @@ bgs_top,bench_cycles_per_cell,1.812
 bgs_top,bench_fill_words_per_cell,1.671
 bgs_top,bench_lanes,28
 bgs_top,bench_latency_cycles,21
-bgs_top,cell_area_um2,6283.92
+bgs_top,cell_area_um2,5400.93
 bgs_top,cell_rate_ratio,1.057
-bgs_top,core_area_um2,100949
-bgs_top,die_area_um2,100985
+bgs_top,core_area_um2,98550.7
+bgs_top,die_area_um2,98587.2
 bgs_top,excepted_endpoints,1098
 bgs_top,exceptions,25
-bgs_top,hold_slack_ns,0.006166
+bgs_top,hold_slack_ns,0.005444
 bgs_top,max_delays_ns,15.943
 bgs_top,period_ns,0.943
-bgs_top,power_mw,130.265
-bgs_top,setup_slack_ns,0.041045
-bgs_top,synth_cells,35352
-bgs_top,timed_endpoints,50508
-bgs_top,wire_length_um,423786
+bgs_top,power_mw,117.737
+bgs_top,setup_slack_ns,0.010246
+bgs_top,synth_cells,25230
+bgs_top,timed_endpoints,50748
+bgs_top,wire_length_um,383553
