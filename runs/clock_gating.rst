@@ -85,7 +85,12 @@ Equivalence, the bench (all runs), coverage, mutants and the four-state run pass
 
 The shift VSS figure rose with the smaller bump array. It is set by a slice's bottom VSS rail near its port edge, beside the large ring input buffers, which switch in the phase before the slice's own (``runs/excerpts/ir_shift.txt``). Every figure is within the 3% limit, but the slice's share of the split (0.75% at 1.25 times peak) is passed in shift by one slice at 1.227% on VSS (window 4), which the check reports and does not judge.
 
-4 Not checked
+4 Synthesis estimate of the top
+===============================
+
+The path of about -490 ps from the offset queue into ``top_config`` that an earlier synthesis estimate showed is not in the reports of the frozen run T11 or of T15. The estimate's paths into ``top_config`` are its shadow-to-active copies, from ``ring_clk`` registers to ``clk`` registers (``shadow_origin_y`` to ``origin_y`` in T11 at +6.4 ps, ``shadow_column_step_y`` to ``column_step_y`` in T15). Synthesis times these between edges of the two asynchronous clocks, so their slack moves with how the 10 ns and 943 ps periods line up. The constraints bound the crossing with ``set_max_delay 943 -ignore_clock_latency``, which the layout's timer applies: the same path arrives at 231.9 ps with +694.4 ps of slack in T11. No RTL change is needed. The worst path of T15's synthesis with ideal wires is -111 ps into the prior sampler's queue, which repair at placement closes (sign-off setup +10.2 ps).
+
+5 Not checked
 =============
 
 No bench run toggles ``scan_en``, so the gates' test enable is checked only by the shift simulation of the netlists. The gates' enable timing at the gate, which is clocked ahead of its flops, is judged by sign-off's slack check alone.
