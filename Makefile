@@ -22,7 +22,12 @@ export THREADS KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SLOW KIT_LIBS_TYPICAL KIT_LIB
         check-floorplan check-floorplan-fails ci-flow ci-equivalence clean-slice FORCE
 .DELETE_ON_ERROR:
 
-all: slice slice-abstract
+# Both layouts, their pictures and every hand-off view. Each level is made
+# by a make of its own, so that the top's settings do not reach the slice.
+all:
+	$(MAKE) slice slice-abstract slice-image
+	$(MAKE) top
+	$(MAKE) handoff
 
 # =============================================================================
 # Content stamps
@@ -226,7 +231,8 @@ slice-signoff: $(SLICE)/6_final.gds slice-abstract
 # Whole sign-off from the sources
 # =============================================================================
 # Both layouts to GDS, then the command on the slice and on the top, one
-# after the other, and the project's own checks with their failing inputs.
+# after the other, the project's own checks with their failing inputs, and
+# the hand-off views.
 # Every part runs; the target fails if any of them failed.
 .PHONY: signoff
 signoff:
@@ -236,6 +242,7 @@ signoff:
 	$(MAKE) slice-signoff || status=1; \
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) -k checks checks-fail || status=1; \
+	$(MAKE) handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo 'signoff: a part failed, see above'; fi; exit $$status
 
 # =============================================================================

@@ -53,10 +53,10 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 | Command | Result |
 | --- | --- |
 | `make ci` | the test command: reference model tests, bench, coverage and mutants at the top, bench and coverage of the slice, the slice's flow to global placement with its checks and equivalence, early sign-off of both levels |
-| `make` | the slice from RTL to GDS and its hand-off views |
+| `make` | both levels from RTL to GDS, their pictures and every hand-off view (`make handoff`) |
 | `make handoff` | every hand-off view of both levels under `build/handoff`, with a manifest, each LEF and Liberty read into the timer with its netlist |
 | `make top` | the top from RTL to the merged GDS |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on the slice and then the top, and the project's own checks with their failing inputs (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on the slice and then the top, the project's own checks with their failing inputs, and the hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make checks` | the project's own checks (`scripts/README.rst`) |
 | `make model` | the Murphi ordering models (outside CI) |
 
