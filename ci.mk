@@ -18,7 +18,10 @@ ci:
 	cat $(BUILD)/ci-function.log; \
 	if [ $$status -ne 0 ]; then echo 'ci: a part failed, see above'; fi; exit $$status
 
-ci-function: test function-slice
+# The model tests and the two levels' function runs go side by side too; each
+# part's output is printed whole when it ends.
+ci-function:
+	@$(MAKE) --output-sync=target -j3 test-model function-top function-slice
 
 ci-layout: ci-flow ci-equivalence check-floorplan check-floorplan-fails early-slice early-top
 
