@@ -11,7 +11,7 @@ Ratsnake-BGS integration notes
 
 ``bgs_top`` is one hard block of the driver-assist SoC, which carries two of them. It contains four instances of the hardened partition ``bgs_slice``, 37 SRAM macros and the top's own logic, and is delivered as a routed layout in ASAP7 with LEF, Liberty, netlist, parasitics and constraints for each of the two levels. Its function, ports and formats are specified in the Ratsnake-BGS interface document, and its structure and budgets in the Ratsnake-BGS design plan. These notes give what the SoC needs to place, supply, clock, constrain and test the block.
 
-The views described here are written by ``make handoff`` from the final layouts, runs S15 (slice) and T15 (top). The design is not signed off: the top's sign-off is open on the sustained cell rate (section 10).
+The views described here are written by ``make handoff`` from the final layouts, runs S15 (slice) and T15 (top), which release 1.0 (commit b4a20a6) rebuilt with every sign-off figure unchanged. The design is not signed off: the top's sign-off is open on the sustained cell rate (section 10).
 
 2 Outline and pins
 ==================

@@ -1,0 +1,105 @@
+.. ===========================================================================
+.. release.rst : release 1.0, its make signoff and release runs
+.. ===========================================================================
+
+==============================
+Release 1.0
+==============================
+
+1 Release commit
+================
+
+Release 1.0 is commit b4a20a6. Its layouts, reports and hand-off views come from one ``make signoff`` on a clean clone of that commit, followed by the sign-off command's release run on each level. The release is not signed off: the top's sustained cell rate goal stays open (section 4), and the release run of the top says so.
+
+The repository has no remote to which a tag could be pushed, so the release is named by its commit and no ``v1.0`` tag was made.
+
+2 make signoff
+==============
+
+The commit was cloned into an empty folder beside the specification's lock folder, so that the lock check had limits to compare, and built by one command with an empty ``build/`` and an empty ``HOME``:
+
+.. code-block:: sh
+
+   env -i PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin HOME=<empty folder> \
+       FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk PDK=sky130A PYTHON_EXE=/opt/eda/bin/python3 \
+       make signoff SIGNOFF_FLAGS=--record THREADS=8
+
+It started at 22:02 UTC and ended with exit status 0 after 17,763 s (4 h 56 min). The machine also ran the slice's release run beside the top's sign-off, the top's release run beside the project's checks, and a CI run beside the slice's sign-off, so the times below are longer than on an idle machine.
+
+The table gives each part of the run.
+
+.. table:: Parts of make signoff on b4a20a6
+
+   ==============================  ===========  ==================================================================
+   Part                            Time         Verdict
+   ==============================  ===========  ==================================================================
+   slice, RTL to GDS and views     3 min        setup +28.2 ps, hold +14.3 ps in the flow
+   top, RTL to merged GDS          9 min        setup +5.9 ps, hold +2.0 ps in the flow
+   sign-off of the slice           70 min       SIGNOFF PASS bgs_slice: 28 passed
+   sign-off of the top             98 min       SIGNOFF OPEN bgs_top: 28 passed; open: goals (cell rate 1.057)
+   own checks and failing inputs   115 min      every check passes; each fails on its bad input, as it must
+   hand-off views                  1 min        20 views with their manifest; each LEF and Liberty loads at SS and FF
+   ==============================  ===========  ==================================================================
+
+The sign-off figures that ``--record`` wrote are those of ``runs/signoff.csv`` to the last digit at both levels, so the layouts are those of runs S15 and T15, and every figure that the README and the integration notes give for S15 and T15 holds for the release.
+
+3 Verdict lines
+===============
+
+.. code-block:: text
+
+   SIGNOFF PASS bgs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bgs_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   flat-timing: PASS every mode at both corners (func and capture +28.5 ps at SS, +9.9 ps hold at FF; shift +306.8 ps)
+   scan-mux-proof: PASS 12 scan flops, 6 of them in the netlists
+   shift-sim: PASS every chain of every level (slice 8 chains, top 47 with stubs and with slice netlists, 1,200 shift cycles)
+   four-state: PASS every control output and 589 clock-gate enables known from the end of reset for 200 cycles
+   targets: PASS all 21 targets
+   ir: PASS func (2.420% VDD, 2.080% VSS)
+   ir: PASS shift (1.845% VDD, 2.315% VSS in the worst 1 ns window)
+   flat-timing, scan-mux-proof, shift-sim, four-state (two inputs), targets and ir failed on their bad inputs, as they must
+   handoff-manifest: PASS 20 views, 4 load checks pass
+
+The release run of each level, on the same build folder, each with an output folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/bgs_slice.toml --release    (5,424 s, exit 0)
+   SIGNOFF PASS bgs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/bgs_top.toml --release      (4,380 s, exit 1)
+   SIGNOFF FAIL bgs_top (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+4 Hand-off views
+================
+
+``make handoff``, the last part of the run, wrote these views under ``build/handoff`` with ``manifest.tsv``, which gives each file's size, checksum, the commit b4a20a6 and the layout it came from. Each level has the same set of files.
+
+.. table:: Hand-off views of each level (bgs_slice and bgs_top)
+
+   ==========================  ================  ==========================================
+   File                        View              Corner or mode
+   ==========================  ================  ==========================================
+   NAME.gds                    GDS               every corner and mode
+   NAME.lef                    LEF               every corner and mode
+   NAME.v                      netlist           every corner and mode
+   NAME.spef                   SPEF              nominal RC, the one extraction corner
+   NAME_chains.txt             scan chains       shift
+   NAME_slow.lib               Liberty           SS, 0.63 V, 100 C
+   NAME_fast.lib               Liberty           FF, 0.77 V, 0 C
+   NAME_func.sdc and so on     SDC               func, capture, shift
+   ==========================  ================  ==========================================
+
+The top's GDS is the merged one that sign-off's DRC and LVS judged. The slice's LEF and Liberty at SS and FF were read into the timer with the top's netlist, and the top's with a wrapper netlist, and all four loaded.
+
+5 What is open
+==============
+
+The top's goal ``cell_rate_ratio`` is 1.057 against at most 1. The workload gives 1.812 cycles a cell against 48/28 = 1.714. The rate is bound by the fills, since the workload needs 1.6 to 1.67 fill words a cell at one word a cycle, which at 1.714 cycles a cell would keep fill writes busy in about 94% of cycles. Three attempts are recorded in ``tb/known_failures.rst``, and the item stands in ``signoff/pending`` with this figure. Every other check of both levels passes.
+
+The fast corner's views of the slice were checked for the trap that a session with several corners loaded gives the fast view the slow clock-to-output. Each view is written in a session of its own, and the release's views give clock-to-output of 225 to 327 ps at FF against 420 to 628 ps at SS.
+
+6 Continuous integration
+========================
+
+The landing before the release passed CI in 3,540 s, against the aim of 20 minutes. Most of that time was the simulator's C++ build of the testbench's main routine, 89 MB of code in one function that took 27 minutes to compile in each of the bench, coverage and mutant builds, because every function and task that the tests call was inlined into it. Commit 40edefd keeps the pure functions out of line, which cuts the file to 7 MB, and commit bcea151 runs the two levels' function checks side by side. A run of ``.ci/run`` on a clean clone of bcea151, with an empty ``HOME`` and beside the release's sign-off runs, passed in 878 s, with the same bench figures, coverage and mutant scores (93.3% of 30, 95% of 20). Both commits follow the release commit and change no design file, no constraint and no flow script.

@@ -10,13 +10,17 @@ Ratsnake-BGS is a multi-scale bird's-eye-view grid sampler with map-prior fusion
 
 **The design is not signed off.** The slice's whole sign-off run says SIGNOFF PASS. The top's says SIGNOFF OPEN: every check passes but the goal on the sustained cell rate, which stands in `signoff/pending` with its figure and cause. The rate is bound by the fills, since the workload needs 1.6 to 1.67 fill words a cell at one word a cycle.
 
+## Release 1.0
+
+Release 1.0 is commit b4a20a6. One `make signoff` on a clean clone of it rebuilt both levels to the layouts of runs S15 and T15, to the last digit of every sign-off figure, and gave SIGNOFF PASS for the slice and SIGNOFF OPEN for the top. The sign-off command's release runs then gave SIGNOFF PASS for the slice and SIGNOFF FAIL for the top, whose only failed check is the open cell rate goal, since a release run allows nothing open. `runs/release.rst` gives the verdict lines, times and hand-off manifest. No tag was made, because the repository has no remote to push one to.
+
 ## RTL freeze
 
 The RTL was frozen at commit 5ce2a10. Clock gating throughout, which the requirements ask for and the frozen RTL lacked, was added after the freeze (1249c95), and the grant-rule review found a hang when advance cells release a row group before it is filled, fixed in 7a5438c. Both are recorded in `runs/clock_gating.rst` and `doc/design_review.rst`. The routed slice is now 142.02 by 92.34 um (2,630 sites by 342 rows) with cells, taps and banks over 53.2% of its core, and the top's box is 296.04 by 333.02 um without its northeast quarter. A later RTL change needs a reason from a report, a review or a failing test. `doc/plan.rst` gives the outline's derivation and sizes by unit.
 
 ## Targets and results
 
-The table lists each target of the requirements, its measured figure and the run that gave it. S15 and T15 are the whole sign-off runs of the slice and the top (`runs/excerpts/`); T15 and a repeat of S15 were made by one `make signoff` from a clean clone (`runs/make_signoff.rst`), and "own checks" is `make checks` on those layouts. `runs/README.rst` lists every run.
+The table lists each target of the requirements, its measured figure and the run that gave it. S15 and T15 are the whole sign-off runs of the slice and the top (`runs/excerpts/`); T15 and a repeat of S15 were made by one `make signoff` from a clean clone (`runs/make_signoff.rst`), the release's `make signoff` repeated both (`runs/release.rst`), and "own checks" is `make checks` on those layouts. `runs/README.rst` lists every run.
 
 | Target | Required | Measured | Run | State |
 | --- | --- | --- | --- | --- |
