@@ -1,0 +1,668 @@
+# =============================================================================
+# rate_model.py : cycle model of the walker-to-window path and the tile fills
+# =============================================================================
+#
+# Replays the stimulus that tb/rate_probe.sv dumps from the workload run
+# (offset beats, feature words, the walker's active configuration) through a
+# cycle model of the tap records, the group scoreboard, the fill router with
+# its offered words, patience rule and feature port, and the bank scheduler
+# with its per-bank picks, lane cap and shared reads. Each cycle is classified
+# as tb/rate_probe.sv classifies the RTL's cycles, over the same steady state.
+#
+#   python3 model/rate_model.py build/rate_probe/seed1 [--compare] [--further] [--json FILE]
+#
+# Pipeline timing follows the RTL (rtl/top/*.sv):
+# - a cell offered at the window's entry enters when the tail slot is open
+#   (free, or the head retires this cycle) and its row groups are resident in
+#   the registered resident set; its taps are picked from the next cycle
+# - the head retires in the cycle its last taps are granted (registered
+#   pending state: one tap per bank, no escalated bank, at most LANE_GROUPS)
+# - a released group frees its slot at the next edge; the router places the
+#   next group the cycle after, takes words from the cycle after that, and a
+#   word taken in cycle t is offered from t+1 with wait 0
+# - a group completes (combinationally) when its last word is in and none of
+#   its words is offered; the slot is resident at the next edge and the
+#   resident set, registered once more, shows it one cycle later still
+# - the escalated bank in cycle t is that of the oldest word offered in t-1
+#   if its wait was then 7 or more (also when it was written in t-1)
+# - cells reach the entry through the offset queue (two head places read a
+#   cycle late, so two cells in three cycles once its places are empty), the
+#   walker's output register and the tap generator's two stages
+#
+# Candidates (runs/cell_rate.rst): bank map "spread" is candidate A; pick
+# rule "fill" is candidate B, where the lane cap leaves out the bank of the
+# oldest offered fill word that a cell other than the head has picked.
+# Credits and the prior sample are taken as never limiting.
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bgs_model as bm  # noqa: E402
+
+BANKS = 8
+SLOTS = 4
+LANE_GROUPS = 7
+GROUP_SLOTS = 12
+FILL_AHEAD = 12
+FILL_PATIENCE = 8
+GROUP_WORDS = 168
+BUFFER_DEPTH = 2
+
+FILL_CLASSES = ("written", "blocked_by_taps", "last_word_hold", "no_group_slot", "nothing_offered")
+NONE_CLASSES = ("port_empty", "taking", "placing", "other")
+WINDOW_CLASSES = ("lane_cap", "full_granting", "residency_wait", "partial_other", "empty")
+
+
+# -----------------------------------------------------------------------------
+# Bank maps
+# -----------------------------------------------------------------------------
+
+def ring_row(level, y):
+    rows = bm.level_rows(level)
+    return (bm.row_group(level, y) % GROUP_SLOTS) * rows + (y % rows)
+
+
+def present_map(level, x, y):
+    """Section 5.1: bank and address of pixel (x, y) of a level."""
+    return bm.bank_of(x, y), bm.address_of(level, x, y)
+
+
+def spread_map(level, x, y):
+    """Candidate A: each row over all eight banks, a quad on four banks."""
+    width = bm.level_width(level)
+    bank = (x + 2 * y) % BANKS
+    address = bm.LEVEL_BASE[level] + ring_row(level, y) * (width // 8) + (x >> 3)
+    return bank, address
+
+
+MAPS = {"present": present_map, "spread": spread_map}
+
+
+def check_map(bank_map):
+    """Every level's quad on four banks; every pixel of a slot on its own word."""
+    problems = []
+    for level in range(3):
+        width = bm.level_width(level)
+        rows = bm.level_rows(level) * GROUP_SLOTS
+        for y in range(rows + 1):
+            for x in range(width - 1):
+                banks = {bank_map(level, x + (k & 1), y + (k >> 1))[0] for k in range(4)}
+                if len(banks) != 4:
+                    problems.append(f"level {level} quad at ({x},{y}) on banks {sorted(banks)}")
+    seen = {}
+    for group in range(GROUP_SLOTS):
+        for index in range(GROUP_WORDS):
+            level, x, row = bm.group_word_pixel(index)
+            y = group * bm.level_rows(level) + row
+            bank, address = bank_map(level, x, y)
+            if not 0 <= address <= 251:
+                problems.append(f"level {level} ({x},{y}) at address {address}")
+            key = (bank, address)
+            if key in seen:
+                problems.append(f"level {level} ({x},{y}) shares bank {bank} word {address} with {seen[key]}")
+            seen[key] = (level, x, y)
+    return problems, len(seen)
+
+
+# -----------------------------------------------------------------------------
+# Stimulus
+# -----------------------------------------------------------------------------
+
+class Stimulus:
+    def __init__(self, path):
+        self.config = {}
+        self.beats = []
+        self.beat_cycles = []
+        self.feat = []
+        self.entries = []
+        self.window = None
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] == "C":
+                    self.config[fields[1]] = int(fields[2])
+                elif fields[0] == "O":
+                    self.beat_cycles.append(int(fields[1]))
+                    self.beats.append(int(fields[2], 16))
+                elif fields[0] == "F":
+                    self.feat.append((int(fields[1]), int(fields[2])))
+                elif fields[0] == "E":
+                    self.entries.append((int(fields[1]), int(fields[2]), int(fields[3], 16),
+                                         int(fields[4], 16), int(fields[5])))
+                elif fields[0] == "T":
+                    self.window = tuple(int(v) for v in fields[1:5])
+        c = self.config
+        self.top = bm.TopConfig(origin_x=c["origin_x"], origin_y=c["origin_y"],
+                                column_step_x=c["column_step_x"], column_step_y=c["column_step_y"],
+                                row_step_x=c["row_step_x"], row_step_y=c["row_step_y"],
+                                line_length=c["line_length"], prior_step=c["prior_step"])
+
+
+class Cell:
+    __slots__ = ("pending", "groups", "advance", "index")
+
+    def __init__(self, index, pending, groups, advance):
+        self.index = index
+        self.pending = pending      # {(level, bank): address} of requested taps
+        self.groups = groups        # row groups of the issued taps
+        self.advance = advance
+
+
+def make_cells(stim, bank_map, taps=True):
+    """Tap records of every cell, as the tap generator forms them."""
+    cells = []
+    walk = bm.Walk()
+    walk.restart(stim.top)
+    base = 0
+    for index, word in enumerate(stim.beats):
+        beat = bm.OffsetBeat.unpack(word)
+        if beat.frame_start and index > 0:
+            raise ValueError("the model runs one frame")
+        pending = {}
+        groups = set()
+        for tap in bm.taps(walk.pos_x, walk.pos_y, beat):
+            if not bm.row_valid(tap, base) or not bm.column_inside(tap):
+                continue
+            groups.add(bm.row_group(tap.level, tap.y))
+            if tap.weight != 0 and taps:
+                bank, address = bank_map(tap.level, tap.x, tap.y)
+                pending[(tap.level, bank)] = address
+        cells.append(Cell(index, pending, frozenset(groups), beat.advance))
+        base += beat.advance
+        walk.step(stim.top)
+    return cells
+
+
+def check_records(stim, cells):
+    """The present map's requests and groups against the RTL's, cell by cell."""
+    mismatches = 0
+    for cycle, index, request, groups, advance in stim.entries:
+        cell = cells[index]
+        mine = 0
+        for (level, bank) in cell.pending:
+            mine |= 1 << (8 * level + bank)
+        mine_groups = 0
+        for group in cell.groups:
+            mine_groups |= 1 << (group % 16)
+        if mine != request or mine_groups != groups or cell.advance != advance:
+            mismatches += 1
+    return mismatches
+
+
+# -----------------------------------------------------------------------------
+# Cycle model
+# -----------------------------------------------------------------------------
+
+class Word:
+    __slots__ = ("bank", "address", "group", "wait")
+
+    def __init__(self, bank, address, group):
+        self.bank = bank
+        self.address = address
+        self.group = group
+        self.wait = 0
+
+
+class RateModel:
+    def __init__(self, cells, bank_map, feature_words, feature_start, walk_start, offs_start,
+                 fills=True, pick_rule="age", slots=SLOTS, patience=FILL_PATIENCE):
+        self.cells = cells
+        self.bank_map = bank_map
+        self.feature_words = feature_words
+        self.feature_start = feature_start
+        self.walk_start = walk_start
+        self.offs_start = offs_start
+        # Offset queue (64 words, two head places read a cycle late), walker
+        # output register, tap generator's two stages
+        self.offs_sent = 0
+        self.offs_ready = False
+        self.input_valid = False
+        self.stored = 0
+        self.read_pending = False
+        self.head_count = 0
+        self.walk_valid = False
+        self.point_valid = False
+        self.out_valid = False
+        self.fills = fills
+        self.pick_rule = pick_rule
+        self.all_resident = False
+        self.slots = slots
+        self.patience = patience
+        self.cap_drops_moved = 0
+        # Window, oldest first
+        self.window = []
+        self.next_cell = 0
+        # Scoreboard
+        self.state = ["free"] * GROUP_SLOTS
+        self.slot_group = [0] * GROUP_SLOTS
+        self.oldest = 0
+        self.resident = frozenset()
+        # Router
+        self.port_count = 0
+        self.port_ready = True
+        self.fed = 0
+        self.filling = False
+        self.first_pending = False
+        self.allocated = False
+        self.group = 0
+        self.word = 0
+        self.closing = False
+        self.closing_group = 0
+        self.offered = []
+        self.escalate = None
+        # Records
+        self.retire_cycles = []
+        self.feed_cycles = []
+        self.records = []
+
+    def pixel(self, group, index):
+        level, x, row = bm.group_word_pixel(index)
+        return level, x, group * bm.level_rows(level) + row
+
+    def step(self, t):
+        window = self.window
+        escalate = self.escalate
+
+        # ---- Per-bank picks, oldest cell first, lowest level first ----------
+        picks = {}
+        for age, cell in enumerate(window):
+            for (level, bank) in cell.pending:
+                if bank == escalate:
+                    continue
+                if bank not in picks or picks[bank][0] > age:
+                    picks[bank] = (age, level)
+                elif picks[bank][0] == age and level < picks[bank][1]:
+                    picks[bank] = (age, level)
+        order = sorted(picks, key=lambda b: (picks[b][0], b))
+        capped = len(order) > LANE_GROUPS
+        if capped and self.pick_rule == "fill":
+            # Candidate B: leave out the bank of the oldest offered word
+            # whose bank is not picked by the head cell
+            dropped = None
+            for word in self.offered:
+                if picks.get(word.bank, (0,))[0] > 0:
+                    dropped = word.bank
+                    break
+            if dropped is None:
+                granted = order[:LANE_GROUPS]
+            else:
+                granted = [b for b in order if b != dropped][:LANE_GROUPS]
+                self.cap_drops_moved += int(dropped != order[LANE_GROUPS])
+        else:
+            granted = order[:LANE_GROUPS]
+        granted_set = set(granted)
+
+        # ---- One shared read when the picks leave a lane group free ---------
+        shared = None
+        if len(order) < LANE_GROUPS:
+            for age in range(1, len(window)):
+                cell = window[age]
+                for bank in range(BANKS):
+                    if bank not in picks or picks[bank][0] >= age:
+                        continue
+                    levels = [level for level in range(3) if (level, bank) in cell.pending]
+                    if not levels:
+                        continue
+                    level = levels[0]
+                    pick_age, pick_level = picks[bank]
+                    if pick_level != level:
+                        continue
+                    if window[pick_age].pending[(pick_level, bank)] != cell.pending[(level, bank)]:
+                        continue
+                    shared = (age, level, bank)
+                    break
+                if shared is not None:
+                    break
+
+        # ---- Head completion from registered state ---------------------------
+        retire = False
+        if window:
+            head = window[0]
+            banks = [bank for (level, bank) in head.pending]
+            retire = (len(banks) == len(set(banks)) and escalate not in banks and len(set(banks)) <= LANE_GROUPS)
+        release = retire and window[0].advance
+
+        # ---- Entry, and the cells behind it -------------------------------
+        tail_open = len(window) < self.slots or retire
+        offered_cell = None
+        if self.out_valid:
+            offered_cell = self.cells[self.next_cell]
+        resident_ok = offered_cell is not None and (self.all_resident or offered_cell.groups <= self.resident)
+        entry = offered_cell is not None and tail_open and resident_ok
+        residency_wait = offered_cell is not None and tail_open and not resident_ok
+        cell_ready = tail_open and (self.all_resident or (offered_cell is not None and resident_ok))
+        point_ready = (not self.out_valid) or cell_ready
+        in_ready = (not self.point_valid) or point_ready
+        leave = self.head_count > 0 and ((not self.walk_valid) or in_ready) and t >= self.walk_start - 1
+        offs_read = self.stored > 0 and self.head_count + int(self.read_pending) < 2
+        offs_accept = t >= self.offs_start and self.offs_sent < len(self.cells) and self.offs_ready
+
+        # ---- Fill write: oldest offered word on a bank without a grant ------
+        written = None
+        for word in self.offered:
+            if word.bank not in granted_set:
+                written = word
+                break
+
+        # ---- Router ---------------------------------------------------------
+        head_valid = self.port_count > 0
+        head_first = self.fed - self.port_count == 0   # word at the head is the tile's first
+        group_end = self.word == GROUP_WORDS - 1
+        word_ready = self.filling and self.allocated and head_valid and (not head_first or self.first_pending)
+        hold = word_ready and self.closing and group_end and len(self.offered) < FILL_AHEAD
+        take = word_ready and len(self.offered) < FILL_AHEAD and not (self.closing and group_end)
+        complete = self.closing and not any(w.group == self.closing_group for w in self.offered)
+        slot = self.group % GROUP_SLOTS
+        allocate = self.filling and not self.allocated and self.state[slot] == "free"
+        start = (not self.filling) and head_valid and head_first
+        escalate_next = None
+        if self.offered and self.offered[0].wait >= self.patience - 1:
+            escalate_next = self.offered[0].bank
+
+        # ---- Classes --------------------------------------------------------
+        none_class = 3
+        if written is not None:
+            fill_class = 0
+        elif self.offered:
+            fill_class = 1
+        elif hold:
+            fill_class = 2
+        elif self.filling and not self.allocated and self.state[slot] != "free":
+            fill_class = 3
+        else:
+            fill_class = 4
+            if take:
+                none_class = 1
+            elif allocate:
+                none_class = 2
+            elif not head_valid:
+                none_class = 0
+        if capped:
+            window_class = 0
+        elif len(window) == self.slots:
+            window_class = 1
+        elif window and residency_wait:
+            window_class = 2
+        elif window:
+            window_class = 3
+        else:
+            window_class = 4
+        self.records.append((t, fill_class, none_class, window_class, len(granted), int(shared is not None),
+                             int(entry), int(retire), int(bool(release)), int(take), int(complete),
+                             int(allocate), -1 if written is None else written.bank,
+                             escalate, len(self.offered)))
+
+        # ---- Updates at the edge --------------------------------------------
+        # Window
+        for bank in granted:
+            age, level = picks[bank]
+            del window[age].pending[(level, bank)]
+        if shared is not None:
+            age, level, bank = shared
+            del window[age].pending[(level, bank)]
+        if retire:
+            self.retire_cycles.append(t)
+            window.pop(0)
+        if entry:
+            cell = self.cells[self.next_cell]
+            window.append(Cell(cell.index, dict(cell.pending), cell.groups, cell.advance))
+            self.next_cell += 1
+
+        # Cells behind the entry
+        self.out_valid = self.point_valid if point_ready else self.out_valid
+        self.point_valid = self.walk_valid if in_ready else self.point_valid
+        self.walk_valid = True if leave else (False if in_ready else self.walk_valid)
+        stored_next = self.stored + int(self.input_valid) - int(offs_read)
+        self.offs_ready = stored_next + int(self.offs_ready) < 64
+        self.stored = stored_next
+        self.input_valid = offs_accept
+        self.offs_sent += int(offs_accept)
+        self.head_count += int(self.read_pending) - int(leave)
+        self.read_pending = offs_read
+
+        # Resident set from this cycle's states (registered)
+        resident = set()
+        for s in range(GROUP_SLOTS):
+            distance = (s - self.oldest) % GROUP_SLOTS
+            if self.state[s] == "resident" and self.slot_group[s] == self.oldest + distance:
+                resident.add(self.slot_group[s])
+        new_resident = frozenset(resident)
+
+        # Scoreboard
+        oldest_slot = self.oldest % GROUP_SLOTS
+        new_state = list(self.state)
+        if allocate:
+            new_state[slot] = "filling"
+            self.slot_group[slot] = self.group
+        if complete:
+            cslot = self.closing_group % GROUP_SLOTS
+            released = self.closing_group < self.oldest or (release and cslot == oldest_slot)
+            new_state[cslot] = "free" if released else "resident"
+        if release and self.state[oldest_slot] == "resident":
+            new_state[oldest_slot] = "free"
+        if release:
+            self.oldest += 1
+        self.state = new_state
+        self.resident = new_resident
+
+        # Offered words
+        self.escalate = escalate_next
+        for word in self.offered:
+            if word.wait < self.patience:
+                word.wait += 1
+        if written is not None:
+            self.offered.remove(written)
+        if take:
+            level, x, y = self.pixel(self.group, self.word)
+            bank, address = self.bank_map(level, x, y)
+            self.offered.append(Word(bank, address, self.group))
+        if take and group_end:
+            self.closing = True
+            self.closing_group = self.group
+        elif complete:
+            self.closing = False
+
+        # Group sequencing
+        if start:
+            self.filling = True
+            self.first_pending = True
+        if allocate:
+            self.allocated = True
+        if take:
+            self.first_pending = False
+            if group_end:
+                self.allocated = False
+                self.group += 1
+                self.word = 0
+            else:
+                self.word += 1
+
+        # Feature port: two places, ready registered
+        valid = self.fills and t >= self.feature_start and self.fed < self.feature_words
+        push = valid and self.port_ready
+        pop = take
+        self.port_count += int(push) - int(pop)
+        self.fed += int(push)
+        if push:
+            self.feed_cycles.append(t)
+        self.port_ready = self.port_count < BUFFER_DEPTH
+
+    def run(self, limit=200000):
+        t = min(self.offs_start, self.feature_start) - 4
+        while len(self.retire_cycles) < len(self.cells) and t < limit:
+            self.step(t)
+            t += 1
+        return self
+
+
+def resident_model(cells, bank_map, walk_start, offs_start):
+    """The tile resident from the start and no fills: taps and lanes alone."""
+    model = RateModel(cells, bank_map, 0, 10 ** 9, walk_start, offs_start, fills=False)
+    model.all_resident = True
+    return model
+
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+def summarise(model, first_cell, last_cell, latency):
+    """Cycles a cell and class fractions over the bench's steady state."""
+    first = model.retire_cycles[first_cell] + latency
+    last = model.retire_cycles[last_cell] + latency
+    fill = [0] * 5
+    none = [0] * 4
+    window = [0] * 5
+    reads = shared = writes = 0
+    total = 0
+    for record in model.records:
+        t = record[0]
+        if not (first <= t < last):
+            continue
+        total += 1
+        fill[record[1]] += 1
+        if record[1] == 4:
+            none[record[2]] += 1
+        window[record[3]] += 1
+        reads += record[4]
+        shared += record[5]
+        writes += int(record[1] == 0)
+    cells = last_cell - first_cell
+    return {
+        "cycles": last - first,
+        "cells": cells,
+        "cycles_per_cell": (last - first) / cells,
+        "fill": {name: fill[i] / total for i, name in enumerate(FILL_CLASSES)},
+        "none": {name: none[i] for i, name in enumerate(NONE_CLASSES)},
+        "window": {name: window[i] / total for i, name in enumerate(WINDOW_CLASSES)},
+        "bank_reads": reads,
+        "shared_reads": shared,
+        "fill_writes": writes,
+    }
+
+
+def read_trace(path):
+    """The probe's per-cycle records of the RTL."""
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            rows.append([int(v) for v in fields[:13]] + [int(fields[13], 16), int(fields[14]),
+                                                          int(fields[15], 16), int(fields[16], 16)])
+    return rows
+
+
+SCENARIOS = (
+    # name, bank map, pick rule, fills, taps, window slots, fill patience
+    ("rtl", "present", "age", True, True, 4, 8),
+    ("resident_no_fills", "present", "age", False, True, 4, 8),
+    ("fills_no_taps", "present", "age", True, False, 4, 8),
+    ("A_spread_map", "spread", "age", True, True, 4, 8),
+    ("A_resident_no_fills", "spread", "age", False, True, 4, 8),
+    ("B_fill_aware_cap", "present", "fill", True, True, 4, 8),
+    ("A_and_B", "spread", "fill", True, True, 4, 8),
+)
+
+# Beyond the two candidates: the window's size and the fill patience
+FURTHER = (
+    ("slots5", "present", "age", True, True, 5, 8),
+    ("slots6", "present", "age", True, True, 6, 8),
+    ("A_slots6", "spread", "age", True, True, 6, 8),
+    ("patience4", "present", "age", True, True, 4, 4),
+    ("patience16", "present", "age", True, True, 4, 16),
+    ("no_patience", "present", "age", True, True, 4, 10 ** 6),
+)
+
+
+def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patience=FILL_PATIENCE):
+    bank_map = MAPS[bank_map_name]
+    cells = make_cells(stim, bank_map, taps=taps)
+    feature_start = stim.feat[0][0] - 1
+    walk_start = stim.config["first_walk_cycle"]
+    offs_start = stim.beat_cycles[0] - 1
+    if fills:
+        model = RateModel(cells, bank_map, len(stim.feat), feature_start, walk_start, offs_start,
+                          pick_rule=pick_rule, slots=slots, patience=patience)
+    else:
+        model = resident_model(cells, bank_map, walk_start, offs_start)
+        model.pick_rule = pick_rule
+        model.slots = slots
+    return model.run()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="cycle model of the tile buffer's cell rate")
+    parser.add_argument("probe_dir", help="directory of the probe's stimulus.txt and trace.txt")
+    parser.add_argument("--scenario", action="append", help="run only these scenarios")
+    parser.add_argument("--compare", action="store_true", help="compare the rtl scenario with the trace cycle by cycle")
+    parser.add_argument("--further", action="store_true", help="also run the window-size and patience variants")
+    parser.add_argument("--json", help="write the figures here")
+    args = parser.parse_args()
+    stim = Stimulus(os.path.join(args.probe_dir, "stimulus.txt"))
+    trace = read_trace(os.path.join(args.probe_dir, "trace.txt"))
+    first_edge, last_edge, first_cell, last_cell = stim.window
+    rtl_retires = [row[0] for row in trace if row[7]]
+    latency = first_edge - rtl_retires[first_cell]
+    if last_edge - rtl_retires[last_cell] != latency:
+        print("warning: retire-to-fused latency differs at the two ends")
+    cells = make_cells(stim, present_map)
+    print(f"stimulus: {len(stim.beats)} cells, {len(stim.feat)} feature words, "
+          f"tap records against the RTL's: {check_records(stim, cells)} mismatches of {len(stim.entries)}")
+    print(f"steady state: cells {first_cell} to {last_cell}, retire-to-fused latency {latency} cycles")
+    for name in ("present", "spread"):
+        problems, words = check_map(MAPS[name])
+        print(f"map {name}: {words} words a slot ring, {len(problems)} problems" +
+              ("" if not problems else ": " + "; ".join(problems[:3])))
+
+    figures = {}
+    for name, map_name, pick, fills, taps, slots, patience in SCENARIOS + (FURTHER if args.further else ()):
+        if args.scenario and name not in args.scenario:
+            continue
+        model = run_scenario(stim, map_name, pick, fills, taps, slots, patience)
+        result = summarise(model, first_cell, last_cell, latency)
+        result["cap_drops_moved"] = model.cap_drops_moved
+        figures[name] = result
+        fill = result["fill"]
+        window = result["window"]
+        print(f"{name:22s} {result['cycles_per_cell']:.4f} cycles a cell, ratio {result['cycles_per_cell'] / (48 / 28):.4f}; "
+              "fill " + " ".join(f"{k}={v:.3f}" for k, v in fill.items()) +
+              "; window " + " ".join(f"{k}={v:.3f}" for k, v in window.items()) +
+              f"; reads {result['bank_reads']} shared {result['shared_reads']} writes {result['fill_writes']}" +
+              (f"; cap choices moved {model.cap_drops_moved}" if pick == "fill" else ""))
+        if name == "rtl" and args.compare:
+            compare(model, trace)
+    if args.json:
+        import json
+        with open(args.json, "w") as handle:
+            json.dump(figures, handle, indent=1)
+
+
+def compare(model, trace):
+    """First cycles where the model and the RTL part, by event."""
+    rtl = {row[0]: row for row in trace}
+    names = ("fill", "none", "win", "reads", "shared", "entry", "retire", "release", "take", "complete", "allocate", "wbank")
+    shown = 0
+    compared = 0
+    for record in model.records:
+        t = record[0]
+        if t not in rtl:
+            continue
+        row = rtl[t]
+        compared += 1
+        diffs = [f"{names[i - 1]} rtl {row[i]} model {record[i]}" for i in range(1, 13) if row[i] != record[i]]
+        if diffs:
+            print(f"cycle {t}: " + ", ".join(diffs))
+            shown += 1
+            if shown >= 12:
+                break
+    print(f"compared {compared} cycles with the RTL trace: {shown} differ (at most 12 shown)")
+
+
+if __name__ == "__main__":
+    main()

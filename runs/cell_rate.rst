@@ -1,0 +1,180 @@
+.. ===========================================================================
+.. cell_rate.rst : where the cycles of the workload go, and two candidates
+.. ===========================================================================
+
+=====================================
+Cell rate: measurement and candidates
+=====================================
+
+1 What was measured
+===================
+
+The bench's workload run (``+test=workload``, 4,000 cells, ``LANES`` 28) measures 1.812 cycles a cell at seed 1 against the specification's 48/28 = 1.714, a rate ratio of 1.057. This record counts where the cycles of that run go, in the RTL and in a cycle model that repeats the RTL cycle for cycle, and uses the model to judge two candidate changes. The RTL is that of branch ``rate`` at 509ffa4 (the RTL of release 1.0, b4a20a6, unchanged). Neither the RTL nor the locked bench was changed.
+
+The probe ``tb/rate_probe.sv`` is bound into ``bgs_tb`` like ``tb/router_probe.sv`` and is not a sign-off file. Each cycle it samples the fill router and the bank scheduler inside ``dut`` on the falling clock edge and gives the cycle one class of the fill port and one of the scheduler window. It counts over the bench's own steady state: from the rising edge at which the fused beat of cell 800 (``cells/5``) is taken to the edge of cell 3,950 (``cells - 50``), that is the cycles between those two edges, 5,708 at seed 1, the same count that ``FIGURE cycles_per_cell`` divides by 3,150 cells. It also writes the stimulus that the model replays: every accepted offset beat in order, every accepted feature word (cycle and ``feat_tuser``), the walker's active configuration at its first cell, the tap record of every cell that enters the window (bank requests and row groups, for checking the model), and a trace of one line a cycle.
+
+The classes are exclusive and taken in the order below; the first that holds names the cycle.
+
+.. table:: Fill port classes, in priority order (one word a cycle at most, the same in all four slices)
+
+   ===  ====================  =================================================================================================
+   #    Class                 Cycle in which
+   ===  ====================  =================================================================================================
+   1    written               a fill word is written (``fill_accept``)
+   2    blocked by taps       words are offered and each offered word's bank is granted to a tap
+   3    last word held        no word is offered and the router holds its group's last word for the group before it (``word_ready & closing & group_end``)
+   4    no group slot         no word is offered and the router waits for a free slot for its next group (``filling & ~allocated & ~slot_free``)
+   5    nothing offered       no word is offered for another reason; split into feature port empty, word taken this cycle, group placed this cycle, other
+   ===  ====================  =================================================================================================
+
+.. table:: Scheduler window classes, in priority order
+
+   ===  ====================  =================================================================================================
+   #    Class                 Cycle in which
+   ===  ====================  =================================================================================================
+   1    lane cap              more banks are picked than ``LANE_GROUPS`` (all eight, so one requested bank goes unread)
+   2    full and granting     the window holds ``SLOTS`` = 4 cells, within the lane cap
+   3    residency wait        fewer than four cells, and the cell at the entry waits because a row group of it is not resident
+   4    partial, other        fewer than four cells, not empty, no residency wait (a cell enters, or none is offered)
+   5    empty                 no cell in the window
+   ===  ====================  =================================================================================================
+
+Bank reads are the granted picks (``bank_grant``), shared reads the shared taps (``share_grant``), fill writes the cycles of class 1.
+
+2 The RTL probe
+===============
+
+Runs P1 to P3 are the workload at seeds 1, 2 and 3, built as in ``tb/README.rst`` section 6 with ``tb/rate_probe.sv`` added (Verilator 5.046, ``-j 3``). Each printed the bench's own figures (``BENCH PASS``) unchanged by the probe: 1.812, 1.823 and 1.822 cycles a cell. Run P0 is the same build without the probe at seed 1, which gave the same 1.812.
+
+.. table:: RTL probe over the steady state (percent of cycles)
+
+   =====================================  ==========  ==========  ==========
+   Figure                                 P1, seed 1  P2, seed 2  P3, seed 3
+   =====================================  ==========  ==========  ==========
+   cycles (edges of cells 800 and 3,950)  5,708       5,744       5,739
+   cycles a cell                          1.812       1.823       1.822
+   rate ratio against 48/28               1.057       1.064       1.063
+   fill: written                          92.4        92.0        92.5
+   fill: blocked by taps                  2.8         2.7         2.5
+   fill: last word held                   0.0         0.0         0.0
+   fill: no group slot                    0.0         0.0         0.0
+   fill: nothing offered                  4.8         5.3         5.0
+   of which feature port empty            4.8         5.3         5.0
+   window: lane cap                       2.6         2.6         3.1
+   window: full and granting              96.3        96.2        96.1
+   window: residency wait                 0.0         0.0         0.0
+   window: partial, other                 1.1         1.2         0.8
+   window: empty                          0.0         0.0         0.0
+   bank reads                             32,495      32,422      32,439
+   shared reads                           1,824       1,879       1,818
+   fill writes                            5,275       5,285       5,307
+   cycles with a fill's bank left out     5,433       5,440       5,453
+   of which the word was already written  421         406         388
+   mean offered words                     10.28       10.24       10.28
+   =====================================  ==========  ==========  ==========
+
+The feature stream of the workload is 7,224 words (43 row groups), and its last word is taken about 290 cycles before the steady state ends, so every "nothing offered" cycle of the steady state lies in that tail, where the tile is complete. While the stream lasts, a fill word is written in 97% of cycles (5,275 of 5,432 at seed 1). In the whole run the classes "last word held" and "no group slot" never occur, and a cell waits for residency in 11 cycles, all before the steady state. Credits and the prior sample never held the window (both counted, both zero).
+
+These counts differ from those of ``tb/known_failures.rst`` (fills written in 82% of cycles, residency waits in 14%), which were taken with six offered words before the frozen RTL. With twelve offered words the window no longer waits for rows: it is full in 96% of cycles, and in 95% of cycles the scheduler leaves one bank out of its picks for a fill word that has waited 7 cycles (``FILL_PATIENCE`` escalation). The fills keep pace only through that rule, so the taps of the four cells in the window share seven banks most of the time, and the lane cap binds in under 3% of cycles because seven banks make at most seven picks.
+
+3 The cycle model
+=================
+
+``model/rate_model.py`` replays the probe's stimulus. It takes the taps, bank map and walk from ``model/bgs_model.py`` and models, cycle by cycle: the offset queue's two head places read a cycle late, the walker's output register and the tap generator's two stages; the window base of each cell from the advance bits; entry when the tail slot is open and the cell's row groups are in the registered resident set; per-bank picks oldest cell first and lowest level first, with the escalated bank left out; the lane cap by age and then bank number; one shared read a cycle when the picks leave a lane group free; head retire from the registered pending state; the group scoreboard with its release and resident register; the fill router with the two-place feature port, twelve offered words in take order, a freed place reused a cycle later, the last-word rule, wait counters and the registered escalation; and the oldest free offered word written each cycle. It classifies each cycle as the probe does and counts over the same cells, with the retire-to-fused latency (13 cycles) read from the RTL trace.
+
+Before the model runs, the tap records it forms are compared with the ones the probe saw enter the window: all 4,000 cells agree in requests, row groups and advance at each seed. The model then agrees with the RTL in every cycle of every run: 7,945, 7,969 and 7,950 cycles compared at seeds 1 to 3, with entry, retire, release, words taken, groups completed and placed, bank reads, shared reads, the written word's bank and both classes equal in every cycle.
+
+.. table:: Model against RTL (runs M1 to M3 on the dumps of P1 to P3)
+
+   ===========================  =============  =============  =============
+   Figure                       Seed 1         Seed 2         Seed 3
+   ===========================  =============  =============  =============
+   cycles a cell, RTL           1.8121         1.8235         1.8219
+   cycles a cell, model         1.8121         1.8235         1.8219
+   tap records differing        0 of 4,000     0 of 4,000     0 of 4,000
+   cycles differing             0 of 7,945     0 of 7,969     0 of 7,950
+   ===========================  =============  =============  =============
+
+4 Bounds and candidates
+=======================
+
+Each figure below is the model on the stimulus of the seed named, over the steady state defined above (cells 800 to 3,950), in runs M1 to M3. "Resident, no fills" starts with every row group resident and writes no word, so only taps, banks, lanes and the window set the rate. "Fills, no taps" keeps every cell's row groups to wait for but grants no tap.
+
+Candidate A is a bank map with ``bank = (x + 2y) mod 8`` and ``address = BASE_l + r * (W/8) + (x >> 3)``, ``BASE`` 0, 192 and 240, ``r`` the ring row of section 5.1; the fill words use the same map. The model checks it before use: for every level and every pixel of the ring the bilinear quad lies on four distinct banks (they are ``b`` to ``b+3`` mod 8), and the 2,016 pixels of the twelve slots take 2,016 distinct (bank, address) pairs, all within 0 to 251. The present map passes the same check. Because a quad's four banks differ also in their two low bits, the scheduler's records by bank low bits still hold one tap each.
+
+Candidate B keeps the present map and changes only which bank the lane cap leaves unread. The cap binds only when all eight banks are picked, so no bank is escalated in that cycle. The model then walks the offered fill words from the oldest and leaves out the bank of the first one whose bank is picked by a cell other than the head; the other seven picks take lane groups 0 to 6 in their usual order (age, then bank). The head's picks are never left out, so the head's registered retire rule still holds. If no offered word lies on a bank picked by a younger cell, the present rule stands (the youngest pick, then the highest bank). No shared read is granted in such a cycle, as now. The fill write then takes the oldest free word, which is the word whose bank was left out.
+
+.. table:: Cycles a cell and rate ratio against 48/28
+
+   ========================================  ===============  ===============  ===============
+   Model run                                 Seed 1           Seed 2           Seed 3
+   ========================================  ===============  ===============  ===============
+   present RTL                               1.812 (1.057)    1.823 (1.064)    1.822 (1.063)
+   resident, no fills, present map           1.594 (0.930)    1.605 (0.936)    1.594 (0.930)
+   resident, no fills, map A                 1.623 (0.946)    1.619 (0.944)    1.617 (0.943)
+   fills, no taps                            1.628 (0.950)    1.621 (0.945)    1.625 (0.948)
+   A: spread bank map                        1.803 (1.052)    1.807 (1.054)    1.795 (1.047)
+   B: lane cap leaves a fill word's bank     1.810 (1.056)    1.823 (1.064)    1.822 (1.063)
+   A and B                                   1.805 (1.053)    1.794 (1.046)    1.794 (1.047)
+   ========================================  ===============  ===============  ===============
+
+.. table:: Class fractions of the candidates, seed 1 (percent of cycles; fill: written, blocked by taps, last word held, no group slot, nothing offered; window: lane cap, full, residency wait, partial, empty)
+
+   =====================  ====  ======  ======  ======  ======  =====  ======  =====  ======  =======  ======  ======
+   Model run              F wr  F taps  F hold  F slot  F none  W cap  W full  W res  W part  W empty  reads   shared
+   =====================  ====  ======  ======  ======  ======  =====  ======  =====  ======  =======  ======  ======
+   present RTL            92.4  2.8     0.0     0.0     4.8     2.6    96.3    0.0    1.1     0.0      32,495  1,824
+   resident, no fills     0.0   0.0     0.0     0.0     100     61.0   37.2    0.0    1.8     0.0      33,874  437
+   resident, no fills, A  0.0   0.0     0.0     0.0     100     54.0   44.1    0.0    1.9     0.0      33,499  796
+   fills, no taps         99.4  0.0     0.0     0.0     0.6     0.0    0.0     0.3    61.0    38.7     0       0
+   A                      93.1  0.9     0.0     0.0     6.0     2.5    96.2    0.0    1.4     0.0      32,323  1,976
+   B                      92.4  2.7     0.0     0.0     4.8     2.6    96.3    0.0    1.1     0.0      32,489  1,826
+   A and B                92.7  1.0     0.0     0.0     6.3     2.8    96.3    0.0    0.9     0.0      32,367  1,937
+   =====================  ====  ======  ======  ======  ======  =====  ======  =====  ======  =======  ======  ======
+
+With no taps the cells wait for their rows with the window empty, which the classes count as "empty" (the residency-wait class needs a cell in the window). Seeds 2 and 3 give class fractions within a point of seed 1's for every run; they are in the model's output (section 6).
+
+Neither candidate reaches the rate. A gains 0.5% to 1.5% (1.812 to 1.803, 1.823 to 1.807, 1.822 to 1.795): spreading each row over eight banks cuts the cycles in which every offered word's bank is taken by a tap from 2.8% to 0.9%, and a fill word is written in more cycles, but the same map makes the taps alone slower (1.594 to 1.62 with the tile resident). Within a cell the taps spread over the banks alike under both maps (6.7 banks a cell, at most three taps on one bank), so the loss lies in how the four cells of the window overlap on banks; the model was not used to break it down further. B gains 0.1% at seed 1 and nothing at seeds 2 and 3: its rule acts only when the lane cap binds, which is in under 3% of cycles, and it changed the bank left unread in 7, 4 and 6 cycles of the three runs. A and B together are no better than A (1.805, 1.794, 1.794). The figures favour A over B, but both stay at a rate ratio of 1.046 or more.
+
+5 Further figures
+=================
+
+These model runs are beyond the two candidates. They vary what the counts point to: the fill patience, which gives the fills a bank in nearly every cycle, and the window's four slots, which must find taps for the seven remaining banks.
+
+.. table:: Model with the window size and the fill patience changed (cycles a cell)
+
+   ========================================  ===============  ===============  ===============
+   Model run                                 Seed 1           Seed 2           Seed 3
+   ========================================  ===============  ===============  ===============
+   ``FILL_PATIENCE`` 4                       1.810            1.821            1.822
+   ``FILL_PATIENCE`` 16                      1.891            1.885            1.886
+   no escalation                             2.365            2.325            2.361
+   window of 5 cells                         1.719            1.729            1.733
+   window of 6 cells                         1.672            1.684            1.673
+   window of 6 cells, map A                  1.676            1.672            1.671
+   ========================================  ===============  ===============  ===============
+
+Without escalation, or with a longer patience, the fills fall behind and the cells wait for rows. With five cells in the window the rate comes within 1% of the target; with six it is at 0.975 to 0.982 of the limit, where fills are written in 96% to 99% of cycles and the fill port (about 1.67 words a cell in the steady state, one a cycle at most) sets the rate. These runs model only the scheduler's rules with more slots; they say nothing of the timing, area or slot encoding of a larger window.
+
+6 Running
+=========
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 -Wno-fatal --top-module bgs_tb -Mdir build/probe/obj \
+       rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
+       rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb.sv tb/rate_probe.sv
+   mkdir -p build/rate_probe/seed1
+   build/probe/obj/Vbgs_tb +test=workload +seed=1 +probe_dir=build/rate_probe/seed1
+   python3 model/rate_model.py build/rate_probe/seed1 --compare --further --json build/rate_probe/seed1/model.json
+
+The probe prints its ``PROBE`` lines at the end of the run and writes ``stimulus.txt``, ``trace.txt`` and ``summary.txt`` into the folder. The model prints the tap-record check, the check of both bank maps, one line a run and, with ``--compare``, the cycles in which it departs from the RTL trace.
+
+7 Not checked
+=============
+
+- Only the workload run, at seeds 1 to 3, one frame of 4,000 cells. The model runs one frame and has no tile reset, frame start wait, stalls of the output or the streams, or ring traffic; other runs of the bench were not measured.
+- The candidates exist only in the model. Neither was written in RTL, so nothing is known of their correctness under the bench's checks, their timing (B puts the offered words' age order into the lane cap's choice, on the grant loop) or their area.
+- Candidate A's effect on the slices' read path (the bank and word of every level now change with ``x + 2y``) and on the fill router's ``word_bank`` was not examined beyond the uniqueness check.
+- The model holds credits and the prior sample as never limiting, as the probe found for these runs; it does not model them.
+- The steady state ends after the feature stream: about 5% of its cycles have no fill to write at all, in every run, so the fill classes of a longer frame would differ.
