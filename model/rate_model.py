@@ -209,7 +209,7 @@ class Word:
 
 class RateModel:
     def __init__(self, cells, bank_map, feature_words, feature_start, walk_start, offs_start,
-                 fills=True, pick_rule="age", slots=SLOTS, patience=FILL_PATIENCE):
+                 fills=True, pick_rule="age", slots=SLOTS, patience=FILL_PATIENCE, reserve="oldest"):
         self.cells = cells
         self.bank_map = bank_map
         self.feature_words = feature_words
@@ -232,6 +232,7 @@ class RateModel:
         self.all_resident = False
         self.slots = slots
         self.patience = patience
+        self.reserve = reserve
         self.cap_drops_moved = 0
         # Window, oldest first
         self.window = []
@@ -359,9 +360,7 @@ class RateModel:
         slot = self.group % GROUP_SLOTS
         allocate = self.filling and not self.allocated and self.state[slot] == "free"
         start = (not self.filling) and head_valid and head_first
-        escalate_next = None
-        if self.offered and self.offered[0].wait >= self.patience - 1:
-            escalate_next = self.offered[0].bank
+        escalate_next = self.reserved_bank(window)
 
         # ---- Classes --------------------------------------------------------
         none_class = 3
@@ -491,6 +490,24 @@ class RateModel:
             self.feed_cycles.append(t)
         self.port_ready = self.port_count < BUFFER_DEPTH
 
+    def reserved_bank(self, window):
+        due = [word for word in self.offered if word.wait >= self.patience - 1]
+        if not due:
+            return None
+        if self.reserve == "oldest":
+            return due[0].bank
+
+        # Candidate C: the due word whose bank's oldest requesting cell is
+        # youngest, a bank that no cell requests counting as youngest of all;
+        # the oldest word among equals
+        def oldest_requester(bank):
+            for age, cell in enumerate(window):
+                if any(pending_bank == bank for (_, pending_bank) in cell.pending):
+                    return age
+            return len(window) + SLOTS
+
+        return max(due, key=lambda word: oldest_requester(word.bank)).bank
+
     def run(self, limit=200000):
         t = min(self.offs_start, self.feature_start) - 4
         while len(self.retire_cycles) < len(self.cells) and t < limit:
@@ -559,28 +576,30 @@ def read_trace(path):
 
 
 SCENARIOS = (
-    # name, bank map, pick rule, fills, taps, window slots, fill patience
-    ("rtl", "present", "age", True, True, 4, 8),
-    ("resident_no_fills", "present", "age", False, True, 4, 8),
-    ("fills_no_taps", "present", "age", True, False, 4, 8),
-    ("A_spread_map", "spread", "age", True, True, 4, 8),
-    ("A_resident_no_fills", "spread", "age", False, True, 4, 8),
-    ("B_fill_aware_cap", "present", "fill", True, True, 4, 8),
-    ("A_and_B", "spread", "fill", True, True, 4, 8),
+    # name, bank map, pick rule, fills, taps, window slots, fill patience, reserve
+    ("rtl", "present", "age", True, True, 4, 8, "oldest"),
+    ("resident_no_fills", "present", "age", False, True, 4, 8, "oldest"),
+    ("fills_no_taps", "present", "age", True, False, 4, 8, "oldest"),
+    ("A_spread_map", "spread", "age", True, True, 4, 8, "oldest"),
+    ("A_resident_no_fills", "spread", "age", False, True, 4, 8, "oldest"),
+    ("B_fill_aware_cap", "present", "fill", True, True, 4, 8, "oldest"),
+    ("A_and_B", "spread", "fill", True, True, 4, 8, "oldest"),
+    ("C_least_harm_reserve", "present", "age", True, True, 4, 8, "least_harm"),
+    ("A_and_C", "spread", "age", True, True, 4, 8, "least_harm"),
 )
 
 # Beyond the two candidates: the window's size and the fill patience
 FURTHER = (
-    ("slots5", "present", "age", True, True, 5, 8),
-    ("slots6", "present", "age", True, True, 6, 8),
-    ("A_slots6", "spread", "age", True, True, 6, 8),
-    ("patience4", "present", "age", True, True, 4, 4),
-    ("patience16", "present", "age", True, True, 4, 16),
-    ("no_patience", "present", "age", True, True, 4, 10 ** 6),
+    ("slots5", "present", "age", True, True, 5, 8, "oldest"),
+    ("slots6", "present", "age", True, True, 6, 8, "oldest"),
+    ("A_slots6", "spread", "age", True, True, 6, 8, "oldest"),
+    ("patience4", "present", "age", True, True, 4, 4, "oldest"),
+    ("patience16", "present", "age", True, True, 4, 16, "oldest"),
+    ("no_patience", "present", "age", True, True, 4, 10 ** 6, "oldest"),
 )
 
 
-def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patience=FILL_PATIENCE):
+def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patience=FILL_PATIENCE, reserve="oldest"):
     bank_map = MAPS[bank_map_name]
     cells = make_cells(stim, bank_map, taps=taps)
     feature_start = stim.feat[0][0] - 1
@@ -588,7 +607,7 @@ def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patie
     offs_start = stim.beat_cycles[0] - 1
     if fills:
         model = RateModel(cells, bank_map, len(stim.feat), feature_start, walk_start, offs_start,
-                          pick_rule=pick_rule, slots=slots, patience=patience)
+                          pick_rule=pick_rule, slots=slots, patience=patience, reserve=reserve)
     else:
         model = resident_model(cells, bank_map, walk_start, offs_start)
         model.pick_rule = pick_rule
@@ -621,10 +640,10 @@ def main():
               ("" if not problems else ": " + "; ".join(problems[:3])))
 
     figures = {}
-    for name, map_name, pick, fills, taps, slots, patience in SCENARIOS + (FURTHER if args.further else ()):
+    for name, map_name, pick, fills, taps, slots, patience, reserve in SCENARIOS + (FURTHER if args.further else ()):
         if args.scenario and name not in args.scenario:
             continue
-        model = run_scenario(stim, map_name, pick, fills, taps, slots, patience)
+        model = run_scenario(stim, map_name, pick, fills, taps, slots, patience, reserve)
         result = summarise(model, first_cell, last_cell, latency)
         result["cap_drops_moved"] = model.cap_drops_moved
         figures[name] = result
