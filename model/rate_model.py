@@ -23,8 +23,10 @@
 # - a group completes (combinationally) when its last word is in and none of
 #   its words is offered; the slot is resident at the next edge and the
 #   resident set, registered once more, shows it one cycle later still
-# - the escalated bank in cycle t is that of the oldest word offered in t-1
-#   if its wait was then 7 or more (also when it was written in t-1)
+# - the escalated bank in cycle t is chosen among the words offered in t-1
+#   whose wait was then 7 or more (also when written in t-1): the word whose
+#   bank's oldest requesting cell in t-1 is youngest, a bank that no cell
+#   requests counting as youngest, and the oldest word among equals
 # - cells reach the entry through the offset queue (two head places read a
 #   cycle late, so two cells in three cycles once its places are empty), the
 #   walker's output register and the tap generator's two stages
@@ -32,6 +34,8 @@
 # Candidates (runs/cell_rate.rst): bank map "spread" is candidate A; pick
 # rule "fill" is candidate B, where the lane cap leaves out the bank of the
 # oldest offered fill word that a cell other than the head has picked.
+# Reserve rule "least_harm" is candidate C, now the RTL's rule; "oldest"
+# keeps the bank of the oldest due word free, the rule before it.
 # Credits and the prior sample are taken as never limiting.
 
 import argparse
@@ -209,7 +213,7 @@ class Word:
 
 class RateModel:
     def __init__(self, cells, bank_map, feature_words, feature_start, walk_start, offs_start,
-                 fills=True, pick_rule="age", slots=SLOTS, patience=FILL_PATIENCE, reserve="oldest"):
+                 fills=True, pick_rule="age", slots=SLOTS, patience=FILL_PATIENCE, reserve="least_harm"):
         self.cells = cells
         self.bank_map = bank_map
         self.feature_words = feature_words
@@ -497,9 +501,9 @@ class RateModel:
         if self.reserve == "oldest":
             return due[0].bank
 
-        # Candidate C: the due word whose bank's oldest requesting cell is
-        # youngest, a bank that no cell requests counting as youngest of all;
-        # the oldest word among equals
+        # The due word whose bank's oldest requesting cell is youngest, a
+        # bank that no cell requests counting as youngest of all; the oldest
+        # word among equals
         def oldest_requester(bank):
             for age, cell in enumerate(window):
                 if any(pending_bank == bank for (_, pending_bank) in cell.pending):
@@ -577,18 +581,19 @@ def read_trace(path):
 
 SCENARIOS = (
     # name, bank map, pick rule, fills, taps, window slots, fill patience, reserve
-    ("rtl", "present", "age", True, True, 4, 8, "oldest"),
-    ("resident_no_fills", "present", "age", False, True, 4, 8, "oldest"),
-    ("fills_no_taps", "present", "age", True, False, 4, 8, "oldest"),
+    ("rtl", "present", "age", True, True, 4, 8, "least_harm"),
+    ("resident_no_fills", "present", "age", False, True, 4, 8, "least_harm"),
+    ("fills_no_taps", "present", "age", True, False, 4, 8, "least_harm"),
+    ("oldest_due_reserve", "present", "age", True, True, 4, 8, "oldest"),
     ("A_spread_map", "spread", "age", True, True, 4, 8, "oldest"),
     ("A_resident_no_fills", "spread", "age", False, True, 4, 8, "oldest"),
     ("B_fill_aware_cap", "present", "fill", True, True, 4, 8, "oldest"),
     ("A_and_B", "spread", "fill", True, True, 4, 8, "oldest"),
-    ("C_least_harm_reserve", "present", "age", True, True, 4, 8, "least_harm"),
     ("A_and_C", "spread", "age", True, True, 4, 8, "least_harm"),
+    ("B_and_C", "present", "fill", True, True, 4, 8, "least_harm"),
 )
 
-# Beyond the two candidates: the window's size and the fill patience
+# Beyond the candidates: the window's size and the fill patience
 FURTHER = (
     ("slots5", "present", "age", True, True, 5, 8, "oldest"),
     ("slots6", "present", "age", True, True, 6, 8, "oldest"),
@@ -596,10 +601,12 @@ FURTHER = (
     ("patience4", "present", "age", True, True, 4, 4, "oldest"),
     ("patience16", "present", "age", True, True, 4, 16, "oldest"),
     ("no_patience", "present", "age", True, True, 4, 10 ** 6, "oldest"),
+    ("C_patience4", "present", "age", True, True, 4, 4, "least_harm"),
+    ("C_patience16", "present", "age", True, True, 4, 16, "least_harm"),
 )
 
 
-def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patience=FILL_PATIENCE, reserve="oldest"):
+def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patience=FILL_PATIENCE, reserve="least_harm"):
     bank_map = MAPS[bank_map_name]
     cells = make_cells(stim, bank_map, taps=taps)
     feature_start = stim.feat[0][0] - 1

@@ -267,6 +267,7 @@ module bgs_top
     logic [FILL_AHEAD-1:0][7:0]   fill_offer_address;
     logic [FILL_AHEAD-1:0][FILL_AHEAD-1:0] fill_offer_older;
     logic [BANKS-1:0]             fill_escalate;
+    logic [BANKS-1:0][SLOTS-1:0]  bank_need;
     logic                         fill_accept;
     logic [FILL_AHEAD-1:0]        fill_accept_word;
     logic [127:0]                 fill_data;
@@ -332,6 +333,7 @@ module bgs_top
         .fill_offer_address   (fill_offer_address),
         .fill_offer_older     (fill_offer_older),
         .fill_escalate        (fill_escalate),
+        .bank_need            (bank_need),
         .fill_accept          (fill_accept),
         .fill_accept_word     (fill_accept_word),
         .fill_data            (fill_data)
@@ -414,6 +416,7 @@ module bgs_top
         .fill_offer_address   (fill_offer_address),
         .fill_offer_older     (fill_offer_older),
         .fill_escalate        (fill_escalate),
+        .bank_need            (bank_need),
         .fill_accept          (fill_accept),
         .fill_accept_word     (fill_accept_word),
         .prior_available      (prior_available),

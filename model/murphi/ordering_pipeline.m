@@ -41,6 +41,7 @@ const
   CAP_REACHED      : LANE_GROUPS < GROUP_WORDS;
   SHARE_REACHED    : LANE_GROUPS > 1;
   SHARE_CHOICE     : LANE_GROUPS > 1 & WINDOW_CELLS > 2;
+  RESERVE_CHOICE   : LANE_GROUPS > 1;
 
   TAP_CHOICES      : WINDOW_GROUPS * GROUP_WORDS + 1;
   CELL_CHOICES     : TAP_CHOICES * TAP_CHOICES * 2;
@@ -58,6 +59,7 @@ type
   offer_t       : 0..FILL_AHEAD - 1;
   count_t       : 0..FILL_AHEAD;
   wait_t        : 0..PATIENCE;
+  need_t        : 0..WINDOW_CELLS;
   lanes_t       : 0..GROUP_WORDS;
   tap_code_t    : 0..TAP_CHOICES - 1;
   cell_choice_t : 0..CELL_CHOICES - 1;
@@ -454,8 +456,10 @@ ruleset offer_word : boolean; prior_ready : boolean do
   var take            : boolean;
   var allocate        : boolean;
   var complete        : boolean;
+  var need            : array [bank_t] of need_t;
   var overdue         : boolean;
   var overdue_bank    : bank_t;
+  var passed_over     : boolean;
   var view            : array [slot_t] of boolean;
   var target          : slot_t;
   var group           : rel_t;
@@ -543,10 +547,43 @@ ruleset offer_word : boolean; prior_ready : boolean do
         chosen := w;
       end;
     end;
-    if escalate & offer[0].valid & offer[0].word = escalate_bank
-       & !(write & chosen = 0) then
-      error "escalated fill word not written";
+    for w : offer_t do
+      if escalate & offer[w].valid & offer[w].word = escalate_bank
+         & !(write & chosen <= w) then
+        error "escalated fill word not written";
+      end;
     end;
+
+    -- Due word for the next cycle's escalation, from this cycle's
+    -- registers: the one whose bank the youngest cell, or no cell, needs
+    -- first, and the oldest among equals. Need WINDOW_CELLS is no cell.
+    for b : bank_t do
+      need[b] := WINDOW_CELLS;
+      for c : cell_t do
+        if need[b] = WINDOW_CELLS & window[c].valid
+           & exists k : tap_t do
+               window[c].tap[k].pending & window[c].tap[k].bank = b
+             end then
+          need[b] := c;
+        end;
+      end;
+    end;
+    overdue := false;
+    passed_over := false;
+    undefine overdue_bank;
+    for w : offer_t do
+      if offer[w].valid & offer[w].wait >= PATIENCE - 1 then
+        if !overdue then
+          overdue := true;
+          overdue_bank := offer[w].word;
+        elsif need[offer[w].word] > need[overdue_bank] then
+          overdue_bank := offer[w].word;
+          passed_over := true;
+        end;
+      end;
+    end;
+    cover "due word passed over for a bank needed later"
+      passed_over | (!RESERVE_CHOICE & first_cycle());
 
     -- meeting requests reached
     for b : bank_t do
@@ -717,16 +754,6 @@ ruleset offer_word : boolean; prior_ready : boolean do
         end;
       end;
       clear_cell(generated);
-    end;
-
-    -- overdue word for the next cycle's escalation
-    overdue := false;
-    undefine overdue_bank;
-    for w : offer_t do
-      if !overdue & offer[w].valid & offer[w].wait >= PATIENCE - 1 then
-        overdue := true;
-        overdue_bank := offer[w].word;
-      end;
     end;
 
     -- fill write at the edge

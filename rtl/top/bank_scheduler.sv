@@ -33,6 +33,7 @@ module bank_scheduler
     input  logic [FILL_AHEAD-1:0][7:0]         fill_offer_address,
     input  logic [FILL_AHEAD-1:0][FILL_AHEAD-1:0] fill_offer_older,
     input  logic [BANKS-1:0]                   fill_escalate,
+    output logic [BANKS-1:0][SLOTS-1:0]        bank_need,
     output logic                               fill_accept,
     output logic [FILL_AHEAD-1:0]              fill_accept_word,
 
@@ -83,6 +84,7 @@ module bank_scheduler
     logic [SLOTS-1:0]                     slot_error;
     /* verilator lint_on MULTIDRIVEN */
     logic [POINTER_BITS-1:0]              head;
+    logic [SLOTS-1:0]                     head_select;
     logic [POINTER_BITS-1:0]              tail;
     logic [CREDIT_BITS-1:0]               credits;
 
@@ -102,6 +104,36 @@ module bank_scheduler
                 first_level[i][b][0] = slot_pending[i][0][b];
                 first_level[i][b][1] = slot_pending[i][1][b] & ~slot_pending[i][0][b];
                 first_level[i][b][2] = slot_pending[i][2][b] & ~slot_pending[i][1][b] & ~slot_pending[i][0][b];
+            end
+        end
+    end
+
+    // Bit a of a bank's need is set when a cell of age a or older requests
+    // the bank. It comes from registered state ahead of the escalated mask,
+    // so the fill router's choice stays off the grant loop. The ages come
+    // from a one-hot copy of the head pointer (head_select), which keeps
+    // this logic off the head register that the picks already load heavily.
+    logic [SLOTS-1:0][BANKS-1:0]          slot_needs;
+    logic [SLOTS-1:0][SLOTS-1:0]          age_within;
+
+    always_comb begin
+        for (int i = 0; i < SLOTS; i++) begin
+            slot_needs[i] = {BANKS{slot_valid[i]}} & (slot_pending[i][0] | slot_pending[i][1] | slot_pending[i][2]);
+        end
+        for (int a = 0; a < SLOTS; a++) begin
+            for (int i = 0; i < SLOTS; i++) begin
+                age_within[a][i] = 1'b0;
+                for (int d = 0; d <= a; d++) begin
+                    age_within[a][i] = age_within[a][i] | head_select[(i - d + SLOTS) % SLOTS];
+                end
+            end
+        end
+        for (int b = 0; b < BANKS; b++) begin
+            for (int a = 0; a < SLOTS; a++) begin
+                bank_need[b][a] = 1'b0;
+                for (int i = 0; i < SLOTS; i++) begin
+                    bank_need[b][a] = bank_need[b][a] | (age_within[a][i] & slot_needs[i][b]);
+                end
             end
         end
     end
@@ -437,14 +469,16 @@ module bank_scheduler
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            slot_valid <= '0;
-            head       <= '0;
-            tail       <= '0;
-            credits    <= CREDIT_BITS'(OUT_DEPTH);
+            slot_valid  <= '0;
+            head        <= '0;
+            head_select <= SLOTS'(1);
+            tail        <= '0;
+            credits     <= CREDIT_BITS'(OUT_DEPTH);
         end else begin
             if (retire) begin
                 slot_valid[head] <= 1'b0;
                 head             <= head + 1'b1;
+                head_select      <= {head_select[SLOTS-2:0], head_select[SLOTS-1]};
             end
             if (entry) begin
                 slot_valid[tail] <= 1'b1;

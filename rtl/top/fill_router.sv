@@ -33,6 +33,7 @@ module fill_router
     /* verilator lint_on MULTIDRIVEN */
     output logic [FILL_AHEAD-1:0][FILL_AHEAD-1:0] fill_offer_older,
     output logic [BANKS-1:0]              fill_escalate,
+    input  logic [BANKS-1:0][SLOTS-1:0]   bank_need,
     input  logic                          fill_accept,
     input  logic [FILL_AHEAD-1:0]         fill_accept_word,
 
@@ -304,6 +305,7 @@ module fill_router
     logic [FILL_AHEAD-1:0][127:0]         word_data;
     logic [FILL_AHEAD-1:0]                word_group;
     logic [FILL_AHEAD-1:0][3:0]           word_wait;
+    logic [FILL_AHEAD-1:0][BANKS-1:0]     word_bank_select;
     /* verilator lint_on MULTIDRIVEN */
     logic [FILL_AHEAD-1:0]                free_word;
     logic [FILL_AHEAD-1:0]                chosen;
@@ -375,6 +377,7 @@ module fill_router
             word_group[w]         <= group[0];
             fill_offer_bank[w]    <= word_bank;
             fill_offer_address[w] <= word_address;
+            word_bank_select[w]   <= BANKS'(1) << word_bank;
         end
     end
 
@@ -412,26 +415,47 @@ module fill_router
     // Waiting words
     // -------------------------------------------------------------------------
 
-    // The oldest word that has waited FILL_PATIENCE cycles has its bank kept
-    // free of taps. The mask is set from registered state alone, so a word
-    // written in the cycle it turns due still masks its bank for one cycle.
-    logic [FILL_AHEAD-1:0]                overdue;
+    // A word that has waited FILL_PATIENCE - 1 cycles is due. The bank kept
+    // free of taps is that of the due word whose bank is needed first by the
+    // youngest cell, or by no cell, so a bank of the head is kept free only
+    // when every due word lies on one. The oldest word wins among equals.
+    // The mask is set from registered state alone, so a word written in the
+    // cycle it is chosen still masks its bank for one cycle.
+    logic [FILL_AHEAD-1:0]                due;
+    logic [FILL_AHEAD-1:0][SLOTS-1:0]     word_need;
+    logic [FILL_AHEAD-1:0]                reserve;
     logic [BANKS-1:0]                     escalate_next;
 
+    // Each word's bank is also kept one-hot, so the need lookup and the mask
+    // below start from a register rather than from a decode of high fanout
+    always_comb begin
+        for (int w = 0; w < FILL_AHEAD; w++) begin
+            due[w]       = fill_offer[w] & (32'(word_wait[w]) >= FILL_PATIENCE - 1);
+            word_need[w] = '0;
+            for (int b = 0; b < BANKS; b++) begin
+                word_need[w] = word_need[w] | (bank_need[b] & {SLOTS{word_bank_select[w][b]}});
+            end
+        end
+    end
+
+    // Needs are thermometers by age, so a bank needed later has a need that
+    // is a strict subset of the other's
     always_comb begin
         escalate_next = '0;
         for (int w = 0; w < FILL_AHEAD; w++) begin
-            overdue[w] = fill_offer[w] & (32'(word_wait[w]) >= FILL_PATIENCE - 1);
-        end
-        for (int w = 0; w < FILL_AHEAD; w++) begin
-            logic older_overdue;
-            older_overdue = 1'b0;
+            logic ahead;
+            ahead = 1'b0;
             for (int v = 0; v < FILL_AHEAD; v++) begin
-                older_overdue = older_overdue | (overdue[v] & fill_offer_older[v][w]);
+                if (v != w) begin
+                    logic later;
+                    logic same;
+                    later = |(word_need[w] & ~word_need[v]);
+                    same  = (word_need[v] == word_need[w]);
+                    ahead = ahead | (due[v] & (later | (same & fill_offer_older[v][w])));
+                end
             end
-            if (overdue[w] && !older_overdue) begin
-                escalate_next = escalate_next | (BANKS'(1) << fill_offer_bank[w]);
-            end
+            reserve[w] = due[w] & ~ahead;
+            escalate_next = escalate_next | (word_bank_select[w] & {BANKS{reserve[w]}});
         end
     end
 
