@@ -19,7 +19,7 @@ The models and what each contains are listed below.
    Model                     Contents
    ========================  ======================================================================================
    ``ordering_messages.m``   messages between the fill router, the tap generator, window admission, grants and release, with the offered fill words, the advance flag, the aliased rows and the tile reset at a frame start
-   ``ordering_pipeline.m``   the scheduler and the fill router cycle by cycle as the RTL builds them: tap generator register, scoreboard and its registered resident view, window, per-bank picks, lane cap, shared reads, offered fill words with their waits and the overdue bank, in-order entry and retire, release
+   ``ordering_pipeline.m``   the scheduler and the fill router cycle by cycle as the RTL builds them: tap generator register, scoreboard and its registered resident view, window, per-bank picks, lane cap, shared reads, offered fill words with their waits and the bank left out for them, in-order entry and retire, release
    ``ordering_prior.m``      the prior raster's loading, fresh and used states, the map stream and the frame-start wait
    ========================  ======================================================================================
 
@@ -33,7 +33,7 @@ The models and what each contains are listed below.
    Messages     a claim, fill word, completion, release, read or tile reset reaches a state that does not expect it
    Ownership    the fill router claims a slot that is not free or that a window cell reads; a fill word goes into a slot that is not filling its group; a tap reads a slot that does not hold its group as resident; a fill write and a tap read meet on one bank in one cycle; a release comes while a cell still reads the released group; a map word is taken while a cell past the walker still needs the previous raster
    Residency    a group turns resident before every one of its words is written; a group released before it completes turns resident
-   Grants       a tap is granted twice; a cell retires with an ungranted tap; the fill word whose bank is left out of the picks is not written
+   Grants       a tap is granted twice; a cell retires with an ungranted tap; an offered word on the left-out bank is not written while no older word is
    Data         a read, shared or not, returns a word other than the one written for the tap's group from its own frame's tile; a prior read returns another frame's raster or a word never loaded
    Order        a release other than of the oldest unreleased group; a feature or map word out of stream order; a tile taken for another frame; a window out of age order
    Deadlock     a state with no move that changes it
@@ -71,6 +71,7 @@ The cuts leave out the cases below. Where a case is left out, the models say not
 - With one word of a group in each bank, two taps on one bank and one group are always on one word. Taps of two cells on one bank and one group but on different words, which the design has, are not modelled. They meet as taps of two groups on one bank do, which the models cover, but the address compare that keeps them from sharing a read is not checked here.
 - With two banks, a pick can be capped only when there are fewer lane groups than banks, and a read can be shared only when the picks leave a lane group free. The pipeline is therefore run with one lane group, where the cap acts and no read is shared, and with two, where reads are shared and the cap never acts. In the design a shared tap needs a free lane group, so it is granted only in a cycle in which every pick is granted, and the cap and a shared read never act in one cycle. Each cycle of the design is therefore one of the two kinds, and each kind is checked from every reachable state of its model. A run that mixes capped and shared cycles is not explored.
 - With two window cells, only one younger cell can share a read, so the choice between two candidates (the oldest cell, then its lowest bank) is not reached. Its cover is met trivially at this size. A shared pipeline with three window cells was run once outside ``make model`` (section 8).
+- With one lane group, a tap reads one of the two banks in a cycle and the oldest word on the other bank is written, so two due words on different banks never meet, and the choice of the left-out bank by the window's requests is reached only in the shared pipeline. Its cover is met trivially with one lane group.
 - Three offered words already hold a whole group of two words and the first word of the next, which is the most that the hold on a group's last word allows (section 4). The design's twelve offered words never hold a whole group of 168, so the model reaches every order of writes that the design can reach between two groups.
 - The model's cells have two taps, so at most two taps of a cell lie on one bank. In the design three can, one of each level. The head's completion rule counts any two taps on one bank, so the third adds no new case.
 
@@ -107,7 +108,7 @@ The pipeline model has two rules. The clock rule is one clock cycle, chosen with
    ====  ==============================================================================================================
    Step  Action
    ====  ==============================================================================================================
-   1     The bank of the oldest offered word, if that word had waited 7 cycles or more in the cycle before, is left out of the picks and the lane cap.
+   1     The bank chosen in the cycle before is left out of the picks and the lane cap. It was chosen among the offered words that had then waited 7 cycles or more: the word whose bank's oldest requesting window cell was youngest, a bank without requests counting as youngest, and the oldest such word among equals.
    2     Every other bank picks the oldest window cell with an ungranted tap on it, and that cell's lowest tap on the bank.
    3     Picks are taken by cell age, then bank number, up to the lane groups. Each taken pick reads its bank.
    4     If the picks leave a lane group free, the oldest younger cell whose lowest ungranted tap on a picked bank is on the pick's word takes that word, at its lowest such bank. One tap a cycle is shared.
@@ -166,27 +167,29 @@ The models rest on the readings below, each of which the RTL implements.
    Release of a group that is not resident              counts as a release and leaves the slot as it is; the group turns free, not resident, when it completes
    Offered fill words                                   taken one a cycle, in stream order, into a place that was free at the start of the cycle; a word is taken only once its group is placed
    Last word of a group                                 taken only once the group before it has completed, since the router tracks one closing group
-   Left-out bank                                        decided from the waits of the cycle before, so it stays left out for one cycle after its word is written
+   Left-out bank                                        decided from the waits and the window's requests of the cycle before, so it stays left out for one cycle after its word is written
    ``feat_tuser`` word while filling                    waits until the next tile reset, also after the router has finished the tile
    ===================================================  =================================================================================
 
 8 Results
 =========
 
-Every model passes. The table gives the state counts and times of ``make model``, with each checker generated by rumur with ``--threads 3`` and compiled with ``-O2 -mcx16``, liveness included. The four runs took 3 minutes 24 seconds.
+Every model passes. The table gives the state counts and times of ``make model`` with the left-out bank chosen by the window's requests, with each checker generated by rumur 2025.02.02 with ``--threads 3`` and compiled with ``-O2 -mcx16``, liveness included. The four runs took 5 minutes 13 seconds on a machine shared with other jobs, so the times are longer than the state counts alone would give. With the bank of the oldest due word left out, the shared pipeline had 1,838,230 states, and the other counts were the same.
 
 .. table:: Runs
 
    =============================  =========  ===========  ========  ======
    Model                          States     Rules fired  Time (s)  Result
    =============================  =========  ===========  ========  ======
-   ``ordering_messages``          856,695    7,013,032    25        pass
-   ``ordering_pipeline``          951,510    2,803,125    53        pass
-   ``ordering_pipeline_shared``   1,838,230  5,484,031    115       pass
+   ``ordering_messages``          856,695    7,013,032    42        pass
+   ``ordering_pipeline``          951,510    2,803,125    94        pass
+   ``ordering_pipeline_shared``   1,837,798  5,483,183    177       pass
    ``ordering_prior``             96         217          0         pass
    =============================  =========  ===========  ========  ======
 
-``make -C model/murphi model-large`` builds the shared pipeline with three window cells (``ordering_pipeline_three``), which reaches the choice between two younger cells that can share a read. Run once on two threads, it explored about 23.4 million states in 501 s without an error and reached every cover, that of the second candidate included. Its liveness check had not finished when the run was stopped after 25 minutes, so liveness is unchecked at three cells, and the run stays outside ``make model``.
+``make model-fails`` gives ``FAILS AS EXPECTED`` for each of the 21 variants of section 10 with this rule, ``escalation_unmasked`` included.
+
+``make -C model/murphi model-large`` builds the shared pipeline with three window cells (``ordering_pipeline_three``), which reaches the choice between two younger cells that can share a read. Run once on two threads, it explored about 23.4 million states in 501 s without an error and reached every cover, that of the second candidate included. Its liveness check had not finished when the run was stopped after 25 minutes, so liveness is unchecked at three cells, and the run stays outside ``make model``. That run left out the bank of the oldest due word and was not repeated with the present rule.
 
 Every case of the interface's table of meeting requests that lies in the tile buffer is reached, as the covers below show. The pipelines are ``ordering_pipeline`` and ``ordering_pipeline_shared``.
 
@@ -201,7 +204,7 @@ Every case of the interface's table of meeting requests that lies in the tile bu
    Taps of different cells on one word of one bank           shared                shared read beside a fill write; younger cell takes the word while its other tap waits
    Several younger cells that can share in one cycle         three cells           second candidate for the shared tap waits
    More than ``LANE_GROUPS`` picks in a cycle                pipeline              more picks than lane groups
-   Fill write against taps on its bank                       pipelines             fill word waits for a tap on its bank; escalated fill word takes its bank from a tap
+   Fill write against taps on its bank                       pipelines             fill word waits for a tap on its bank; escalated fill word takes its bank from a tap; due word passed over for a bank needed later (shared)
    Fill words written out of order                           messages, pipelines   fill word written ahead of an older word; last word of a group written before an earlier word
    Fill write to a slot that a window cell reads             messages, pipelines   release frees a resident slot; released group completes into a free slot
    Tap on a row above or below the window                    messages              tap on the row above the window while its slot holds that row; tap below the window on a slot in use
@@ -338,7 +341,7 @@ Every check of the pipeline model, and the message model's checks that the new r
      - the oldest offered word is written whatever the grants
      - fill write and tap read on one bank in one cycle
    * - ``escalation_unmasked``
-     - the overdue word's bank stays in the picks
+     - the left-out bank stays in the picks
      - escalated fill word not written
    * - ``resident_on_last_take``
      - a group completes when its last word is taken

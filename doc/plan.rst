@@ -18,6 +18,8 @@ The design has two levels. The top, ``bgs_top``, holds the address path, the ban
 
 A slice serves ``LANES/4`` taps a cycle, so a cell takes ``48/LANES`` cycles when the banks allow it. With f fill words a cell, the banks bind at ``(12 + f)/8`` cycles a cell. A walk of one level-0 pixel a cell needs f = 168/128 = 1.31 words, which gives 1.66 cycles. At 32 lanes the fills would cost throughput, so ``LANES`` is kept between 16 and 28. The first synthesis set it to 28, the multiple of four whose slice comes nearest 25,000 cells (25,187 against 23,418 at 24). The lanes then bind at 48/28 = 1.71 cycles a cell, so the banks are 97% busy at that rate with f = 1.31, and the scheduler's window must keep them busy to reach it.
 
+With the window full, the taps hold a fill word back until it is due, so in most cycles one bank is kept free for a fill (Ratsnake-BGS interface document, section 5.4). That bank is chosen by the window's need rather than by the words' age. The head cell retires only once all its banks are granted, and the window retires in order, so a bank kept free under the head stalls every cell behind it, while a bank that only a younger cell or no cell requests delays only that cell's tap.
+
 The requirement is that an offset beat leaves fused within 28 cycles when its banks are free. The nominal pipeline below reaches the fused beat in cycle 20, which leaves 8 cycles for register stages that placement may ask for on the broadcast or result paths.
 
 .. table:: Nominal pipeline of one cell, counted from the accepting edge of its offset beat

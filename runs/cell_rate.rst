@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. cell_rate.rst : where the cycles of the workload go, and two candidates
+.. cell_rate.rst : where the cycles of the workload go, and the candidates
 .. ===========================================================================
 
 =====================================
@@ -132,7 +132,7 @@ Candidate B keeps the present map and changes only which bank the lane cap leave
    A and B                92.7  1.0     0.0     0.0     6.3     2.8    96.3    0.0    0.9     0.0      32,367  1,937
    =====================  ====  ======  ======  ======  ======  =====  ======  =====  ======  =======  ======  ======
 
-With no taps the cells wait for their rows with the window empty, which the classes count as "empty" (the residency-wait class needs a cell in the window). Seeds 2 and 3 give class fractions within a point of seed 1's for every run; they are in the model's output (section 6).
+With no taps the cells wait for their rows with the window empty, which the classes count as "empty" (the residency-wait class needs a cell in the window). Seeds 2 and 3 give class fractions within a point of seed 1's for every run; they are in the model's output (section 7).
 
 Neither candidate reaches the rate. A gains 0.5% to 1.5% (1.812 to 1.803, 1.823 to 1.807, 1.822 to 1.795): spreading each row over eight banks cuts the cycles in which every offered word's bank is taken by a tap from 2.8% to 0.9%, and a fill word is written in more cycles, but the same map makes the taps alone slower (1.594 to 1.62 with the tile resident). Within a cell the taps spread over the banks alike under both maps (6.7 banks a cell, at most three taps on one bank), so the loss lies in how the four cells of the window overlap on banks; the model was not used to break it down further. B gains 0.1% at seed 1 and nothing at seeds 2 and 3: its rule acts only when the lane cap binds, which is in under 3% of cycles, and it changed the bank left unread in 7, 4 and 6 cycles of the three runs. A and B together are no better than A (1.805, 1.794, 1.794). The figures favour A over B, but both stay at a rate ratio of 1.046 or more.
 
@@ -156,7 +156,120 @@ These model runs are beyond the two candidates. They vary what the counts point 
 
 Without escalation, or with a longer patience, the fills fall behind and the cells wait for rows. With five cells in the window the rate comes within 1% of the target; with six it is at 0.975 to 0.982 of the limit, where fills are written in 96% to 99% of cycles and the fill port (about 1.67 words a cell in the steady state, one a cycle at most) sets the rate. These runs model only the scheduler's rules with more slots; they say nothing of the timing, area or slot encoding of a larger window.
 
-6 Running
+6 Candidate C: the kept-free bank chosen by the window's need
+=============================================================
+
+The counts of section 2 show a bank kept free for a fill in 95% of cycles. Under the rule of release 1.0 it was the bank of the oldest due word, which is often a bank that the head cell still requests. The head then cannot retire in that cycle, and the in-order window waits behind it. Candidate C keeps the same due words (a wait of 7 cycles or more) and the same timing, one cycle from registered state, but keeps free the bank of the due word whose bank's oldest requesting window cell is youngest, a bank that no cell requests counting as youngest, and the oldest word among equals. The interface specification, section 5.4, now states this rule, and the RTL, the cycle model's ``rtl`` run and the pipeline ordering model follow it. The rule before it stays in the cycle model as the run ``oldest_due_reserve``.
+
+In the RTL the bank scheduler sends the fill router a need of four bits for each bank (``bank_need``), where bit a is set when a cell of age a or older has a requested, ungranted tap on the bank. It is formed from ``slot_valid``, ``slot_pending`` and a one-hot copy of the head pointer (``head_select``, 4 flops) ahead of the escalated mask, so nothing of the picks or grants reaches it. The router keeps each offered word's bank also in one-hot form (``word_bank_select``, 96 flops loaded with the word), selects each word's need with it, compares the needs of every pair of due words (a subset test on the thermometers), breaks ties with the offered words' age matrix and registers the chosen bank in ``fill_escalate`` as before. The path starts at ``slot_valid``, ``slot_pending`` and ``head_select`` of the scheduler and at ``fill_offer``, ``word_bank_select``, ``word_wait`` and ``fill_offer_older`` of the router, and ends at ``fill_escalate``.
+
+The scheduler and the fill router were synthesized together at SS (clock 943 ps, 30 ps setup uncertainty, 300 ps on every port, ideal clock, wire loads from fan-out, no repair) to judge this path. The top as a whole was not synthesized, because its synthesis needs the slice's Liberty view from a slice layout. The first version, which decoded each word's 3-bit bank and rotated the ages by ``head``, made the new path the worst of the pair. The one-hot registers took it off the decode and off ``head``, which the picks already load heavily.
+
+.. table:: Synthesis of the scheduler and the fill router together (slack in ps, before repair)
+
+   ===============================================  ==========  ==========  ==========
+   Figure                                           Old rule    C, decoded  C, as built
+   ===============================================  ==========  ==========  ==========
+   worst path to ``fill_escalate``                  not listed  -16.1       +2.5
+   cells on that path                                           15          20
+   worst path of the grant loop (``grant_lane_*``)  +5.4        +0.4        -5.0
+   cells                                            11,225      12,199      12,026
+   registers                                        3,214       3,214       3,314
+   area (um2)                                       1,803.8     1,904.7     1,900.5
+   ===============================================  ==========  ==========  ==========
+
+The slacks of one run to the next move by about 20 ps with small changes of the RTL, as the grant loop shows, whose logic is the same in all three columns. The change adds about 800 cells and 100 registers to the top (about 5% of the pair's area). The new path is now as long as the grant loop, so it must be watched in the top's next synthesis and layout.
+
+Runs P4 to P6 are the workload at seeds 1 to 3 on the new RTL with ``tb/rate_probe.sv`` (built as in section 7, Verilator 5.046, ``-j 1``), and M4 to M6 the model on their dumps (``--compare --further``). The model agrees with the RTL in every cycle at each seed, and the tap records agree for all 4,000 cells.
+
+.. table:: New RTL against the model (runs P4 to P6 and M4 to M6)
+
+   ===========================  =============  =============  =============
+   Figure                       Seed 1         Seed 2         Seed 3
+   ===========================  =============  =============  =============
+   cycles a cell, RTL           1.683          1.683          1.682
+   cycles a cell, model         1.6829         1.6829         1.6819
+   rate ratio against 48/28     0.982          0.982          0.981
+   tap records differing        0 of 4,000     0 of 4,000     0 of 4,000
+   cycles differing             0 of 7,413     0 of 7,420     0 of 7,418
+   steady-state cycles          5,301          5,301          5,298
+   ===========================  =============  =============  =============
+
+The RTL printed ``FIGURE cycles_per_cell 1.683``, ``1.683`` and ``1.682`` and ``BENCH PASS`` at the three seeds. The probe's class counts at seed 1 are compared below with those of run P1 on the old RTL.
+
+.. table:: RTL probe over the steady state, seed 1 (percent of cycles)
+
+   =====================================  ==============  ==============
+   Figure                                 P1, old rule    P4, new rule
+   =====================================  ==============  ==============
+   cycles a cell                          1.812           1.683
+   fill: written                          92.4            96.4
+   fill: blocked by taps                  2.8             3.6
+   fill: nothing offered                  4.8             0.0
+   window: lane cap                       2.6             0.0
+   window: full and granting              96.3            96.8
+   window: residency wait                 0.0             0.5
+   window: partial, other                 1.1             2.3
+   window: empty                          0.0             0.4
+   bank reads                             32,495          32,605
+   shared reads                           1,824           1,698
+   fill writes                            5,275           5,109
+   cycles with a fill's bank left out     5,433           5,301
+   mean offered words                     10.28           10.91
+   =====================================  ==============  ==============
+
+A bank is now kept free in every cycle of the steady state, and a fill word is written in 96% of them, so the fill port comes close to setting the rate (the model's "fills, no taps" bound is 1.621 to 1.628). The feature stream now lasts past the end of the steady state, which is why no cycle of it has nothing offered.
+
+The stimulus that the probe dumps is timed by the RTL's own handshakes, so the dumps of P4 to P6 differ from those of P1 to P3 (7,012, 7,050 and 7,033 feature words accepted instead of 7,224). The table gives every run that the model prints on the new dumps. The runs marked "old rule" leave out the bank of the oldest due word, as in sections 4 and 5, and on these dumps give 1.803 to 1.814 rather than the RTL's 1.812 to 1.823 of section 2.
+
+.. table:: Model runs on the dumps of P4 to P6 (cycles a cell)
+
+   ==============================================  ======  ======  ======
+   Model run                                       Seed 1  Seed 2  Seed 3
+   ==============================================  ======  ======  ======
+   RTL, candidate C                                1.683   1.683   1.682
+   resident, no fills, present map                 1.594   1.605   1.594
+   resident, no fills, map A                       1.623   1.619   1.617
+   fills, no taps                                  1.628   1.621   1.625
+   old rule                                        1.803   1.814   1.814
+   A, old rule                                     1.796   1.801   1.789
+   B, old rule                                     1.800   1.814   1.814
+   A and B, old rule                               1.798   1.789   1.785
+   A and C                                         1.677   1.672   1.655
+   B and C                                         1.683   1.683   1.682
+   window of 5 cells, old rule                     1.718   1.726   1.730
+   window of 6 cells, old rule                     1.672   1.684   1.673
+   window of 6 cells, map A, old rule              1.675   1.672   1.671
+   ``FILL_PATIENCE`` 4, old rule                   1.800   1.813   1.814
+   ``FILL_PATIENCE`` 16, old rule                  1.891   1.885   1.886
+   no escalation                                   2.365   2.325   2.361
+   ``FILL_PATIENCE`` 4, C                          1.688   1.685   1.683
+   ``FILL_PATIENCE`` 16, C                         1.896   1.877   1.880
+   ==============================================  ======  ======  ======
+
+With C in place, the lane cap never binds in the steady state, so B changes nothing (B and C equal C in every cycle). The spread map A gains a further 0.3% to 1.6%. A patience of 4 or 16 cycles is worse than 8 under C too.
+
+The sign-off bench was built from the new RTL without a probe (Ratsnake-BGS testbench, section 6) and run with each of its twelve plusargs and ``+period_ns=0.943``. Every run printed ``BENCH PASS``.
+
+.. table:: Sign-off bench on the new RTL
+
+   ===============================  ======  ====================================
+   Run                              Result  Figures
+   ===============================  ======  ====================================
+   ``+test=workload``               pass    ``cycles_per_cell`` 1.683, ``lanes`` 28, ``fill_words_per_cell`` 1.622
+   ``+test=latency``                pass    ``latency_cycles`` 21 (limit 28)
+   ``+test=cases``                  pass
+   ``+test=random +seed=1`` to 3    pass
+   ``+test=ring``                   pass
+   ``+test=reset +seed=1``, 2       pass
+   ``+test=tile_reset``             pass
+   ``+test=shared_alias``           pass
+   ``+test=early_release``          pass
+   ===============================  ======  ====================================
+
+Built with ``tb/router_probe.sv``, the ``tile_reset`` run passed and printed ``tile resets 24, 3 of them with offered words of two groups, 5 with a group closing``, so the sweep still reaches a tile reset with words of two groups offered.
+
+7 Running
 =========
 
 .. code-block:: sh
@@ -170,11 +283,11 @@ Without escalation, or with a longer patience, the fills fall behind and the cel
 
 The probe prints its ``PROBE`` lines at the end of the run and writes ``stimulus.txt``, ``trace.txt`` and ``summary.txt`` into the folder. The model prints the tap-record check, the check of both bank maps, one line a run and, with ``--compare``, the cycles in which it departs from the RTL trace.
 
-7 Not checked
+8 Not checked
 =============
 
 - Only the workload run, at seeds 1 to 3, one frame of 4,000 cells. The model runs one frame and has no tile reset, frame start wait, stalls of the output or the streams, or ring traffic; other runs of the bench were not measured.
-- The candidates exist only in the model. Neither was written in RTL, so nothing is known of their correctness under the bench's checks, their timing (B puts the offered words' age order into the lane cap's choice, on the grant loop) or their area.
+- Candidates A and B exist only in the model, so nothing is known of their correctness under the bench's checks, their timing (B puts the offered words' age order into the lane cap's choice, on the grant loop) or their area. Candidate C is in the RTL, but the top was not synthesized, placed or timed with it, and sign-off was not run. Its timing and area are those of the scheduler and the fill router synthesized alone (section 6).
 - Candidate A's effect on the slices' read path (the bank and word of every level now change with ``x + 2y``) and on the fill router's ``word_bank`` was not examined beyond the uniqueness check.
 - The model holds credits and the prior sample as never limiting, as the probe found for these runs; it does not model them.
 - The steady state ends after the feature stream: about 5% of its cycles have no fill to write at all, in every run, so the fill classes of a longer frame would differ.
