@@ -6,7 +6,7 @@
 SIGNOFF     ?= signoff
 CI_OUT      := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-layout test test-model function-top function-slice early-slice early-top
+.PHONY: ci ci-function ci-layout test test-model function-top function-slice probes early-slice early-top
 
 # The function runs and the layout runs share nothing, so they go side by
 # side; the function log is printed once both have ended.
@@ -21,7 +21,7 @@ ci:
 # The model tests and the two levels' function runs go side by side too; each
 # part's output is printed whole when it ends.
 ci-function:
-	@$(MAKE) --output-sync=target -j3 test-model function-top function-slice
+	@$(MAKE) --output-sync=target -j4 test-model function-top function-slice probes
 
 ci-layout: ci-flow ci-equivalence check-floorplan check-floorplan-fails early-slice early-top
 
@@ -42,6 +42,30 @@ function-top:
 
 function-slice:
 	$(SIGNOFF) run signoff/bgs_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci_slice_function
+
+# -----------------------------------------------------------------------------
+# Probes inside the design, outside the sign-off bench
+# -----------------------------------------------------------------------------
+# The bench with the fill router and kept-free bank probes bound in. Each run
+# must print BENCH PASS with no BENCH FAIL or error, and a probe's $$error
+# stops it.
+PROBE_DIR   := $(BUILD)/probe
+PROBE_RUNS  := workload tile_reset random,seed=1
+PROBE_FILES := rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
+    rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb.sv tb/router_probe.sv tb/reserve_probe.sv
+
+probes:
+	@mkdir -p $(PROBE_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module bgs_tb -Mdir $(PROBE_DIR)/obj $(PROBE_FILES) \
+	    > $(PROBE_DIR)/build.log 2>&1 || { tail -n 20 $(PROBE_DIR)/build.log; exit 1; }
+	@status=0; for run in $(PROBE_RUNS); do \
+	    args=$$(echo "+test=$$run" | sed 's/,/ +/'); log=$(PROBE_DIR)/$$(echo $$run | tr ',=' '__').log; \
+	    $(PROBE_DIR)/obj/Vbgs_tb $$args +period_ns=0.943 > $$log 2>&1; code=$$?; \
+	    grep -h "reserve probe:\|tile resets" $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|%Error" $$log; then \
+	        echo "probes: $$run failed (exit $$code)"; tail -n 5 $$log; status=1; \
+	    else echo "probes: $$run passed"; fi; \
+	done; exit $$status
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing

@@ -9,7 +9,7 @@ Design review findings
 1 Findings
 ==========
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported faults that they could show with a failing case. A second reading of the plan gave findings 9 to 12, and a reading of the shared reads and the twelve offered fill words gave findings 13 to 19. Each row gives the failing case, its severity, the fix now in the plan or the interface document, and the test or run that covers it.
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who reported faults that they could show with a failing case. A second reading of the plan gave findings 9 to 12, and a reading of the shared reads and the twelve offered fill words gave findings 13 to 19. A reading of the rule that chooses the bank kept free for a fill by the window's need, by a reader who had no part in it, gave findings 21 and 22. Each row gives the failing case, its severity, the fix now in the plan or the interface document, and the test or run that covers it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -120,3 +120,13 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious (design)
      - A release frees only a resident slot. A group that completes after its release leaves its slot free.
      - Testbench run ``early_release``: five advance cells that read nothing release groups 0 to 4 before they are filled, then 30 cells read group 12 and above.
+   * - 21
+     - Due words w2 (bank 1), w1 (bank 4) and w3 (bank 5), oldest first, with bank 1 needed by the head, bank 4 by the second cell and bank 5 by none. Bank 5 is left out for w3, but in that cycle bank 4 has no tap, so w1, the older word, is written and w3 is not. The text said that a word whose bank was left out is written in that cycle if it is still offered, which held only while the left-out word was the oldest due word. The workload runs show 33 to 42 such cycles at seeds 1 to 3.
+     - moderate (text only)
+     - The oldest offered word on a bank without a granted tap is written, as before, and the text now says that the left-out word is written in that cycle only if no older offered word lies on a bank without a granted tap.
+     - ``tb/reserve_probe.sv`` in the workload, ``tile_reset`` and ``random`` runs: in every cycle the left-out bank equals the rule's choice from the state of the cycle before, and a left-out word that stays unwritten has an older word written in its place.
+   * - 22
+     - The need was an age counted from 0 at the head, so "the youngest need" read as a number meant the head. In the case of finding 21 that reading leaves out bank 1, which the head needs, and the head cannot retire in the next cycle.
+     - minor (text only)
+     - The text says that a higher need belongs to a younger cell, that a bank no cell requests has a need higher than any cell's, and that the bank with the highest need is left out.
+     - ``tb/reserve_probe.sv``, as for finding 21.

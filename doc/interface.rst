@@ -296,11 +296,11 @@ The window base ``B`` (9 bits) starts at 0 at every tile reset. A cell with ``ad
 
 A tap requests its bank when it is issued (section 4.3) and its weight is not 0. An issued tap with weight 0 requests no bank and is never granted, and the cell completes without it, but its row group is still waited for at entry (section 5.2). An invalid tap requests no bank either.
 
-Each cycle, the scheduler first leaves one bank out of the per-bank picks and of the lane cap. The bank is chosen from the state at the start of the cycle before, among the offered fill words that had then waited 7 cycles or more (the due words). A bank's need is the age of the oldest window cell that then had a requested, ungranted tap on the bank, counted from 0 at the head, and a bank without such a tap is counted as younger than every cell. The bank left out is that of the due word whose bank had the youngest need, and among words whose banks had equal need, that of the oldest word. No bank is left out when no word was due. The bank is left out also when its word was written in the cycle before. The scheduler then picks, for every other bank, the oldest cell in the window that has a requested, ungranted tap on that bank (its lowest tap index first). It takes these picks in order of cell age and bank number until ``LANE_GROUPS`` are taken. The ``j``-th pick drives lane group ``j``.
+Each cycle, the scheduler first leaves one bank out of the per-bank picks and of the lane cap. The bank is chosen from the state at the start of the cycle before, among the offered fill words that had then waited 7 cycles or more (the due words). A bank's need is the age of the oldest window cell that then had a requested, ungranted tap on the bank, counted from 0 at the head, so a higher need belongs to a younger cell. A bank without such a tap has a need higher than any cell's. The bank left out is that of the due word whose bank had the highest need, and among words whose banks had equal need, that of the oldest word. No bank is left out when no word was due. The bank is left out also when its word was written in the cycle before. The scheduler then picks, for every other bank, the oldest cell in the window that has a requested, ungranted tap on that bank (its lowest tap index first). It takes these picks in order of cell age and bank number until ``LANE_GROUPS`` are taken. The ``j``-th pick drives lane group ``j``.
 
 A bank that is read can serve more than one cell. When the picks leave a lane group free, a younger cell whose lowest requested, ungranted tap on a picked bank has the same level and word address as the pick takes that word in the same cycle. An invalid tap is never shared, also where its row aliases the picked word. One such shared tap is granted a cycle. It is that of the oldest such cell, and of that cell's candidates the one on the lowest bank number, and it drives lane group ``LANE_GROUPS - 1``.
 
-Each cycle the oldest offered fill word whose bank has no tap granted is written, so a word whose bank was left out is written in that cycle if it is still offered. One fill word is written each cycle at most, into the same bank and address in all four slices.
+Each cycle the oldest offered fill word whose bank has no tap granted is written. The word whose bank was left out is therefore written in that cycle only if it is still offered and no older offered word lies on a bank without a granted tap. One fill word is written each cycle at most, into the same bank and address in all four slices.
 
 A fill write and a tap on the same word are ordered by their cycles (section 2.3). A tap is only issued on a resident group, and a resident group is never written, so no tap reads a word that a fill is changing.
 
