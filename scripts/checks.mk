@@ -337,6 +337,10 @@ WORKLOAD_NS        ?= 1000
 IR_LIBS            := $(call kit_libs,TT) $(BANK_LIB) $(QUEUE_LIB)
 IR_SUPPLY          ?= 0.7
 IR_BUMP_SIZE       ?= 1.6
+# Each level's share of the 3% at 1.0 times the power, by mode (doc/plan.rst
+# section 7.2): the top and a slice are judged on their own besides the sum.
+IR_SHARES_func     ?= --top-share-pct 1.8 --slice-share-pct 0.6
+IR_SHARES_shift    ?= --top-share-pct 1.8 --slice-share-pct 0.6
 IR_INPUTS          := $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_TOP_SPEF) $(CHECKS_SLICE_SPEF) \
                       $(CHECKS_BUMPS) $(CHECKS_LEFS) $(SHIFT_INPUTS)
 WORKLOAD_FILES     := rtl/bgs_pkg.sv tb/bgs_tb_pkg.sv tb/bgs_tb.sv scripts/activity_window.sv
@@ -366,10 +370,12 @@ IR_SHIFT_SOURCE = the flat shift simulation with random fill (seed $(SHIFT_SEED)
 
 # $(call ir_mode,MODE,DUMP,ROOT,SOURCE_VARIABLE,OPTIONS) judges one mode and draws its drop map.
 ir_mode = python3 scripts/ir.py --mode $(1) --vcd $(2) --root $(3) --source '$(strip $($(4)))' $(5) \
-    $(IR_ARGUMENTS) | tee $(IR)/$(1).txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+    $(IR_SHARES_$(1)) $(IR_ARGUMENTS) | tee $(IR)/$(1).txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
     if [ -f $(IR)/$(1)_summary.json ]; then \
         python3 scripts/drop_map.py --summary $(IR)/$(1)_summary.json --output $(IR)/$(1)_drop.png \
-        || { echo "ir: FAIL no drop map of $(1)"; status=1; }; fi
+        || { echo "ir: FAIL no drop map of $(1)"; status=1; }; \
+        python3 scripts/drop_map.py --summary $(IR)/$(1)_summary.json --slice worst \
+            --output $(IR)/$(1)_slice_drop.png || { echo "ir: FAIL no slice drop map of $(1)"; status=1; }; fi
 
 ir:
 	@$(call require,ir,$(IR_INPUTS))
@@ -382,13 +388,18 @@ ir:
 	ls -l $(IR)/*_drop.png $(IR)/*_excerpt.txt 2>/dev/null; \
 	exit $$status
 
-# Drop maps again from the last summaries
+# Drop maps again from the last summaries, of both levels and of the worst
+# slice's rails alone
 ir-maps:
 	@for mode in func shift; do \
 	    python3 scripts/drop_map.py --summary $(IR)/$${mode}_summary.json --output $(IR)/$${mode}_drop.png \
-	    || exit 1; done
+	    || exit 1; \
+	    python3 scripts/drop_map.py --summary $(IR)/$${mode}_summary.json --slice worst \
+	        --output $(IR)/$${mode}_slice_drop.png || exit 1; done
 
-# A workload window that holds almost no fused beats
+# A workload window that holds almost no fused beats, and the drops of the
+# release's worst shift window, whose sum is within 3% while u_slice3's VSS
+# drop is over a slice's share
 ir-fails:
 	@mkdir -p $(CHECKS)/fails
 	@python3 scripts/ir.py --mode func --vcd tests/cases/ir_idle_workload.log --root bgs_tb.dut \
@@ -397,3 +408,8 @@ ir-fails:
 	    --slice-spef tests/cases/flat_top.spef --lefs $(KIT_TECH_LEF) --libs $(BANK_LIB) --rc $(KIT_RC) \
 	    --bumps tests/cases/ir_bumps.txt --out $(CHECKS)/fails/ir > $(CHECKS)/fails/ir.log 2>&1; \
 	$(call expect_failure,ir,$(CHECKS)/fails/ir.log,not sustained sampling)
+	@python3 scripts/ir.py --mode shift --judge tests/cases/ir_slice_over_share.json $(IR_SHARES_shift) \
+	    > $(CHECKS)/fails/ir_share.log 2>&1; \
+	$(call expect_failure,ir (a level over its share),$(CHECKS)/fails/ir_share.log,^FAIL ir shift VSS slice: u_slice3); \
+	grep -q '^PASS ir shift VSS: ' $(CHECKS)/fails/ir_share.log \
+	    || { echo "ir: the share case's sum is not within the limit, so it does not test the share"; exit 1; }

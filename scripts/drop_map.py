@@ -174,6 +174,40 @@ def drop_grid(record, net, top, slice_design, masters):
     return grid, result
 
 
+def slice_drop_grid(record, net, name, slice_design, masters, per_um):
+    # One slice instance's own drop, in the window where it is worst, on a
+    # grid of 1/per_um um in the slice's own coordinates
+    window = max(record["results"], key=lambda result: result["drops_v"][net][name])
+    scale = record["scale"]
+    die = slice_design.die
+    columns = int((die[2] - die[0]) * per_um) + 1
+    rows = int((die[3] - die[1]) * per_um) + 1
+    grid = [[None] * columns for _ in range(rows)]
+
+    def put(x, y, drop):
+        # A point of the voltage file lies on a rail, which feeds the half
+        # rows on both sides of it.
+        for side in (-0.26, 0.26):
+            column, row = int((x - die[0]) * per_um), int((y + side - die[1]) * per_um)
+            if 0 <= column < columns and 0 <= row < rows:
+                if grid[row][column] is None or drop > grid[row][column]:
+                    grid[row][column] = drop
+
+    blocks = {component_name.replace("\\", ""): component
+              for component_name, component in slice_design.components.items()
+              if masters.get(component.master) is not None and masters[component.master].is_block}
+    for instance, x, y, drop in read_voltages(window["files"][net][name], net, record["supply"]):
+        component = blocks.get(instance.replace("\\", ""))
+        if component is not None and masters[component.master].width is not None:
+            width, height = footprint(component, masters[component.master])
+            for column in range(int(width * per_um) + 1):
+                for row in range(int(height * per_um) + 1):
+                    put(component.x + column / per_um, component.y + row / per_um, scale * drop)
+        else:
+            put(x, y, scale * drop)
+    return grid, window
+
+
 # =============================================================================
 # Picture
 # =============================================================================
@@ -228,6 +262,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True, help="summary of one mode from ir.py")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--slice", default="", help="draw this slice instance's own drop alone (worst: the "
+                        "instance with the largest), against a slice's share, each rail in its worst window")
     args = parser.parse_args()
 
     if not Path(args.summary).is_file():
@@ -243,6 +279,10 @@ def main():
         slice_design = read_def(record["slice_def"])
     except InputError as error:
         fail(str(error))
+
+    if args.slice:
+        draw_slice(args, record, slice_design, masters)
+        return
 
     limit = record["limit_pct"] / 100.0 * record["supply"]
     panels = []
@@ -306,6 +346,69 @@ def main():
     canvas.png(args.output)
     size = Path(args.output).stat().st_size
     print(f"drop_map: {args.output}, {width} by {height} pixels, {size // 1024} kB")
+
+
+def draw_slice(args, record, slice_design, masters):
+    # The slice's rails alone: its own drop at the scale, in 13 colours from
+    # no drop to a slice's share and one colour over it
+    name = args.slice
+    if name == "worst":
+        name = max(record["slices"], key=lambda slice_name: max(
+            result["drops_v"][net][slice_name] for result in record["results"] for net in ("VDD", "VSS")))
+    if name not in record["slices"]:
+        fail(f"no slice {name} in {args.summary}: {', '.join(record['slices'])}")
+    if "slice_share_pct" not in record:
+        fail(f"{args.summary} has no slice_share_pct")
+    # One bin a rail pitch (0.54 um) each way, so that every rail is one row
+    # of bins, and a ring around every bin over the share
+    per_um, pixels = 1 / 0.54, 3
+    limit = record["slice_share_pct"] / 100.0 * record["supply"]
+    panels = []
+    for net in ("VDD", "VSS"):
+        grid, window = slice_drop_grid(record, net, name, slice_design, masters, per_um)
+        panels.append((net, grid, window))
+    rows, columns = len(panels[0][1]), len(panels[0][1][0])
+    panel_width, panel_height = columns * pixels, rows * pixels
+    line = 9 * TEXT_SCALE
+    width = 3 * MARGIN + 2 * panel_width
+    height = MARGIN + line + MARGIN // 2 + panel_height + MARGIN + 2 * line + MARGIN
+    canvas = Canvas(width, height)
+    for number, (net, grid, window) in enumerate(panels):
+        left = MARGIN + number * (panel_width + MARGIN)
+        top_edge = MARGIN + line + MARGIN // 2
+        worst = max((value for row in grid for value in row if value is not None), default=0.0)
+        canvas.text(left, MARGIN, f"{record['mode'].upper()} {name.upper()} {net} WINDOW {window['window']} "
+                                  f"MAX {worst * 1e3:.2f} mV")
+        for row in range(rows):
+            for column in range(columns):
+                value = grid[row][column]
+                if value is None:
+                    continue
+                colour = OVER if value > limit else FIRST_STEP + min(STEPS - 1, int(value / limit * STEPS))
+                for dy in range(pixels):
+                    for dx in range(pixels):
+                        canvas.set(left + column * pixels + dx, top_edge + (rows - 1 - row) * pixels + dy, colour)
+        for row in range(rows):
+            for column in range(columns):
+                if grid[row][column] is not None and grid[row][column] > limit:
+                    x, y = left + column * pixels, top_edge + (rows - 1 - row) * pixels
+                    canvas.box(x - 3 * pixels, y - 3 * pixels, x + 4 * pixels, y + 4 * pixels, OVER)
+                    canvas.box(x - 3 * pixels - 1, y - 3 * pixels - 1, x + 4 * pixels + 1, y + 4 * pixels + 1, BLACK)
+        canvas.box(left - 1, top_edge - 1, left + panel_width, top_edge + panel_height, BLACK)
+    bar_top = MARGIN + line + MARGIN // 2 + panel_height + MARGIN
+    step_width = panel_width // (STEPS + 2)
+    for step in range(STEPS + 1):
+        colour = FIRST_STEP + step if step < STEPS else OVER
+        for y in range(bar_top, bar_top + line):
+            for x in range(MARGIN + step * step_width, MARGIN + (step + 1) * step_width):
+                canvas.set(x, y, colour)
+    for step in (0, STEPS // 2, STEPS):
+        canvas.text(MARGIN + step * step_width, bar_top + line + 4, f"{step * limit / STEPS * 1e3:.2f}")
+    canvas.text(MARGIN + (STEPS + 2) * step_width, bar_top + 2,
+                f"mV AT {record['scale']} X, SLICE SHARE {record['slice_share_pct']:.2f}%")
+    canvas.png(args.output)
+    size = Path(args.output).stat().st_size
+    print(f"drop_map: {args.output}, {name} alone, {width} by {height} pixels, {size // 1024} kB")
 
 
 if __name__ == "__main__":

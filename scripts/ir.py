@@ -56,17 +56,17 @@ def session_lines(report, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mode", choices=["func", "shift"], required=True)
-    parser.add_argument("--vcd", required=True)
-    parser.add_argument("--root", required=True)
+    parser.add_argument("--vcd")
+    parser.add_argument("--root")
     parser.add_argument("--run-log", default="")
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--slice-def", required=True)
-    parser.add_argument("--top-spef", required=True)
-    parser.add_argument("--slice-spef", required=True)
-    parser.add_argument("--lefs", nargs="+", required=True)
-    parser.add_argument("--libs", nargs="+", required=True)
-    parser.add_argument("--rc", required=True)
-    parser.add_argument("--bumps", required=True)
+    parser.add_argument("--top-def")
+    parser.add_argument("--slice-def")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--slice-spef")
+    parser.add_argument("--lefs", nargs="+")
+    parser.add_argument("--libs", nargs="+")
+    parser.add_argument("--rc")
+    parser.add_argument("--bumps")
     parser.add_argument("--bump-size", type=float, default=1.6)
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--core-period-ns", type=float, default=0.943)
@@ -75,11 +75,21 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--top-share-pct", type=float, default=1.8, help="the top's share at 1.0 times")
     parser.add_argument("--slice-share-pct", type=float, default=0.6, help="a slice's share at 1.0 times")
+    parser.add_argument("--judge", default="", help="judge the drops of this summary again, and solve nothing")
     parser.add_argument("--source", default="", help="where the activity comes from, for the excerpt")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
+
+    if args.judge:
+        rejudge(args)
+        return
+    missing = [f"--{name.replace('_', '-')}" for name in ("vcd", "root", "top_def", "slice_def", "top_spef",
+                                                          "slice_spef", "lefs", "libs", "rc", "bumps", "out")
+               if not getattr(args, name)]
+    if missing:
+        parser.error("the following arguments are required: " + ", ".join(missing))
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -246,35 +256,93 @@ def main():
           f"{args.sram_mw} mW an access a cycle, feed squares of {args.bump_size} um at the bump points")
     top_share = args.scale * args.top_share_pct
     slice_share = args.scale * args.slice_share_pct
-    passed = True
-    for net, (total, number, worst_slice) in sorted(worst.items()):
-        drops = results[number]["drops_v"][net]
-        top_pct = percent(drops["top"])
-        slice_pct = percent(drops[worst_slice])
-        print(f"FIGURE ir_{args.mode}_{net}_pct {total:.3f}")
-        print(f"FIGURE ir_{args.mode}_{net}_top_pct {top_pct:.3f}")
-        print(f"FIGURE ir_{args.mode}_{net}_slice_pct {slice_pct:.3f}")
-        print(f"ir: {args.mode} {net} by level in window {number}: top {top_pct:.3f}% against its share of "
-              f"{top_share:.2f}%, {worst_slice} {slice_pct:.3f}% against {slice_share:.2f}%")
-        verdict = total <= args.limit_pct
-        passed = passed and verdict
-        print(f"{'PASS' if verdict else 'FAIL'} ir {args.mode} {net}: {total:.3f}% in window {number}, "
-              f"at most {args.limit_pct}%")
-
-    # -------------------------------------------------------------------------
-    # Summary for the drop map, and the excerpt of the run
-    # -------------------------------------------------------------------------
     record = {"mode": args.mode, "supply": args.supply, "scale": args.scale, "limit_pct": args.limit_pct,
               "top_share_pct": top_share, "slice_share_pct": slice_share, "top_def": args.top_def,
               "slice_def": args.slice_def, "lefs": args.lefs, "slices": slice_names, "results": results,
               "worst": {net: {"pct": total, "window": number, "slice": name}
                         for net, (total, number, name) in worst.items()}}
+    passed, verdicts = judge(record)
+    record["verdicts"] = verdicts
+    for line in verdicts:
+        print(line)
+
+    # -------------------------------------------------------------------------
+    # Summary for the drop map, and the excerpt of the run
+    # -------------------------------------------------------------------------
     (out / f"{args.mode}_summary.json").write_text(json.dumps(record, indent=1) + "\n")
     write_excerpt(out / f"{args.mode}_excerpt.txt", args, summary, record, window_note, passed)
 
     if not passed:
-        fail(f"{args.mode} misses {args.limit_pct}% on a rail")
+        misses = [line.split(":")[0][len("FAIL ir "):] for line in verdicts if line.startswith("FAIL")]
+        fail(f"{args.mode} misses the limit or a level's share: " + ", ".join(misses))
     print(f"ir: PASS {args.mode}")
+
+
+# =============================================================================
+# Verdicts
+# =============================================================================
+def judge(record):
+    """Each rail's sum against the limit, and each level against its share, in the worst window of each.
+
+    The sum of a window is the top's drop plus the worst slice's drop of that
+    window. The top is judged on its own drop and each slice instance on its
+    own, each in its own worst window, against the shares at the scale."""
+    scale, supply, mode = record["scale"], record["supply"], record["mode"]
+    limit, top_share, slice_share = record["limit_pct"], record["top_share_pct"], record["slice_share_pct"]
+
+    def percent(volts):
+        return 100.0 * scale * volts / supply
+
+    passed = True
+    lines = []
+    for net in ("VDD", "VSS"):
+        sums, tops, slices = [], [], []
+        for result in record["results"]:
+            drops = result["drops_v"][net]
+            worst_slice = max(record["slices"], key=lambda name: drops[name])
+            sums.append((percent(drops["top"] + drops[worst_slice]), result["window"], worst_slice))
+            tops.append((percent(drops["top"]), result["window"]))
+            slices += [(percent(drops[name]), result["window"], name) for name in record["slices"]]
+        total, total_window, _ = max(sums, key=lambda item: item[0])
+        top, top_window = max(tops, key=lambda item: item[0])
+        slice_pct, slice_window, slice_name = max(slices, key=lambda item: item[0])
+        lines += [f"FIGURE ir_{mode}_{net}_pct {total:.3f}",
+                  f"FIGURE ir_{mode}_{net}_top_pct {top:.3f}",
+                  f"FIGURE ir_{mode}_{net}_slice_pct {slice_pct:.3f}"]
+        for verdict, text in [
+                (total <= limit, f"ir {mode} {net}: {total:.3f}% in window {total_window}, at most {limit}%"),
+                (top <= top_share, f"ir {mode} {net} top: {top:.3f}% in window {top_window}, "
+                                   f"at most its share of {top_share:.2f}%"),
+                (slice_pct <= slice_share, f"ir {mode} {net} slice: {slice_name} {slice_pct:.3f}% in window "
+                                           f"{slice_window}, at most its share of {slice_share:.2f}%")]:
+            passed = passed and verdict
+            lines.append(f"{'PASS' if verdict else 'FAIL'} {text}")
+    return passed, lines
+
+
+def rejudge(args):
+    # The verdicts of a summary again, with the shares and the limit given here
+    path = Path(args.judge)
+    if not path.is_file():
+        fail(f"missing input {path}")
+    try:
+        record = json.loads(path.read_text())
+        for key in ("mode", "supply", "scale", "slices", "results"):
+            if key not in record:
+                fail(f"{path} has no {key}")
+        if record["mode"] != args.mode:
+            fail(f"{path} holds the drops of {record['mode']}, not of {args.mode}")
+        record.update(limit_pct=args.limit_pct, top_share_pct=args.scale * args.top_share_pct,
+                      slice_share_pct=args.scale * args.slice_share_pct)
+        passed, verdicts = judge(record)
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{path}: unparsed summary ({error})")
+    for line in verdicts:
+        print(line)
+    if not passed:
+        misses = [line.split(":")[0][len("FAIL ir "):] for line in verdicts if line.startswith("FAIL")]
+        fail(f"{record['mode']} misses the limit or a level's share: " + ", ".join(misses))
+    print(f"ir: PASS {record['mode']}")
 
 
 def rate_text(rates):
@@ -334,11 +402,9 @@ def write_excerpt(path, args, summary, record, window_note, passed):
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
         lines.append("  " + "  ".join(cell.rjust(width) for cell, width in zip(row, widths)))
-    lines.append("The sum adds the top's worst drop and the worst slice's, and is judged against the limit. "
-                 "Level shares are shown, not judged.")
-    for net, worst in sorted(record["worst"].items()):
-        lines.append(f"{'PASS' if worst['pct'] <= args.limit_pct else 'FAIL'} {net}: {worst['pct']:.3f}% in "
-                     f"window {worst['window']}, at most {args.limit_pct}%")
+    lines.append("The sum adds the top's drop and the worst slice's in each window, and is judged against the "
+                 "limit; the top and each slice are judged against their shares, each in its worst window.")
+    lines += [line for line in record["verdicts"] if not line.startswith("FIGURE")]
     lines.append(f"ir: {'PASS' if passed else 'FAIL'} {args.mode}")
     Path(path).write_text("\n".join(lines) + "\n")
 
