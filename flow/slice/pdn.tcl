@@ -1,7 +1,8 @@
 # =============================================================================
 # pdn.tcl : slice power grid, M1 to M6
 # =============================================================================
-# Rails on M1 and M2 under the rows, straps on M5 and M6 at a 5.4 um pitch.
+# Rails on M1 and M2 under the rows, straps on M5 and M6 at a 5.4 um pitch,
+# and VSS ties on M3 between the M5 straps.
 # The M6 straps are the block's supply pins, which the top meets from M7.
 # The banks' VDD and VSS run along M4 and are tapped by the M5 straps above.
 
@@ -24,6 +25,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.400 -offset 0.513 -spa
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+
+# The signal pins on M5 along the south edge reach 0.48 um into the die, and
+# an M5 strap keeps 0.072 um from them, so every strap above a pin group ends
+# at the lowest M6 strap and misses the VSS rail of the first row at 0.54 um.
+# That rail met 11 of the 27 VSS straps and ran 32 um between two of them.
+# VDD's lowest rail, at 0.81 um, meets every strap. M3 straps of VSS halfway
+# between the M5 straps join each VSS rail to the next, so that the edge rail
+# is fed every 5.4 um through the rail above it.
+add_pdn_stripe -grid core -layer M3 -width 0.090 -pitch 5.400 -offset 2.700 -nets VSS
+add_pdn_connect -grid core -layers {M2 M3}
 
 # -----------------------------------------------------------------------------
 # Banks
