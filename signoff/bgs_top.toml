@@ -123,6 +123,15 @@ modes  = ["func", "capture"]
 reason = "with scan_en low every scan flop takes its functional input, so the chains' inputs reach no register outside shift, and the tester holds them still"
 
 # -----------------------------------------------------------------------------
+# Second bench
+# -----------------------------------------------------------------------------
+# the workload again, failing when the sustained cell rate is missed
+[[extra_bench]]
+top      = "bgs_tb_rate"
+files    = ["tb/bgs_tb_pkg.sv", "tb/bgs_tb_rate.sv"]
+plusargs = ["+test=rate +seed=1", "+test=rate +seed=2"]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]
