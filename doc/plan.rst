@@ -306,7 +306,7 @@ The SRAM read path uses 240 ps of it before its register, and the crossbar is re
 
 Static IR drop is limited to 3% per rail at 1.25 times peak power. The drops of the top and a slice add, so at sign-off's own power (1.0 times the workload, the functional peak of sustained sampling with fills running) the top is held to 1.8% and each slice to 0.6%: 1.25 x (1.8% + 0.6%) = 3%. The requirement counts each SRAM at 1.5 mW when accessed every cycle. Sign-off takes SRAM power from the views, 1.345 pJ a clock edge, which is higher, so its check is the stricter one. The project's own IR script judges the requirement itself in both modes, at 1.25 times peak with each SRAM at 1.5 mW times its access rate. Shift power comes from a shift simulation with random fill, in the worst 1 ns phase window. Besides the sum, it judges each level against its share in each mode: the top's own drop at most 2.25% and each slice instance's own drop at most 0.75% at 1.25 times, on each rail, each in its worst window, so that a level's margin cannot hide the other's miss.
 
-The same shares serve both modes. Shift draws less than function mode at both levels (one slice shifts at a time, about 18 mW against 23 mW a slice in function mode, with the SRAMs idle). Its only miss was a slice's VSS drop of 1.227% at 18.3 mW, from two weak VSS rails of the slice's own grid, which the grid now feeds (``runs/ir_share.rst``): on the rebuilt layouts a slice's shift drop is 0.70% on VDD and 0.35% on VSS, and the top's is 1.19% against 1.80% in function mode. A split of its own for shift would move margin to the level that has it to spare there and hide a weak grid, so the split stays 1.8% and 0.6% at 1.0 times in both modes.
+The same shares serve both modes. Shift draws less than function mode at both levels (one slice shifts at a time, about 18 mW against 23 mW a slice in function mode, with the SRAMs idle). Its only miss was a slice's VSS drop of 1.227% at 18.3 mW, from two weak VSS rails of the slice's own grid, which the grid now feeds (``runs/ir_share.rst``): on the rebuilt layouts a slice's shift drop is at most 0.46% on VDD and 0.40% on VSS, and the top's 1.31% against 1.80% in function mode. A split of its own for shift would move margin to the level that has it to spare there and hide a weak grid, so the split stays 1.8% and 0.6% at 1.0 times in both modes.
 
 7.3 Other targets
 -----------------

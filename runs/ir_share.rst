@@ -3,8 +3,8 @@
 .. ===========================================================================
 
 =========================================
-IR drop by level, runs S16 and T16
-==================================
+IR drop by level, runs S16, T16, S17, T17
+=========================================
 
 1 Cause
 =======
@@ -22,7 +22,7 @@ The voltage files of the slice's solves (``build/checks/6_final/ir/shift_w<n>_u_
 ``flow/slice/pdn.tcl`` adds straps on M3, joined to the M2 rails by ``add_pdn_connect -layers {M2 M3}`` (OpenROAD's commands; laypnr reported every VDD and VSS shape connected).
 
 * S16 (commit cc06b48): VSS straps, 0.09 um wide, every 5.4 um halfway between the M5 straps (``-offset 2.700 -nets VSS``). Each VSS rail is joined to the next, so the edge rail is fed every 5.4 um through the rail above it, and the channel's VSS rails at 68.04 and 73.44 um.
-* Open: S16 moved the banks' clock root buffer onto a channel VDD rail without its west via, and the slice's function-mode VDD drop rose from 0.616% to 0.781%, over the share. VDD straps on M3 at ``-offset 1.160 -nets VDD`` (66.50 and 71.90 um in the channel, 0.7 um from its rails' west end) were tried on S16's placement with its own activity: one slice solve took VDD from 4.37 mV to 2.47 mV at 1.0 times, VSS unchanged. That layout (S17) was being built and checked when this record was written.
+* S17 (the commit of this record): the same, and VDD straps at ``-offset 1.160 -nets VDD``, which lie at 66.50 and 71.90 um in the channel, 0.7 um from its rails' west end. S16 moved the clock root buffer onto a channel VDD rail without its west via, and the slice's function-mode VDD drop rose from 0.616% to 0.781%, over the share; the S17 straps were first tried on S16's placement with its own activity (one slice solve, VDD 4.37 mV down to 2.47 mV at 1.0 times, VSS unchanged), then built.
 
 The straps take about 2% of the M3 tracks for each net. Slack, hold and DRC of the rebuilt layouts are in section 4.
 
@@ -33,22 +33,22 @@ Drops are the project's check at 1.25 times the power, in percent of 0.7 V, each
 
 .. table:: IR drop by level, mode and rail
 
-   =====  =====  =====  ==============  ==============  =====
-   Mode   Rail   Level  Before (S15)    S16             Share
-   =====  =====  =====  ==============  ==============  =====
-   func   VDD    top    1.804           1.793           2.25
-   func   VDD    slice  0.616           0.781 FAIL      0.75
-   func   VDD    sum    2.420           2.573           3.00
-   func   VSS    top    1.410           1.404           2.25
-   func   VSS    slice  0.670           0.422           0.75
-   func   VSS    sum    2.080           1.826           3.00
-   shift  VDD    top    1.142           1.191           2.25
-   shift  VDD    slice  0.703           0.702           0.75
-   shift  VDD    sum    1.845           1.833           3.00
-   shift  VSS    top    1.088           1.133           2.25
-   shift  VSS    slice  1.227 FAIL      0.351           0.75
-   shift  VSS    sum    2.315           1.423           3.00
-   =====  =====  =====  ==============  ==============  =====
+   =====  =====  =====  ==============  ==============  ==============  =====
+   Mode   Rail   Level  Before (S15)    S16             S17             Share
+   =====  =====  =====  ==============  ==============  ==============  =====
+   func   VDD    top    1.804           1.793           1.799           2.25
+   func   VDD    slice  0.616           0.781 FAIL      0.442           0.75
+   func   VDD    sum    2.420           2.573           2.241           3.00
+   func   VSS    top    1.410           1.404           1.416           2.25
+   func   VSS    slice  0.670           0.422           0.422           0.75
+   func   VSS    sum    2.080           1.826           1.838           3.00
+   shift  VDD    top    1.142           1.191           1.306           2.25
+   shift  VDD    slice  0.703           0.702           0.458           0.75
+   shift  VDD    sum    1.845           1.833           1.577           3.00
+   shift  VSS    top    1.088           1.133           1.160           2.25
+   shift  VSS    slice  1.227 FAIL      0.351           0.404           0.75
+   shift  VSS    sum    2.315           1.423           1.503           3.00
+   =====  =====  =====  ==============  ==============  ==============  =====
 
 .. table:: Runs that made each figure
 
@@ -60,6 +60,11 @@ Drops are the project's check at 1.25 times the power, in percent of 0.7 V, each
             da8b868; drops equal to release 1.0's excerpts to the last digit. 62 min.
    S16      ``make BUILD=build/after THREADS=6 slice slice-abstract slice-image`` and ``top`` at cc06b48, then
             ``make ir CHECKS_LAYOUTS=build/after CHECKS=build/after/checks THREADS=6 CHECKS_THREADS=6``. 66 min.
+   S17      ``make BUILD=build/after2 THREADS=6 slice slice-abstract slice-image`` and ``top`` with the grid of the
+            commit of this record, then the ``ir`` target's two mode steps (its ``ir_mode`` recipe) side by side, with
+            ``CHECKS_LAYOUTS=build/after2 CHECKS=build/after2/checks THREADS=6 CHECKS_THREADS=6``, to save time.
+            Benches 14 and 17 min on three threads each, then func 12 min and shift 19 min, each pair partly side
+            by side: 45 min from the netlists to the last verdict.
    =======  ==================================================================================================
 
 4 Layouts
@@ -72,11 +77,13 @@ Drops are the project's check at 1.25 times the power, in percent of 0.7 V, each
    =====  =====  ========  ========  ========  ============  ===================
    S15    slice  +28.2     +14.3     25,320    1,923         3,967.0
    S16    slice  +24.9     +13.3     25,492    2,195         3,985.3
+   S17    slice  +27.3     +15.3     25,147    1,657         3,960.6
    T15    top    +5.9      +2.0      32,666    2,791         5,397.6
    T16    top    +36.4     +9.3      31,881    2,387         5,340.5
+   T17    top    +16.6     +11.3     32,766    2,906         5,392.8
    =====  =====  ========  ========  ========  ============  ===================
 
-The rebuilt slice routes with no DRC violation in the flow's report. Their changed files are the slice's layout and everything built from it: ``build/slice/*`` (DEF, ODB, SPEF, netlist, GDS), the abstract ``bgs_slice.lef`` and Liberty views (the supply pins are the same M6 straps), and the top built on them.
+Both rebuilt slices route with no DRC violation in the flow's report. Their changed files are the slice's layout and everything built from it: ``build/slice/*`` (DEF, ODB, SPEF, netlist, GDS), the abstract ``bgs_slice.lef`` and Liberty views (the supply pins are the same M6 straps), and the top built on them.
 
 5 The check
 ===========
@@ -95,6 +102,6 @@ The rebuilt slice routes with no DRC violation in the flow's report. Their chang
 =============
 
 * The sign-off command was not run on the rebuilt layouts: not its IR figure (function mode only), timing, power nor the lock. The flow's own reports above are all that was looked at.
-* The project's other checks (flat timing, shift simulation beyond the flat run the IR check needs, four-state, targets) and the hand-off views were not run on S16 or T16.
+* The project's other checks (flat timing, shift simulation beyond the flat run the IR check needs, four-state, targets) and the hand-off views were not run on S16, T16, S17 or T17.
 * The edge row and channel weak spots were found from the voltage files and the DEF's special nets; the other channels (34.2 to 44.7 and 97.3 to 107.8 um) have two straps of each net and were not looked at beyond that.
 * The top's own grid and the way the check charges a slice's current at the slice's terminal were not changed.
