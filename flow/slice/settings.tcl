@@ -91,7 +91,11 @@ set hold_margin           12
 # A quarter of every layer's tracks is kept back in global routing for the
 # detailed router's access to pins and vias.
 set route_adjustment      0.25
-set route_setup_margin    5
+
+# Setup is repaired on global routes up to 30 ps, so that the grid's M3
+# straps do not take the slice below the setup margin it is signed off with.
+# The flow's timer reads about 6 ps below sign-off's on these paths.
+set route_setup_margin    30
 set test_slew_margin      25
 set route_iterations      64
 
