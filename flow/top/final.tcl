@@ -17,12 +17,13 @@ source $flow/common/layout_setup.tcl
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
 # The repairs on global routes keep little in hand, so an end can miss setup
-# or hold by a few picoseconds once the wires are extracted. Such ends are
-# mended on the routed wires, and only the nets that change are routed again.
+# or fall below the hold margin by a few picoseconds once the wires are
+# extracted. Such ends are mended on the routed wires, and only the nets that
+# change are routed again.
 # A full repair of limits here rerouted too much to close over the queue.
 read_spef $results/5_route.spef
 set setup_missed [expr {[worst_slack -max] < 0}]
-set hold_missed  [expr {[worst_slack -min] < 0}]
+set hold_missed  [expr {[worst_slack -min] < $eco_hold_margin}]
 if {$setup_missed || $hold_missed} {
     global_route -start_incremental
 

@@ -98,10 +98,10 @@ set route_iterations      64
 # Finish
 # -----------------------------------------------------------------------------
 # Ends that miss on extracted wires are repaired: setup with a little in
-# hand, hold with a margin just under zero so that ends which already meet
-# it get no padding.
+# hand, hold up to 6 ps. After routing only the ring input's paths into the
+# shadow registers fall below that, so the padding stays on those ends.
 set eco_setup_margin      3
-set eco_hold_margin       -0.01
+set eco_hold_margin       6
 # A gap takes fillers of its neighbours' threshold flavour.
 set filler_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
