@@ -45,8 +45,12 @@ Each run that decided something has a record in this folder. The table lists eve
    T15    top      sign-off      e690719          +5.9      0          +2.0       0         n/a    5,398        make_signoff.rst
    S16    slice    routed        cc06b48          +24.9     0          +13.3      0         0      3,985        ir_share.rst
    T16    top      routed        cc06b48          +36.4     0          +9.3       n/a       n/a    5,341        ir_share.rst
-   S17    slice    routed        this record      +27.3     0          +15.3      0         0      3,961        ir_share.rst
-   T17    top      routed        this record      +16.6     0          +11.3      n/a       n/a    5,393        ir_share.rst
+   S17    slice    routed        6b66bbe          +27.3     0          +15.3      0         0      3,961        ir_share.rst
+   T17    top      routed        6b66bbe          +16.6     0          +11.3      n/a       n/a    5,393        ir_share.rst
+   T18    top      routed        3c005f4          +26.9     0          +7.4       0         n/a    n/a          margins.rst
+   T19    top      routed        70f60fc          +30.4     0          +0.3       0         n/a    n/a          margins.rst
+   S18    slice    routed        09e9231          +41.5     0          +15.3      0         0      n/a          margins.rst
+   T20    top      routed        c86f001          +33.1     0          +9.5       0         n/a    n/a          margins.rst
    =====  =======  ============  ===============  ========  =========  =========  ========  =====  ===========  ==========================
 
-Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. Run T04 is the top's first whole sign-off run; its failing checks stand in ``signoff/pending``. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF. Runs S07 to T11 led to the RTL freeze at 5ce2a10, and ``rtl_freeze.rst`` records them; S10 and T11 are the layouts of the freeze. Runs S11 to T14 add clock gating after the freeze (``clock_gating.rst``), and T15 is the top with the release fix of the grant-rule review, built with everything else by one ``make signoff`` from a clean clone (``make_signoff.rst``), whose slice run repeats S15 exactly. Release 1.0 (``release.rst``) rebuilt S15 and T15 once more from commit b4a20a6, with every sign-off figure unchanged, and adds the release runs of both levels. S16 and T16 are the slice with M3 straps of VSS that reach its weak rails, and the top on it, checked for IR drop by level (``ir_share.rst``); S17 and T17 add M3 straps of VDD for the channel between the bank pairs, and are the layouts of the IR excerpts.
+Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. Run T04 is the top's first whole sign-off run; its failing checks stand in ``signoff/pending``. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF. Runs S07 to T11 led to the RTL freeze at 5ce2a10, and ``rtl_freeze.rst`` records them; S10 and T11 are the layouts of the freeze. Runs S11 to T14 add clock gating after the freeze (``clock_gating.rst``), and T15 is the top with the release fix of the grant-rule review, built with everything else by one ``make signoff`` from a clean clone (``make_signoff.rst``), whose slice run repeats S15 exactly. Release 1.0 (``release.rst``) rebuilt S15 and T15 once more from commit b4a20a6, with every sign-off figure unchanged, and adds the release runs of both levels. S16 and T16 are the slice with M3 straps of VSS that reach its weak rails, and the top on it, checked for IR drop by level (``ir_share.rst``); S17 and T17 add M3 straps of VDD for the channel between the bank pairs, and are the layouts of the IR excerpts. T18 to T20 carry the scheduler's new choice of the bank kept free for a fill (``cell_rate.rst``), S18 and T20 the flow margins that keep release 1.0's timing margins (``margins.rst``).

@@ -8,7 +8,7 @@ Ratsnake-BGS is a multi-scale bird's-eye-view grid sampler with map-prior fusion
 
 ![Routed top: the L outline with the CPU notch, four slices and the hub](doc/images/bgs_top.png)
 
-**The design is not signed off.** The slice's whole sign-off run says SIGNOFF PASS. The top's says SIGNOFF OPEN: every check passes but the goal on the sustained cell rate, which stands in `signoff/pending` with its figure and cause. The rate is bound by the fills, since the workload needs 1.6 to 1.67 fill words a cell at one word a cycle.
+The sustained cell rate, the one item that release 1.0 left open, now meets the specification: the workload gives 1.683 cycles a cell against 48/28 = 1.714, because the bank kept free for a fill is now the one that the scheduler's window needs last (`runs/cell_rate.rst`). Release 1.1 carries that change, a slice power grid that keeps each level within its share of the IR drop in both modes (`runs/ir_share.rst`), and flow margins that keep the timing margins of release 1.0. Its whole sign-off is recorded in `runs/release.rst`. Until that record says SIGNOFF PASS for both levels, the figures below are those of release 1.0, whose top is open on the cell rate.
 
 ## Release 1.0
 
@@ -78,5 +78,5 @@ Stages are redone when the content of their inputs changes. `build/` may be a li
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing and view stages |
 | `tools/` | the tool layer: make functions, synthesis script, hooks, versions |
 | `scripts/` | the project's own checks |
-| `signoff/`, `designs/` | sign-off configuration and limits, design descriptions, open items |
+| `signoff/`, `designs/` | sign-off configuration and limits, design descriptions |
 | `runs/` | the table of runs and their records |
