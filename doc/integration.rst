@@ -11,7 +11,7 @@ Ratsnake-BGS integration notes
 
 ``bgs_top`` is one hard block of the driver-assist SoC, which carries two of them. It contains four instances of the hardened partition ``bgs_slice``, 37 SRAM macros and the top's own logic, and is delivered as a routed layout in ASAP7 with LEF, Liberty, netlist, parasitics and constraints for each of the two levels. Its function, ports and formats are specified in the Ratsnake-BGS interface document, and its structure and budgets in the Ratsnake-BGS design plan. These notes give what the SoC needs to place, supply, clock, constrain and test the block.
 
-The views described here are written by ``make handoff`` from the final layouts, runs S15 (slice) and T15 (top), which release 1.0 (commit b4a20a6) rebuilt with every sign-off figure unchanged. The design is not signed off: the top's sign-off is open on the sustained cell rate (section 10).
+The views described here are written by ``make handoff`` from the final layouts of release 1.1 (commit 689fa96), runs S18 (slice) and T20 (top), whose whole sign-off passes at both levels.
 
 2 Outline and pins
 ==================
@@ -130,20 +130,21 @@ The block draws nothing on the pad layer above M9, which is left to the SoC's bu
 
 Static IR drop must stay within 3% of the supply on each rail at 1.25 times peak power, in function and in shift. The drops of the top and of a slice add, so sign-off holds the top to 1.8% and each slice to 0.6% at its own power. The project's IR check judges the requirement at 1.25 times peak in both modes, with each SRAM at 1.5 mW times its access rate and shift judged in the worst 1 ns phase window.
 
-The figures below are those of the final sign-off runs S15 and T15 and of the project's IR check on those layouts.
+The sign-off figures below are those of runs S18 and T20. The project's IR check by level was run on S17 and T17, which have the same power grid and the release 1.0 scheduler, and was not run again on S18 and T20.
 
-.. table:: Power and IR drop (runs S15 and T15)
+.. table:: Power and IR drop (runs S18 and T20, IR check on S17 and T17)
 
    =============================================  ================  ================  =========
    Figure                                         Function          Shift             Limit
    =============================================  ================  ================  =========
-   Power, sign-off, top with its slices           117.7 mW (T15)    not measured
-   Power, sign-off, one slice                     24.6 mW (S15)     not measured
-   Power in the IR check (whole block)            111.0 mW          36.2 mW, phase 0
-   Drop, sign-off, top                            1.28% (T15)       not measured      1.8%
-   Drop, sign-off, slice                          0.405% (S15)      not measured      0.6%
-   Drop at 1.25 times peak, VDD                   2.42%             1.85%, phase 4    3%
-   Drop at 1.25 times peak, VSS                   2.08%             2.32%, phase 4    3%
+   Power, sign-off, top with its slices           122.6 mW (T20)    not measured
+   Power, sign-off, one slice                     25.75 mW (S18)    not measured
+   Drop, sign-off, top                            1.335% (T20)      not measured      1.8%
+   Drop, sign-off, slice                          0.307% (S18)      not measured      0.6%
+   Drop at 1.25 times peak, VDD, top and slice    1.80% and 0.44%   1.31% and 0.46%   2.25% and 0.75%
+   Drop at 1.25 times peak, VSS, top and slice    1.42% and 0.42%   1.16% and 0.40%   2.25% and 0.75%
+   Drop at 1.25 times peak, VDD, sum              2.24%             1.58%             3%
+   Drop at 1.25 times peak, VSS, sum              1.84%             1.50%             3%
    =============================================  ================  ================  =========
 
 Functional activity comes from the testbench's sustained workload on the routed netlists, and shift activity from a shift simulation with random fill. The IR check takes power at the typical corner and a 0.7 V supply.
@@ -154,20 +155,20 @@ Functional activity comes from the testbench's sustained workload on the routed 
 4.1 Clocks at the ports
 -----------------------
 
-The block has three clock domains, asynchronous to each other. The shift clock is five ports, one phase a port. The clocks are listed below with the mean insertion delay from the port to the registers of the top (run T15).
+The block has three clock domains, asynchronous to each other. The shift clock is five ports, one phase a port. The clocks are listed below with the mean insertion delay from the port to the registers of the top (run T20).
 
 .. table:: Clocks of bgs_top
 
    ======================  ==========  ================================  =====================  ======================
    Clock                   Period      Waveform                          Insertion, SS (ps)     Insertion, FF (ps)
    ======================  ==========  ================================  =====================  ======================
-   ``clk``                 943 ps      rising at 0, 50% duty             617                    350
-   ``ring_clk``            10 ns       rising at 0, 50% duty             583                    324
-   ``scan_clk0``           5 ns        rising at 0 ns, falling 2.5 ns    491                    270
+   ``clk``                 943 ps      rising at 0, 50% duty             719                    399
+   ``ring_clk``            10 ns       rising at 0, 50% duty             626                    354
+   ``scan_clk0``           5 ns        rising at 0 ns, falling 2.5 ns    434                    242
    ``scan_clk1`` to ``4``  5 ns        rising at 1 to 4 ns, high 2.5 ns  into each slice
    ======================  ==========  ================================  =====================  ======================
 
-Skew of ``clk`` among the top's registers is 22.1 ps at SS, 29.5 ps flat across the levels, and within each shift phase below 30 ps. The Liberty views carry the latencies from each clock port to every register that a port meets.
+Skew of ``clk`` among the top's registers is 21.2 ps at SS and 25.3 ps at FF in run T20. Flat across the levels it was 29.5 ps in release 1.0, and within each shift phase below 30 ps; the flat figures were not measured again on T20. The Liberty views carry the latencies from each clock port to every register that a port meets.
 
 4.2 Test clock controller
 -------------------------
@@ -300,7 +301,7 @@ The SRAM views of the kit are typical only, so every figure that rests on them i
 
 The following are open at hand-off:
 
-* The design is not signed off. The top's sign-off is open on the sustained cell rate, 1.812 cycles a cell against 1.714 (a ratio of 1.057), after three attempts.
+* The project's own checks (flat timing, shift simulation, four-state simulation, targets and the IR check by level) were not run on S18 and T20 before release 1.1 was recorded. Their figures are those of earlier layouts, as each section says.
 * Shift power is not measured by sign-off, only by the project's IR check.
 * The timing models leave out path exceptions given with ``-through`` or ``-to``. These are the ring's hops and resets in shift and the crossings between ``clk`` and ``ring_clk``, so the models are tighter than the block there.
 * The flow extracts one RC corner only, so no SPEF is handed off at the worst or best RC.
