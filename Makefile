@@ -108,7 +108,7 @@ $(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.def &: $(call stamp,slice,floorpla
 # -----------------------------------------------------------------------------
 $(eval $(call hashed,slice,global,$(call stamp,slice,floorplan) $(SLICE_SDC) $(FLOW_COMMON) \
     flow/slice/global_place.tcl flow/common/scan_stitch.tcl,$(LAYOUT_VERSION) $(THREADS)))
-$(eval $(call hashed,slice,place,$(call stamp,slice,global) flow/slice/place.tcl,$(LAYOUT_VERSION) $(THREADS)))
+$(eval $(call hashed,slice,place,$(call stamp,slice,global) flow/slice/place.tcl flow/common/spares.tcl,$(LAYOUT_VERSION) $(THREADS)))
 
 $(SLICE)/3_1_global.odb $(SLICE)/3_1_global.def $(SLICE)/3_1_global.v &: $(call stamp,slice,global) | $(SLICE)/2_floorplan.odb
 	@echo '== slice: global placement'

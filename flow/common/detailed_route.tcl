@@ -4,6 +4,16 @@
 # Sourced by each level's route stage once its settings and modes are read.
 
 # -----------------------------------------------------------------------------
+# Decoupling cells and fill
+# -----------------------------------------------------------------------------
+# Decoupling cells take every gap wide enough, in the neighbours' threshold
+# flavour, and fillers the odd sites left. Both go in ahead of the detailed
+# routes, so that the router sees the decoupling cells' M1 shapes.
+filler_placement [concat $decap_masters $filler_masters]
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
 # Guides
 # -----------------------------------------------------------------------------
 # Without -allow_congestion the routes stop here on any overflow.

@@ -4,10 +4,9 @@
 # Sourced by each level's final stage on its routed database.
 
 # -----------------------------------------------------------------------------
-# Fill
+# Placement
 # -----------------------------------------------------------------------------
-# Fillers carry no metal but the rails, so they go in after routing.
-filler_placement $filler_masters
+# Decoupling cells and fillers went in ahead of the detailed routes.
 global_connect
 check_placement -verbose
 

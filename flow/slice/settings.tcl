@@ -66,6 +66,17 @@ set place_density         0.62
 set setup_margin          0
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Clusters on a 25 um grid over the logic, so that no logic cell is more than
+# 30 um from a cluster (design plan, section 6.4).
+set spare_pitch           25.0
+set spare_reach           30.0
+set spare_clusters        24
+set spare_share_min       1.0
+set spare_share_max       2.0
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 # Clock wires are estimated on M5, where the trees' trunks run. A bank's
@@ -98,6 +109,11 @@ set route_adjustment      0.25
 set route_setup_margin    30
 set test_slew_margin      25
 set route_iterations      64
+
+# -----------------------------------------------------------------------------
+# Decoupling cells
+# -----------------------------------------------------------------------------
+set decap_masters         {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
 
 # -----------------------------------------------------------------------------
 # Finish

@@ -25,6 +25,9 @@ read_spef $results/5_route.spef
 set setup_missed [expr {[worst_slack -max] < 0}]
 set hold_missed  [expr {[worst_slack -min] < $eco_hold_margin}]
 if {$setup_missed || $hold_missed} {
+    # The decoupling cells and fillers make way for the repair and fill the
+    # gaps again before the changed nets are routed.
+    remove_fillers
     global_route -start_incremental
 
     # Sizing alone for setup, so that the routes change only at resized cells.
@@ -33,6 +36,8 @@ if {$setup_missed || $hold_missed} {
     }
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
+    filler_placement [concat $decap_masters $filler_masters]
+    global_connect
     global_route -end_incremental
     detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route_iterations \
         -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1

@@ -53,6 +53,18 @@ set place_density         0.65
 set setup_margin          0
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Clusters on a 25 um grid over the hub, the arms and the channel's logic, so
+# that no logic cell is more than 30 um from a cluster (design plan, section
+# 6.4). The notch and the slices hold no rows, so they get none.
+set spare_pitch           25.0
+set spare_reach           30.0
+set spare_clusters        54
+set spare_share_min       1.0
+set spare_share_max       2.0
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 # Clock wires are estimated on M5, where the trunks run.
@@ -93,6 +105,11 @@ set route_hold_margin     -0.5
 # after detailed routing read 20% slower than the global routes.
 set test_slew_margin      25
 set route_iterations      64
+
+# -----------------------------------------------------------------------------
+# Decoupling cells
+# -----------------------------------------------------------------------------
+set decap_masters         {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
 
 # -----------------------------------------------------------------------------
 # Finish

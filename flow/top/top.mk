@@ -82,7 +82,7 @@ $(TOP_BUMPS): $(TOP)/2_floorplan.odb flow/top/bump_sources.py
 # -----------------------------------------------------------------------------
 # 3 Placement: global, scan chains, then repair at SS and detailed placement
 # -----------------------------------------------------------------------------
-$(eval $(call hashed,top,place,$(call stamp,top,floorplan) flow/top/place.tcl flow/common/scan_stitch.tcl,\
+$(eval $(call hashed,top,place,$(call stamp,top,floorplan) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl,\
     $(LAYOUT_VERSION) $(THREADS)))
 
 place-top: $(TOP)/3_place.odb

@@ -1,0 +1,105 @@
+# =============================================================================
+# spares.tcl : spare-cell clusters over the placed logic
+# =============================================================================
+# Sourced by each level's placement stage once global placement has ended,
+# so that detailed placement legalizes the spares with the rest. The level's
+# settings give spare_pitch.
+
+set spare_mix  {DFFHQNx1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1}
+set spare_ties {TIELOx1_ASAP7_75t_R 2 TIEHIx1_ASAP7_75t_R 1}
+
+# Inputs of these masters are tied high, all others low.
+set spare_tied_high {NAND2x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R}
+
+set block  [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set pitch  [expr {round($spare_pitch * $micron)}]
+
+# -----------------------------------------------------------------------------
+# Logic by bin
+# -----------------------------------------------------------------------------
+# A bin of the pitch that holds any logic cell gets one cluster, at the mean
+# place of that logic.
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key [list [expr {$x / $pitch}] [expr {$y / $pitch}]]
+    if {[dict exists $bins $key]} {
+        lassign [dict get $bins $key] count sum_x sum_y
+    } else {
+        lassign {0 0 0} count sum_x sum_y
+    }
+    dict set bins $key [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+}
+
+# -----------------------------------------------------------------------------
+# Clusters
+# -----------------------------------------------------------------------------
+# The cells of a cluster start side by side on one row, centred on the
+# cluster's place; detailed placement moves them onto free sites.
+set cluster 0
+set spare_report [open $reports/3_spares.txt w]
+puts $spare_report [format "%-8s %10s %10s %8s" cluster x_um y_um logic]
+foreach key [lsort -dictionary [dict keys $bins]] {
+    lassign [dict get $bins $key] count sum_x sum_y
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    puts $spare_report [format "%-8d %10.2f %10.2f %8d" $cluster \
+        [expr {$centre_x / $micron}] [expr {$centre_y / $micron}] $count]
+
+    set members {}
+    foreach {name number} [concat $spare_ties $spare_mix] {
+        for {set copy 0} {$copy < $number} {incr copy} { lappend members $name }
+    }
+    set width 0
+    foreach name $members {
+        incr width [[[ord::get_db] findMaster $name] getWidth]
+    }
+    set x [expr {$centre_x - $width / 2}]
+
+    set index 0
+    set lows {}
+    set high ""
+    foreach name $members {
+        set master [[ord::get_db] findMaster $name]
+        set inst [odb::dbInst_create $block $master spare_${cluster}_${index}]
+        $inst setLocation $x $centre_y
+        $inst setPlacementStatus PLACED
+        incr x [$master getWidth]
+        incr index
+
+        # Tie cells drive a net each; every other spare has its inputs on them.
+        if {[regexp {^TIE(LO|HI)} $name -> level]} {
+            set net [odb::dbNet_create $block [$inst getName]_tie]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { $iterm connect $net }
+            }
+            if {$level eq "LO"} { lappend lows $net } else { set high $net }
+            $inst setDoNotTouch 1
+            continue
+        }
+
+        # Flops stay free of dont_touch, with their clock pin tied low, so
+        # that the clock tree builder never meets them.
+        set input 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {$name in $spare_tied_high} {
+                $iterm connect $high
+            } else {
+                $iterm connect [lindex $lows [expr {$input % [llength $lows]}]]
+                incr input
+            }
+        }
+        if {![regexp {^DFF} $name]} { $inst setDoNotTouch 1 }
+    }
+    foreach net [concat $lows $high] { $net setDoNotTouch 1 }
+    incr cluster
+}
+close $spare_report
+global_connect
+puts "spares: $cluster clusters of [llength $members] cells, pitch $spare_pitch um"
