@@ -279,6 +279,59 @@ The scheduler sits near (148, 105), about 90 um from three port edges and 190 um
 
 The top routes signals on M1 to M7, so only M7 crosses a slice. M8 and M9 carry power only, as a mesh fed from VDD and VSS bumps on a 50 um grid in a checkerboard. The array is centred on each axis of the box, and every bump pad lies inside the outline and clear of the notch. Sign-off and the project's own IR script feed the grid at the bump sites.
 
+6.4 Spare cells
+---------------
+
+A released block is changed later in its metal and via layers only, so that a fix can go into a chip whose base masks are made. Each level therefore carries clusters of spare cells, placed and powered with the logic but tied off, which such a change wires in.
+
+The mix of a cluster follows the fixes that a late change to this design most likely needs. Most control state here is a request, valid or grant bit that a ring node, the bank scheduler or a retire stage sets, holds and clears, so a cluster holds two registers and what each needs for a synchronous reset and a load enable: an AO22 selects the new or the held value, a NAND2 with the active-low reset forms D, and the flop's QN gives the state back inverted. Beyond that a patch most often gates a condition, inverts a signal or drives a longer wire, which the NAND2, NOR2, INV, XOR2, OAI21 and buffer serve. Swapping two signals needs no cell, only their wires. The cells are RVT at x1, since a spare serves a fix off the critical paths and RVT leaks least. The buffer is x4 to drive a patch's longest wire. Two TIELO cells and one TIEHI cell of the cluster's own hold every input, with at most 12 pins on a tie, and a patch takes its constants from them.
+
+The cells of one cluster are listed below.
+
+.. table:: Cells of one spare cluster
+
+   ==============  =====  ============================================  ==========
+   Cell            Count  Use in a patch                                Width (um)
+   ==============  =====  ============================================  ==========
+   ``DFFHQNx1``    2      register, clock pin tied low until used       2.160
+   ``AO22x1``      2      load-enable select                            0.972
+   ``NAND2x1``     2      reset gate, condition                         0.648
+   ``NOR2x1``      2      condition                                     0.648
+   ``INVx1``       2      inversion, enable complement                  0.324
+   ``XOR2x1``      1      controlled inversion, compare                 0.648
+   ``OAI21x1``     1      gated select                                  0.432
+   ``BUFx4``       1      longer route                                  0.378
+   ``TIELOx1``     2      holds inputs low                              0.324
+   ``TIEHIx1``     1      holds the NAND2 and OAI21 inputs high         0.162
+   Total           16                                                   6.696
+   ==============  =====  ============================================  ==========
+
+A cluster takes 1.808 um2. Its flops are not scan flops and are in no chain.
+
+The pitch comes from the reach of a patch. The core is cut into square bins of 25 um, and every bin that holds a logic cell gets one cluster at the mean place of that logic. A logic cell then lies within about 25 um of its bin's cluster along the routes (Manhattan distance), and the plan's bound is 30 um. A patch of that length routes on M2 to M4, under the M5 and M6 straps of both levels and between the slice's M3 straps, which take two tracks in 5.4 um. It crosses about three global-route tiles of 10.8 um, so it adds no new congestion to a level whose global routes have none. A smaller pitch would raise the count by the square of the ratio for little shorter wire, and a larger one would leave logic more than 30 um away.
+
+The counts follow from the query on release 1.1's placed layouts. The table below gives the plan's figures, and section 6.6 gives those of the final layouts.
+
+.. table:: Planned spare clusters by level
+
+   =========  ========  =====  ==========  ========================  =====
+   Level      Clusters  Cells  Area (um2)  Standard-cell area (um2)  Share
+   =========  ========  =====  ==========  ========================  =====
+   Slice      24        384    43.4        3,770                     1.2%
+   Top        54        864    97.6        5,226                     1.9%
+   =========  ========  =====  ==========  ========================  =====
+
+The slice's logic is dense and fills one block under the banks, so 24 clusters reach all of it at 1.2% of its cell area. Each of the four instances carries them, since the four are one master, which puts 96 clusters in the slices of a chip. The top's logic is spread thin over the hub, the arms, the channel and the port buffers along the edges, and each bin with any logic needs its own cluster, which takes the share to 1.9%. Both lie in the usual 1% to 2%.
+
+In the slice the clusters lie over the logic between the banks and the port edge. In the top they lie over the hub and its arms, with clusters beside the ring node, the bank scheduler, the fill router, the output assembler and the stream ports, since each of these holds logic. The notch and the slices hold no rows and get none. A spare takes row sites like any logic cell and adds no routing blockage, so it narrows no channel. The spares count in utilization. They add about 0.3 points to the slice, whose routed utilization stays within 54 +- 1%, and the outlines do not change.
+
+The flow builds the clusters after global placement, so that detailed placement legalizes them with the rest. Every spare's name starts with ``spare_``. Spare gates, ties and tie nets are marked dont_touch, so no repair or resizing removes them. The spare flops carry no dont_touch, since the clock tree builder stops on a dont_touch register, and their clock pins are tied low, so that the builder never meets them. The project's targets check counts the spares and their area by level and measures the largest distance from any logic cell to a complete cluster, against the figures above.
+
+6.5 Decoupling cells
+--------------------
+
+DECAP_FIGURES_PENDING
+
 7 Budgets
 =========
 
