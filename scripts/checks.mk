@@ -262,24 +262,63 @@ flat-timing-fails:
 # =============================================================================
 TARGETS        := $(CHECKS_OUT)/targets
 SKEW_SESSIONS  := func_slow func_fast shift_slow shift_fast
-TARGETS_INPUTS := $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_LEFS) $(FLAT_INPUTS)
+
+# The spare-cell plan of each level comes from its settings, the cluster mix
+# from the flow's common file.
+CHECKS_TOP_SETTINGS   ?= flow/top/settings.tcl
+CHECKS_SLICE_SETTINGS ?= flow/slice/settings.tcl
+CHECKS_SPARES         ?= flow/common/spares.tcl
+TARGETS_PLAN   := --top-settings $(CHECKS_TOP_SETTINGS) --slice-settings $(CHECKS_SLICE_SETTINGS) \
+                  --spares $(CHECKS_SPARES)
+TARGETS_INPUTS := $(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_LEFS) $(FLAT_INPUTS) \
+                  $(CHECKS_TOP_SETTINGS) $(CHECKS_SLICE_SETTINGS) $(CHECKS_SPARES)
 
 targets:
 	@$(call require,targets,$(TARGETS_INPUTS))
 	@echo '== targets: clock arrivals in $(words $(SKEW_SESSIONS)) flat sessions on $(CHECKS_STAGE)'
 	@$(call flat_sessions,scripts/clock_skew.tcl,$(SKEW_SESSIONS),$(TARGETS))
-	@python3 scripts/targets.py --top-def $(CHECKS_TOP_DEF) --slice-def $(CHECKS_SLICE_DEF) \
+	@python3 scripts/targets.py --top-def $(CHECKS_TOP_DEF) --slice-def $(CHECKS_SLICE_DEF) $(TARGETS_PLAN) \
 	    --lefs $(CHECKS_LEFS) --skew $(foreach session,$(SKEW_SESSIONS),$(TARGETS)/$(session).log) \
 	    | tee $(TARGETS)/report.txt; exit $${PIPESTATUS[0]}
 
-# A slice whose cells are mostly SLVT, and no clock gate in either level
+# A slice whose cells are mostly SLVT, and no clock gate in either level;
+# the same slice with its first flop renamed as a spare, which leaves a spare
+# in a chain and on no tie; a slice setting without spare_reach; and the
+# layouts of CHECKS_STAGE with a slice reach of 1 um and the top's first
+# spare cell taken out, which leaves its cluster short of the mix.
+TARGETS_FAILS := $(CHECKS)/fails/targets
+
 targets-fails:
-	@mkdir -p $(CHECKS)/fails
+	@$(call require,targets,$(CHECKS_TOP_SETTINGS) $(CHECKS_SLICE_SETTINGS) $(CHECKS_SPARES))
+	@mkdir -p $(TARGETS_FAILS)
 	@python3 scripts/targets.py --top-def tests/cases/targets_top.def --slice-def tests/cases/targets_slice.def \
-	    --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) > $(CHECKS)/fails/targets.log 2>&1; \
-	$(call expect_failure,targets,$(CHECKS)/fails/targets.log,^FAIL slvt_share); \
-	grep -q '^FAIL clock_gates' $(CHECKS)/fails/targets.log \
+	    $(TARGETS_PLAN) --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) > $(TARGETS_FAILS)/cells.log 2>&1; \
+	$(call expect_failure,targets,$(TARGETS_FAILS)/cells.log,^FAIL slvt_share); \
+	grep -q '^FAIL clock_gates' $(TARGETS_FAILS)/cells.log \
 	    || { echo "targets: no clock-gate miss on a layout without clock gates"; exit 1; }
+	@sed 's/flop_a/spare_0_0/g' tests/cases/targets_slice.def > $(TARGETS_FAILS)/slice_spare_in_chain.def
+	@python3 scripts/targets.py --top-def tests/cases/targets_top.def \
+	    --slice-def $(TARGETS_FAILS)/slice_spare_in_chain.def $(TARGETS_PLAN) --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) \
+	    > $(TARGETS_FAILS)/spare_in_chain.log 2>&1; \
+	$(call expect_failure,targets (a spare in a chain),$(TARGETS_FAILS)/spare_in_chain.log,^FAIL spare_scan: 1 spares in chains); \
+	grep -q '^FAIL spare_ties slice: .*spare_0_0/CLK is not on a low tie' $(TARGETS_FAILS)/spare_in_chain.log \
+	    || { echo "targets: no tie miss on a spare flop whose clock is not tied low"; exit 1; }
+	@grep -v '^set spare_reach ' $(CHECKS_SLICE_SETTINGS) > $(TARGETS_FAILS)/slice_settings.tcl
+	@python3 scripts/targets.py --top-def tests/cases/targets_top.def --slice-def tests/cases/targets_slice.def \
+	    --top-settings $(CHECKS_TOP_SETTINGS) --slice-settings $(TARGETS_FAILS)/slice_settings.tcl \
+	    --spares $(CHECKS_SPARES) --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) > $(TARGETS_FAILS)/settings.log 2>&1; \
+	$(call expect_failure,targets (a missing setting),$(TARGETS_FAILS)/settings.log,no line .set spare_reach.)
+	@$(call require,targets,$(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_LEFS))
+	@sed '0,/^ *- spare_[0-9]*_[0-9]* /{//d}' $(CHECKS_TOP_DEF) > $(TARGETS_FAILS)/top_spare_removed.def
+	@echo '== targets-fails: $(CHECKS_STAGE) layouts, slice reach 1 um, first spare of the top taken out'
+	@python3 scripts/targets.py --top-def $(TARGETS_FAILS)/top_spare_removed.def --slice-def $(CHECKS_SLICE_DEF) \
+	    $(TARGETS_PLAN) --set slice.spare_reach=1.0 --lefs $(CHECKS_LEFS) > $(TARGETS_FAILS)/spares.log 2>&1; \
+	$(call expect_failure,targets (a slice reach of 1 um),$(TARGETS_FAILS)/spares.log,^FAIL spare_reach slice); \
+	grep -q '^FAIL spare_clusters top: .* has ' $(TARGETS_FAILS)/spares.log \
+	    || { echo "targets: no cluster miss on a top with a spare cell taken out"; exit 1; }; \
+	grep -q '^PASS spare_clusters slice' $(TARGETS_FAILS)/spares.log \
+	    || { echo "targets: the slice's clusters fail as given, so the top's miss does not test the mix"; exit 1; }
+	@rm -f $(TARGETS_FAILS)/top_spare_removed.def
 
 # =============================================================================
 # Four-state simulation of the reset
