@@ -49,6 +49,15 @@ $(eval $(call handoff_copy,$(SLICE_HANDOFF)/bgs_slice_chains.txt,$(HANDOFF_SLICE
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(SLICE_HANDOFF)/bgs_slice_$(corner).lib,\
     $(HANDOFF_SLICE_VIEWS)/bgs_slice_$(corner).lib)))
 
+# Spare cells of each level, in its own coordinates
+define handoff_spares
+$(1): $(2) scripts/spare_list.py scripts/layout_data.py
+	@mkdir -p $$(@D)
+	@python3 scripts/spare_list.py --def $(2) --output $$@
+endef
+
+$(eval $(call handoff_spares,$(SLICE_HANDOFF)/bgs_slice_spares.csv,$(HANDOFF_SLICE)/6_final.def))
+
 # One session a mode, on the routed slice with its parasitics, so that the
 # port budgets take the reference pin that sign-off takes.
 $(SLICE_HANDOFF)/bgs_slice_%.sdc: $(HANDOFF_SLICE)/6_final.odb $(HANDOFF_SLICE)/6_final.spef $(SLICE_SDC) \
@@ -59,7 +68,7 @@ $(SLICE_HANDOFF)/bgs_slice_%.sdc: $(HANDOFF_SLICE)/6_final.odb $(HANDOFF_SLICE)/
 	    HANDOFF_SDC=$@ MACRO_LEFS='$(BANK_LEF)' MACRO_LIBS='$(BANK_LIB)' \
 	    $(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/slice_sdc_$*.log)
 
-SLICE_HANDOFF_FILES := $(addprefix $(SLICE_HANDOFF)/bgs_slice,.gds .lef .v .spef _chains.txt \
+SLICE_HANDOFF_FILES := $(addprefix $(SLICE_HANDOFF)/bgs_slice,.gds .lef .v .spef _chains.txt _spares.csv \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 # =============================================================================
@@ -71,6 +80,7 @@ $(eval $(call handoff_copy,$(TOP_HANDOFF)/bgs_top.gds,$(HANDOFF_TOP)/6_final.gds
 $(eval $(call handoff_copy,$(TOP_HANDOFF)/bgs_top.v,$(HANDOFF_TOP)/6_final.v))
 $(eval $(call handoff_copy,$(TOP_HANDOFF)/bgs_top.spef,$(HANDOFF_TOP)/6_final.spef))
 $(eval $(call handoff_copy,$(TOP_HANDOFF)/bgs_top_chains.txt,$(HANDOFF_TOP)/scan_chains.txt))
+$(eval $(call handoff_spares,$(TOP_HANDOFF)/bgs_top_spares.csv,$(HANDOFF_TOP)/6_final.def))
 
 # The top is timed through the slice views that are handed off with it.
 HANDOFF_TOP_ABSTRACT := $(HANDOFF_WORK)/top_abstract
@@ -112,7 +122,7 @@ $(TOP_HANDOFF)/bgs_top_%.sdc: $(HANDOFF_TOP_LAYOUT) scripts/handoff_sdc.tcl
 	@$(handoff_top_env) FLOW_CORNER=slow SIGNOFF_MODE=$* HANDOFF_SDC=$@ \
 	    $(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/top_sdc_$*.log)
 
-TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/bgs_top,.gds .lef .v .spef _chains.txt \
+TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/bgs_top,.gds .lef .v .spef _chains.txt _spares.csv \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 # =============================================================================
@@ -181,8 +191,9 @@ $(HANDOFF)/manifest.tsv: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) $(HANDOFF_L
 # fail on it: the slice's SS Liberty cut in half, a slice LEF whose pin list
 # stops after four pins, a slice netlist with a port that neither view
 # carries, supplies asked on a layer that the slice does not use, a free box
-# inside the top's L, a netlist whose SRAMs have no Liberty, and a manifest
-# that names a view that was never written or a load check that failed.
+# inside the top's L, a netlist whose SRAMs have no Liberty, a layout without
+# spare cells for the spare list, and a manifest that names a view that was
+# never written or a load check that failed.
 HANDOFF_FAILS := $(HANDOFF)/fails
 
 handoff_expect_failure = status=$$?; \
@@ -218,6 +229,9 @@ handoff-fails: $(SLICE_HANDOFF)/bgs_slice_slow.lib $(SLICE_HANDOFF)/bgs_slice.le
 	    $(TOP_HANDOFF)/bgs_top_slow.lib,slow,,,,bgs_top_wrapper,$(TOP_HANDOFF)/bgs_top.v,M8 M9,100 100 120 120) ) \
 	    > /dev/null 2>&1; \
 	$(call handoff_expect_failure,handoff-load free box,$(HANDOFF_FAILS)/free_box.txt,must stay free)
+	@python3 scripts/spare_list.py --def tests/cases/targets_top.def --output $(HANDOFF_FAILS)/no_spares.csv \
+	    > $(HANDOFF_FAILS)/spare_list.log 2>&1; \
+	$(call handoff_expect_failure,spare-list without spares,$(HANDOFF_FAILS)/spare_list.log,FAIL no spare cells)
 	@python3 scripts/handoff_manifest.py --root $(HANDOFF) --output $(HANDOFF_FAILS)/manifest.tsv \
 	    --summary $(HANDOFF_FAILS)/manifest.txt --run bgs_slice test \
 	    --view bgs_slice $(SLICE_HANDOFF)/bgs_slice_typical.lib typical > $(HANDOFF_FAILS)/manifest.log 2>&1; \

@@ -25,6 +25,7 @@ KINDS = {
     ".spef": "SPEF",
     ".sdc": "SDC",
     ".txt": "scan chains",
+    ".csv": "spare cells",
 }
 
 
