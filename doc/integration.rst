@@ -33,7 +33,7 @@ The block fills an L: a box of 296.04 by 333.02 um without its northeast quarter
    Placement grid          ASAP7 site ``asap7sc7p5t``
    ======================  ===========================================
 
-No cell, wire, strap or pin of the block lies over the notch, and its edges carry no pins. The kit's technology LEF has no overlap layer, so the LEF gives the bounding box as the macro's size and marks the L by its obstructions. The notch is free on every layer, and the SoC places the CPU cluster there overlapping the macro's box. The load check of section 8 confirms that no obstruction lies in the notch.
+No cell, wire, strap or pin of the block lies over the notch, and its edges carry no pins. The kit's technology LEF has no overlap layer, so the LEF gives the bounding box as the macro's size and marks the L by its obstructions. The notch is free on every layer, and the SoC places the CPU cluster there overlapping the macro's box. The load check of section 9 confirms that no obstruction lies in the notch.
 
 2.2 Pins by interface
 ---------------------
@@ -261,7 +261,83 @@ Every scan flop of the kit outputs the inverse of its data, so a chain inverts w
 
 Every register group of four or more bits that loads under one common enable is clocked through the kit's ICG cell, 123 gates in a slice and 97 in the top, which with the SRAMs' gates clock 74.2% of the block's 24,131 flops. Each SRAM's clock is gated by its chip enable. The gates' test enable is ``scan_en``, so in shift every gated flop is clocked and the SRAM chip enables are held low, and in capture the functional enables act, so the gates are tested at speed. The test clock controller needs no control of its own for them.
 
-8 Hand-off views
+8 Spare cells
+=============
+
+8.1 Clusters
+------------
+
+From release 1.2 each level contains clusters of spare cells, so that a later fix can be made by a change of metal and via layers alone. The flow places the clusters after global placement, spread over a grid of bins across the level's rows, and detailed placement then legalizes them among the logic cells. A cluster therefore lies near its intended place but need not be contiguous, and the spare list (section 8.4) gives the place of every cell. The bin size, the number of clusters of each level, the largest distance from a logic cell to a cluster and the clusters' share of the cell area are planned in the Ratsnake-BGS design plan, section 6.4.
+
+Every cluster contains the cells below, 16 in all, which take 6.696 um of row and 1.808 um2.
+
+.. table:: Cells of one spare cluster
+
+   ========================  ========================================  =====
+   Cell                      Function                                  Count
+   ========================  ========================================  =====
+   ``DFFHQNx1_ASAP7_75t_R``  D flop on the rising edge, output ``QN``  2
+   ``AO22x1_ASAP7_75t_R``    AND-OR, two 2-input ANDs                  2
+   ``NAND2x1_ASAP7_75t_R``   2-input NAND                              2
+   ``NOR2x1_ASAP7_75t_R``    2-input NOR                               2
+   ``INVx1_ASAP7_75t_R``     inverter                                  2
+   ``XOR2x1_ASAP7_75t_R``    2-input XOR                               1
+   ``OAI21x1_ASAP7_75t_R``   OR-AND-invert, 2-1                        1
+   ``BUFx4_ASAP7_75t_R``     buffer                                    1
+   ``TIELOx1_ASAP7_75t_R``   constant 0                                2
+   ``TIEHIx1_ASAP7_75t_R``   constant 1                                1
+   ========================  ========================================  =====
+
+The spare flops have neither reset nor scan input.
+
+8.2 Names
+---------
+
+Every spare cell is an instance at the top of its level's hierarchy, named ``spare_<cluster>_<index>``. The cluster is a decimal number unique within the level, and the index counts the cluster's 16 cells from 0 to 15 (``spare_7_0`` to ``spare_7_15``). The prefix ``spare_`` is used for spare cells only, at both levels. The cell behind a name is read from the spare list or the netlist, not from its index. The slices are hard blocks in the top, so a slice's spares appear in the top's netlist only inside ``u_slice0`` to ``u_slice3`` (``u_slice2/spare_7_3``) and are listed once, in the slice's list.
+
+8.3 Connections and use
+-----------------------
+
+In the base layout every spare is connected as below, and a patch changes these connections as the last column says.
+
+.. table:: Spare connections
+
+   ==========================  ===================================  ==========================================================
+   Pin                         Base layout                          Patch
+   ==========================  ===================================  ==========================================================
+   Logic input                 a tie cell of its own cluster        disconnected from the tie and connected to its new driver
+   Flop clock ``CLK``          a ``TIELOx1`` of its own cluster     connected to a nearby leaf net of the clock tree
+   Output                      open                                 connected to its new loads
+   Tie output                  the cluster's spare inputs           a constant 0 or 1 for the patch's logic
+   ==========================  ===================================  ==========================================================
+
+A spare's unused inputs stay on their ties. A spare flop is clocked from a leaf net of the clock tree that drives the registers it works with, taken close to the flop, so that its insertion delay matches theirs within the skew of section 4.1. No spare is in a scan chain, and the layout targets fail when one is. A register that a patch builds from a spare flop is therefore not covered by the scan patterns.
+
+A patch changes only metal and via layers. The base layers stay as they are, so every cell keeps its place and no cell is added or removed. Its wires keep to the level's routing layers (M1 to M6 in a slice, M1 to M7 in the top). A patch inside a slice is made in the slice's layout and reaches the top through the slice's GDS and views.
+
+The layout targets hold each level to the plan. A cluster is complete when it holds every cell of the table in section 8.1 at least at its count, and its centre is the centre of the box around its cells. The reach is the largest Manhattan distance from the centre of any logic cell (every standard cell that is not a spare, tie, filler, decap or tap cell) to the centre of the nearest complete cluster. The spare area counts in the cell area and the utilization of its level.
+
+8.4 Spare list
+--------------
+
+``make handoff`` writes a spare list for each level, ``bgs_slice_spares.csv`` and ``bgs_top_spares.csv``, from the level's final DEF. It is a CSV file with a header row and one row for each spare cell, sorted by cluster and index, with the columns below.
+
+.. table:: Columns of the spare list
+
+   ===============  ============================================================
+   Column           Content
+   ===============  ============================================================
+   ``instance``     instance name, ``spare_<cluster>_<index>``
+   ``cell``         cell name
+   ``x_um``         x of the cell's lower left corner as placed, in um
+   ``y_um``         y of the cell's lower left corner as placed, in um
+   ``orientation``  DEF orientation (``N``, ``FS``, ``FN`` or ``S``)
+   ``level``        ``bgs_slice`` or ``bgs_top``
+   ===============  ============================================================
+
+The places are in the level's own coordinates. A slice cell at (x, y) lies in the top at (X + x, Y + y) for a slice instance in R0 with its lower left at (X, Y) (section 2.3). For an instance in MX it lies at (X + x, Y + 92.34 - y - 0.27), with its orientation mirrored (``N`` and ``FS`` swap, as do ``FN`` and ``S``). The 0.27 um is the height of a row, which every spare cell takes.
+
+9 Hand-off views
 ================
 
 ``make handoff`` writes the views into ``build/handoff`` and fails when a view is missing or does not load. It reads the layouts in ``build/slice`` and ``build/top``, and the make variables ``HANDOFF_SLICE`` and ``HANDOFF_TOP`` may name frozen copies instead. ``HANDOFF_SLICE_RUN`` and ``HANDOFF_TOP_RUN`` name their runs. The files and how each is written are listed below.
@@ -279,6 +355,7 @@ Every register group of four or more bits that loads under one common enable is 
    ``bgs_top.spef``                nominal RC      the final extraction, the only corner that the flow extracts
    ``bgs_top_<mode>.sdc``          each mode       the top's constraints read in that mode on the routed top and written out resolved
    ``bgs_top_chains.txt``          shift           the chain list of the top's stitching
+   ``bgs_top_spares.csv``          all             the spare list of section 8.4, from the top's final DEF
    ``bgs_slice.*``                 as above        the same views of the routed slice; its LEF and Liberty are the ones the top was built and signed off with
    ``manifest.tsv``                                every file with its level, view, corner or mode, size, checksum, the commit of the checkout and the run
    ==============================  ==============  ==================================================================================
@@ -287,8 +364,8 @@ Each timing model is written in a session that holds one corner only, because wi
 
 The load check reads each LEF and Liberty with the netlist that uses it, at SS and at FF: the slice's views with the top's netlist, and the top's views with a wrapper netlist that instances ``bgs_top``. It fails on a file that does not read, on a pin that differs in name or direction from the level's own netlist, on supply pins missing from their layers (M6 for the slice, M8 and M9 for the top), on an obstruction in the notch, and on an instance without its LEF macro or Liberty cell. ``make handoff-fails`` shows each of these failing on a bad input.
 
-9 Estimates
-===========
+10 Estimates
+============
 
 The SRAM views of the kit are typical only, so every figure that rests on them is an estimate. Timing derates them by 10% at both corners, and their clock to read data is then about 240 ps. The following rest on these views:
 
@@ -296,11 +373,12 @@ The SRAM views of the kit are typical only, so every figure that rests on them i
 * the SRAM share of the sign-off power, which the views charge at 1.345 pJ a clock edge,
 * the IR figures of section 3.3, which take cell power at the typical corner from zero-delay activity and each SRAM at 1.5 mW an access a cycle (43.1 mW of the 111.0 mW in the functional window).
 
-10 Open items
+11 Open items
 =============
 
 The following are open at hand-off:
 
+* The spare cells of release 1.2 are not yet in the layouts that these notes describe. Their measured count, share and reach at each level are given by the layout targets once both levels are built with them, and their planned figures by the Ratsnake-BGS design plan, section 6.4.
 * The project's own checks (flat timing, shift simulation, four-state simulation, targets and the IR check by level) were not run on S18 and T20 before release 1.1 was recorded. Their figures are those of earlier layouts, as each section says.
 * Shift power is not measured by sign-off, only by the project's IR check.
 * The timing models leave out path exceptions given with ``-through`` or ``-to``. These are the ring's hops and resets in shift and the crossings between ``clk`` and ``ring_clk``, so the models are tighter than the block there.
