@@ -275,6 +275,8 @@ The four taps of one level differ in ``x & 1`` or ``y & 1``, so they always lie 
 
 Here bank 5 takes three taps and bank 1 none, so the cell needs at least three cycles, which younger cells in the window fill around.
 
+The tap generator forms the slot of every tap from the window base ``B`` of its cell (section 5.3) as ``S = (B + ((G - B) mod 8)) mod 12``, where ``(G - B) mod 8`` lies in 0 to 7 also when ``G`` is below ``B``. For a group inside the window ``[B, B + 7]`` this is ``G mod 12``. A tap with an invalid row (section 4.3) therefore gets the bank and word of window group ``B + ((G - B) mod 8)`` rather than those of slot ``G mod 12``. Such a tap requests no bank and is never shared (section 5.4), so its word is never read and its slot is not seen at the ports.
+
 5.2 Row groups and residency
 ----------------------------
 
@@ -284,7 +286,7 @@ The fill router fills groups 0, 1, 2 and so on, in order. It places group ``G`` 
 
 The words that the router has taken and not yet written are the offered words, at most ``FILL_AHEAD`` of them. A word taken in cycle t is offered from cycle t + 1 on. Its wait is the number of cycles in which it has been offered and not written, so it is 0 in cycle t + 1. Each cycle the oldest offered word whose bank no tap takes is written (section 5.4), so the words of a group may be written in any order. The last word of a group is taken only once the group before it is resident, so the offered words belong to two consecutive groups at most. A group turns resident once its last word has been taken and none of its words is offered.
 
-A cell enters the scheduler window only when every group that its issued taps address is resident. Groups outside ``[B, B+7]`` are never waited for, because such taps are invalid (section 4.3). A tap on the row one above the window, or on a level 0 row 44 to 47 below the base, maps to a resident slot's bank and word but is invalid, so it reads nothing: this is the aliased-row case.
+A cell enters the scheduler window only when every group that its issued taps address is resident. Groups outside ``[B, B+7]`` are never waited for, because such taps are invalid (section 4.3). A tap on a row outside the window, such as the row one above it, has the bank and word of a group inside the window (section 5.1) but is invalid, so it reads nothing: this is the aliased-row case.
 
 5.3 Window advance and release
 ------------------------------
