@@ -46,13 +46,13 @@ function-slice:
 # -----------------------------------------------------------------------------
 # Probes inside the design, outside the sign-off bench
 # -----------------------------------------------------------------------------
-# The bench with the fill router and kept-free bank probes bound in. Each run
+# The bench with the probes below bound in. Each run
 # must print BENCH PASS with no BENCH FAIL or error, and a probe's $$error
 # stops it.
 PROBE_DIR   := $(BUILD)/probe
-PROBE_RUNS  := workload tile_reset random,seed=1
+PROBE_RUNS  := workload tile_reset random,seed=1 shared_alias cases
 PROBE_FILES := rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
-    rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb.sv tb/router_probe.sv tb/reserve_probe.sv
+    rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb.sv tb/router_probe.sv tb/reserve_probe.sv tb/alias_probe.sv
 
 probes:
 	@mkdir -p $(PROBE_DIR)
@@ -61,7 +61,7 @@ probes:
 	@status=0; for run in $(PROBE_RUNS); do \
 	    args=$$(echo "+test=$$run" | sed 's/,/ +/'); log=$(PROBE_DIR)/$$(echo $$run | tr ',=' '__').log; \
 	    $(PROBE_DIR)/obj/Vbgs_tb $$args +period_ns=0.943 > $$log 2>&1; code=$$?; \
-	    grep -h "reserve probe:\|tile resets" $$log; \
+	    grep -h "reserve probe:\|alias probe:\|tile resets" $$log; \
 	    if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|%Error" $$log; then \
 	        echo "probes: $$run failed (exit $$code)"; tail -n 5 $$log; status=1; \
 	    else echo "probes: $$run passed"; fi; \
