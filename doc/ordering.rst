@@ -70,7 +70,7 @@ The cuts leave out the cases below. Where a case is left out, the models say not
 
 - With one word of a group in each bank, two taps on one bank and one group are always on one word. Taps of two cells on one bank and one group but on different words, which the design has, are not modelled. They meet as taps of two groups on one bank do, which the models cover, but the address compare that keeps them from sharing a read is not checked here.
 - With two banks, a pick can be capped only when there are fewer lane groups than banks, and a read can be shared only when the picks leave a lane group free. The pipeline is therefore run with one lane group, where the cap acts and no read is shared, and with two, where reads are shared and the cap never acts. In the design a shared tap needs a free lane group, so it is granted only in a cycle in which every pick is granted, and the cap and a shared read never act in one cycle. Each cycle of the design is therefore one of the two kinds, and each kind is checked from every reachable state of its model. A run that mixes capped and shared cycles is not explored.
-- With two window cells, only one younger cell can share a read, so the choice between two candidates (the oldest cell, then its lowest bank) is not reached. Its cover is met trivially at this size. A shared pipeline with three window cells was run once outside ``make model`` (section 8).
+- With two window cells, only one younger cell can share a read, so the choice between two candidates (the oldest cell, then its lowest bank) is not reached. Its cover is met trivially at this size. A shared pipeline with three window cells reaches it and is run outside ``make model`` (section 8).
 - With one lane group, a tap reads one of the two banks in a cycle and the oldest word on the other bank is written, so two due words on different banks never meet, and the choice of the left-out bank by the window's requests is reached only in the shared pipeline. Its cover is met trivially with one lane group.
 - Three offered words already hold a whole group of two words and the first word of the next, which is the most that the hold on a group's last word allows (section 4). The design's twelve offered words never hold a whole group of 168, so the model reaches every order of writes that the design can reach between two groups.
 - The model's cells have two taps, so at most two taps of a cell lie on one bank. In the design three can, one of each level. The head's completion rule counts any two taps on one bank, so the third adds no new case.
@@ -94,7 +94,7 @@ The message model interleaves its agents freely: the offset sender, the walker a
    First word of a tile     feature sender, router      the router waits for it; the tile is the current frame's
    =======================  ==========================  ====================================================================
 
-Each cell draws its taps when it leaves the walker, as a row offset of -1 to +2 groups from the base (or a column outside the tile) and a bank, and the tap generator applies the window check of the interface, section 4.3. Offsets -1 and +2 are the aliased rows: the row above the window and the row below it, which map to the slot of group ``B - 1``. Memory words carry the group and the tile they were written from. A tile reset marks every word stale, since no word written before the reset may be read after it, and drops every offered word. Frame and tile numbers count from the frame that the current tile serves, so they stay within three values.
+Each cell draws its taps when it leaves the walker, as a row offset of -1 to +2 groups from the base (or a column outside the tile) and a bank, and the tap generator applies the window check of the interface, section 4.3. Offsets -1 and +2 are the aliased rows above and below the window, whose groups share the slot of group ``B - 1``. The window check makes them invalid, so they issue no tap, and the word that the design forms for them (interface, section 5.1) is not modelled. Memory words carry the group and the tile they were written from. A tile reset marks every word stale, since no word written before the reset may be read after it, and drops every offered word. Frame and tile numbers count from the frame that the current tile serves, so they stay within three values.
 
 The router takes the words of a claimed group in stream order into two offered places, and any offered word may be written next. The last word of a group is taken only when no word of an earlier group is offered. The model grants all taps of one cell in one step. Nothing is lost, since a fill word that could land between two reads of one cell would already be an ownership error, and a read shared by two cells is two reads of one unchanged word. The model leaves out bank conflicts and cycle timing (the pipeline model covers them), the prior, the register ring, the core reset, the output buffer (a retired cell counts as done) and the error flag ``fused_tuser[0]``.
 
@@ -189,7 +189,19 @@ Every model passes. The table gives the state counts and times of ``make model``
 
 ``make model-fails`` gives ``FAILS AS EXPECTED`` for each of the 21 variants of section 10 with this rule, ``escalation_unmasked`` included.
 
-``make -C model/murphi model-large`` builds the shared pipeline with three window cells (``ordering_pipeline_three``), which reaches the choice between two younger cells that can share a read. Run once on two threads, it explored about 23.4 million states in 501 s without an error and reached every cover, that of the second candidate included. Its liveness check had not finished when the run was stopped after 25 minutes, so liveness is unchecked at three cells, and the run stays outside ``make model``. That run left out the bank of the oldest due word and was not repeated with the present rule.
+``make -C model/murphi model-large`` builds the shared pipeline with three window cells (``ordering_pipeline_three``), which reaches the choice between two younger cells that can share a read. Its checker is stopped after 60 minutes or at 4 GB of address space, and either counts as a failure. The table gives its run with the left-out bank chosen by the window's requests (interface, section 5.4), generated with ``--threads 2`` by ``make model-large THREADS=2`` on a machine shared with place-and-route jobs.
+
+.. table:: Run of model-large
+
+   =============================  ==========  ===========  ========  ======
+   Model                          States      Rules fired  Time (s)  Result
+   =============================  ==========  ===========  ========  ======
+   ``ordering_pipeline_three``    23,368,631  68,363,326   3,112     pass
+   =============================  ==========  ===========  ========  ======
+
+The search took about 12 minutes on two threads and the liveness proof, which the checker runs on one thread after the search, the remaining 40 minutes. The checker peaked at 1.4 GB resident. Every cover was reached, the second candidate for the shared tap 1,325,430 times and the due word passed over for a bank needed later 131,544 times. The run ended 8 minutes inside its limit, so a busier machine can stop it, and it stays outside ``make model`` for its length.
+
+The three-cell model leaves out what the shared pipeline leaves out (sections 2 and 4), except the choice between two younger cells that can share. With three cells instead of four, a choice among three candidates for the shared tap is not reached, and a bank's need takes four values (three ages or none) instead of five. With two lane groups on two banks the lane cap never acts, so a run that mixes a capped cycle with a shared read is not explored at this size either.
 
 Every case of the interface's table of meeting requests that lies in the tile buffer is reached, as the covers below show. The pipelines are ``ordering_pipeline`` and ``ordering_pipeline_shared``.
 

@@ -9,6 +9,7 @@ CC          := gcc
 CFLAGS      := -std=c11 -O2 -mcx16
 LIMIT       := 300
 LARGE_LIMIT := 3600
+LARGE_SPACE := 4194304
 
 .PHONY: model model-large cases model-fails clean
 .SECONDARY:
@@ -179,8 +180,10 @@ endef
 model: $(addprefix $(BUILD)/,$(MODELS))
 	@$(call run_models,$(MODELS),$(LIMIT))
 
+# The large run's address space is capped in kilobytes, so a search that
+# outgrows it stops with an error rather than pushing other jobs out.
 model-large: $(addprefix $(BUILD)/,$(LARGE))
-	@$(call run_models,$(LARGE),$(LARGE_LIMIT))
+	@ulimit -v $(LARGE_SPACE); $(call run_models,$(LARGE),$(LARGE_LIMIT))
 
 quote = '$(subst ','\'',$(1))'
 
