@@ -16,6 +16,31 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set pitch  [expr {round($spare_pitch * $micron)}]
 
 # -----------------------------------------------------------------------------
+# Rows
+# -----------------------------------------------------------------------------
+# Global placement can leave cells over a block or the notch, where no row
+# lies, so only logic over a row counts.
+set first_row  [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set row_offset [expr {[[$first_row getBBox] yMin] % $row_height}]
+set row_spans  [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set key [expr {([$box yMin] - $row_offset) / $row_height}]
+    dict lappend row_spans $key [list [$box xMin] [$box xMax]]
+}
+
+proc on_row {x y} {
+    global row_spans row_height row_offset
+    set key [expr {($y - $row_offset) / $row_height}]
+    if {![dict exists $row_spans $key]} { return 0 }
+    foreach span [dict get $row_spans $key] {
+        if {$x >= [lindex $span 0] && $x < [lindex $span 1]} { return 1 }
+    }
+    return 0
+}
+
+# -----------------------------------------------------------------------------
 # Logic by bin
 # -----------------------------------------------------------------------------
 # A bin of the pitch that holds any logic cell gets one cluster, at the mean
@@ -27,6 +52,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![on_row $x $y]} continue
     set key [list [expr {$x / $pitch}] [expr {$y / $pitch}]]
     if {[dict exists $bins $key]} {
         lassign [dict get $bins $key] count sum_x sum_y

@@ -60,7 +60,7 @@ set setup_margin          0
 # 6.4). The notch and the slices hold no rows, so they get none.
 set spare_pitch           25.0
 set spare_reach           30.0
-set spare_clusters        54
+set spare_clusters        50
 set spare_share_min       1.0
 set spare_share_max       2.0
 
@@ -89,7 +89,13 @@ set hold_margin           5
 # A quarter of every layer's tracks is kept back in global routing for the
 # detailed router's access to pins and vias.
 set route_adjustment      0.25
-set route_setup_margin    5
+
+# Setup is repaired on global routes up to 35 ps. At 5 ps the prior
+# sampler's adder paths from row_sum_factor into the queue, whose launch
+# flops sit about 115 ps later on the tree than the gated queue registers,
+# were left at +25 ps and signed off at +28 ps. The flow reads about 5 ps
+# below sign-off on them.
+set route_setup_margin    35
 
 # Slew kept in hand on global routes: over the hub strip some detailed
 # routes ran far longer than their global routes, and 14 pins then broke the
