@@ -310,27 +310,41 @@ A cluster takes 1.808 um2. Its flops are not scan flops and are in no chain.
 
 The pitch comes from the reach of a patch. The core is cut into square bins of 25 um, and every bin that holds a logic cell gets one cluster at the mean place of that logic. A logic cell then lies within about 25 um of its bin's cluster along the routes (Manhattan distance), and the plan's bound is 30 um. A patch of that length routes on M2 to M4, under the M5 and M6 straps of both levels and between the slice's M3 straps, which take two tracks in 5.4 um. It crosses about three global-route tiles of 10.8 um, so it adds no new congestion to a level whose global routes have none. A smaller pitch would raise the count by the square of the ratio for little shorter wire, and a larger one would leave logic more than 30 um away.
 
-The counts follow from the query on release 1.1's placed layouts. The table below gives the plan's figures, and section 6.6 gives those of the final layouts.
+Global placement can leave cells over a slice or the notch, where no row lies, so only logic over a row is counted. The counts below are the query's on the layouts of runs S20 and T23, with the routed standard-cell area (spares included, no fill, decoupling or tap cells). The targets check holds each level to at least this many complete clusters.
 
-.. table:: Planned spare clusters by level
+.. table:: Spare clusters by level
 
    =========  ========  =====  ==========  ========================  =====
    Level      Clusters  Cells  Area (um2)  Standard-cell area (um2)  Share
    =========  ========  =====  ==========  ========================  =====
-   Slice      24        384    43.4        3,770                     1.2%
-   Top        54        864    97.6        5,226                     1.9%
+   Slice      23        368    41.6        4,005                     1.04%
+   Top        50        800    90.4        5,633                     1.60%
    =========  ========  =====  ==========  ========================  =====
 
-The slice's logic is dense and fills one block under the banks, so 24 clusters reach all of it at 1.2% of its cell area. Each of the four instances carries them, since the four are one master, which puts 96 clusters in the slices of a chip. The top's logic is spread thin over the hub, the arms, the channel and the port buffers along the edges, and each bin with any logic needs its own cluster, which takes the share to 1.9%. Both lie in the usual 1% to 2%.
+The slice's logic is dense and fills one block under the banks, so 23 clusters reach all of it at about 1% of its cell area. Each of the four instances carries them, since the four are one master, which puts 92 clusters in the slices of a chip. The top's logic is spread thinner over the hub, the arms, the channel and the port buffers along the edges, and each bin with any logic needs its own cluster, which takes the share to 1.6%. Both lie in the usual 1% to 2%, which the targets check holds.
 
-In the slice the clusters lie over the logic between the banks and the port edge. In the top they lie over the hub and its arms, with clusters beside the ring node, the bank scheduler, the fill router, the output assembler and the stream ports, since each of these holds logic. The notch and the slices hold no rows and get none. A spare takes row sites like any logic cell and adds no routing blockage, so it narrows no channel. The spares count in utilization. They add about 0.3 points to the slice, whose routed utilization stays within 54 +- 1%, and the outlines do not change.
+In the slice the clusters lie over the logic between the banks and the port edge. In the top they lie over the hub and its arms, with clusters beside the ring node, the bank scheduler, the fill router, the output assembler and the stream ports, since each of these holds logic. The notch and the slices hold no rows and get none. A spare takes row sites like any logic cell and adds no routing blockage, so it narrows no channel. The spares count in utilization. They add 0.32 points to the slice, whose routed utilization is 53.55% (S20) and stays within 54 +- 1%, and the outlines do not change.
 
 The flow builds the clusters after global placement, so that detailed placement legalizes them with the rest. Every spare's name starts with ``spare_``. Spare gates, ties and tie nets are marked dont_touch, so no repair or resizing removes them. The spare flops carry no dont_touch, since the clock tree builder stops on a dont_touch register, and their clock pins are tied low, so that the builder never meets them. The project's targets check counts the spares and their area by level and measures the largest distance from any logic cell to a complete cluster, against the figures above.
 
 6.5 Decoupling cells
 --------------------
 
-DECAP_FIGURES_PENDING
+Every gap in the rows that is wide enough takes a decoupling cell, and fillers take only the gaps of one to three sites and the odd site that the even-width decoupling cells leave. The cells are the kit's DECAPx10, x6, x4, x2 and x1, filled largest first, in the flavour of the cell to the gap's left, as the fillers are. They go in ahead of the detailed routes, because they carry M1 shapes that a router must see, and a cell added after routing can break spacing to a wire. Where a repair on the routed top needs room, the decoupling cells and fillers are taken out and put back before the changed nets are routed.
+
+The libraries give neither capacitance nor leakage for these cells, so both come from the kit's transistor netlists with its BSIM-CMG models, as ``scripts/decap_figures.py`` measures them (supply to ground at 1 MHz, TT 0.7 V 25 C and SS 0.63 V 100 C). A DECAPx10 of RVT holds 5.36 fF at TT (16.7 fF per um2 of cell) and leaks 16 pW, about 60 fins of gate oxide. The totals of the final layouts follow.
+
+.. table:: Decoupling cells by level (runs S20 and T23)
+
+   =========  ======  ==========  =============  ========================  =================  ====================
+   Level      Cells   Area (um2)  Share of rows  Capacitance at TT (pF)    fF per um2 of      Leakage TT / SS (uW)
+                                                                           core / of rows
+   =========  ======  ==========  =============  ========================  =================  ====================
+   Slice      22,173  4,788       52.4%          76.7                      5.96 / 8.40        0.246 / 0.293
+   Top        36,493  8,702       58.5%          141.2                     CORE_TOP / 9.49    0.455 / 0.543
+   =========  ======  ==========  =============  ========================  =================  ====================
+
+The slice's core is 12,862 um2, of which the banks take 2,809 um2 and the rows 9,132 um2. A chip's four slices and top hold 448 pF. The leakage is gate leakage of devices held on, so it hardly grows from TT to SS, and it is 0.02% of the slice's leakage and 0.07% of the top's own at TT (1.065 mW and 0.688 mW in release 1.1's sign-off power), well below the accuracy of either figure. The kit's tie cells, built like a decoupling cell, leak 1.2 to 1.8 times more in their Liberty views than in this measurement, so the leakage may be up to twice the figure shown, which changes nothing. The decoupling cells were therefore put into every gap they fit rather than only where the drop is highest. The static IR check does not count them, and it is unchanged.
 
 7 Budgets
 =========
