@@ -1,0 +1,634 @@
+// =============================================================================
+// bgs_tb_directed.sv : directed runs on shared reads, fills and resets
+// =============================================================================
+
+module bgs_tb_directed;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bgs_tb_pkg::*;
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic          clk;
+  logic          rst_n;
+  logic          offs_tvalid;
+  logic          offs_tready;
+  logic [63:0]   offs_tdata;
+  logic          feat_tvalid;
+  logic          feat_tready;
+  logic [127:0]  feat_tdata;
+  logic          feat_tuser;
+  logic          fused_tvalid;
+  logic          fused_tready;
+  logic [127:0]  fused_tdata;
+  logic [1:0]    fused_tuser;
+  logic          map_tvalid;
+  logic          map_tready;
+  logic [31:0]   map_tdata;
+  logic          ring_clk;
+  logic          ring_rst_n;
+  logic          ring_in_valid;
+  logic [31:0]   ring_in_data;
+  logic          ring_out_valid;
+  logic [31:0]   ring_out_data;
+  logic [4:0]    scan_clk;
+  logic          scan_en;
+  logic          test_mode;
+  logic [bgs_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [bgs_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  bgs_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .offs_tvalid    (offs_tvalid),
+    .offs_tready    (offs_tready),
+    .offs_tdata     (offs_tdata),
+    .feat_tvalid    (feat_tvalid),
+    .feat_tready    (feat_tready),
+    .feat_tdata     (feat_tdata),
+    .feat_tuser     (feat_tuser),
+    .fused_tvalid   (fused_tvalid),
+    .fused_tready   (fused_tready),
+    .fused_tdata    (fused_tdata),
+    .fused_tuser    (fused_tuser),
+    .map_tvalid     (map_tvalid),
+    .map_tready     (map_tready),
+    .map_tdata      (map_tdata),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_clk0      (scan_clk[0]),
+    .scan_clk1      (scan_clk[1]),
+    .scan_clk2      (scan_clk[2]),
+    .scan_clk3      (scan_clk[3]),
+    .scan_clk4      (scan_clk[4]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ===========================================================================
+  // Run settings and reporting
+  // ===========================================================================
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_OFFSET_NS = 3.317;
+
+  string        test_name;
+  int           seed;
+  int           verbose;
+  real          period_ns;
+  int           errors;
+  bgs_reference model;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    if (verbose > 0) $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // One generator a stream, so that process order on an edge cannot change
+  // the stimulus
+  localparam int STREAM_FEAT = 0;
+  localparam int STREAM_MAP  = 1;
+  localparam int STREAM_IDLE = 2;
+
+  int unsigned stream_state[3];
+
+  function automatic int unsigned draw(int stream);
+    int unsigned state;
+    state = stream_state[stream];
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    stream_state[stream] = state;
+    return state;
+  endfunction
+
+  function automatic int q12(real value);
+    return int'(value * 4096.0);
+  endfunction
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  bit      clocks_running;
+  longint  cycle;
+  longint  ring_cycle;
+
+  initial begin : core_clock
+    real high_ns;
+    clk = 0;
+    wait (clocks_running);
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      cycle++;
+      clk = 1;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  initial begin : register_ring_clock
+    ring_clk = 0;
+    wait (clocks_running);
+    #(RING_OFFSET_NS);
+    forever begin
+      ring_cycle++;
+      ring_clk = 1;
+      #(RING_PERIOD_NS / 2);
+      ring_clk = 0;
+      #(RING_PERIOD_NS / 2);
+    end
+  end
+
+  // ===========================================================================
+  // Streams
+  // ===========================================================================
+
+  // Offset and feature beats wait in queues. Every stream is offered in
+  // every cycle that it has a beat, and fused beats are always taken.
+  bit [63:0]  offs_queue[$];
+  bit [128:0] feat_queue[$];
+  bit         drive_enable;
+  bit         feat_hold_tuser;
+
+  longint     offs_accepted;
+  longint     feat_accepted;
+  longint     fused_received;
+  longint     last_fused_cycle;
+  longint     fused_cycles[$];
+  bit         fused_expected;
+
+  always @(posedge clk) begin : offset_driver
+    if (offs_tvalid && offs_tready) begin
+      model.add_beat(offs_tdata);
+      offs_accepted++;
+      fused_expected = 1;
+    end
+    if (!drive_enable) begin
+      offs_tvalid <= 0;
+    end else if (!offs_tvalid || offs_tready) begin
+      if (offs_queue.size() > 0) begin
+        offs_tvalid <= 1;
+        offs_tdata  <= offs_queue.pop_front();
+      end else begin
+        offs_tvalid <= 0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin : feature_driver
+    if (feat_tvalid && feat_tready) begin
+      model.add_feature(feat_tdata, feat_tuser);
+      feat_accepted++;
+    end
+    if (!drive_enable) begin
+      feat_tvalid <= 0;
+    end else if (!feat_tvalid || feat_tready) begin
+      if (feat_queue.size() > 0 && !(feat_hold_tuser && feat_queue[0][128])) begin
+        bit [128:0] word;
+        word = feat_queue.pop_front();
+        feat_tvalid <= 1;
+        feat_tdata  <= word[127:0];
+        feat_tuser  <= word[128];
+      end else begin
+        feat_tvalid <= 0;
+        feat_tdata  <= {draw(STREAM_IDLE), draw(STREAM_IDLE), draw(STREAM_IDLE), draw(STREAM_IDLE)};
+        feat_tuser  <= 1'(draw(STREAM_IDLE));
+      end
+    end
+  end
+
+  always @(posedge clk) begin : map_driver
+    if (map_tvalid && map_tready) model.add_map(map_tdata);
+    if (!drive_enable) begin
+      map_tvalid <= 0;
+    end else if (!map_tvalid || map_tready) begin
+      map_tvalid <= 1;
+      map_tdata  <= draw(STREAM_MAP);
+    end
+  end
+
+  function automatic bit [127:0] feature_word();
+    return {draw(STREAM_FEAT), draw(STREAM_FEAT), draw(STREAM_FEAT), draw(STREAM_FEAT)};
+  endfunction
+
+  // ===========================================================================
+  // Fused output
+  // ===========================================================================
+
+  bit checks_on;
+
+  always @(posedge clk) begin : fused_sink
+    if (checks_on && fused_tvalid && fused_tready) begin
+      string message;
+      fused_received++;
+      last_fused_cycle = cycle;
+      fused_cycles.push_back(cycle);
+      if (!fused_expected) fail("fused beat with no offset beat accepted since the core reset");
+      else if (!model.check(fused_tdata, fused_tuser, message)) fail(message);
+    end
+    fused_tready <= checks_on;
+  end
+
+  // ===========================================================================
+  // Register ring
+  // ===========================================================================
+
+  // Every valid frame leaves the ring once, in order, so responses are
+  // matched to requests by position.
+  bit [31:0]  ring_queue[$];
+  int         ring_sent;
+  int         ring_returned;
+  bit [31:0]  ring_returns[int];
+
+  always @(posedge ring_clk) begin : ring_driver
+    if (ring_queue.size() > 0) begin
+      ring_in_valid <= 1;
+      ring_in_data  <= ring_queue.pop_front();
+      ring_sent++;
+    end else begin
+      ring_in_valid <= 0;
+      ring_in_data  <= '0;
+    end
+  end
+
+  always @(posedge ring_clk) begin : ring_monitor
+    if (ring_out_valid) begin
+      ring_returns[ring_returned] = ring_out_data;
+      ring_returned++;
+    end
+  end
+
+  task automatic ring_drain();
+    for (int wait_cycles = 0; ring_queue.size() > 0 || ring_returned < ring_sent; wait_cycles++) begin
+      if (wait_cycles > 200) begin
+        fail($sformatf("ring frames lost: %0d sent, %0d returned", ring_sent, ring_returned));
+        ring_returned = ring_sent;
+        return;
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_write(int hop, int address, bit [15:0] data);
+    ring_queue.push_back({2'd1, 3'(hop), 3'd0, 8'(address), data});
+  endtask
+
+  task automatic node_busy(int node, output bit busy);
+    int position;
+    ring_drain();
+    position = ring_sent;
+    ring_queue.push_back({2'd2, 3'(node), 3'd0, 8'd0, 16'd0});
+    ring_drain();
+    busy = ring_returns[position][0];
+  endtask
+
+  task automatic write_image(int hop, int node, image_t image);
+    for (int address = 1; address < 64; address++) begin
+      if (register_mask(node, address) != 0) ring_write(hop, address, image[address]);
+    end
+  endtask
+
+  // Every node's image, then one broadcast commit request. The model queues
+  // the images before the request leaves, since a waiting frame start can
+  // commit as soon as the request arrives.
+  task automatic host_frame(frame_plan plan);
+    for (int node = 0; node < NODES; node++) begin
+      bit busy;
+      busy = 1;
+      for (int poll = 0; poll < 100 && busy; poll++) begin
+        node_busy(node, busy);
+        if (busy) repeat (4) @(posedge ring_clk);
+      end
+      if (busy) fail($sformatf("node %0d still busy before a frame", node));
+    end
+    write_image(0, 0, plan.top);
+    write_image(7, 1, plan.slices[0]);
+    ring_drain();
+    model.add_commit(0, plan.top, 0);
+    for (int node = 1; node < NODES; node++) model.add_commit(node, plan.slices[0], 0);
+    ring_write(7, 'h00, 16'h0001);
+    ring_drain();
+  endtask
+
+  task automatic wait_top_commit();
+    bit busy;
+    for (int poll = 0; poll < 1000; poll++) begin
+      node_busy(0, busy);
+      if (!busy) return;
+    end
+    fail("the top node never committed the frame's configuration");
+  endtask
+
+  // ===========================================================================
+  // Frames
+  // ===========================================================================
+
+  task automatic wait_idle(int limit);
+    longint start;
+    start = cycle;
+    while (offs_queue.size() > 0 || offs_tvalid || model.beats.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d offset beats still without a fused beat after %0d cycles", model.beats.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // One frame with its configuration, tile and offset beats. After a core
+  // reset the tile is held until the top has committed, since the frame
+  // start resets it.
+  task automatic run_frame(frame_plan plan, bit hold_tile);
+    host_frame(plan);
+    feat_hold_tuser = hold_tile;
+    for (int word = 0; word < plan.groups * GROUP_WORDS; word++) feat_queue.push_back({word == 0, feature_word()});
+    foreach (plan.beats[index]) offs_queue.push_back(plan.beats[index]);
+    if (hold_tile) begin
+      wait_top_commit();
+      feat_hold_tuser = 0;
+    end
+  endtask
+
+  // A still pose at the origin, so that every cell samples the same point
+  // and its offsets alone place its taps. Every slice takes one image.
+  function automatic frame_plan still_plan();
+    frame_plan plan;
+    pose_t     pose;
+    pose             = '0;
+    pose.prior_step  = 16;
+    plan             = new();
+    plan.top         = encode_top(pose);
+    plan.slices[0]   = random_slice_image();
+    return plan;
+  endfunction
+
+  // Offsets in whole pixels, so that every fraction is zero and only tap 0
+  // of a weighted level requests its bank
+  function automatic bit [63:0] pixel_beat(int offset_x[3], int offset_y[3], int level_weight[3]);
+    bit [63:0] beat;
+    beat = '0;
+    for (int level = 0; level < 3; level++) begin
+      int x;
+      int y;
+      x = 16 * offset_x[level];
+      y = 16 * offset_y[level];
+      beat[16*level +: 8]     = x[7:0];
+      beat[16*level + 8 +: 8] = y[7:0];
+      beat[48 + 4*level +: 4] = 4'(level_weight[level]);
+    end
+    return beat;
+  endfunction
+
+  // ===========================================================================
+  // Core reset
+  // ===========================================================================
+
+  // Asserted at a fraction of a clk period for the minimum length. Beats
+  // accepted before it are dropped from the model when it ends, and from
+  // then until the next offset beat is accepted no fused beat may leave.
+  task automatic core_reset(real fraction);
+    @(posedge clk);
+    #(fraction * period_ns);
+    rst_n = 0;
+    @(posedge clk);
+    drive_enable = 0;
+    offs_queue.delete();
+    feat_queue.delete();
+    #(16 * period_ns - (1.0 - fraction) * period_ns);
+    rst_n = 1;
+    model.reset();
+    fused_expected = 0;
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  // The lanes bind at 48/LANES cycles a cell and the banks at 1.5
+  localparam real LANE_CYCLES     = 48.0 / bgs_pkg::LANES;
+  localparam real REQUIRED_CYCLES = LANE_CYCLES > 1.5 ? LANE_CYCLES : 1.5;
+
+  // Cells that read the same words of one bank share each read while a lane
+  // group is free (interface specification, section 5.4). Every reader takes
+  // one word of each level on bank 5, the same three words, so a pair of
+  // readers needs three reads and the banks allow the required rate. A
+  // blocker first holds bank 5 for three cycles on other words, so that the
+  // first two readers are both in the window when their reads start. The
+  // pairs then fall on every pair of adjacent window slots in turn.
+  task automatic test_shared_pairs();
+    frame_plan plan;
+    int        cells;
+    longint    first;
+    longint    last;
+    real       cycles_per_cell;
+    cells = 400;
+    plan  = still_plan();
+    plan.beats.push_back(pixel_beat('{5, 5, 5}, '{2, 2, 2}, '{15, 15, 15}));
+    for (int index = 0; index < cells; index++) plan.beats.push_back(pixel_beat('{1, 1, 1}, '{2, 2, 2}, '{15, 15, 15}));
+    plan.plan_window(0, 0, 1);
+    run_frame(plan, 1);
+    wait_idle(20000);
+    if (fused_cycles.size() != cells + 1) begin
+      fail($sformatf("%0d fused beats for %0d cells", fused_cycles.size(), cells + 1));
+      return;
+    end
+
+    // Steady state, without the first and last readers
+    first           = fused_cycles[16];
+    last            = fused_cycles[cells - 16];
+    cycles_per_cell = real'(last - first) / real'(cells - 32);
+    $display("FIGURE shared_cycles_per_cell %0.3f", cycles_per_cell);
+    if (real'(last - first) > REQUIRED_CYCLES * (cells - 32))
+      fail($sformatf("%0d cycles for %0d readers is %0.3f cycles a cell, above the required %0.3f",
+                     last - first, cells - 32, cycles_per_cell, REQUIRED_CYCLES));
+  endtask
+
+  // One frame repeated from an idle block. The specification states every
+  // choice of the scheduler and the fill router from the ages of cells and
+  // words (sections 5.2 to 5.4), never from window slots, fill places or how
+  // long the block has been idle, and each repeat's frame start resets the
+  // tile. Every repeat must then take the same number of cycles from its
+  // first offset beat to its last fused beat. The first frame after the core
+  // reset keeps the tile streamed after the reset, so it is not compared.
+  // With 601 cells the head moves to another window slot in each repeat, and
+  // the idle spell before each repeat is five cycles longer than the last.
+  task automatic test_repeat_frames();
+    frame_plan  plan;
+    pose_t      pose;
+    real        angle;
+    int         cells;
+    bit [128:0] tile[$];
+    longint     durations[$];
+    cells            = 601;
+    angle            = 0.02;
+    pose.origin_x    = q12(4.5);
+    pose.origin_y    = q12(1.75);
+    pose.column_x    = q12($cos(angle));
+    pose.column_y    = q12($sin(angle));
+    pose.row_x       = q12(-$sin(angle));
+    pose.row_y       = q12($cos(angle));
+    pose.line_length = 26;
+    pose.prior_step  = 16;
+    plan = new();
+    plan.top       = encode_top(pose);
+    plan.slices[0] = random_slice_image();
+    for (int index = 0; index < cells; index++) plan.beats.push_back(random_beat(20, 16, 10, 0));
+    plan.plan_window(0, 2);
+    for (int word = 0; word < plan.groups * GROUP_WORDS; word++) tile.push_back({word == 0, feature_word()});
+
+    for (int repeat_index = 0; repeat_index < 5; repeat_index++) begin
+      longint start;
+      host_frame(plan);
+      repeat (8) @(posedge ring_clk);
+      repeat (5 * repeat_index) @(posedge clk);
+      start = cycle;
+      foreach (tile[word]) feat_queue.push_back(tile[word]);
+      foreach (plan.beats[index]) offs_queue.push_back(plan.beats[index]);
+      wait_idle(20000);
+      durations.push_back(last_fused_cycle - start);
+      note($sformatf("repeat %0d took %0d cycles", repeat_index, last_fused_cycle - start));
+    end
+
+    $display("FIGURE repeat_cycles %0d", durations[1]);
+    for (int repeat_index = 2; repeat_index < durations.size(); repeat_index++) begin
+      if (durations[repeat_index] != durations[1])
+        fail($sformatf("repeat %0d of the frame took %0d cycles, repeat 1 took %0d",
+                       repeat_index, durations[repeat_index], durations[1]));
+    end
+  endtask
+
+  // Core resets while cells retire. A cell whose retire is still on its way
+  // through the slices when the reset arrives is dropped with its offset
+  // beat (section 7.1), so from the end of the reset until the next offset
+  // beat is accepted no fused beat may leave. The cells retire in two of
+  // every three cycles, and each reset comes one cycle later in that pattern
+  // than the one before. A frame of random cells follows the last reset.
+  task automatic test_retire_reset();
+    for (int trial = 0; trial < 4; trial++) begin
+      frame_plan plan;
+      longint    start;
+      plan = still_plan();
+      for (int index = 0; index < 300; index++) plan.beats.push_back(pixel_beat('{index % 8, 0, 0}, '{index / 8 % 4, 0, 0}, '{15, 0, 0}));
+      plan.plan_window(0, 0, 1);
+      run_frame(plan, 1);
+      start = fused_received;
+      while (fused_received < start + 100 + trial) @(posedge clk);
+      core_reset(0.2 * trial + 0.1);
+      repeat (2) @(posedge clk);
+      drive_enable = 1;
+    end
+    begin
+      frame_plan plan;
+      plan = still_plan();
+      for (int index = 0; index < 40; index++) plan.beats.push_back(random_beat(24, 16, 8, 0));
+      plan.plan_window(0, 1);
+      run_frame(plan, 1);
+      wait_idle(20000);
+    end
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin : main
+    real timeout_us;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "shared_pairs";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+    void'($urandom(seed));
+    for (int stream = 0; stream < 3; stream++) stream_state[stream] = 32'h9E3779B9 * (seed + 1) + 32'h7F4A7C15 * (stream + 1);
+    model = new();
+
+    rst_n           = 0;
+    ring_rst_n      = 0;
+    offs_tvalid     = 0;
+    offs_tdata      = '0;
+    feat_tvalid     = 0;
+    feat_tdata      = '0;
+    feat_tuser      = 0;
+    map_tvalid      = 0;
+    map_tdata       = '0;
+    fused_tready    = 0;
+    ring_in_valid   = 0;
+    ring_in_data    = '0;
+    scan_clk        = '0;
+    scan_en         = 0;
+    test_mode       = 0;
+    scan_in         = '0;
+    errors          = 0;
+    cycle           = 0;
+    ring_cycle      = 0;
+    checks_on       = 0;
+    drive_enable    = 0;
+    feat_hold_tuser = 0;
+    fused_expected  = 0;
+    ring_sent       = 0;
+    ring_returned   = 0;
+
+    timeout_us = 40;
+    fork
+      begin
+        #(timeout_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, timeout_us));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // Both resets together at their minimum lengths
+    clocks_running = 1;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        checks_on = 1;
+      end
+      begin
+        #(6 * RING_PERIOD_NS);
+        ring_rst_n = 1;
+      end
+    join_none
+    #(16 * period_ns);
+    rst_n = 1;
+    repeat (2) @(posedge clk);
+    drive_enable = 1;
+    repeat (10) @(posedge ring_clk);
+
+    note($sformatf("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns));
+    case (test_name)
+      "shared_pairs":  test_shared_pairs();
+      "repeat_frames": test_repeat_frames();
+      "retire_reset":  test_retire_reset();
+      default:        fail({"unknown test ", test_name});
+    endcase
+    ring_drain();
+    repeat (20) @(posedge clk);
+
+    $display("%0d cells checked, %0d offset, %0d feature words, %0d fused beats, %0d cycles",
+             model.cells, offs_accepted, feat_accepted, fused_received, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
