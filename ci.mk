@@ -67,6 +67,28 @@ probes:
 	    else echo "probes: $$run passed"; fi; \
 	done; exit $$status
 
+# The third top with the slice port and fill wait probes bound in, on the
+# frame that it repeats, where every fill place holds due words. The run must
+# print BENCH PASS with no BENCH FAIL or error.
+DIRECTED_DIR   := $(BUILD)/directed
+DIRECTED_FILES := rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
+    rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb_directed.sv \
+    tb/slice_port_probe.sv tb/fill_wait_probe.sv
+
+.PHONY: directed-probes
+probes: directed-probes
+
+directed-probes:
+	@mkdir -p $(DIRECTED_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module bgs_tb_directed -Mdir $(DIRECTED_DIR)/obj $(DIRECTED_FILES) \
+	    > $(DIRECTED_DIR)/build.log 2>&1 || { tail -n 20 $(DIRECTED_DIR)/build.log; exit 1; }
+	@log=$(DIRECTED_DIR)/repeat_frames.log; \
+	$(DIRECTED_DIR)/obj/Vbgs_tb_directed +test=repeat_frames +period_ns=0.943 > $$log 2>&1; code=$$?; \
+	grep -h "probe:" $$log; \
+	if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|%Error" $$log; then \
+	    echo "directed-probes: repeat_frames failed (exit $$code)"; tail -n 5 $$log; exit 1; \
+	fi; echo "directed-probes: repeat_frames passed"
+
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing
 # -----------------------------------------------------------------------------
