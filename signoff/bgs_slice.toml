@@ -108,6 +108,19 @@ modes  = ["func", "capture"]
 reason = "shadow registers are written only while no commit is requested, and are copied into the active registers on a commit that the synchronized request enables"
 
 # -----------------------------------------------------------------------------
+# Second bench
+# -----------------------------------------------------------------------------
+# core resets while cells retire, in the top's directed bench
+[[extra_bench]]
+top      = "bgs_tb_directed"
+files    = ["rtl/common/bgs_regfile_64x64.sv", "rtl/top/reset_control.sv", "rtl/top/top_config.sv",
+            "rtl/top/offset_queue.sv", "rtl/top/raster_walker.sv", "rtl/top/tap_generator.sv",
+            "rtl/top/group_scoreboard.sv", "rtl/top/bank_scheduler.sv", "rtl/top/fill_router.sv",
+            "rtl/top/prior_sampler.sv", "rtl/top/output_assembler.sv", "rtl/bgs_top.sv",
+            "tb/bgs_tb_pkg.sv", "tb/bgs_tb_directed.sv"]
+plusargs = ["+test=retire_reset"]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]

@@ -131,6 +131,13 @@ top      = "bgs_tb_rate"
 files    = ["tb/bgs_tb_pkg.sv", "tb/bgs_tb_rate.sv"]
 plusargs = ["+test=rate +seed=1", "+test=rate +seed=2"]
 
+# directed runs: shared reads, a frame repeated from an idle block, and core
+# resets while cells retire
+[[extra_bench]]
+top      = "bgs_tb_directed"
+files    = ["tb/bgs_tb_pkg.sv", "tb/bgs_tb_directed.sv"]
+plusargs = ["+test=shared_pairs", "+test=repeat_frames", "+test=retire_reset"]
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
