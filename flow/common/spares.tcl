@@ -43,8 +43,9 @@ proc on_row {x y} {
 # -----------------------------------------------------------------------------
 # Logic by bin
 # -----------------------------------------------------------------------------
-# A bin of the pitch that holds any logic cell gets one cluster, at the mean
-# place of that logic.
+# A bin of the pitch that holds any logic cell gets one cluster, at the place
+# whose largest distance along the routes to that logic is least: the middle
+# of the logic's extent in x + y and in x - y.
 set bins [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -54,12 +55,18 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {![on_row $x $y]} continue
     set key [list [expr {$x / $pitch}] [expr {$y / $pitch}]]
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
     if {[dict exists $bins $key]} {
-        lassign [dict get $bins $key] count sum_x sum_y
+        lassign [dict get $bins $key] count sum_low sum_high difference_low difference_high
+        set sum_low  [expr {min($sum_low, $sum)}]
+        set sum_high [expr {max($sum_high, $sum)}]
+        set difference_low  [expr {min($difference_low, $difference)}]
+        set difference_high [expr {max($difference_high, $difference)}]
     } else {
-        lassign {0 0 0} count sum_x sum_y
+        lassign [list 0 $sum $sum $difference $difference] count sum_low sum_high difference_low difference_high
     }
-    dict set bins $key [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    dict set bins $key [list [incr count] $sum_low $sum_high $difference_low $difference_high]
 }
 
 # -----------------------------------------------------------------------------
@@ -71,9 +78,11 @@ set cluster 0
 set spare_report [open $reports/3_spares.txt w]
 puts $spare_report [format "%-8s %10s %10s %8s" cluster x_um y_um logic]
 foreach key [lsort -dictionary [dict keys $bins]] {
-    lassign [dict get $bins $key] count sum_x sum_y
-    set centre_x [expr {$sum_x / $count}]
-    set centre_y [expr {$sum_y / $count}]
+    lassign [dict get $bins $key] count sum_low sum_high difference_low difference_high
+    set sum [expr {($sum_low + $sum_high) / 2}]
+    set difference [expr {($difference_low + $difference_high) / 2}]
+    set centre_x [expr {($sum + $difference) / 2}]
+    set centre_y [expr {($sum - $difference) / 2}]
     puts $spare_report [format "%-8d %10.2f %10.2f %8d" $cluster \
         [expr {$centre_x / $micron}] [expr {$centre_y / $micron}] $count]
 

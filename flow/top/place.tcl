@@ -46,14 +46,14 @@ write_db  $results/3_1_global.odb
 write_def $results/3_1_global.def
 
 # -----------------------------------------------------------------------------
-# Spare cells
-# -----------------------------------------------------------------------------
-source $flow/common/spares.tcl
-
-# -----------------------------------------------------------------------------
 # Repair at SS
 # -----------------------------------------------------------------------------
 buffer_ports
+
+# The port buffers stand at the edges, far from other logic, so the spares
+# follow them.
+source $flow/common/spares.tcl
+
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -60,7 +60,7 @@ set setup_margin          0
 # 6.4). The notch and the slices hold no rows, so they get none.
 set spare_pitch           25.0
 set spare_reach           30.0
-set spare_clusters        50
+set spare_clusters        53
 set spare_share_min       1.0
 set spare_share_max       2.0
 
