@@ -69,6 +69,51 @@ foreach inst [$block getInsts] {
     dict set bins $key [list [incr count] $sum_low $sum_high $difference_low $difference_high]
 }
 
+set places {}
+foreach key [lsort -dictionary [dict keys $bins]] {
+    lassign [dict get $bins $key] count sum_low sum_high difference_low difference_high
+    set sum [expr {($sum_low + $sum_high) / 2}]
+    set difference [expr {($difference_low + $difference_high) / 2}]
+    lappend places [list [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}] $count]
+}
+
+# -----------------------------------------------------------------------------
+# Rows out of reach
+# -----------------------------------------------------------------------------
+# Repairs after this stage place buffers on any row, also where no logic
+# stood. A bin whose rows' middle lies beyond the reach of every cluster so
+# far gets a cluster there too.
+set extents [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    for {set column [expr {[$box xMin] / $pitch}]} {$column * $pitch < [$box xMax]} {incr column} {
+        set x0 [expr {max([$box xMin], $column * $pitch)}]
+        set x1 [expr {min([$box xMax], ($column + 1) * $pitch)}]
+        set key [list $column [expr {$y0 / $pitch}]]
+        if {[dict exists $extents $key]} {
+            lassign [dict get $extents $key] low_x low_y high_x high_y
+            dict set extents $key [list [expr {min($low_x, $x0)}] [expr {min($low_y, $y0)}] \
+                [expr {max($high_x, $x1)}] [expr {max($high_y, $y1)}]]
+        } else {
+            dict set extents $key [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+set reach [expr {$spare_reach * $micron}]
+foreach key [lsort -dictionary [dict keys $extents]] {
+    lassign [dict get $extents $key] low_x low_y high_x high_y
+    set middle_x [expr {($low_x + $high_x) / 2}]
+    set middle_y [expr {($low_y + $high_y) / 2}]
+    set nearest inf
+    foreach place $places {
+        lassign $place x y
+        set nearest [expr {min($nearest, abs($x - $middle_x) + abs($y - $middle_y))}]
+    }
+    if {$nearest > $reach} { lappend places [list $middle_x $middle_y 0] }
+}
+
 # -----------------------------------------------------------------------------
 # Clusters
 # -----------------------------------------------------------------------------
@@ -77,12 +122,8 @@ foreach inst [$block getInsts] {
 set cluster 0
 set spare_report [open $reports/3_spares.txt w]
 puts $spare_report [format "%-8s %10s %10s %8s" cluster x_um y_um logic]
-foreach key [lsort -dictionary [dict keys $bins]] {
-    lassign [dict get $bins $key] count sum_low sum_high difference_low difference_high
-    set sum [expr {($sum_low + $sum_high) / 2}]
-    set difference [expr {($difference_low + $difference_high) / 2}]
-    set centre_x [expr {($sum + $difference) / 2}]
-    set centre_y [expr {($sum - $difference) / 2}]
+foreach place $places {
+    lassign $place centre_x centre_y count
     puts $spare_report [format "%-8d %10.2f %10.2f %8d" $cluster \
         [expr {$centre_x / $micron}] [expr {$centre_y / $micron}] $count]
 

@@ -55,12 +55,12 @@ set setup_margin          0
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
-# Clusters on a 25 um grid over the hub, the arms and the channel's logic, so
-# that no logic cell is more than 30 um from a cluster (design plan, section
-# 6.4). The notch and the slices hold no rows, so they get none.
+# Clusters on a 25 um grid over the hub, the arms and the channel's logic,
+# and on rows out of their reach, so that no cell is more than 30 um from a
+# cluster (design plan, section 6.4).
 set spare_pitch           25.0
 set spare_reach           30.0
-set spare_clusters        53
+set spare_clusters        59
 set spare_share_min       1.0
 set spare_share_max       2.0
 
@@ -121,10 +121,11 @@ set decap_masters         {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP
 # Finish
 # -----------------------------------------------------------------------------
 # Ends that miss on extracted wires are repaired: setup with a little in
-# hand, hold up to 6 ps. After routing only the ring input's paths into the
-# shadow registers fall below that, so the padding stays on those ends.
+# hand, hold up to 9 ps. After routing only the paths from the ring and scan
+# inputs into the shadow registers fall below that, so the padding stays on
+# those ends.
 set eco_setup_margin      3
-set eco_hold_margin       6
+set eco_hold_margin       9
 # A gap takes fillers of its neighbours' threshold flavour.
 set filler_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
