@@ -308,22 +308,22 @@ The cells of one cluster are listed below.
 
 A cluster takes 1.808 um2. Its flops are not scan flops and are in no chain.
 
-The pitch comes from the reach of a patch. The core is cut into square bins of 25 um, and every bin that holds a logic cell gets one cluster at the mean place of that logic. A logic cell then lies within about 25 um of its bin's cluster along the routes (Manhattan distance), and the plan's bound is 30 um. A patch of that length routes on M2 to M4, under the M5 and M6 straps of both levels and between the slice's M3 straps, which take two tracks in 5.4 um. It crosses about three global-route tiles of 10.8 um, so it adds no new congestion to a level whose global routes have none. A smaller pitch would raise the count by the square of the ratio for little shorter wire, and a larger one would leave logic more than 30 um away.
+The pitch comes from the reach of a patch. The core is cut into square bins of 25 um, and every bin that holds a logic cell gets one cluster, at the place whose largest distance along the routes (Manhattan distance) to that logic is least. A logic cell then lies within 25 um of its bin's cluster, and the plan's bound is 30 um, which leaves 5 um for legalization. Repairs after the spares are placed put buffers on any row, also in bins that held no logic, so a bin of rows whose middle lies more than 30 um from every cluster gets a cluster there as well. A patch of that length routes on M2 to M4, under the M5 and M6 straps of both levels and between the slice's M3 straps, which take two tracks in 5.4 um. It crosses about three global-route tiles of 10.8 um, so it adds no new congestion to a level whose global routes have none. A smaller pitch would raise the count by the square of the ratio for little shorter wire, and a larger one would leave logic more than 30 um away.
 
-Global placement can leave cells over a slice or the notch, where no row lies, so only logic over a row is counted. The counts below are the query's on the layouts of runs S20 and T23, with the routed standard-cell area (spares included, no fill, decoupling or tap cells). The targets check holds each level to at least this many complete clusters.
+Global placement can leave cells over a slice or the notch, where no row lies, so only logic over a row is counted. In the top the query runs once the port buffers stand at the edges, since they are logic far from the rest. The counts below are the query's on the layouts of runs S22 and T25, with the routed standard-cell area (spares included, no fill, decoupling or tap cells). The targets check holds each level to at least this many complete clusters.
 
 .. table:: Spare clusters by level
 
    =========  ========  =====  ==========  ========================  =====
    Level      Clusters  Cells  Area (um2)  Standard-cell area (um2)  Share
    =========  ========  =====  ==========  ========================  =====
-   Slice      23        368    41.6        4,005                     1.04%
-   Top        50        800    90.4        5,633                     1.60%
+   Slice      23        368    41.6        3,996                     1.04%
+   Top        59        944    106.7       5,759                     1.85%
    =========  ========  =====  ==========  ========================  =====
 
-The slice's logic is dense and fills one block under the banks, so 23 clusters reach all of it at about 1% of its cell area. Each of the four instances carries them, since the four are one master, which puts 92 clusters in the slices of a chip. The top's logic is spread thinner over the hub, the arms, the channel and the port buffers along the edges, and each bin with any logic needs its own cluster, which takes the share to 1.6%. Both lie in the usual 1% to 2%, which the targets check holds.
+The slice's logic is dense and fills one block under the banks, so 23 clusters reach all of it at about 1% of its cell area. Each of the four instances carries them, since the four are one master, which puts 92 clusters in the slices of a chip. The top's logic is spread thinner over the hub, the arms, the channel and the port buffers along the edges, and each bin with any logic needs its own cluster. Six more clusters cover rows that held no logic when the spares were placed: three on the strip of rows above ``u_slice0``, two on the strip between ``u_slice0`` and the notch, and one between the prior banks, where the repair on global routes had placed a buffer 35.5 um from the nearest cluster (run T24). That takes the top to 1.85% of its cell area. Both levels lie in the usual 1% to 2%, which the targets check holds.
 
-In the slice the clusters lie over the logic between the banks and the port edge. In the top they lie over the hub and its arms, with clusters beside the ring node, the bank scheduler, the fill router, the output assembler and the stream ports, since each of these holds logic. The notch and the slices hold no rows and get none. A spare takes row sites like any logic cell and adds no routing blockage, so it narrows no channel. The spares count in utilization. They add 0.32 points to the slice, whose routed utilization is 53.55% (S20) and stays within 54 +- 1%, and the outlines do not change.
+In the slice the clusters lie over the logic between the banks and the port edge. In the top they lie over the hub and its arms, with clusters beside the ring node, the bank scheduler, the fill router, the output assembler and the stream ports, since each of these holds logic. The notch and the slices hold no rows and get none. A spare takes row sites like any logic cell and adds no routing blockage, so it narrows no channel. The spares count in utilization. They add 0.32 points to the slice, whose routed utilization is 53.46% (S22) and stays within 54 +- 1%, and the outlines do not change.
 
 The flow builds the clusters after global placement, so that detailed placement legalizes them with the rest. Every spare's name starts with ``spare_``. Spare gates, ties and tie nets are marked dont_touch, so no repair or resizing removes them. The spare flops carry no dont_touch, since the clock tree builder stops on a dont_touch register, and their clock pins are tied low, so that the builder never meets them. The project's targets check counts the spares and their area by level and measures the largest distance from any logic cell to a complete cluster, against the figures above.
 
@@ -334,17 +334,17 @@ Every gap in the rows that is wide enough takes a decoupling cell, and fillers t
 
 The libraries give neither capacitance nor leakage for these cells, so both come from the kit's transistor netlists with its BSIM-CMG models, as ``scripts/decap_figures.py`` measures them (supply to ground at 1 MHz, TT 0.7 V 25 C and SS 0.63 V 100 C). A DECAPx10 of RVT holds 5.36 fF at TT (16.7 fF per um2 of cell) and leaks 16 pW, about 60 fins of gate oxide. The totals of the final layouts follow.
 
-.. table:: Decoupling cells by level (runs S20 and T23)
+.. table:: Decoupling cells by level (runs S22 and T26)
 
    =========  ======  ==========  =============  ========================  =================  ====================
    Level      Cells   Area (um2)  Share of rows  Capacitance at TT (pF)    fF per um2 of      Leakage TT / SS (uW)
                                                                            core / of rows
    =========  ======  ==========  =============  ========================  =================  ====================
-   Slice      22,173  4,788       52.4%          76.7                      5.96 / 8.40        0.246 / 0.293
-   Top        36,493  8,702       58.5%          141.2                     CORE_TOP / 9.49    0.455 / 0.543
+   Slice      22,797  4,733       51.8%          75.4                      5.86 / 8.26        0.243 / 0.290
+   Top        36,069  8,583       57.7%          139.2                     1.41 / 9.36        0.440 / 0.525
    =========  ======  ==========  =============  ========================  =================  ====================
 
-The slice's core is 12,862 um2, of which the banks take 2,809 um2 and the rows 9,132 um2. A chip's four slices and top hold 448 pF. The leakage is gate leakage of devices held on, so it hardly grows from TT to SS, and it is 0.02% of the slice's leakage and 0.07% of the top's own at TT (1.065 mW and 0.688 mW in release 1.1's sign-off power), well below the accuracy of either figure. The kit's tie cells, built like a decoupling cell, leak 1.2 to 1.8 times more in their Liberty views than in this measurement, so the leakage may be up to twice the figure shown, which changes nothing. The decoupling cells were therefore put into every gap they fit rather than only where the drop is highest. The static IR check does not count them, and it is unchanged.
+The slice's core is 12,862 um2, of which the banks take 2,809 um2 and the rows 9,132 um2. The top's core of 98,551 um2 is mostly slices, and its rows cover 14,881 um2. A chip's four slices and top hold 441 pF. The leakage is gate leakage of devices held on, so it hardly grows from TT to SS, and it is 0.02% of the slice's leakage and 0.06% of the top's own at TT (1.067 mW and 0.696 mW in the sign-off power of S21 and T26), well below the accuracy of either figure. The kit's tie cells, built like a decoupling cell, leak 1.2 to 1.8 times more in their Liberty views than in this measurement, so the leakage may be up to twice the figure shown, which changes nothing. The decoupling cells were therefore put into every gap they fit rather than only where the drop is highest. The static IR check does not count them, and it is unchanged.
 
 7 Budgets
 =========

@@ -10,6 +10,10 @@ Ratsnake-BGS is a multi-scale bird's-eye-view grid sampler with map-prior fusion
 
 **Release 1.1 is signed off at both levels.** One `make signoff` on a clean clone of its commit 689fa96 gave SIGNOFF PASS for the slice (28 checks) and for the top (29 checks), and the release runs gave SIGNOFF PASS for both (29 and 30 checks); `runs/release.rst` records these runs and what was not run. The sustained cell rate, the one item that release 1.0 left open, now meets the specification: the workload gives 1.683 cycles a cell against 48/28 = 1.714, because the bank kept free for a fill is now the one that the scheduler's window needs last (`runs/cell_rate.rst`). The release also carries a slice power grid that keeps each level within its share of the IR drop in both modes (`runs/ir_share.rst`) and flow margins that keep the timing margins of release 1.0 (`runs/margins.rst`).
 
+## Release 1.2, in progress
+
+Release 1.2 puts clusters of spare cells into both levels, so that a later fix can be made in the metal and via layers alone, with the base layers as they are, and fills the gaps of the rows with decoupling cells (`doc/plan.rst` sections 6.4 and 6.5, `doc/integration.rst` section 8). The slice holds 23 clusters of 16 cells and the top 59, at 1.04% and 1.85% of their cell area, and no logic cell is more than 30 um from a cluster. The layouts S22 and T26 (`runs/spare_cells.rst`) keep release 1.1's timing margins: the slice's whole sign-off run gave SIGNOFF PASS with +52.4 ps of setup and +12.9 ps of hold, and the top's whole run passed every check but `record`, which still held release 1.1's figures for cell area and setup, with +63.3 ps of setup and +10.0 ps of hold; the project's own checks pass on both layouts. The release itself, one `make signoff` on a clean clone of the release commit and the two release runs, has not been run yet, so release 1.1 remains the signed-off release.
+
 ## Release 1.1
 
 Release 1.1 is commit 689fa96, and its layouts are runs S18 and T20. The figures below come from that commit's `make signoff` unless a row names another run. Of the project's own checks on these layouts, flat timing, the scan-mux proof, the shift simulation, the targets and the function-mode IR check passed before the make was stopped in the shift-mode IR check; the rows that rest on the checks still give release 1.0's or S17's figures, marked as such.
@@ -24,33 +28,34 @@ The RTL was frozen at commit 5ce2a10. Clock gating throughout, which the require
 
 ## Targets and results
 
-The table lists each target of the requirements, its measured figure and the run that gave it. S18 and T20 are the whole sign-off runs of the slice and the top in release 1.1's `make signoff` (`runs/excerpts/`, `runs/release.rst`). S15 and T15 are those of release 1.0, and "own checks" is `make checks` on them. S17 and T17 are the layouts on which the IR check by level was first run (`runs/ir_share.rst`). `runs/README.rst` lists every run.
+The table lists each target of the requirements, its measured figure and the run that gave it. S21 and T26 are the whole sign-off runs of the slice and the top with spare and decoupling cells, the layouts that the repository now builds (S22 is S21 rebuilt), and "own checks" is `make checks` on S22 and T26 (`runs/spare_cells.rst`). S18 and T20 are the whole sign-off runs of release 1.1 (`runs/release.rst`), and S17 and T17 the layouts on which the IR check by level was first run (`runs/ir_share.rst`). `runs/README.rst` lists every run.
 
 | Target | Required | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV and 30 ps | 943 ps | slice +44.4 ps; top +40.3 ps; flat func and capture +28.5 ps on release 1.0 | S18, T20; own checks (flat-timing) on S15, T15 | met |
-| Hold at SS and FF, 8 ps | 0 ps | slice +15.0 ps; top +9.2 ps; flat +9.9 ps at FF on release 1.0 | S18, T20; own checks on S15, T15 | met |
-| Shift mode, flat across the levels | 0 ps | setup +306.8 ps at SS, hold +9.9 ps at FF on release 1.0; D of scan flops is not timed in shift, proved from the libraries (proof passes on T20) | own checks (flat-timing) on S15, T15; scan-mux-proof on T20 | met on release 1.0 |
-| Ring and shift clocks | 100 MHz, 200 MHz, asynchronous | sdc, constrained and crossings pass at both levels | S18, T20 | met |
-| Port budgets | 380, 470 ps, 4 ns, 2 ns | sdc and slack pass at both levels | S18, T20 | met |
-| Sustained rate | one cell in 48/28 = 1.714 cycles | 1.683 cycles (ratio 0.982) at seed 1, 1.683 and 1.682 at seeds 2 and 3, after the fourth attempt | T20 (goals), workload run | met |
-| Latency with banks free | 28 cycles | 21 cycles | T20, latency run | met |
-| Clock gating throughout | every register group with a load enable | 589 gates, 74.2% of 24,131 flops (slice 70.8%, top 81.5%); groups under four bits and registers loading every cycle keep their enable multiplexer | own checks (targets) on S15, T15 (release 1.0) | met on release 1.0 |
-| Slice utilization | 54% | 53.23% routed (54 +- 1% held) | own checks (targets) on S15, T15 (release 1.0) | met on release 1.0 |
-| Outline | slice 13,500 um2, top box 101,000 um2 | 13,114 um2; 98,587 um2 | S18, T20 (goals) | met |
-| Routing layers | slice M1-M6, top M1-M7, M8/M9 power | routing passes at both levels | S18, T20 | met |
-| Channels | under 12 um | 10.0 um widest | own checks on S15, T15 (release 1.0) | met on release 1.0 |
-| SLVT share | at most 25% | 8.85% of 134,021 cells | own checks on S15, T15 (release 1.0) | met on release 1.0 |
-| Hold buffers | under 10% of cell area | 3.87% | own checks on S15, T15 (release 1.0) | met on release 1.0 |
-| Skew | 100 ps | 29.5 ps flat on clk at SS, 24.2 ps at FF; 11 to 29 ps per shift phase | own checks on S15, T15 (release 1.0) | met on release 1.0 |
-| Scan chains | at most 48, within 10% | 47 chains of 508 to 517 flops (1.74%), every chain shifts at the slice, the top and flat | own checks (targets, shift-sim) on S15, T15 (release 1.0) | met on release 1.0 |
-| Control outputs after reset | known | every handshake output, `fused_tuser` and the 589 clock-gate enables known for 200 cycles after reset, RTL and netlists | own checks (four-state) on S15, T15 (release 1.0) | met on release 1.0 |
+| Core clock, setup at SS with 5% OCV and 30 ps | 943 ps | slice +52.4 ps; top +63.3 ps; flat func and capture +44.5 ps | S21, T26; own checks (flat-timing) on S22, T26 | met |
+| Hold at SS and FF, 8 ps | 0 ps | slice +12.9 ps; top +10.0 ps; flat +10.1 ps at FF | S21, T26; own checks on S22, T26 | met |
+| Shift mode, flat across the levels | 0 ps | setup +349.7 ps at SS, hold +10.1 ps at FF; D of scan flops is not timed in shift, proved from the libraries | own checks (flat-timing, scan-mux-proof) on S22, T26 | met |
+| Ring and shift clocks | 100 MHz, 200 MHz, asynchronous | sdc, constrained and crossings pass at both levels | S21, T26 | met |
+| Port budgets | 380, 470 ps, 4 ns, 2 ns | sdc and slack pass at both levels | S21, T26 | met |
+| Sustained rate | one cell in 48/28 = 1.714 cycles | 1.683 cycles (ratio 0.98175) at seed 1, 1.683 and 1.682 at seeds 2 and 3, as in release 1.1 | T26 (goals), workload run | met |
+| Latency with banks free | 28 cycles | 21 cycles | T26, latency run | met |
+| Clock gating throughout | every register group with a load enable | 589 gates clock 18,000 of 24,231 flops (74.3%); groups under four bits and registers loading every cycle keep their enable multiplexer | own checks (targets) on S22, T26 | met |
+| Slice utilization | 54% | 53.46% routed, spares included (54 +- 1% held) | S21; own checks (targets) on S22 | met |
+| Outline | slice 13,500 um2, top box 101,000 um2 | 13,114 um2; 98,587 um2 | S21, T26 (goals) | met |
+| Routing layers | slice M1-M6, top M1-M7, M8/M9 power | routing passes at both levels | S21, T26 | met |
+| Channels | under 12 um | 10.0 um widest | own checks on S22, T26 | met |
+| SLVT share | at most 25% | 11.76% of 137,769 cells | own checks on S22, T26 | met |
+| Hold buffers | under 10% of cell area | 3.80% | own checks on S22, T26 | met |
+| Skew | 100 ps | 32.1 ps flat on clk at SS, 24.7 ps at FF; 17 to 27 ps per shift phase | own checks on S22, T26 | met |
+| Scan chains | at most 48, within 10% | 47 chains of 515 to 517 flops (0.39%), every chain shifts at the slice, the top and flat; no spare flop in a chain | own checks (targets, shift-sim) on S22, T26 | met |
+| Spare cells (plan, section 6.4) | 1% to 2% of a level's cell area, every logic cell within 30 um of a cluster | slice 23 clusters, 1.04%, farthest cell 27.1 um; top 59 clusters, 1.85%, 24.2 um; none in a scan chain | own checks (targets) on S22, T26 | met |
+| Control outputs after reset | known | every handshake output, `fused_tuser` and the 589 clock-gate enables known for 200 cycles after reset, RTL and netlists | own checks (four-state) on S22, T26 | met |
 | Static IR drop at 1.25 times peak | 3% a rail, shared 2.25% top and 0.75% a slice | own check by level: func 2.24% VDD, 1.84% VSS; shift 1.58% VDD, 1.50% VSS; every level within its share in both modes; sign-off at its own power: top 1.335% of its 1.8%, slice 0.307% of its 0.6% | own checks (ir) on S17, T17; S18, T20 | met (estimates on typical power) |
-| Power, sign-off workload at TT | reported | slice 25.75 mW; top with its slices 122.6 mW | S18, T20 | reported |
-| Coverage | 90% of lines and branches | top 99.6% and 98.7%, slice 100% and 98.6% | S18, T20, and CI | met |
-| Mutants | 85% and 70% | top 93.3% of 30 and 95% of 20; slice 100% and 95% | T20, S18 | met |
-| Whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run SIGNOFF PASS, 29 checks | S18 | met |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks | T20 | met |
+| Power, sign-off workload at TT | reported | slice 25.61 mW; top with its slices 122.4 mW; decoupling cells leak 0.24 uW a slice and 0.44 uW in the top | S21, T26 | reported |
+| Coverage | 90% of lines and branches | top 99.6% and 98.7%, slice 100% and 98.6% | S21, T26, and CI | met |
+| Mutants | 85% and 70% | top 96.7% of 30 and 95% of 20; slice 100% and 100% | T26, S21 | met |
+| Whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S21 | met |
+| Whole sign-off, top | SIGNOFF PASS | every check but `record` passes, 29 checks; `record` held release 1.1's figures, renewed by a run with `--record` | T26 | open until the release run |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
