@@ -285,7 +285,7 @@ targets:
 # the same slice with its first flop renamed as a spare, which leaves a spare
 # in a chain and on no tie; a slice setting without spare_reach; and the
 # layouts of CHECKS_STAGE with a slice reach of 1 um and the top's first
-# spare cell taken out, which leaves its cluster short of the mix.
+# spare flop taken out, which leaves its cluster short of the mix.
 TARGETS_FAILS := $(CHECKS)/fails/targets
 
 targets-fails:
@@ -309,8 +309,8 @@ targets-fails:
 	    --spares $(CHECKS_SPARES) --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) > $(TARGETS_FAILS)/settings.log 2>&1; \
 	$(call expect_failure,targets (a missing setting),$(TARGETS_FAILS)/settings.log,no line .set spare_reach.)
 	@$(call require,targets,$(CHECKS_TOP_DEF) $(CHECKS_SLICE_DEF) $(CHECKS_LEFS))
-	@sed '0,/^ *- spare_[0-9]*_[0-9]* /{//d}' $(CHECKS_TOP_DEF) > $(TARGETS_FAILS)/top_spare_removed.def
-	@echo '== targets-fails: $(CHECKS_STAGE) layouts, slice reach 1 um, first spare of the top taken out'
+	@sed '0,/^ *- spare_[0-9]*_[0-9]* DFFHQN/{//d}' $(CHECKS_TOP_DEF) > $(TARGETS_FAILS)/top_spare_removed.def
+	@echo '== targets-fails: $(CHECKS_STAGE) layouts, slice reach 1 um, first spare flop of the top taken out'
 	@python3 scripts/targets.py --top-def $(TARGETS_FAILS)/top_spare_removed.def --slice-def $(CHECKS_SLICE_DEF) \
 	    $(TARGETS_PLAN) --set slice.spare_reach=1.0 --lefs $(CHECKS_LEFS) > $(TARGETS_FAILS)/spares.log 2>&1; \
 	$(call expect_failure,targets (a slice reach of 1 um),$(TARGETS_FAILS)/spares.log,^FAIL spare_reach slice); \
