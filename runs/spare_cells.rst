@@ -75,7 +75,7 @@ The decoupling cells go in with one command that fills every gap, largest cell f
 6 Final layouts
 ===============
 
-S22 and T26 are the layouts of the release candidate. The slice's whole sign-off run (S21, the same layout) gave SIGNOFF PASS with 29 checks. The top's whole run passed every check but ``record``, whose figures were still release 1.1's: the cell area had grown by 237 um2, mostly the spares, and setup by 23 ps, both past the record's 2%. A whole run with ``--record`` then renewed them. The project's own checks on S22 and T26 pass: flat timing in every mode at both corners (func +44.5 ps setup at SS and +10.1 ps hold at FF), the scan-mux proof, the shift simulation of every chain at every level, four-state, and all 30 targets, spares among them. The hand-off views of the same layouts, rebuilt in a build folder of their own, came to 22 views with both spare lists, and their four load checks pass.
+S22 and T26 are the layouts of the release candidate. The slice's whole sign-off run (S21, the same layout) gave SIGNOFF PASS with 29 checks. The top's whole run passed every check but ``record``, whose figures were still release 1.1's: the cell area had grown by 237 um2, mostly the spares, and setup by 23 ps, both past the record's 2%. A whole run with ``--record`` then renewed them in ``runs/signoff.csv`` and gave SIGNOFF PASS with 29 checks and the same figures (45 minutes). The project's own checks on S22 and T26 pass: flat timing in every mode at both corners (func +44.5 ps setup at SS and +10.1 ps hold at FF), the scan-mux proof, the shift simulation of every chain at every level, four-state, all 30 targets, spares among them, with every bad input of the targets check failing, and the IR check by level in function mode (2.475% VDD and 2.009% VSS in all; top 1.986% and 1.542% of its 2.25%, slice 0.490% and 0.468% of its 0.75%). The hand-off views of the same layouts, rebuilt in a build folder of their own, came to 22 views with both spare lists, and their four load checks pass.
 
 .. code-block:: text
 
@@ -86,8 +86,9 @@ S22 and T26 are the layouts of the release candidate. The slice's whole sign-off
    handoff-manifest: PASS 22 views, 4 load checks pass
    S21  SIGNOFF PASS bgs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    T26  SIGNOFF FAIL bgs_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   T26  SIGNOFF PASS bgs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record    (with --record)
 
-The excerpts are ``excerpts/s21_slice_signoff.txt`` and ``excerpts/t26_top_signoff.txt``.
+The excerpts are ``excerpts/s21_slice_signoff.txt``, ``excerpts/t26_top_signoff.txt`` and ``excerpts/t26_top_signoff_record.txt``.
 
 7 Not checked
 =============

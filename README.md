@@ -12,7 +12,7 @@ Ratsnake-BGS is a multi-scale bird's-eye-view grid sampler with map-prior fusion
 
 ## Release 1.2, in progress
 
-Release 1.2 puts clusters of spare cells into both levels, so that a later fix can be made in the metal and via layers alone, with the base layers as they are, and fills the gaps of the rows with decoupling cells (`doc/plan.rst` sections 6.4 and 6.5, `doc/integration.rst` section 8). The slice holds 23 clusters of 16 cells and the top 59, at 1.04% and 1.85% of their cell area, and no logic cell is more than 30 um from a cluster. The layouts S22 and T26 (`runs/spare_cells.rst`) keep release 1.1's timing margins: the slice's whole sign-off run gave SIGNOFF PASS with +52.4 ps of setup and +12.9 ps of hold, and the top's whole run passed every check but `record`, which still held release 1.1's figures for cell area and setup, with +63.3 ps of setup and +10.0 ps of hold; the project's own checks pass on both layouts. The release itself, one `make signoff` on a clean clone of the release commit and the two release runs, has not been run yet, so release 1.1 remains the signed-off release.
+Release 1.2 puts clusters of spare cells into both levels, so that a later fix can be made in the metal and via layers alone, with the base layers as they are, and fills the gaps of the rows with decoupling cells (`doc/plan.rst` sections 6.4 and 6.5, `doc/integration.rst` section 8). The slice holds 23 clusters of 16 cells and the top 59, at 1.04% and 1.85% of their cell area, and no logic cell is more than 30 um from a cluster. The layouts S22 and T26 (`runs/spare_cells.rst`) keep release 1.1's timing margins: the slice's whole sign-off run gave SIGNOFF PASS with +52.4 ps of setup and +12.9 ps of hold, and the top's whole run with `--record`, which renewed release 1.1's recorded cell area and setup, gave SIGNOFF PASS with +63.3 ps of setup and +10.0 ps of hold; the project's own checks pass on both layouts. The release itself, one `make signoff` on a clean clone of the release commit and the two release runs, has not been run yet, so release 1.1 remains the signed-off release.
 
 ## Release 1.1
 
@@ -50,12 +50,12 @@ The table lists each target of the requirements, its measured figure and the run
 | Scan chains | at most 48, within 10% | 47 chains of 515 to 517 flops (0.39%), every chain shifts at the slice, the top and flat; no spare flop in a chain | own checks (targets, shift-sim) on S22, T26 | met |
 | Spare cells (plan, section 6.4) | 1% to 2% of a level's cell area, every logic cell within 30 um of a cluster | slice 23 clusters, 1.04%, farthest cell 27.1 um; top 59 clusters, 1.85%, 24.2 um; none in a scan chain | own checks (targets) on S22, T26 | met |
 | Control outputs after reset | known | every handshake output, `fused_tuser` and the 589 clock-gate enables known for 200 cycles after reset, RTL and netlists | own checks (four-state) on S22, T26 | met |
-| Static IR drop at 1.25 times peak | 3% a rail, shared 2.25% top and 0.75% a slice | own check by level: func 2.24% VDD, 1.84% VSS; shift 1.58% VDD, 1.50% VSS; every level within its share in both modes; sign-off at its own power: top 1.335% of its 1.8%, slice 0.307% of its 0.6% | own checks (ir) on S17, T17; S18, T20 | met (estimates on typical power) |
+| Static IR drop at 1.25 times peak | 3% a rail, shared 2.25% top and 0.75% a slice | own check by level, func on S22 and T26: 2.475% VDD, 2.009% VSS, top 1.986% and 1.542%, slice 0.490% and 0.468%; shift on S17 and T17: 1.58% VDD, 1.50% VSS, every level within its share; sign-off at its own power: top 1.328% of its 1.8%, slice 0.272% of its 0.6% | own checks (ir) on S22, T26 (func) and S17, T17 (shift); S21, T26 | met (estimates on typical power) |
 | Power, sign-off workload at TT | reported | slice 25.61 mW; top with its slices 122.4 mW; decoupling cells leak 0.24 uW a slice and 0.44 uW in the top | S21, T26 | reported |
 | Coverage | 90% of lines and branches | top 99.6% and 98.7%, slice 100% and 98.6% | S21, T26, and CI | met |
 | Mutants | 85% and 70% | top 96.7% of 30 and 95% of 20; slice 100% and 100% | T26, S21 | met |
 | Whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S21 | met |
-| Whole sign-off, top | SIGNOFF PASS | every check but `record` passes, 29 checks; `record` held release 1.1's figures, renewed by a run with `--record` | T26 | open until the release run |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the run with `--record` that renewed release 1.1's recorded figures; the run before it failed only `record` | T26 | met |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
