@@ -10,6 +10,12 @@
 # as tb/rate_probe.sv classifies the RTL's cycles, over the same steady state.
 #
 #   python3 model/rate_model.py build/rate_probe/seed1 [--compare] [--further] [--json FILE]
+#   python3 model/rate_model.py DIR --fused [--scenario NAME]
+#
+# --fused reads only stimulus.txt and prints the spacing of the fused beats.
+# A stimulus without a first_walk_cycle line lets the walker start as soon as
+# its pipeline allows, which holds when the configuration is committed and
+# the prior raster loaded before the first offset beat.
 #
 # Pipeline timing follows the RTL (rtl/top/*.sv):
 # - a cell offered at the window's entry enters when the tail slot is open
@@ -610,7 +616,7 @@ def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patie
     bank_map = MAPS[bank_map_name]
     cells = make_cells(stim, bank_map, taps=taps)
     feature_start = stim.feat[0][0] - 1
-    walk_start = stim.config["first_walk_cycle"]
+    walk_start = stim.config.get("first_walk_cycle", 0)
     offs_start = stim.beat_cycles[0] - 1
     if fills:
         model = RateModel(cells, bank_map, len(stim.feat), feature_start, walk_start, offs_start,
@@ -629,8 +635,11 @@ def main():
     parser.add_argument("--compare", action="store_true", help="compare the rtl scenario with the trace cycle by cycle")
     parser.add_argument("--further", action="store_true", help="also run the window-size and patience variants")
     parser.add_argument("--json", help="write the figures here")
+    parser.add_argument("--fused", action="store_true", help="print the spacing of the fused beats from the stimulus alone")
     args = parser.parse_args()
     stim = Stimulus(os.path.join(args.probe_dir, "stimulus.txt"))
+    if args.fused:
+        sys.exit(fused_spacing(stim, args.scenario or ["rtl"]))
     trace = read_trace(os.path.join(args.probe_dir, "trace.txt"))
     first_edge, last_edge, first_cell, last_cell = stim.window
     rtl_retires = [row[0] for row in trace if row[7]]
@@ -667,6 +676,29 @@ def main():
         import json
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=1)
+
+
+def fused_spacing(stim, names):
+    """Fused beats leave a fixed number of cycles after their retires, in
+    order, while the output is never stalled, so their spacing is that of the
+    retires."""
+    print(f"stimulus: {len(stim.beats)} cells, {len(stim.feat)} feature words, "
+          f"first offset beat in cycle {stim.beat_cycles[0]}, first feature word in cycle {stim.feat[0][0]}")
+    status = 0
+    for name, map_name, pick, fills, taps, slots, patience, reserve in SCENARIOS + FURTHER:
+        if name not in names:
+            continue
+        model = run_scenario(stim, map_name, pick, fills, taps, slots, patience, reserve)
+        retires = model.retire_cycles
+        if len(retires) != len(stim.beats):
+            print(f"{name}: {len(retires)} of {len(stim.beats)} cells retired")
+            status = 1
+            continue
+        span = retires[-1] - retires[0]
+        offset_sum = sum(cycle - retires[0] for cycle in retires)
+        print(f"{name}: FIGURE first_frame_span {span}")
+        print(f"{name}: FIGURE first_frame_offset_sum {offset_sum}")
+    return status
 
 
 def compare(model, trace):
