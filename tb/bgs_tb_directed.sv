@@ -342,6 +342,10 @@ module bgs_tb_directed;
   // Frames
   // ===========================================================================
 
+  // The frame that the cycle model replays, for the stimulus writer
+  bit    model_frame;
+  pose_t model_pose;
+
   task automatic wait_idle(int limit);
     longint start;
     start = cycle;
@@ -462,6 +466,16 @@ module bgs_tb_directed;
                      last - first, cells - 32, cycles_per_cell, REQUIRED_CYCLES));
   endtask
 
+  // Spacing of the first frame's fused beats below at seeds 1 to 3, from the
+  // cycle model. The bench built with tb/stimulus_writer.sv and run with
+  // +test=repeat_frames +seed=N +stimulus_dir=DIR writes the stimulus that
+  //   python3 model/rate_model.py DIR --fused
+  // replays. The span runs from the first fused beat to the last, and the
+  // sum adds every beat's cycles after the first.
+  localparam int     MODEL_SEEDS                   = 3;
+  localparam longint MODEL_SPAN[MODEL_SEEDS]       = '{1183, 1181, 1192};
+  localparam longint MODEL_OFFSET_SUM[MODEL_SEEDS] = '{400241, 403450, 402792};
+
   // One frame repeated from an idle block. The specification states every
   // choice of the scheduler and the fill router from the ages of cells and
   // words (sections 5.2 to 5.4), never from window slots, fill places or how
@@ -471,6 +485,9 @@ module bgs_tb_directed;
   // reset keeps the tile streamed after the reset, so it is not compared.
   // With 601 cells the head moves to another window slot in each repeat, and
   // the idle spell before each repeat is five cycles longer than the last.
+  // The first frame finds its configuration committed and the prior raster
+  // loaded, and its tile and offset beats are offered from one cycle, so its
+  // fused beats must fall on the cycles that the cycle model gives.
   task automatic test_repeat_frames();
     frame_plan  plan;
     pose_t      pose;
@@ -478,6 +495,8 @@ module bgs_tb_directed;
     int         cells;
     bit [128:0] tile[$];
     longint     durations[$];
+    longint     span;
+    longint     offset_sum;
     cells            = 601;
     angle            = 0.02;
     pose.origin_x    = q12(4.5);
@@ -501,9 +520,12 @@ module bgs_tb_directed;
       repeat (8) @(posedge ring_clk);
       repeat (5 * repeat_index) @(posedge clk);
       start = cycle;
+      model_pose  = pose;
+      model_frame = repeat_index == 0;
       foreach (tile[word]) feat_queue.push_back(tile[word]);
       foreach (plan.beats[index]) offs_queue.push_back(plan.beats[index]);
       wait_idle(20000);
+      model_frame = 0;
       durations.push_back(last_fused_cycle - start);
       note($sformatf("repeat %0d took %0d cycles", repeat_index, last_fused_cycle - start));
     end
@@ -514,6 +536,22 @@ module bgs_tb_directed;
         fail($sformatf("repeat %0d of the frame took %0d cycles, repeat 1 took %0d",
                        repeat_index, durations[repeat_index], durations[1]));
     end
+
+    // First frame against the cycle model
+    if (fused_cycles.size() < cells) begin
+      fail($sformatf("%0d fused beats, fewer than the first frame's %0d cells", fused_cycles.size(), cells));
+      return;
+    end
+    span       = fused_cycles[cells - 1] - fused_cycles[0];
+    offset_sum = 0;
+    for (int index = 0; index < cells; index++) offset_sum += fused_cycles[index] - fused_cycles[0];
+    $display("FIGURE first_frame_span %0d", span);
+    $display("FIGURE first_frame_offset_sum %0d", offset_sum);
+    if (seed < 1 || seed > MODEL_SEEDS)
+      fail($sformatf("no model spacing for seed %0d, only for seeds 1 to %0d", seed, MODEL_SEEDS));
+    else if (span != MODEL_SPAN[seed - 1] || offset_sum != MODEL_OFFSET_SUM[seed - 1])
+      fail($sformatf("first frame: fused beats span %0d cycles and sum %0d, the cycle model gives %0d and %0d",
+                     span, offset_sum, MODEL_SPAN[seed - 1], MODEL_OFFSET_SUM[seed - 1]));
   endtask
 
   // Core resets while cells retire. A cell whose retire is still on its way
@@ -577,6 +615,7 @@ module bgs_tb_directed;
     test_mode       = 0;
     scan_in         = '0;
     errors          = 0;
+    model_frame     = 0;
     cycle           = 0;
     ring_cycle      = 0;
     checks_on       = 0;
