@@ -106,8 +106,9 @@ module bgs_tb_directed;
   localparam int STREAM_FEAT = 0;
   localparam int STREAM_MAP  = 1;
   localparam int STREAM_IDLE = 2;
+  localparam int STREAM_BEAT = 3;
 
-  int unsigned stream_state[3];
+  int unsigned stream_state[4];
 
   function automatic int unsigned draw(int stream);
     int unsigned state;
@@ -466,16 +467,6 @@ module bgs_tb_directed;
                      last - first, cells - 32, cycles_per_cell, REQUIRED_CYCLES));
   endtask
 
-  // Spacing of the first frame's fused beats below at seeds 1 to 3, from the
-  // cycle model. The bench built with tb/stimulus_writer.sv and run with
-  // +test=repeat_frames +seed=N +stimulus_dir=DIR writes the stimulus that
-  //   python3 model/rate_model.py DIR --fused
-  // replays. The span runs from the first fused beat to the last, and the
-  // sum adds every beat's cycles after the first.
-  localparam int     MODEL_SEEDS                   = 3;
-  localparam longint MODEL_SPAN[MODEL_SEEDS]       = '{1183, 1181, 1192};
-  localparam longint MODEL_OFFSET_SUM[MODEL_SEEDS] = '{400241, 403450, 402792};
-
   // One frame repeated from an idle block. The specification states every
   // choice of the scheduler and the fill router from the ages of cells and
   // words (sections 5.2 to 5.4), never from window slots, fill places or how
@@ -485,9 +476,6 @@ module bgs_tb_directed;
   // reset keeps the tile streamed after the reset, so it is not compared.
   // With 601 cells the head moves to another window slot in each repeat, and
   // the idle spell before each repeat is five cycles longer than the last.
-  // The first frame finds its configuration committed and the prior raster
-  // loaded, and its tile and offset beats are offered from one cycle, so its
-  // fused beats must fall on the cycles that the cycle model gives.
   task automatic test_repeat_frames();
     frame_plan  plan;
     pose_t      pose;
@@ -495,8 +483,6 @@ module bgs_tb_directed;
     int         cells;
     bit [128:0] tile[$];
     longint     durations[$];
-    longint     span;
-    longint     offset_sum;
     cells            = 601;
     angle            = 0.02;
     pose.origin_x    = q12(4.5);
@@ -520,12 +506,9 @@ module bgs_tb_directed;
       repeat (8) @(posedge ring_clk);
       repeat (5 * repeat_index) @(posedge clk);
       start = cycle;
-      model_pose  = pose;
-      model_frame = repeat_index == 0;
       foreach (tile[word]) feat_queue.push_back(tile[word]);
       foreach (plan.beats[index]) offs_queue.push_back(plan.beats[index]);
       wait_idle(20000);
-      model_frame = 0;
       durations.push_back(last_fused_cycle - start);
       note($sformatf("repeat %0d took %0d cycles", repeat_index, last_fused_cycle - start));
     end
@@ -536,22 +519,6 @@ module bgs_tb_directed;
         fail($sformatf("repeat %0d of the frame took %0d cycles, repeat 1 took %0d",
                        repeat_index, durations[repeat_index], durations[1]));
     end
-
-    // First frame against the cycle model
-    if (fused_cycles.size() < cells) begin
-      fail($sformatf("%0d fused beats, fewer than the first frame's %0d cells", fused_cycles.size(), cells));
-      return;
-    end
-    span       = fused_cycles[cells - 1] - fused_cycles[0];
-    offset_sum = 0;
-    for (int index = 0; index < cells; index++) offset_sum += fused_cycles[index] - fused_cycles[0];
-    $display("FIGURE first_frame_span %0d", span);
-    $display("FIGURE first_frame_offset_sum %0d", offset_sum);
-    if (seed < 1 || seed > MODEL_SEEDS)
-      fail($sformatf("no model spacing for seed %0d, only for seeds 1 to %0d", seed, MODEL_SEEDS));
-    else if (span != MODEL_SPAN[seed - 1] || offset_sum != MODEL_OFFSET_SUM[seed - 1])
-      fail($sformatf("first frame: fused beats span %0d cycles and sum %0d, the cycle model gives %0d and %0d",
-                     span, offset_sum, MODEL_SPAN[seed - 1], MODEL_OFFSET_SUM[seed - 1]));
   endtask
 
   // Core resets while cells retire. A cell whose retire is still on its way
@@ -584,6 +551,92 @@ module bgs_tb_directed;
     end
   endtask
 
+  // Offsets of the workload's spread with no zero weight, drawn from the
+  // bench's own stream. The simulator's $urandom gives other values in other
+  // builds (a coverage build among them), which would change the frame.
+  function automatic bit [63:0] drawn_beat();
+    bit [63:0] beat;
+    int        spread[3];
+    spread = '{20, 16, 10};
+    beat   = '0;
+    for (int level = 0; level < 3; level++) begin
+      int offset_x;
+      int offset_y;
+      offset_x = int'(draw(STREAM_BEAT) % (2 * spread[level] + 1)) - spread[level];
+      offset_y = int'(draw(STREAM_BEAT) % (2 * spread[level] + 1)) - spread[level];
+      beat[16*level +: 8]     = offset_x[7:0];
+      beat[16*level + 8 +: 8] = offset_y[7:0];
+      beat[48 + 4*level +: 4] = 4'(1 + draw(STREAM_BEAT) % 15);
+    end
+    return beat;
+  endfunction
+
+  // Spacing of model_frame's fused beats at seeds 1 to 3, from the cycle
+  // model. The bench built with tb/stimulus_writer.sv and run with
+  // +test=model_frame +seed=N +stimulus_dir=DIR writes the stimulus that
+  //   python3 model/rate_model.py DIR --fused
+  // replays. The span runs from the first fused beat to the last, and the
+  // sum adds every beat's cycles after the first.
+  localparam int     MODEL_SEEDS                   = 3;
+  localparam longint MODEL_SPAN[MODEL_SEEDS]       = '{1189, 1179, 1189};
+  localparam longint MODEL_OFFSET_SUM[MODEL_SEEDS] = '{403659, 399345, 409534};
+
+  // A frame of the workload's kind from an idle block whose configuration is
+  // committed and whose prior raster is loaded, with the tile and the offset
+  // beats offered from one cycle, so that no frame-start wait enters its
+  // timing. The specification fixes every choice of the scheduler and the
+  // fill router (section 5.4), so its fused beats must leave on the cycles
+  // that the cycle model gives for the same stimulus.
+  task automatic test_model_frame();
+    frame_plan plan;
+    pose_t     pose;
+    real       angle;
+    int        cells;
+    longint    span;
+    longint    offset_sum;
+    cells            = 601;
+    angle            = 0.02;
+    pose.origin_x    = q12(4.5);
+    pose.origin_y    = q12(1.75);
+    pose.column_x    = q12($cos(angle));
+    pose.column_y    = q12($sin(angle));
+    pose.row_x       = q12(-$sin(angle));
+    pose.row_y       = q12($cos(angle));
+    pose.line_length = 26;
+    pose.prior_step  = 16;
+    plan = new();
+    plan.top       = encode_top(pose);
+    plan.slices[0] = random_slice_image();
+    for (int index = 0; index < cells; index++) plan.beats.push_back(drawn_beat());
+    plan.plan_window(0, 2);
+
+    host_frame(plan);
+    repeat (8) @(posedge ring_clk);
+    while (map_tready) @(posedge clk);
+    model_pose  = pose;
+    model_frame = 1;
+    for (int word = 0; word < plan.groups * GROUP_WORDS; word++) feat_queue.push_back({word == 0, feature_word()});
+    foreach (plan.beats[index]) offs_queue.push_back(plan.beats[index]);
+    wait_idle(20000);
+    model_frame = 0;
+    if (fused_cycles.size() != cells) begin
+      fail($sformatf("%0d fused beats for %0d cells", fused_cycles.size(), cells));
+      return;
+    end
+
+    // Spacing against the cycle model
+    span       = fused_cycles[cells - 1] - fused_cycles[0];
+    offset_sum = 0;
+    for (int index = 0; index < cells; index++) offset_sum += fused_cycles[index] - fused_cycles[0];
+    $display("FIGURE model_frame_span %0d", span);
+    $display("FIGURE model_frame_offset_sum %0d", offset_sum);
+    if (seed < 1 || seed > MODEL_SEEDS)
+      fail($sformatf("no model spacing for seed %0d, only for seeds 1 to %0d", seed, MODEL_SEEDS));
+    else if (span != MODEL_SPAN[seed - 1] || offset_sum != MODEL_OFFSET_SUM[seed - 1])
+      fail($sformatf("fused beats span %0d cycles and sum %0d, the cycle model gives %0d and %0d",
+                     span, offset_sum, MODEL_SPAN[seed - 1], MODEL_OFFSET_SUM[seed - 1]));
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -595,7 +648,7 @@ module bgs_tb_directed;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     void'($urandom(seed));
-    for (int stream = 0; stream < 3; stream++) stream_state[stream] = 32'h9E3779B9 * (seed + 1) + 32'h7F4A7C15 * (stream + 1);
+    for (int stream = 0; stream < 4; stream++) stream_state[stream] = 32'h9E3779B9 * (seed + 1) + 32'h7F4A7C15 * (stream + 1);
     model = new();
 
     rst_n           = 0;
@@ -658,6 +711,7 @@ module bgs_tb_directed;
       "shared_pairs":  test_shared_pairs();
       "repeat_frames": test_repeat_frames();
       "retire_reset":  test_retire_reset();
+      "model_frame":   test_model_frame();
       default:        fail({"unknown test ", test_name});
     endcase
     ring_drain();

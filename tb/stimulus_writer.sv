@@ -1,5 +1,5 @@
 // =============================================================================
-// stimulus_writer.sv : the directed bench's model frame for the cycle model
+// stimulus_writer.sv : model_frame's stimulus for the cycle model
 // =============================================================================
 
 // Kept out of the sign-off benches, which write no files. Bound into
