@@ -136,7 +136,7 @@ plusargs = ["+test=rate +seed=1", "+test=rate +seed=2"]
 [[extra_bench]]
 top      = "bgs_tb_directed"
 files    = ["tb/bgs_tb_pkg.sv", "tb/bgs_tb_directed.sv"]
-plusargs = ["+test=shared_pairs", "+test=repeat_frames", "+test=retire_reset"]
+plusargs = ["+test=shared_pairs", "+test=repeat_frames", "+test=retire_reset", "+test=model_frame"]
 
 # -----------------------------------------------------------------------------
 # Macros
