@@ -68,11 +68,13 @@ probes:
 	done; exit $$status
 
 # The third top with the slice port and fill wait probes bound in, on the
-# frame that it repeats, where every fill place holds due words. The run must
-# print BENCH PASS with no BENCH FAIL or error. The stimulus writer records the
-# run's first frame, and the cycle model replaying it must give the spacing of
-# fused beats that the bench measured against its typed-in figures.
+# frame that repeat_frames repeats, where every fill place holds due words,
+# and on model_frame. Each run must print BENCH PASS with no BENCH FAIL or
+# error. The stimulus writer records model_frame's stimulus, and the cycle
+# model replaying it must give the spacing of fused beats that the bench
+# measured against its typed-in figures.
 DIRECTED_DIR   := $(BUILD)/directed
+DIRECTED_RUNS  := repeat_frames model_frame
 DIRECTED_FILES := rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
     rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb_directed.sv \
     tb/slice_port_probe.sv tb/fill_wait_probe.sv tb/stimulus_writer.sv
@@ -84,19 +86,22 @@ directed-probes:
 	@rm -rf $(DIRECTED_DIR)/stimulus; mkdir -p $(DIRECTED_DIR)/stimulus
 	verilator --binary --timing -j 4 -Wno-fatal --top-module bgs_tb_directed -Mdir $(DIRECTED_DIR)/obj $(DIRECTED_FILES) \
 	    > $(DIRECTED_DIR)/build.log 2>&1 || { tail -n 20 $(DIRECTED_DIR)/build.log; exit 1; }
-	@log=$(DIRECTED_DIR)/repeat_frames.log; \
-	$(DIRECTED_DIR)/obj/Vbgs_tb_directed +test=repeat_frames +period_ns=0.943 +stimulus_dir=$(DIRECTED_DIR)/stimulus > $$log 2>&1; code=$$?; \
-	grep -h "probe:" $$log; \
-	if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|%Error" $$log; then \
-	    echo "directed-probes: repeat_frames failed (exit $$code)"; tail -n 5 $$log; exit 1; \
-	fi; echo "directed-probes: repeat_frames passed"
+	@status=0; for run in $(DIRECTED_RUNS); do \
+	    log=$(DIRECTED_DIR)/$$run.log; extra=; \
+	    if [ $$run = model_frame ]; then extra=+stimulus_dir=$(DIRECTED_DIR)/stimulus; fi; \
+	    $(DIRECTED_DIR)/obj/Vbgs_tb_directed +test=$$run +period_ns=0.943 $$extra > $$log 2>&1; code=$$?; \
+	    grep -h "probe:" $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|%Error" $$log; then \
+	        echo "directed-probes: $$run failed (exit $$code)"; tail -n 5 $$log; status=1; \
+	    else echo "directed-probes: $$run passed"; fi; \
+	done; exit $$status
 	@python3 model/rate_model.py $(DIRECTED_DIR)/stimulus --fused > $(DIRECTED_DIR)/model.log 2>&1 \
 	    || { cat $(DIRECTED_DIR)/model.log; exit 1; }; \
-	bench=$$(grep -h "^FIGURE first_frame" $(DIRECTED_DIR)/repeat_frames.log); \
+	bench=$$(grep -h "^FIGURE model_frame" $(DIRECTED_DIR)/model_frame.log); \
 	model=$$(sed -n 's/^rtl: //p' $(DIRECTED_DIR)/model.log); \
 	if [ -z "$$model" ] || [ "$$bench" != "$$model" ]; then \
 	    echo "directed-probes: the bench measured"; echo "$$bench"; echo "and the cycle model gives"; echo "$$model"; exit 1; \
-	fi; echo "directed-probes: the cycle model gives the first frame's spacing that the bench holds"
+	fi; echo "directed-probes: the cycle model gives the spacing of model_frame that the bench holds"
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing

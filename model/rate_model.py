@@ -696,8 +696,8 @@ def fused_spacing(stim, names):
             continue
         span = retires[-1] - retires[0]
         offset_sum = sum(cycle - retires[0] for cycle in retires)
-        print(f"{name}: FIGURE first_frame_span {span}")
-        print(f"{name}: FIGURE first_frame_offset_sum {offset_sum}")
+        print(f"{name}: FIGURE model_frame_span {span}")
+        print(f"{name}: FIGURE model_frame_offset_sum {offset_sum}")
     return status
 
 
