@@ -288,6 +288,7 @@ model:
 include flow/top/top.mk
 -include scripts/checks.mk
 include ci.mk
+include tb/formal/formal.mk
 include handoff.mk
 
 clean-slice:
