@@ -8,15 +8,15 @@ Ratsnake-BGS is a multi-scale bird's-eye-view grid sampler with map-prior fusion
 
 ![Routed top: the L outline with the CPU notch, four slices and the hub](doc/images/bgs_top.png)
 
-**Release 1.1 is signed off at both levels.** One `make signoff` on a clean clone of its commit 689fa96 gave SIGNOFF PASS for the slice (28 checks) and for the top (29 checks), and the release runs gave SIGNOFF PASS for both (29 and 30 checks); `runs/release.rst` records these runs and what was not run. The sustained cell rate, the one item that release 1.0 left open, now meets the specification: the workload gives 1.683 cycles a cell against 48/28 = 1.714, because the bank kept free for a fill is now the one that the scheduler's window needs last (`runs/cell_rate.rst`). The release also carries a slice power grid that keeps each level within its share of the IR drop in both modes (`runs/ir_share.rst`) and flow margins that keep the timing margins of release 1.0 (`runs/margins.rst`).
+**Release 1.2 is signed off at both levels.** One `make signoff` on a clean clone of its commit f638528, with an empty `build/` and an empty `HOME`, ran to its end and gave SIGNOFF PASS for the slice (29 checks) and for the top (30 checks), with every own check passing and failing on its bad input as it must, and the release runs gave SIGNOFF PASS for both (29 and 30 checks); `runs/release.rst` records these runs. Releases 1.1 (689fa96) and 1.2 are signed off; release 1.0 (b4a20a6) is not, because its top missed the sustained cell rate. The figures of the table below come from release 1.2's make unless a row names another run.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 puts clusters of spare cells into both levels, so that a later fix can be made in the metal and via layers alone, with the base layers as they are, and fills the gaps of the rows with decoupling cells (`doc/plan.rst` sections 6.4 and 6.5, `doc/integration.rst` section 8). The slice holds 23 clusters of 16 cells and the top 59, at 1.04% and 1.85% of their cell area, and no logic cell is more than 30 um from a cluster. The layouts S22 and T26 (`runs/spare_cells.rst`) keep release 1.1's timing margins: the slice's whole sign-off run gave SIGNOFF PASS with +52.4 ps of setup and +12.9 ps of hold, and the top's whole run with `--record`, which renewed release 1.1's recorded cell area and setup, gave SIGNOFF PASS with +63.3 ps of setup and +10.0 ps of hold; the project's own checks pass on both layouts. The release itself, one `make signoff` on a clean clone of the release commit and the two release runs, has not been run yet, so release 1.1 remains the signed-off release.
+Release 1.2 is commit f638528, and its layouts are runs S22 and T26 (`runs/spare_cells.rst`). The RTL and the locked bench are those of release 1.1; directed benches of its own answer the mutants that survived release 1.1 (`tb/README.rst` section 4). It puts clusters of spare cells into both levels, so that a later fix can be made in the metal and via layers alone, with the base layers as they are, and fills the gaps of the rows with decoupling cells, which hold the supply up against the current steps of the clock edges (`doc/plan.rst` sections 6.4 and 6.5, `doc/integration.rst` section 8, where a metal-only change finds its spares). The slice holds 23 clusters of 16 cells and the top 59, at 1.04% and 1.85% of their cell area, and no logic cell is more than 30 um from a cluster; the decoupling cells give 75.4 pF a slice and 139.2 pF in the top. Both levels kept release 1.1's timing margins: slice setup +52.4 ps and hold +12.9 ps (release 1.1: +44.4 and +15.0), top +63.3 ps and +10.0 ps (+40.3 and +9.2). The make rebuilt both levels to the DEF of S22 and T26 byte for byte, as a later metal-only change needs, and the commits of releases 1.0 and 1.1 still build to their own layouts (`runs/release.rst` section 1.4).
 
 ## Release 1.1
 
-Release 1.1 is commit 689fa96, and its layouts are runs S18 and T20. The figures below come from that commit's `make signoff` unless a row names another run. Of the project's own checks on these layouts, flat timing, the scan-mux proof, the shift simulation, the targets and the function-mode IR check passed before the make was stopped in the shift-mode IR check; the rows that rest on the checks still give release 1.0's or S17's figures, marked as such.
+Release 1.1 is commit 689fa96, and its layouts are runs S18 and T20. Its `make signoff` gave SIGNOFF PASS for the slice (28 checks) and the top (29 checks), and its release runs SIGNOFF PASS for both (29 and 30 checks). It brought the sustained cell rate to 1.683 cycles a cell against 48/28 = 1.714, the one item that release 1.0 left open, because the bank kept free for a fill is now the one that the scheduler's window needs last (`runs/cell_rate.rst`), a slice power grid that keeps each level within its share of the IR drop in both modes (`runs/ir_share.rst`), and flow margins that keep release 1.0's timing margins (`runs/margins.rst`). The parts that its own make left unrun passed in a later make on a clean clone of c5f1298 (`runs/release.rst` section 2.4).
 
 ## Release 1.0
 
@@ -28,7 +28,7 @@ The RTL was frozen at commit 5ce2a10. Clock gating throughout, which the require
 
 ## Targets and results
 
-The table lists each target of the requirements, its measured figure and the run that gave it. S21 and T26 are the whole sign-off runs of the slice and the top with spare and decoupling cells, the layouts that the repository now builds (S22 is S21 rebuilt), and "own checks" is `make checks` on S22 and T26 (`runs/spare_cells.rst`). S18 and T20 are the whole sign-off runs of release 1.1 (`runs/release.rst`), and S17 and T17 the layouts on which the IR check by level was first run (`runs/ir_share.rst`). `runs/README.rst` lists every run.
+The table lists each target of the requirements, its measured figure and the run that gave it. "Release 1.2" is the `make signoff` of `runs/release.rst` section 1.2 on a clean clone of f638528: its sign-off runs of S22 and T26 repeat the figures of the whole runs S21 and T26 (`runs/spare_cells.rst`; S22 is S21 rebuilt), and "own checks" are its `make checks` on S22 and T26. S17 and T17 are the layouts on which the IR check by level was first run (`runs/ir_share.rst`). `runs/README.rst` lists every run.
 
 | Target | Required | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -50,18 +50,18 @@ The table lists each target of the requirements, its measured figure and the run
 | Scan chains | at most 48, within 10% | 47 chains of 515 to 517 flops (0.39%), every chain shifts at the slice, the top and flat; no spare flop in a chain | own checks (targets, shift-sim) on S22, T26 | met |
 | Spare cells (plan, section 6.4) | 1% to 2% of a level's cell area, every logic cell within 30 um of a cluster | slice 23 clusters, 1.04%, farthest cell 27.1 um; top 59 clusters, 1.85%, 24.2 um; none in a scan chain | own checks (targets) on S22, T26 | met |
 | Control outputs after reset | known | every handshake output, `fused_tuser` and the 589 clock-gate enables known for 200 cycles after reset, RTL and netlists | own checks (four-state) on S22, T26 | met |
-| Static IR drop at 1.25 times peak | 3% a rail, shared 2.25% top and 0.75% a slice | own check by level, func on S22 and T26: 2.475% VDD, 2.009% VSS, top 1.986% and 1.542%, slice 0.490% and 0.468%; shift on S17 and T17: 1.58% VDD, 1.50% VSS, every level within its share; sign-off at its own power: top 1.328% of its 1.8%, slice 0.272% of its 0.6% | own checks (ir) on S22, T26 (func) and S17, T17 (shift); S21, T26 | met (estimates on typical power) |
+| Static IR drop at 1.25 times peak | 3% a rail, shared 2.25% top and 0.75% a slice | own check by level, func on S22 and T26: 2.475% VDD, 2.009% VSS, top 1.986% and 1.542%, slice 0.490% and 0.468%; shift: 1.552% VDD, 1.448% VSS, top 1.314% and 1.183%, slice 0.446% and 0.371%; sign-off at its own power: top 1.328% of its 1.8%, slice 0.272% of its 0.6% | release 1.2: own checks (ir) on S22, T26; sign-off of S22, T26 | met (estimates on typical power) |
 | Power, sign-off workload at TT | reported | slice 25.61 mW; top with its slices 122.4 mW; decoupling cells leak 0.24 uW a slice and 0.44 uW in the top | S21, T26 | reported |
 | Coverage | 90% of lines and branches | top 99.6% and 98.7%, slice 100% and 98.6% | S21, T26, and CI | met |
-| Mutants | 85% and 70% | top 96.7% of 30 and 95% of 20; slice 100% and 100% | T26, S21 | met |
-| Whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S21 | met |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the run with `--record` that renewed release 1.1's recorded figures; the run before it failed only `record` | T26 | met |
+| Mutants | 85% and 70% | top 96.7% of 30 and 100% of 20 (survivor 25 shows only inside the design, `tb/README.rst` section 4); slice 100% and 100%; the release runs, which count the locked bench alone: top 93.3% and 90%, slice 100% and 95% | release 1.2 | met |
+| Whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and 29 in the release run | release 1.2 (S22) | met |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and 30 in the release run | release 1.2 (T26) | met |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Building
 
-The project needs the machine's installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and OpenSTA, Yosys, Verilator, KLayout, Python 3.11 with pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, and, for the ordering models only, Debian's `rumur`.
+The project needs the machine's installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and OpenSTA, Yosys, Verilator, KLayout, Python 3.11 with pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, for the ordering models only, Debian's `rumur`, and, for the formal checks of `tb/formal` only, SymbiYosys with Yices.
 
 | Command | Result |
 | --- | --- |
@@ -72,6 +72,7 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 | `make signoff` | every level rebuilt to GDS, the sign-off command on the slice and then the top, the project's own checks with their failing inputs, and the hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make checks` | the project's own checks (`scripts/README.rst`) |
 | `make model` | the Murphi ordering models (outside CI) |
+| `make survivor25-proof` | the fan-out check and the miter of mutant survivor 25 (outside CI; the miter ends undecided at its 1,200 s limit, `tb/README.rst` section 4.2) |
 
 Stages are redone when the content of their inputs changes. `build/` may be a link to a folder on a larger disk.
 
