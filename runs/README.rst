@@ -60,6 +60,9 @@ Each run that decided something has a record in this folder. The table lists eve
    T24    top      routed        7272bb9          +49.4     0          +9.9       0         n/a    n/a          spare_cells.rst
    T25    top      routed        trial            +60.7     0          +6.2       0         n/a    n/a          spare_cells.rst
    T26    top      sign-off      ce9f5df          +63.3     0          +10.0      0         n/a    5,759        spare_cells.rst
+   S22    slice    sign-off      f638528          +52.4     0          +12.9      0         0      3,996        release.rst
    =====  =======  ============  ===============  ========  =========  =========  ========  =====  ===========  ==========================
 
 Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. Run T04 is the top's first whole sign-off run; its failing checks stand in ``signoff/pending``. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF. Runs S07 to T11 led to the RTL freeze at 5ce2a10, and ``rtl_freeze.rst`` records them; S10 and T11 are the layouts of the freeze. Runs S11 to T14 add clock gating after the freeze (``clock_gating.rst``), and T15 is the top with the release fix of the grant-rule review, built with everything else by one ``make signoff`` from a clean clone (``make_signoff.rst``), whose slice run repeats S15 exactly. Release 1.0 (``release.rst``) rebuilt S15 and T15 once more from commit b4a20a6, with every sign-off figure unchanged, and adds the release runs of both levels. S16 and T16 are the slice with M3 straps of VSS that reach its weak rails, and the top on it, checked for IR drop by level (``ir_share.rst``); S17 and T17 add M3 straps of VDD for the channel between the bank pairs, and are the layouts of the IR excerpts. T18 to T20 carry the scheduler's new choice of the bank kept free for a fill (``cell_rate.rst``), S18 and T20 the flow margins that keep release 1.0's timing margins (``margins.rst``). S19 to T26 put spare cells and decoupling cells into both levels (``spare_cells.rst``); S21's figures are its whole sign-off run, and S22, the slice under T25 and T26, is S21 rebuilt to the same layout.
+
+S22 is S21 rebuilt with the spare rule of T25 and is release 1.2's slice. Release 1.2's ``make signoff`` on a clean clone of f638528 rebuilt S22 and T26 to the same DEF and gave SIGNOFF PASS at both levels with these figures (``release.rst``).
