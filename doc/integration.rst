@@ -378,7 +378,7 @@ The SRAM views of the kit are typical only, so every figure that rests on them i
 
 The following are open at hand-off:
 
-* The layouts with spare and decoupling cells (S22 and T26) are not yet released: release 1.2's ``make signoff`` on a clean clone and its release runs have not been run. On these layouts the slice holds 23 spare clusters (1.04% of its cell area, farthest logic cell 27.1 um from a cluster) and the top 59 (1.85%, 24.2 um), as the layout targets measure them (Ratsnake-BGS design plan, section 6.4).
+* No metal-only change has yet been made with the spare cells, so the way of section 8.3 has not been tried on the released layouts. The project has no scripted flow for such a change.
 * Shift power is not measured by sign-off, only by the project's IR check.
 * The timing models leave out path exceptions given with ``-through`` or ``-to``. These are the ring's hops and resets in shift and the crossings between ``clk`` and ``ring_clk``, so the models are tighter than the block there.
 * The flow extracts one RC corner only, so no SPEF is handed off at the worst or best RC.

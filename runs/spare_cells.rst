@@ -93,4 +93,4 @@ The excerpts are ``excerpts/s21_slice_signoff.txt``, ``excerpts/t26_top_signoff.
 7 Not checked
 =============
 
-The shift-mode IR check by level and the failing inputs of the checks other than the targets were not run on S22 and T26: the shift-mode check was stopped before its end so that this record could land, and its figures in the README stay those of S17 and T17. The release, one ``make signoff`` on a clean clone of the release commit and both release runs, has not been run. Sign-off's mutant check has not been run with the directed bench's ``model_frame`` run, which fails on survivor 102 in the simulator, so T26's count of 102 as a survivor stands until then. Placement of the decoupling cells by IR drop was not tried, since they fill every gap. The decoupling cells' capacitance and leakage are figures of the kit's transistor netlists, not of its libraries, which carry neither.
+The shift-mode IR check by level, the failing inputs of the checks other than the targets, the release and sign-off's mutant check with ``model_frame`` were not run on S22 and T26 when this record was written. Release 1.2's ``make signoff`` on a clean clone of f638528 then ran each of them to its end, and every one passed, with the shift-mode IR check at 1.552% VDD and 1.448% VSS and survivor 102 caught (``release.rst`` section 1). Placement of the decoupling cells by IR drop was not tried, since they fill every gap. The decoupling cells' capacitance and leakage are figures of the kit's transistor netlists, not of its libraries, which carry neither.
