@@ -378,7 +378,7 @@ The SRAM views of the kit are typical only, so every figure that rests on them i
 
 The following are open at hand-off:
 
-* No metal-only change has yet been made with the spare cells, so the way of section 8.3 has not been tried on the released layouts. The project has no scripted flow for such a change.
+* No metal-only change has yet been made with the spare cells, so the use that section 8.3 describes has not been tried on the released layouts. The project has no scripted flow for such a change.
 * Shift power is not measured by sign-off, only by the project's IR check.
 * The timing models leave out path exceptions given with ``-through`` or ``-to``. These are the ring's hops and resets in shift and the crossings between ``clk`` and ``ring_clk``, so the models are tighter than the block there.
 * The flow extracts one RC corner only, so no SPEF is handed off at the worst or best RC.
