@@ -103,6 +103,10 @@ directed-probes:
 	    echo "directed-probes: the bench measured"; echo "$$bench"; echo "and the cycle model gives"; echo "$$model"; exit 1; \
 	fi; echo "directed-probes: the cycle model gives the spacing of model_frame that the bench holds"
 
+# Survivor 25: the fan-out of lane group 6, and the split slice miter, whose
+# proof must pass and whose failing input must give a counterexample
+probes: survivor25-cone survivor25-split-proof survivor25-split-fails
+
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing
 # -----------------------------------------------------------------------------
