@@ -53,7 +53,7 @@ The table lists each target of the requirements, its measured figure and the run
 | Static IR drop at 1.25 times peak | 3% a rail, shared 2.25% top and 0.75% a slice | own check by level, func on S22 and T26: 2.475% VDD, 2.009% VSS, top 1.986% and 1.542%, slice 0.490% and 0.468%; shift: 1.552% VDD, 1.448% VSS, top 1.314% and 1.183%, slice 0.446% and 0.371%; sign-off at its own power: top 1.328% of its 1.8%, slice 0.272% of its 0.6% | release 1.2: own checks (ir) on S22, T26; sign-off of S22, T26 | met (estimates on typical power) |
 | Power, sign-off workload at TT | reported | slice 25.61 mW; top with its slices 122.4 mW; decoupling cells leak 0.24 uW a slice and 0.44 uW in the top | S21, T26 | reported |
 | Coverage | 90% of lines and branches | top 99.6% and 98.7%, slice 100% and 98.6% | S21, T26, and CI | met |
-| Mutants | 85% and 70% | top 96.7% of 30 and 100% of 20 (survivor 25 was seen only inside the design, `tb/README.rst` section 4); slice 100% and 100%; the release runs, which count the locked bench alone: top 93.3% and 90%, slice 100% and 95% | release 1.2 | met |
+| Mutants | 85% and 70% | top 96.7% of 30 and 100% of 20 (survivor 25 changes no output, proved under the conditions of `tb/README.rst` section 4.2.2); slice 100% and 100%; the release runs, which count the locked bench alone: top 93.3% and 90%, slice 100% and 95% | release 1.2 | met |
 | Whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and 29 in the release run | release 1.2 (S22) | met |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and 30 in the release run | release 1.2 (T26) | met |
 
@@ -61,7 +61,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Building
 
-The project needs the machine's installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and OpenSTA, Yosys, Verilator, KLayout, Python 3.11 with pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, for the ordering models only, Debian's `rumur`, and, for the formal checks of `tb/formal` only, SymbiYosys with Yices.
+The project needs the machine's installed tools: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and OpenSTA, Yosys, Verilator, KLayout, Python 3.11 with pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, for the ordering models only, Debian's `rumur`, and, for the formal checks of `tb/formal`, SymbiYosys with Z3 (Yices for the first miter's record).
 
 | Command | Result |
 | --- | --- |
@@ -72,7 +72,7 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 | `make signoff` | every level rebuilt to GDS, the sign-off command on the slice and then the top, the project's own checks with their failing inputs, and the hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make checks` | the project's own checks (`scripts/README.rst`) |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make survivor25-proof` | the fan-out check and the miter of mutant survivor 25 (outside CI; the miter ends undecided at its 1,200 s limit, `tb/README.rst` section 4.2) |
+| `make survivor25-split-proof` | the fan-out check and the split miter that proves mutant survivor 25 changes no output (in `make probes`, so in CI; `tb/README.rst` section 4.2) |
 
 Stages are redone when the content of their inputs changes. `build/` may be a link to a folder on a larger disk.
 
