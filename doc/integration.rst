@@ -192,7 +192,10 @@ Both resets are asserted asynchronously and released through two-flop synchroniz
    Reset             Domain             Minimum low time       Release
    ================  =================  =====================  ==================================================
    ``rst_n``         ``clk``            16 ``clk`` cycles      first access may be offered in the next cycle, accepted within 4 cycles
-   ``ring_rst_n``    ``ring_clk``       6 ``ring_clk`` cycles  as for ``rst_n``, in ``ring_clk`` cycles
+   ``ring_rst_n``    ``ring_clk``       6 ``ring_clk`` cycles  Ring frames sent in the first two ``ring_clk``
+                                                               cycles after ``ring_rst_n`` rises are discarded,
+                                                               three when the rise meets the synchronizer's setup
+                                                               window. The host sends its first frame in the fourth.
    ================  =================  =====================  ==================================================
 
 With ``test_mode`` high the synchronizers are bypassed and the tester controls both resets directly. It may change them only while the clocks are stopped.

@@ -446,16 +446,23 @@ The slices' ``rst_n`` is the top's internal reset, registered.
 7.3 Minimum lengths and test mode
 ---------------------------------
 
+Each reset's minimum length and the first access after its release are given below.
+
 .. table:: Reset lengths
 
-   ================  ===================  =====================================================
-   Reset             Minimum low time     Covers
-   ================  ===================  =====================================================
-   ``rst_n``         16 ``clk`` cycles    two synchronizer stages, port disable, logic reset, slice boundary register, the commit handshake's two-stage synchronizers
-   ``ring_rst_n``    6 ``ring_clk``       two synchronizer stages, port disable, ring reset, slice boundary register
-   ================  ===================  =====================================================
+   ================  ===================  ============================================  =========================================================
+   Reset             Minimum low time     Covers                                        First access
+   ================  ===================  ============================================  =========================================================
+   ``rst_n``         16 ``clk`` cycles    two synchronizer stages, port disable, logic  The first access may be offered in the first cycle after
+                                          reset, slice boundary register, the commit    ``rst_n`` rises. It is accepted once its handshake output
+                                          handshake's two-stage synchronizers           is high, within 4 ``clk`` cycles.
+   ``ring_rst_n``    6 ``ring_clk``       two synchronizer stages, port disable, ring   Ring frames sent in the first two ``ring_clk`` cycles
+                                          reset, slice boundary register                after ``ring_rst_n`` rises are discarded, three when the
+                                                                                        rise meets the synchronizer's setup window. The host
+                                                                                        sends its first frame in the fourth.
+   ================  ===================  ============================================  =========================================================
 
-The first access after a reset may be offered in the first cycle after the reset's release; the block accepts it once its handshake output is high, within 4 cycles of that clock. With ``test_mode`` high the synchronizers are bypassed, so the tester controls both resets directly.
+With ``test_mode`` high the synchronizers are bypassed, so the tester controls both resets directly.
 
 8 Test
 ======
