@@ -315,11 +315,11 @@ A frame starts with a cell whose ``frame_start`` is set. That cell waits in the 
 2. every ring node (the top and the four slices) has a configuration commit pending (section 6.4),
 3. if the tile is to be reset (below), the fill router has taken the first word of the current tile.
 
-Only then does it look at the prior raster (below). It then commits the top's configuration and restarts the walk (section 4.1). If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and every offered fill word dropped, of whichever group. The router then places group 0 next. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set.
+It commits the top's configuration and restarts the walk (section 4.1) as it leaves the walker (below). If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and every offered fill word dropped, of whichever group. The router then places group 0 next. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set.
 
 After a tile reset the fill router discards feature words, also those waiting in the feature port, until a word with ``feat_tuser`` high, which becomes the first word of group 0. From the first word of a tile until the next tile reset, a word with ``feat_tuser`` high waits, also when the tile is complete. After the block's reset the router waits for such a word.
 
-The prior raster is loaded from the map stream and is either loading, fresh (loaded, not read) or used. ``map_tready`` is high only while loading. A cell reads the prior after its frame-start wait, and waits while the raster is loading. A frame-start cell that, after its wait, finds the raster used starts a new load (1,024 words) and waits for it. After reset the raster is loading.
+The prior raster is loaded from the map stream and is either loading, fresh (loaded, not read) or used. ``map_tready`` is high only while loading. A cell reads the prior when it leaves the walker, and no cell leaves while the raster is loading. A frame-start cell at the head of the walker that finds the raster used starts a new load (1,024 words) at once, since every older cell has already read its prior. It leaves the walker once its wait is over and the raster is loaded. After reset the raster is loading.
 
 The block never stalls for senders that keep to these rules: the offset sender sets ``advance`` at most once for each row group of a frame's tile; the feature sender sends one whole tile for every frame, in frame order, each starting with ``feat_tuser`` high and its groups in order, and may pause but always continues; the map sender sends one raster for every frame, in frame order; the host requests a commit on every node before each frame start; the NPU takes fused beats. The ordering models that check these rules, and the cases that showed the need for each, are described in the tile buffer ordering document.
 

@@ -304,7 +304,7 @@ Start from the block's reset, with the raster loading.
 3. The frame-start cell finds it used and starts a new load.
 4. The map sender's next raster overwrites the words that the second cell has not yet read.
 
-If the frame-start cell instead finds the raster loading or fresh while older cells still read it, it takes that raster as its own, no new load starts, and every later frame reads the previous frame's raster. The testbench run sends the next raster early and starts a frame while older cells wait in the prior sampler. The fix is to state when the cell examines the raster: a frame-start cell looks at the raster only once every older cell has its fused beat in the output buffer and every node has a commit pending. If the raster is then used, it starts the new load and waits for it.
+If the frame-start cell instead finds the raster loading or fresh while older cells still read it, it takes that raster as its own, no new load starts, and every later frame reads the previous frame's raster. The testbench run sends the next raster early and starts a frame while older cells wait in the prior sampler. The fix is that a cell reads the prior when it leaves the walker and no cell leaves while the raster is loading. A frame-start cell at the head of the walker that finds the raster used then starts a new load at once, since every older cell has already read its prior, and it leaves the walker once its wait is over and the raster is loaded.
 
 9.6 Scoreboard of the RTL freeze
 --------------------------------
