@@ -321,7 +321,7 @@ After a tile reset the fill router discards feature words, also those waiting in
 
 The prior raster is loaded from the map stream and is either loading, fresh (loaded, not read) or used. ``map_tready`` is high only while loading. A cell reads the prior when it leaves the walker, and no cell leaves while the raster is loading. A frame-start cell at the head of the walker that finds the raster used starts a new load (1,024 words) at once, since every older cell has already read its prior. It leaves the walker once its wait is over and the raster is loaded. After reset the raster is loading.
 
-The block never stalls for senders that keep to these rules: the offset sender sets ``advance`` at most once for each row group of a frame's tile; the feature sender sends one whole tile for every frame, in frame order, each starting with ``feat_tuser`` high and its groups in order, and may pause but always continues; the map sender sends one raster for every frame, in frame order; the host requests a commit on every node before each frame start; the NPU takes fused beats. The ordering models that check these rules, and the cases that showed the need for each, are described in the tile buffer ordering document.
+The block never stalls for senders that keep to these rules: the offset sender sets ``advance`` at most once for each row group of a frame's tile; the feature sender sends one whole tile for every frame, in frame order, each starting with ``feat_tuser`` high and its groups in order, and may pause but always continues; the map sender sends one raster for every frame, in frame order; the host requests a commit on every node before each frame start; the NPU takes fused beats. A tile runs from row group 0 to at least the last group that an issued tap of the frame addresses, and at most to group 255. The ordering models that check these rules, and the cases that showed the need for each, are described in the tile buffer ordering document.
 
 5.6 Where requests meet
 -----------------------
