@@ -422,7 +422,7 @@ Each node holds shadow registers, written over the ring, and active registers th
 6.4 Configuration commit
 ------------------------
 
-A commit moves every shadow register of a node into its active register at once, in the ``clk`` domain. Writing 1 to CONTROL bit 0 raises the node's request in the ``ring_clk`` domain. The request is synchronized into the ``clk`` domain, where it is pending until the node commits. The commit raises an acknowledge that is synchronized back and clears the request; the acknowledge then falls when the request is seen low. CONTROL bit 0 reads busy from the request until the acknowledge has fallen. Shadow writes while busy are ignored, so the shadows are stable while they cross.
+A commit moves every shadow register of a node into its active register at once, in the ``clk`` domain. Writing 1 to CONTROL bit 0 raises the node's request in the ``ring_clk`` domain. The request is synchronized into the ``clk`` domain, where it is pending until the node commits. The commit raises an acknowledge that is synchronized back and clears the request; the acknowledge then falls when the request is seen low. CONTROL bit 0 reads busy from the request until the acknowledge has fallen. Shadow writes while busy are ignored, as are writes to CONTROL, so the shadows are stable while they cross.
 
 A node commits only while its request is pending, so a frame start can never copy shadows that are being written. The top's node commits when a frame-start cell leaves the walker. A slice's node commits when it receives ``retire_valid`` with ``retire_frame_start``, before that cell is gated. A slice reports its pending request on ``result_config_pending``. The host must request a commit on every node before each frame start, since the frame-start cell waits for all five.
 
