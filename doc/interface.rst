@@ -390,7 +390,7 @@ Every node has the register below at address 0x00.
 6.3 Configuration registers
 ---------------------------
 
-Each node holds shadow registers, written over the ring, and active registers that the core uses. Shadows read back over the ring. Unmapped addresses read as zero and ignore writes. All registers reset to zero.
+Each node holds shadow registers, written over the ring, and active registers that the core uses. Shadows read back over the ring. Unmapped addresses read as zero and ignore writes. Bits above a register's listed bits are not stored and read as zero. All registers reset to zero.
 
 .. table:: Top node registers (hop 0)
 
