@@ -432,7 +432,7 @@ A node commits only while its request is pending, so a frame start can never cop
 7.1 Core reset
 --------------
 
-``rst_n`` is synchronized to ``clk`` in the top by two flip-flops, in both directions. Its synchronized value first drives every handshake output low (``offs_tready``, ``feat_tready``, ``map_tready`` and ``fused_tvalid``) from a ``clk`` register, and one cycle later resets the logic behind them. On release the logic leaves reset first and the handshake outputs are enabled one cycle later. A handshake output therefore changes only just after a rising edge of ``clk``, and no transfer completes at an edge at which the logic behind the port is in reset.
+``rst_n`` is synchronized to ``clk`` in the top by two flip-flops, in both directions. Its synchronized value first drives every handshake output low (``offs_tready``, ``feat_tready``, ``map_tready`` and ``fused_tvalid``) from a ``clk`` register, and one cycle later resets the logic behind them. A transfer can still complete at the first three rising edges of ``clk`` after ``rst_n`` falls, four when the fall meets the synchronizer's setup window. On release the logic leaves reset first and the handshake outputs are enabled one cycle later. A handshake output therefore changes only just after a rising edge of ``clk``, and no transfer completes at an edge at which the logic behind the port is in reset.
 
 A core reset alone clears the offset queue, the walk, the window, the scoreboard (the tile is reset), the fill router's offered words and the words in the feature port, the prior raster's state (loading, no words), the output buffer, the top's and slices' active configuration, and the commit acknowledges. Beats accepted before the handshakes fell and not yet sent as fused beats are discarded. It keeps the ring, the shadow registers, and a request raised over the ring, which is seen as pending again once the reset ends. Memory contents are not cleared and are never read before being written again.
 
@@ -441,7 +441,7 @@ The slices' ``rst_n`` is the top's internal reset, registered.
 7.2 Ring reset
 --------------
 
-``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value drives ``ring_out_valid`` low first and resets the ring logic one ring cycle later. A ring reset alone clears the frames in the ring, every shadow register and every commit request, and keeps the core running with its active configuration. A request that a frame start commits within two ``clk`` cycles of the ring reset reaching the node may commit the reset shadows; the host must request again after a ring reset.
+``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value drives ``ring_out_valid`` low first and resets the ring logic one ring cycle later. ``ring_out_valid`` can still be high at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` falls, four when the fall meets the synchronizer's setup window. A ring reset alone clears the frames in the ring, every shadow register and every commit request, and keeps the core running with its active configuration. A request that a frame start commits within two ``clk`` cycles of the ring reset reaching the node may commit the reset shadows; the host must request again after a ring reset.
 
 7.3 Minimum lengths and test mode
 ---------------------------------
