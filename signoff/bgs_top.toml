@@ -81,7 +81,7 @@ reason = "bits 63:62 of the offset beat are reserved and ignored (Ratsnake-BGS i
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the layout swaps every flip-flop for a scan flop and stitches the top's own chains to scan_in[7:0] and scan_out[7:0], which the RTL leaves open and tied low"
+reason = "the layout swaps every flip-flop for a scan flop and stitches the top's own 15 chains to scan_in[14:0] and scan_out[14:0], which the RTL leaves open and tied low"
 
 # -----------------------------------------------------------------------------
 # Crossings
@@ -91,7 +91,7 @@ reason = "the layout swaps every flip-flop for a scan flop and stitches the top'
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "rst_n and ring_rst_n are asserted asynchronously and released through a two-flop synchronizer in their own domain"
+reason = "rst_n and ring_rst_n pass through a two-flop synchronizer in their own domain on assertion and on release"
 
 # In capture and shift, test_mode bypasses the synchronizers so that the
 # tester, which drives the resets in step with its clocks, controls them.
