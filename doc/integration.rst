@@ -184,7 +184,7 @@ The SoC's test clock controller supplies the clocks of test mode. The block deri
 5 Resets
 ========
 
-Both resets are asserted asynchronously and released through two-flop synchronizers in the top. Each reset first drives its domain's handshake outputs low and resets the logic behind them one cycle later. The required lengths are given below. The effect of each reset is specified in the Ratsnake-BGS interface document, section 7.
+Both resets may change at any time and pass through a two-flop synchronizer in the top, on assertion and on release. Each reset first drives its domain's handshake outputs low and resets the logic behind them one cycle later. The required lengths are given below. The effect of each reset is specified in the Ratsnake-BGS interface document, section 7.
 
 .. table:: Resets
 
