@@ -184,7 +184,7 @@ The SoC's test clock controller supplies the clocks of test mode. The block deri
 5 Resets
 ========
 
-Both resets are asserted asynchronously and released through two-flop synchronizers in the top. Each reset first drives its domain's handshake outputs low and resets the logic behind them one cycle later. The required lengths are given below. The effect of each reset is specified in the Ratsnake-BGS interface document, section 7.
+Both resets may change at any time and pass through a two-flop synchronizer in the top, on assertion and on release. Each reset first drives its domain's handshake outputs low and resets the logic behind them one cycle later. The required lengths are given below. The effect of each reset is specified in the Ratsnake-BGS interface document, section 7.
 
 .. table:: Resets
 
@@ -192,7 +192,10 @@ Both resets are asserted asynchronously and released through two-flop synchroniz
    Reset             Domain             Minimum low time       Release
    ================  =================  =====================  ==================================================
    ``rst_n``         ``clk``            16 ``clk`` cycles      first access may be offered in the next cycle, accepted within 4 cycles
-   ``ring_rst_n``    ``ring_clk``       6 ``ring_clk`` cycles  as for ``rst_n``, in ``ring_clk`` cycles
+   ``ring_rst_n``    ``ring_clk``       6 ``ring_clk`` cycles  Ring frames sent in the first two ``ring_clk``
+                                                               cycles after ``ring_rst_n`` rises are discarded,
+                                                               three when the rise meets the synchronizer's setup
+                                                               window. The host sends its first frame in the fourth.
    ================  =================  =====================  ==================================================
 
 With ``test_mode`` high the synchronizers are bypassed and the tester controls both resets directly. It may change them only while the clocks are stopped.

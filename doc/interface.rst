@@ -315,13 +315,13 @@ A frame starts with a cell whose ``frame_start`` is set. That cell waits in the 
 2. every ring node (the top and the four slices) has a configuration commit pending (section 6.4),
 3. if the tile is to be reset (below), the fill router has taken the first word of the current tile.
 
-Only then does it look at the prior raster (below). It then commits the top's configuration and restarts the walk (section 4.1). If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and every offered fill word dropped, of whichever group. The router then places group 0 next. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set.
+It commits the top's configuration and restarts the walk (section 4.1) as it leaves the walker (below). If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and every offered fill word dropped, of whichever group. The router then places group 0 next. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set.
 
 After a tile reset the fill router discards feature words, also those waiting in the feature port, until a word with ``feat_tuser`` high, which becomes the first word of group 0. From the first word of a tile until the next tile reset, a word with ``feat_tuser`` high waits, also when the tile is complete. After the block's reset the router waits for such a word.
 
-The prior raster is loaded from the map stream and is either loading, fresh (loaded, not read) or used. ``map_tready`` is high only while loading. A cell reads the prior after its frame-start wait, and waits while the raster is loading. A frame-start cell that, after its wait, finds the raster used starts a new load (1,024 words) and waits for it. After reset the raster is loading.
+The prior raster is loaded from the map stream and is either loading, fresh (loaded, not read) or used. ``map_tready`` is high only while loading. A cell reads the prior when it leaves the walker, and no cell leaves while the raster is loading. A frame-start cell at the head of the walker that finds the raster used starts a new load (1,024 words) at once, since every older cell has already read its prior. It leaves the walker once its wait is over and the raster is loaded. After reset the raster is loading.
 
-The block never stalls for senders that keep to these rules: the offset sender sets ``advance`` at most once for each row group of a frame's tile; the feature sender sends one whole tile for every frame, in frame order, each starting with ``feat_tuser`` high and its groups in order, and may pause but always continues; the map sender sends one raster for every frame, in frame order; the host requests a commit on every node before each frame start; the NPU takes fused beats. The ordering models that check these rules, and the cases that showed the need for each, are described in the tile buffer ordering document.
+The block never stalls for senders that keep to these rules: the offset sender sets ``advance`` at most once for each row group of a frame's tile; the feature sender sends one whole tile for every frame, in frame order, each starting with ``feat_tuser`` high and its groups in order, and may pause but always continues; the map sender sends one raster for every frame, in frame order; the host requests a commit on every node before each frame start; the NPU takes fused beats. A tile runs from row group 0 to at least the last group that an issued tap of the frame addresses, and at most to group 255. The ordering models that check these rules, and the cases that showed the need for each, are described in the tile buffer ordering document.
 
 5.6 Where requests meet
 -----------------------
@@ -390,7 +390,7 @@ Every node has the register below at address 0x00.
 6.3 Configuration registers
 ---------------------------
 
-Each node holds shadow registers, written over the ring, and active registers that the core uses. Shadows read back over the ring. Unmapped addresses read as zero and ignore writes. All registers reset to zero.
+Each node holds shadow registers, written over the ring, and active registers that the core uses. Shadows read back over the ring. Unmapped addresses read as zero and ignore writes. Bits above a register's listed bits are not stored and read as zero. All registers reset to zero.
 
 .. table:: Top node registers (hop 0)
 
@@ -422,7 +422,7 @@ Each node holds shadow registers, written over the ring, and active registers th
 6.4 Configuration commit
 ------------------------
 
-A commit moves every shadow register of a node into its active register at once, in the ``clk`` domain. Writing 1 to CONTROL bit 0 raises the node's request in the ``ring_clk`` domain. The request is synchronized into the ``clk`` domain, where it is pending until the node commits. The commit raises an acknowledge that is synchronized back and clears the request; the acknowledge then falls when the request is seen low. CONTROL bit 0 reads busy from the request until the acknowledge has fallen. Shadow writes while busy are ignored, so the shadows are stable while they cross.
+A commit moves every shadow register of a node into its active register at once, in the ``clk`` domain. Writing 1 to CONTROL bit 0 raises the node's request in the ``ring_clk`` domain. The request is synchronized into the ``clk`` domain, where it is pending until the node commits. The commit raises an acknowledge that is synchronized back and clears the request; the acknowledge then falls when the request is seen low. CONTROL bit 0 reads busy from the request until the acknowledge has fallen. Shadow writes while busy are ignored, as are writes to CONTROL, so the shadows are stable while they cross.
 
 A node commits only while its request is pending, so a frame start can never copy shadows that are being written. The top's node commits when a frame-start cell leaves the walker. A slice's node commits when it receives ``retire_valid`` with ``retire_frame_start``, before that cell is gated. A slice reports its pending request on ``result_config_pending``. The host must request a commit on every node before each frame start, since the frame-start cell waits for all five.
 
@@ -432,7 +432,7 @@ A node commits only while its request is pending, so a frame start can never cop
 7.1 Core reset
 --------------
 
-``rst_n`` is synchronized to ``clk`` in the top by two flip-flops, in both directions. Its synchronized value first drives every handshake output low (``offs_tready``, ``feat_tready``, ``map_tready`` and ``fused_tvalid``) from a ``clk`` register, and one cycle later resets the logic behind them. On release the logic leaves reset first and the handshake outputs are enabled one cycle later. A handshake output therefore changes only just after a rising edge of ``clk``, and no transfer completes at an edge at which the logic behind the port is in reset.
+``rst_n`` is synchronized to ``clk`` in the top by two flip-flops, in both directions. Its synchronized value first drives every handshake output low (``offs_tready``, ``feat_tready``, ``map_tready`` and ``fused_tvalid``) from a ``clk`` register, and one cycle later resets the logic behind them. A transfer can still complete at the first three rising edges of ``clk`` after ``rst_n`` falls, four when the fall meets the synchronizer's setup window. On release the logic leaves reset first and the handshake outputs are enabled one cycle later. A handshake output therefore changes only just after a rising edge of ``clk``, and no transfer completes at an edge at which the logic behind the port is in reset.
 
 A core reset alone clears the offset queue, the walk, the window, the scoreboard (the tile is reset), the fill router's offered words and the words in the feature port, the prior raster's state (loading, no words), the output buffer, the top's and slices' active configuration, and the commit acknowledges. Beats accepted before the handshakes fell and not yet sent as fused beats are discarded. It keeps the ring, the shadow registers, and a request raised over the ring, which is seen as pending again once the reset ends. Memory contents are not cleared and are never read before being written again.
 
@@ -441,21 +441,28 @@ The slices' ``rst_n`` is the top's internal reset, registered.
 7.2 Ring reset
 --------------
 
-``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value drives ``ring_out_valid`` low first and resets the ring logic one ring cycle later. A ring reset alone clears the frames in the ring, every shadow register and every commit request, and keeps the core running with its active configuration. A request that a frame start commits within two ``clk`` cycles of the ring reset reaching the node may commit the reset shadows; the host must request again after a ring reset.
+``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value drives ``ring_out_valid`` low first and resets the ring logic one ring cycle later. ``ring_out_valid`` can still be high at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` falls, four when the fall meets the synchronizer's setup window. A ring reset alone clears the frames in the ring, every shadow register and every commit request, and keeps the core running with its active configuration. A request that a frame start commits within two ``clk`` cycles of the ring reset reaching the node may commit the reset shadows; the host must request again after a ring reset.
 
 7.3 Minimum lengths and test mode
 ---------------------------------
 
+Each reset's minimum length and the first access after its release are given below.
+
 .. table:: Reset lengths
 
-   ================  ===================  =====================================================
-   Reset             Minimum low time     Covers
-   ================  ===================  =====================================================
-   ``rst_n``         16 ``clk`` cycles    two synchronizer stages, port disable, logic reset, slice boundary register, the commit handshake's two-stage synchronizers
-   ``ring_rst_n``    6 ``ring_clk``       two synchronizer stages, port disable, ring reset, slice boundary register
-   ================  ===================  =====================================================
+   ================  ===================  ============================================  =========================================================
+   Reset             Minimum low time     Covers                                        First access
+   ================  ===================  ============================================  =========================================================
+   ``rst_n``         16 ``clk`` cycles    two synchronizer stages, port disable, logic  The first access may be offered in the first cycle after
+                                          reset, slice boundary register, the commit    ``rst_n`` rises. It is accepted once its handshake output
+                                          handshake's two-stage synchronizers           is high, within 4 ``clk`` cycles.
+   ``ring_rst_n``    6 ``ring_clk``       two synchronizer stages, port disable, ring   Ring frames sent in the first two ``ring_clk`` cycles
+                                          reset, slice boundary register                after ``ring_rst_n`` rises are discarded, three when the
+                                                                                        rise meets the synchronizer's setup window. The host
+                                                                                        sends its first frame in the fourth.
+   ================  ===================  ============================================  =========================================================
 
-The first access after a reset may be offered in the first cycle after the reset's release; the block accepts it once its handshake output is high, within 4 cycles of that clock. With ``test_mode`` high the synchronizers are bypassed, so the tester controls both resets directly.
+With ``test_mode`` high the synchronizers are bypassed, so the tester controls both resets directly.
 
 8 Test
 ======
