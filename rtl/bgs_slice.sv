@@ -31,7 +31,7 @@ module bgs_slice #(
     input  logic                retire_valid,
     input  logic [1:0]          retire_slot,
     input  logic [31:0]         retire_prior,
-    input  logic                retire_frame_start,
+    input  logic                retire_commit,
     output logic                result_valid,
     output logic [31:0]         result_data,
     output logic                result_config_pending,
@@ -74,6 +74,7 @@ module bgs_slice #(
     logic [15:0]  register_read_data;
     logic         commit_pending;
     logic         commit;
+    logic         shadow_clear;
     logic [127:0] weight;
     logic [63:0]  bias;
     logic [511:0] sigmoid_table;
@@ -92,12 +93,13 @@ module bgs_slice #(
         .register_write_data (register_write_data),
         .register_read_data  (register_read_data),
         .commit_pending      (commit_pending),
-        .commit              (commit)
+        .commit              (commit),
+        .shadow_clear        (shadow_clear)
     );
 
     slice_config u_config (
         .ring_clock          (ring_clock),
-        .ring_reset_n        (ring_rst_n),
+        .shadow_clear        (shadow_clear),
         .clock               (core_clock),
         .reset_n             (rst_n),
         .test_enable         (scan_en),
@@ -126,7 +128,6 @@ module bgs_slice #(
     logic        retire_valid_stage [1:6];
     logic [1:0]  retire_slot_held;
     logic [1:0]  retire_slot_stage  [2:6];
-    logic        frame_start_held;
     logic [31:0] prior_held;
 
     // Boundary register
@@ -149,14 +150,23 @@ module bgs_slice #(
 
     always_ff @(posedge retire_clock) begin
         retire_slot_held     <= retire_slot;
-        frame_start_held     <= retire_frame_start;
         prior_held           <= retire_prior;
     end
 
-    // A frame start commits before its cell reads the configuration. Older
-    // cells have left the slice by then, since the top holds a frame-start
-    // cell until every older result is out.
-    assign commit = retire_valid_stage[1] & frame_start_held & commit_pending;
+    // The top sends the commit with its own, once every node has a request
+    // pending and every older result is out. The request may have been
+    // withdrawn by a ring reset since, but the shadows still hold it.
+    logic commit_held;
+
+    always_ff @(posedge core_clock) begin
+        if (!rst_n) begin
+            commit_held <= 1'b0;
+        end else begin
+            commit_held <= retire_commit;
+        end
+    end
+
+    assign commit = commit_held;
 
     // Align the retire with the last tap reaching its slot
     for (genvar i = 2; i <= 6; i++) begin : g_retire_stage

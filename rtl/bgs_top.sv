@@ -116,6 +116,7 @@ module bgs_top
     logic [15:0] register_read_data;
     logic        commit_pending;
     logic        commit;
+    logic        shadow_clear;
     logic [23:0] origin_x;
     logic [23:0] origin_y;
     logic [15:0] column_step_x;
@@ -139,12 +140,13 @@ module bgs_top
         .register_write_data (register_write_data),
         .register_read_data  (register_read_data),
         .commit_pending      (commit_pending),
-        .commit              (commit)
+        .commit              (commit),
+        .shadow_clear        (shadow_clear)
     );
 
     top_config u_top_config (
         .ring_clock          (ring_clock),
-        .ring_reset_n        (ring_reset_n),
+        .shadow_clear        (shadow_clear),
         .clock               (core_clock),
         .reset_n             (core_reset_n),
         .test_enable         (scan_en),
@@ -456,6 +458,20 @@ module bgs_top
         end
     end
 
+    // The slices commit with the top, so that a ring reset after this cycle
+    // cannot leave the frame on two configurations
+    logic [BROADCAST_STAGES:0] commit_broadcast;
+
+    assign commit_broadcast[0] = commit;
+
+    always_ff @(posedge core_clock) begin
+        if (!core_reset_n) begin
+            commit_broadcast[BROADCAST_STAGES:1] <= '0;
+        end else begin
+            commit_broadcast[BROADCAST_STAGES:1] <= commit_broadcast[BROADCAST_STAGES-1:0];
+        end
+    end
+
     bus_control_t bus_control_slice;
     bus_payload_t bus_payload_slice;
 
@@ -498,7 +514,7 @@ module bgs_top
         .retire_valid          (bus_control_slice.retire_valid),
         .retire_slot           (bus_payload_slice.retire_slot),
         .retire_prior          (bus_payload_slice.retire_prior),
-        .retire_frame_start    (bus_payload_slice.retire_frame_start),
+        .retire_commit         (commit_broadcast[BROADCAST_STAGES]),
         .result_valid          (result_valid[0]),
         .result_data           (result_data[0]),
         .result_config_pending (result_config_pending[0]),
@@ -531,7 +547,7 @@ module bgs_top
         .retire_valid          (bus_control_slice.retire_valid),
         .retire_slot           (bus_payload_slice.retire_slot),
         .retire_prior          (bus_payload_slice.retire_prior),
-        .retire_frame_start    (bus_payload_slice.retire_frame_start),
+        .retire_commit         (commit_broadcast[BROADCAST_STAGES]),
         .result_valid          (result_valid[1]),
         .result_data           (result_data[1]),
         .result_config_pending (result_config_pending[1]),
@@ -564,7 +580,7 @@ module bgs_top
         .retire_valid          (bus_control_slice.retire_valid),
         .retire_slot           (bus_payload_slice.retire_slot),
         .retire_prior          (bus_payload_slice.retire_prior),
-        .retire_frame_start    (bus_payload_slice.retire_frame_start),
+        .retire_commit         (commit_broadcast[BROADCAST_STAGES]),
         .result_valid          (result_valid[2]),
         .result_data           (result_data[2]),
         .result_config_pending (result_config_pending[2]),
@@ -597,7 +613,7 @@ module bgs_top
         .retire_valid          (bus_control_slice.retire_valid),
         .retire_slot           (bus_payload_slice.retire_slot),
         .retire_prior          (bus_payload_slice.retire_prior),
-        .retire_frame_start    (bus_payload_slice.retire_frame_start),
+        .retire_commit         (commit_broadcast[BROADCAST_STAGES]),
         .result_valid          (result_valid[3]),
         .result_data           (result_data[3]),
         .result_config_pending (result_config_pending[3]),

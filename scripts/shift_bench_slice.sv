@@ -39,7 +39,7 @@ module shift_bench_slice;
         .grant_lane_slot    ('0),
         .grant_lane_valid   ('0),
         .grant_lane_weight  ('0),
-        .retire_frame_start (1'b0),
+        .retire_commit      (1'b0),
         .retire_valid       (1'b0),
         .retire_prior       ('0),
         .retire_slot        ('0),

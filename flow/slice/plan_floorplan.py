@@ -154,7 +154,7 @@ FIELD_ORDER = [
     "grant_bank_enable", "grant_bank_address",
     "rst_n", "clk",
     "grant_lane_valid", "grant_lane_bank", "grant_lane_slot", "grant_lane_weight",
-    "retire_valid", "retire_slot", "retire_frame_start", "retire_prior",
+    "retire_valid", "retire_slot", "retire_commit", "retire_prior",
     "result_valid", "result_config_pending", "result_data",
     "ring_out_valid", "ring_out_data", "scan_out",
 ]
