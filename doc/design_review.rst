@@ -73,7 +73,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 11
      - The host writes the next frame's pose and tables while cells of the current frame are queued; the walker and each slice change tables several cells apart, so one fused beat mixes old and new gate tables, and a pose can be half written.
      - serious
-     - Ring writes go to shadow registers; a frame-start cell waits until every older cell has its fused beat and every node has a commit pending; the top commits as the cell leaves the walker and each slice as it receives the cell's retire.
+     - Ring writes go to shadow registers; a frame-start cell waits until every older cell has its fused beat and every node has a commit pending; the top commits as the cell leaves the walker and sends the slices a commit in the same cycle.
      - Testbench runs ``cases`` and ``random``, whose model checks every channel of a cell against one configuration; run ``ring`` with writes refused while busy and ``reset`` with a core reset in each point of a commit handshake.
    * - 12
      - Only this block is reset while the NPU runs. With an asynchronous gate, ``offs_tready`` drops 200 ps before an edge, inside the NPU's 380 ps input delay, so NPU registers disagree on whether a transfer happened.
@@ -130,3 +130,8 @@ The plan was reviewed before design work by readers who had only the requirement
      - minor (text only)
      - The text says that a higher need belongs to a younger cell, that a bank no cell requests has a need higher than any cell's, and that the bank with the highest need is left out.
      - ``tb/reserve_probe.sv``, as for finding 21.
+   * - 23
+     - A ring reset in the window between the top's commit and the slices' (which then came with the frame-start cell's retire, after its first row group was filled) cleared the slices' requests, so the frame ran on the top's new pose and the slices' old tables. A request made after the reset was taken by that retire at whichever slices it had reached, and a host that then waited for every node to read idle stopped at the next frame start. A commit could also copy shadows that the reset was clearing, in the two ``clk`` cycles in which the cleared request was still seen.
+     - serious (design)
+     - The top decides a frame start's commit for all five nodes and sends it to the slices with its own; a slice commits on it also after a ring reset has withdrawn its request. The shadows clear two ``ring_clk`` cycles after the request, when no commit can follow.
+     - Directed runs ``ring_reset_commit`` and ``ring_reset_rerequest``: a ring reset swept across the commit with and without new requests, every fused beat checked against one configuration at every node, and the next frame start reached. ``tb/commit_probe.sv`` checks at every commit that the shadows taken are those present when the request was raised.

@@ -108,7 +108,7 @@ Every slice port lies on the slice's port edge. All ``grant_``, ``fill_``, ``ret
    ``retire_valid``            in   1      clk         a window slot is complete
    ``retire_slot``             in   2      clk         the completed slot
    ``retire_prior``            in   32     clk         the cell's prior sample, four uint8 channels
-   ``retire_frame_start``      in   1      clk         the cell starts a frame: commit the configuration
+   ``retire_commit``           in   1      clk         a frame starts: commit the configuration
    ``result_valid``            out  1      clk         four gated channels of one cell
    ``result_data``             out  32     clk         channel ``c`` at bits ``[8c+7:8c]``, INT8
    ``result_config_pending``   out  1      clk         a configuration commit is requested and not yet done
@@ -135,7 +135,7 @@ Cycle 0 is the cycle in which a value is present at the slice's input ports. The
    Lane group on a bank not read               never presented; the outcome is undefined
    Retire                                      ``retire_valid`` in cycle t closes slot ``retire_slot``: every lane tap for that slot presented in cycles up to and including t belongs to the closed cell, every later one to the next cell in that slot
    Result                                      ``result_valid`` is high in cycle t + 9 for a retire in cycle t, with the gated channels of the closed cell
-   Frame start                                 a retire with ``retire_frame_start`` commits the slice's pending configuration before that cell is gated (section 6.4); it is presented only when no result of an older retire is still to come, since the slice reads its table up to 7 cycles after a retire
+   Commit                                      ``retire_commit`` in cycle t moves the slice's shadow registers into its active registers at the end of cycle t + 1 (section 6.4); it is presented only when no result of an older retire is still to come, since the slice reads its table up to 7 cycles after a retire
    ==========================================  =================================================================
 
 Results leave in the order of the retires, exactly 9 cycles later, and at most one retire is presented in a cycle.
@@ -313,9 +313,9 @@ A frame starts with a cell whose ``frame_start`` is set. That cell waits in the 
 
 1. every older cell has its fused beat in the output buffer,
 2. every ring node (the top and the four slices) has a configuration commit pending (section 6.4),
-3. if the tile is to be reset (below), the fill router has taken the first word of the current tile.
+3. the prior raster is loaded (below).
 
-It commits the top's configuration and restarts the walk (section 4.1) as it leaves the walker (below). If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and every offered fill word dropped, of whichever group. The router then places group 0 next. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set.
+It then commits the configuration at all five nodes (section 6.4) and restarts the walk (section 4.1) as it leaves the walker. If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and every offered fill word dropped, of whichever group. The router then places group 0 next. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set. A tile whose first word the router has not taken when the tile is reset belongs to a frame that has ended, and the router discards it whole when it comes.
 
 After a tile reset the fill router discards feature words, also those waiting in the feature port, until a word with ``feat_tuser`` high, which becomes the first word of group 0. From the first word of a tile until the next tile reset, a word with ``feat_tuser`` high waits, also when the tile is complete. After the block's reset the router waits for such a word.
 
@@ -424,7 +424,7 @@ Each node holds shadow registers, written over the ring, and active registers th
 
 A commit moves every shadow register of a node into its active register at once, in the ``clk`` domain. Writing 1 to CONTROL bit 0 raises the node's request in the ``ring_clk`` domain. The request is synchronized into the ``clk`` domain, where it is pending until the node commits. The commit raises an acknowledge that is synchronized back and clears the request; the acknowledge then falls when the request is seen low. CONTROL bit 0 reads busy from the request until the acknowledge has fallen. Shadow writes while busy are ignored, as are writes to CONTROL, so the shadows are stable while they cross.
 
-A node commits only while its request is pending, so a frame start can never copy shadows that are being written. The top's node commits when a frame-start cell leaves the walker. A slice's node commits when it receives ``retire_valid`` with ``retire_frame_start``, before that cell is gated. A slice reports its pending request on ``result_config_pending``. The host must request a commit on every node before each frame start, since the frame-start cell waits for all five.
+A frame start commits at all five nodes or at none, and the top decides which. A slice reports its pending request on ``result_config_pending``, and the frame-start cell waits until the top's node and all four slices have one. As the cell leaves the walker the top's node commits, and in the same cycle the top sends ``retire_commit``, on which each slice commits two cycles later. A slice commits on ``retire_commit`` also when a ring reset has withdrawn its request in the meantime, since its shadows still hold the requested values then (section 7.2). The host must request a commit on every node before each frame start.
 
 7 Resets
 ========
@@ -441,7 +441,22 @@ The slices' ``rst_n`` is the top's internal reset, registered.
 7.2 Ring reset
 --------------
 
-``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value drives ``ring_out_valid`` low first and resets the ring logic one ring cycle later. ``ring_out_valid`` can still be high at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` falls, four when the fall meets the synchronizer's setup window. A ring reset alone clears the frames in the ring, every shadow register and every commit request, and keeps the core running with its active configuration. A request that a frame start commits within two ``clk`` cycles of the ring reset reaching the node may commit the reset shadows; the host must request again after a ring reset.
+``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value drives ``ring_out_valid`` low first and resets the ring logic one ring cycle later. ``ring_out_valid`` can still be high at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` falls, four when the fall meets the synchronizer's setup window. A ring reset alone clears the frames in the ring, every commit request and every shadow register, and keeps the core running with its active configuration. A node ignores ring writes while its ring logic is in reset. It clears its request at the first ``ring_clk`` edge of its reset and its shadows two edges later. The core can still act on a request for up to seven ``clk`` cycles after it clears (two synchronizer stages, the slice's report to the top and ``retire_commit`` back), so the shadows hold still until every commit that the request can cause has taken them. This holds while ``ring_clk`` runs at a quarter of ``clk`` or slower.
+
+The outcome for a frame start depends on when the reset reaches the nodes, as the table below gives. The top's decision is the cycle in which the frame-start cell leaves the walker with a request pending at every node (section 6.4).
+
+.. table:: Ring reset during a configuration commit
+
+   ===================================================================  ==============================================================================
+   Ring reset reaches the nodes                                         Outcome
+   ===================================================================  ==============================================================================
+   before the requests have crossed into ``clk``, or while they wait    no node commits; the frame-start cell waits for new requests at every node
+   in the seven ``clk`` cycles in which a cleared request still counts  every node commits the requested shadows, or none does
+   after the top's decision                                             every node has committed, or commits on ``retire_commit``; the reset only ends the handshakes
+   together with a core reset                                           every node's active configuration is cleared by the core reset, whatever the commit did
+   ===================================================================  ==============================================================================
+
+Every cell of a frame therefore uses one request's configuration at every node. After a ring reset the host waits until every node reads idle, then writes the configuration and requests a commit on every node. A frame start that had committed before the reset has run on the configuration requested before it, and the new requests are taken by the next frame start; one that had not takes the new requests. The two cases cannot be told apart over the ring.
 
 7.3 Minimum lengths and test mode
 ---------------------------------
