@@ -146,9 +146,10 @@ if {$mode eq "shift"} {
 # Crossings between clk and ring_clk
 # -----------------------------------------------------------------------------
 # The commit request and its acknowledge cross through two-flop
-# synchronizers, and the shadow registers stand still while a commit is
-# busy, so only the wire of each crossing needs a bound. One core period
-# keeps it well inside a synchronizer stage.
+# synchronizers. The shadow registers stand still while the node is busy,
+# and a ring reset clears them two ring cycles after the request, once no
+# commit can take them, so only the wire of each crossing needs a bound.
+# One core period keeps it well inside a synchronizer stage.
 if {$mode ne "shift"} {
     # Ring to core: request and shadow values, bounded by one core period.
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -249,8 +249,10 @@ if {$mode eq "shift"} {
 
 # Only the ring configuration crosses between clk and ring_clk: the commit
 # request and acknowledge through two-flop synchronizers, and shadow registers
-# held stable while a request is pending. One core period bounds every
-# crossing in both directions, and hold is not checked across them.
+# that stand still while the node is busy and until two ring cycles into a
+# ring reset, after the last commit that can take them. One core period
+# bounds every crossing in both directions, and hold is not checked across
+# them.
 if {$functional} {
     set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
     set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

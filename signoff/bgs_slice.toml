@@ -105,7 +105,7 @@ reason = "commit acknowledge from the core domain, two flip-flops into ring_clk"
 scheme = "qualified"
 from   = ["u_config.weight_shadow", "u_config.bias_shadow", "u_config.table_shadow"]
 modes  = ["func", "capture"]
-reason = "shadow registers are written only while no commit is requested, and are copied into the active registers on a commit that the synchronized request enables"
+reason = "shadow registers are written only while the node is not busy and cleared by a ring reset only two ring cycles after the request, when no commit can follow; the active registers copy them on the top's commit, which the synchronized request enables"
 
 # -----------------------------------------------------------------------------
 # Second bench

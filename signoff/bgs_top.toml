@@ -111,7 +111,7 @@ reason = "commit request from ring_clk to clk and acknowledge back, each a level
 [[crossing]]
 scheme = "qualified"
 from   = ["u_top_config.shadow_*"]
-reason = "the shadows hold still while a commit request is pending, and the active registers load them only on commit, which follows the synchronized request"
+reason = "the shadows are written only while the node is not busy and cleared by a ring reset only two ring cycles after the request, when no commit can follow; the active registers load them only on commit, which follows the synchronized request"
 
 # The slices' chain inputs are cut outside shift, which makes them
 # asynchronous inputs into the slices' first scan flops.
