@@ -496,33 +496,81 @@ module bgs_tb_rate;
     end
   endtask
 
+  // Offsets within a quarter pixel that put each level's fractions nearest
+  // the middle, as in the main bench's workload run
+  function automatic bit [63:0] centred_beat(walk_t walk);
+    /* verilator no_inline_task */
+    bit [63:0] beat;
+    beat = '0;
+    for (int level = 0; level < 3; level++) begin
+      int base_x;
+      int base_y;
+      int offset_x;
+      int offset_y;
+      base_x   = walk.pos_x >>> (8 + level);
+      base_y   = walk.pos_y >>> (8 + level);
+      offset_x = 0;
+      offset_y = 0;
+      for (int offset = -4; offset <= 4; offset++) begin
+        int distance;
+        int best;
+        distance = ((base_x + offset) & 15) - 8;
+        best     = ((base_x + offset_x) & 15) - 8;
+        if (distance * distance < best * best) offset_x = offset;
+        distance = ((base_y + offset) & 15) - 8;
+        best     = ((base_y + offset_y) & 15) - 8;
+        if (distance * distance < best * best) offset_y = offset;
+      end
+      beat[16*level +: 8]     = 8'(offset_x);
+      beat[16*level + 8 +: 8] = 8'(offset_y);
+      beat[48 + 4*level +: 4] = 4'd15;
+    end
+    beat[63:62] = 2'($urandom);
+    return beat;
+  endfunction
+
   // The frame of the main bench's workload run. Its beats, images and
   // feature words are drawn in the same order as there, so that a seed
   // gives the same stimulus in both tops.
   task automatic test_rate();
     frame_plan plan;
     pose_t     pose;
-    real       angle;
+    walk_t     walk;
     int        cells;
     int        steady_cells;
     longint    first;
     longint    last;
     int        feature_words;
+    int        weighted;
     real       cycles_per_cell;
     if (!$value$plusargs("cells=%d", cells)) cells = 4000;
-    angle            = 0.02;
-    pose.origin_x    = q12(4.5);
-    pose.origin_y    = q12(1.75);
-    pose.column_x    = q12($cos(angle));
-    pose.column_y    = q12($sin(angle));
-    pose.row_x       = q12(-$sin(angle));
-    pose.row_y       = q12($cos(angle));
-    pose.line_length = 26;
+    pose.origin_x    = q12(0.5);
+    pose.origin_y    = q12(0.5);
+    pose.column_x    = q12(0.85);
+    pose.column_y    = 0;
+    pose.row_x       = 0;
+    pose.row_y       = q12(1.0);
+    pose.line_length = 32;
     pose.prior_step  = 16;
     plan = new();
     plan.top = encode_top(pose);
     for (int slice = 0; slice < 4; slice++) plan.slices[slice] = random_slice_image();
-    for (int index = 0; index < cells; index++) plan.beats.push_back(random_beat(20, 16, 10, 0));
+
+    // Every tap of every cell weighted and inside the tile
+    walk     = walk_restart(pose);
+    weighted = 0;
+    for (int index = 0; index < cells; index++) begin
+      int tap_x[12];
+      int tap_y[12];
+      int tap_weight[12];
+      plan.beats.push_back(centred_beat(walk));
+      cell_taps(walk, plan.beats[index], tap_x, tap_y, tap_weight);
+      for (int tap = 0; tap < 12; tap++) begin
+        if (tap_weight[tap] > 0 && tap_x[tap] >= 0 && tap_x[tap] < (32 >> (tap / 4))) weighted++;
+      end
+      walk = walk_step(walk, pose);
+    end
+    if (weighted != 12 * cells) fail($sformatf("rate: %0d weighted taps inside the tile in %0d cells", weighted, cells));
     plan.plan_window(0, 2);
 
     // Feature segment held until the frame start has reset the tile
@@ -549,6 +597,7 @@ module bgs_tb_rate;
     $display("FIGURE cycles_per_cell %0.3f", cycles_per_cell);
     $display("FIGURE lanes %0d", bgs_pkg::LANES);
     $display("FIGURE fill_words_per_cell %0.3f", real'(feature_words) / real'(steady_cells));
+    $display("FIGURE weighted_taps_per_cell %0.3f", real'(weighted) / real'(cells));
 
     // Compared in whole cycles over the steady state, so that rounding of
     // the printed figure cannot decide the run
