@@ -9,10 +9,11 @@
 # with its per-bank picks, lane cap and shared reads. Each cycle is classified
 # as tb/rate_probe.sv classifies the RTL's cycles, over the same steady state.
 #
-#   python3 model/rate_model.py build/rate_probe/seed1 [--compare] [--further] [--json FILE]
+#   python3 model/rate_model.py build/rate_probe/seed1 [--compare] [--further] [--ideas] [--lanes] [--json FILE]
 #   python3 model/rate_model.py DIR --fused [--scenario NAME]
 #
 # --fused reads only stimulus.txt and prints the spacing of the fused beats.
+# --lanes adds the lane groups granted a cycle and the causes of idle ones.
 # A stimulus without a first_walk_cycle line lets the walker start as soon as
 # its pipeline allows, which holds when the configuration is committed and
 # the prior raster loaded before the first offset beat.
@@ -42,6 +43,9 @@
 # oldest offered fill word that a cell other than the head has picked.
 # Reserve rule "least_harm" is candidate C, now the RTL's rule; "oldest"
 # keeps the bank of the oldest due word free, the rule before it.
+# The runs under --ideas grant a shared read on every lane group that the
+# picks leave free (share rule "all"), and keep a bank free only while the
+# offered words are full or the entry waits for rows (reserve "when_held").
 # Credits and the prior sample are taken as never limiting.
 
 import argparse
@@ -219,7 +223,8 @@ class Word:
 
 class RateModel:
     def __init__(self, cells, bank_map, feature_words, feature_start, walk_start, offs_start,
-                 fills=True, pick_rule="age", slots=SLOTS, patience=FILL_PATIENCE, reserve="least_harm"):
+                 fills=True, pick_rule="age", slots=SLOTS, patience=FILL_PATIENCE, reserve="least_harm",
+                 share_rule="one"):
         self.cells = cells
         self.bank_map = bank_map
         self.feature_words = feature_words
@@ -243,6 +248,7 @@ class RateModel:
         self.slots = slots
         self.patience = patience
         self.reserve = reserve
+        self.share_rule = share_rule
         self.cap_drops_moved = 0
         # Window, oldest first
         self.window = []
@@ -269,6 +275,7 @@ class RateModel:
         self.retire_cycles = []
         self.feed_cycles = []
         self.records = []
+        self.lane_records = []
 
     def pixel(self, group, index):
         level, x, row = bm.group_word_pixel(index)
@@ -307,9 +314,10 @@ class RateModel:
             granted = order[:LANE_GROUPS]
         granted_set = set(granted)
 
-        # ---- One shared read when the picks leave a lane group free ---------
-        shared = None
-        if len(order) < LANE_GROUPS:
+        # ---- Shared reads while the picks leave lane groups free ------------
+        shares = []
+        free_lanes = LANE_GROUPS - len(granted)
+        if free_lanes > 0:
             for age in range(1, len(window)):
                 cell = window[age]
                 for bank in range(BANKS):
@@ -324,10 +332,12 @@ class RateModel:
                         continue
                     if window[pick_age].pending[(pick_level, bank)] != cell.pending[(level, bank)]:
                         continue
-                    shared = (age, level, bank)
+                    shares.append((age, level, bank))
+                    if self.share_rule == "one":
+                        break
+                if shares and self.share_rule == "one":
                     break
-                if shared is not None:
-                    break
+            shares = shares[:free_lanes]
 
         # ---- Head completion from registered state ---------------------------
         retire = False
@@ -370,7 +380,7 @@ class RateModel:
         slot = self.group % GROUP_SLOTS
         allocate = self.filling and not self.allocated and self.state[slot] == "free"
         start = (not self.filling) and head_valid and head_first
-        escalate_next = self.reserved_bank(window)
+        escalate_next = self.reserved_bank(window, residency_wait)
 
         # ---- Classes --------------------------------------------------------
         none_class = 3
@@ -400,18 +410,24 @@ class RateModel:
             window_class = 3
         else:
             window_class = 4
-        self.records.append((t, fill_class, none_class, window_class, len(granted), int(shared is not None),
+        self.records.append((t, fill_class, none_class, window_class, len(granted), len(shares),
                              int(entry), int(retire), int(bool(release)), int(take), int(complete),
                              int(allocate), -1 if written is None else written.bank,
                              escalate, len(self.offered)))
+
+        # Lane groups: the banks that the window requests, and what holds it
+        requested = {bank for cell in window for (_, bank) in cell.pending}
+        finished_behind = sum(1 for cell in window[1:] if not cell.pending)
+        self.lane_records.append((t, len(window), len(requested), escalate is not None and escalate in requested,
+                                  len(granted), len(shares), residency_wait, offered_cell is not None,
+                                  finished_behind))
 
         # ---- Updates at the edge --------------------------------------------
         # Window
         for bank in granted:
             age, level = picks[bank]
             del window[age].pending[(level, bank)]
-        if shared is not None:
-            age, level, bank = shared
+        for age, level, bank in shares:
             del window[age].pending[(level, bank)]
         if retire:
             self.retire_cycles.append(t)
@@ -500,9 +516,14 @@ class RateModel:
             self.feed_cycles.append(t)
         self.port_ready = self.port_count < BUFFER_DEPTH
 
-    def reserved_bank(self, window):
+    def reserved_bank(self, window, residency_wait):
         due = [word for word in self.offered if word.wait >= self.patience - 1]
         if not due:
+            return None
+
+        # Only while the fills hold something: the offered words are full, so
+        # the router takes no word, or the cell at the entry waits for its rows
+        if self.reserve == "when_held" and len(self.offered) < FILL_AHEAD and not residency_wait:
             return None
         if self.reserve == "oldest":
             return due[0].bank
@@ -572,6 +593,81 @@ def summarise(model, first_cell, last_cell, latency):
     }
 
 
+LOSS_CAUSES = (
+    ("reserve", "full window, the bank kept free for a fill word had a request"),
+    ("few_banks_finished", "full window, too few banks requested, a finished cell waits behind the head"),
+    ("few_banks", "full window, too few banks requested, every cell still reading"),
+    ("residency", "window not full, the cell at the entry waits for its row groups"),
+    ("no_cell", "window not full, no cell at the entry"),
+    ("entering", "window not full, a cell enters"),
+)
+
+
+def lane_breakdown(model, first_cell, last_cell, latency):
+    """Lane groups granted a cycle over the steady state, and for every cycle
+    with fewer than LANE_GROUPS its idle lane groups by cause. A full window
+    whose kept-free bank had a request gives one idle group to the reserve
+    when it granted fewer, and the rest to the banks it requests."""
+    first = model.retire_cycles[first_cell] + latency
+    last = model.retire_cycles[last_cell] + latency
+    histogram = [0] * (LANE_GROUPS + 1)
+    lost = {name: 0 for name, _ in LOSS_CAUSES}
+    cycles_by_cause = {name: 0 for name, _ in LOSS_CAUSES}
+    requested_full = [0] * (BANKS + 1)
+    total = granted_sum = shared_sum = reserve_hits = 0
+    for t, cells, requested, reserve_hit, granted, shared, residency_wait, cell_offered, finished in model.lane_records:
+        if not (first <= t < last):
+            continue
+        total += 1
+        lanes = granted + shared
+        granted_sum += lanes
+        shared_sum += shared
+        reserve_hits += int(reserve_hit)
+        histogram[lanes] += 1
+        if cells == model.slots:
+            requested_full[requested] += 1
+        idle = LANE_GROUPS - lanes
+        if idle == 0:
+            continue
+        if cells < model.slots:
+            cause = "residency" if residency_wait else ("no_cell" if not cell_offered else "entering")
+            lost[cause] += idle
+            cycles_by_cause[cause] += 1
+            continue
+        if reserve_hit and requested <= LANE_GROUPS:
+            lost["reserve"] += 1
+            cycles_by_cause["reserve"] += 1
+            idle -= 1
+        if idle > 0:
+            cause = "few_banks_finished" if finished else "few_banks"
+            lost[cause] += idle
+            cycles_by_cause[cause] += 1
+    return {
+        "cycles": total,
+        "lane_slots": LANE_GROUPS * total,
+        "granted": granted_sum,
+        "shared": shared_sum,
+        "occupancy": granted_sum / (LANE_GROUPS * total),
+        "histogram": histogram,
+        "lost": lost,
+        "cycles_by_cause": cycles_by_cause,
+        "reserve_hits": reserve_hits,
+        "requested_banks_full_window": requested_full,
+    }
+
+
+def print_lanes(lanes):
+    total = lanes["cycles"]
+    print(f"  lane groups: {lanes['granted']} of {lanes['lane_slots']} granted ({100 * lanes['occupancy']:.2f}%), "
+          f"{lanes['shared']} shared, {lanes['lane_slots'] - lanes['granted']} idle over {total} cycles")
+    print("  granted a cycle: " + ", ".join(f"{count}: {cycles} ({100 * cycles / total:.1f}%)"
+                                           for count, cycles in enumerate(lanes["histogram"]) if cycles))
+    print("  banks requested by a full window: " + ", ".join(
+        f"{count}: {cycles}" for count, cycles in enumerate(lanes["requested_banks_full_window"]) if cycles))
+    for name, text in LOSS_CAUSES:
+        print(f"  idle {name:20s} {lanes['lost'][name]:6d} groups in {lanes['cycles_by_cause'][name]:5d} cycles: {text}")
+
+
 def read_trace(path):
     """The probe's per-cycle records of the RTL."""
     rows = []
@@ -612,7 +708,18 @@ FURTHER = (
 )
 
 
-def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patience=FILL_PATIENCE, reserve="least_harm"):
+# Within the four-cell window: a shared read on every free lane group, and a
+# bank kept free only while the fills hold the router or the entry
+IDEAS = (
+    ("shared_every_free_lane", "present", "age", True, True, 4, 8, "least_harm", "all"),
+    ("reserve_when_held", "present", "age", True, True, 4, 8, "when_held", "one"),
+    ("both_ideas", "present", "age", True, True, 4, 8, "when_held", "all"),
+    ("shared_every_free_lane_resident_no_fills", "present", "age", False, True, 4, 8, "least_harm", "all"),
+)
+
+
+def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patience=FILL_PATIENCE, reserve="least_harm",
+                 share_rule="one"):
     bank_map = MAPS[bank_map_name]
     cells = make_cells(stim, bank_map, taps=taps)
     feature_start = stim.feat[0][0] - 1
@@ -620,11 +727,13 @@ def run_scenario(stim, bank_map_name, pick_rule, fills, taps, slots=SLOTS, patie
     offs_start = stim.beat_cycles[0] - 1
     if fills:
         model = RateModel(cells, bank_map, len(stim.feat), feature_start, walk_start, offs_start,
-                          pick_rule=pick_rule, slots=slots, patience=patience, reserve=reserve)
+                          pick_rule=pick_rule, slots=slots, patience=patience, reserve=reserve,
+                          share_rule=share_rule)
     else:
         model = resident_model(cells, bank_map, walk_start, offs_start)
         model.pick_rule = pick_rule
         model.slots = slots
+        model.share_rule = share_rule
     return model.run()
 
 
@@ -634,6 +743,8 @@ def main():
     parser.add_argument("--scenario", action="append", help="run only these scenarios")
     parser.add_argument("--compare", action="store_true", help="compare the rtl scenario with the trace cycle by cycle")
     parser.add_argument("--further", action="store_true", help="also run the window-size and patience variants")
+    parser.add_argument("--ideas", action="store_true", help="also run the shared-read and reserve variants")
+    parser.add_argument("--lanes", action="store_true", help="print lane-group occupancy and the causes of idle lane groups")
     parser.add_argument("--json", help="write the figures here")
     parser.add_argument("--fused", action="store_true", help="print the spacing of the fused beats from the stimulus alone")
     args = parser.parse_args()
@@ -656,11 +767,15 @@ def main():
               ("" if not problems else ": " + "; ".join(problems[:3])))
 
     figures = {}
-    for name, map_name, pick, fills, taps, slots, patience, reserve in SCENARIOS + (FURTHER if args.further else ()):
+    runs = [scenario + ("one",) for scenario in SCENARIOS + (FURTHER if args.further else ())]
+    runs += list(IDEAS if args.ideas else ())
+    for name, map_name, pick, fills, taps, slots, patience, reserve, share_rule in runs:
         if args.scenario and name not in args.scenario:
             continue
-        model = run_scenario(stim, map_name, pick, fills, taps, slots, patience, reserve)
+        model = run_scenario(stim, map_name, pick, fills, taps, slots, patience, reserve, share_rule)
         result = summarise(model, first_cell, last_cell, latency)
+        if args.lanes:
+            result["lanes"] = lane_breakdown(model, first_cell, last_cell, latency)
         result["cap_drops_moved"] = model.cap_drops_moved
         figures[name] = result
         fill = result["fill"]
@@ -670,6 +785,8 @@ def main():
               "; window " + " ".join(f"{k}={v:.3f}" for k, v in window.items()) +
               f"; reads {result['bank_reads']} shared {result['shared_reads']} writes {result['fill_writes']}" +
               (f"; cap choices moved {model.cap_drops_moved}" if pick == "fill" else ""))
+        if args.lanes:
+            print_lanes(result["lanes"])
         if name == "rtl" and args.compare:
             compare(model, trace)
     if args.json:
