@@ -291,3 +291,159 @@ The probe prints its ``PROBE`` lines at the end of the run and writes ``stimulus
 - Candidate A's effect on the slices' read path (the bank and word of every level now change with ``x + 2y``) and on the fill router's ``word_bank`` was not examined beyond the uniqueness check.
 - The model holds credits and the prior sample as never limiting, as the probe found for these runs; it does not model them.
 - The steady state ends after the feature stream: about 5% of its cycles have no fill to write at all, in every run, so the fill classes of a longer frame would differ.
+
+9 Every tap weighted
+====================
+
+The locked bench's workload run now gives every cell its twelve taps inside the tile and weighted. The frame is a walk of 32 cells of 0.85 pixel a line and one row a line, with offsets that put each level's fractions nearest the middle and level weights of 15, and the run fails unless every tap is weighted and inside the tile (``FIGURE weighted_taps_per_cell`` 12.000). ``bgs_tb_rate`` streams the same frame. With twelve taps a cell and seven lane groups, 48/28 = 12/7 cycles a cell is the lane groups' own bound, so the specified rate is met only when all seven lane groups are granted in every cycle of the steady state: 37,800 taps in 5,400 cycles for the 3,150 cells measured. The RTL is that of release 1.2, unchanged.
+
+9.1 Runs and figures
+--------------------
+
+The workload run of ``bgs_tb`` and the rate run of ``bgs_tb_rate`` were built as in Ratsnake-BGS testbench, section 7, and run at seeds 1, 2 and 3 (Verilator 5.046, ``-j 4``). The table gives their figures, which are the same at every seed. A seed changes only the slice images, the feature data and the reserved bits 63:62 of the offset beats, none of which enters the scheduler's choices. A bound writer outside the project dumped every accepted offset beat, feature word and fused beat with its cycle from both tops, and the dumps of the two tops are equal at each seed.
+
+.. table:: Workload and rate runs on the release 1.2 RTL, seeds 1 to 3
+
+   ==========================  ===============  ===============
+   Figure                      ``workload``     ``rate``
+   ==========================  ===============  ===============
+   steady-state cycles         5,588            5,588
+   cycles a cell               1.774            1.774
+   fill words a cell           1.314            1.314
+   weighted taps a cell        12.000           12.000
+   rate ratio against 48/28    1.035            1.035
+   result                      BENCH PASS       BENCH FAIL
+   ==========================  ===============  ===============
+
+The rate run fails with ``BENCH FAIL at 9606.813 ns: 5588 cycles for 3150 cells is 1.774 cycles a cell, above the required 1.714``. The workload run also prints ``offs held by the block 2416 cycles, feat held 182 cycles`` over the steady state.
+
+Runs P7 to P9 are the workload at seeds 1 to 3 with ``tb/rate_probe.sv``, and M7 to M9 the cycle model on their dumps (``--compare --lanes --ideas``). The model's tap records agree with the RTL's for all 4,000 cells, and the model agrees with the RTL in every one of the 7,624 cycles compared at each seed. The probe's classes at seed 1 are given below.
+
+.. table:: RTL probe over the steady state, run P7 (percent of 5,588 cycles)
+
+   =====================================  ==========
+   Figure                                 P7
+   =====================================  ==========
+   fill: written                          74.3
+   fill: blocked by taps                  3.3
+   fill: nothing offered, port empty      22.4
+   window: lane cap                       15.7
+   window: full and granting              84.2
+   window: partial, other                 0.1
+   window: residency wait, empty          0.0
+   bank reads                             36,045
+   shared reads                           1,751
+   fill writes                            4,151
+   cycles with a fill's bank left out     4,336
+   credit and prior stalls                0
+   =====================================  ==========
+
+The feature stream (5,880 words, 35 row groups) is taken up to cycle 8,834, and the steady state ends at cycle 10,101, so every cycle with nothing offered lies in that tail, where the tile is complete. No cell waits for residency in the steady state, and the output, the credits and the prior never hold the window.
+
+9.2 Where the lane groups go
+----------------------------
+
+Over the steady state 37,796 of 39,116 lane-group slots are granted (96.63%), 1,751 of them to shared reads. The 1,320 idle slots are 188.6 cycles of seven lane groups, which is the steady state's excess over 5,400 cycles. The table gives the lane groups granted a cycle (model run M7, equal to the RTL in every cycle; M8 and M9 give the same counts).
+
+.. table:: Lane groups granted a cycle, steady state of run M7
+
+   =======  ======  =======
+   Granted  Cycles  Percent
+   =======  ======  =======
+   7        4,719   84.4
+   6        546     9.8
+   5        232     4.2
+   4        65      1.2
+   3        16      0.3
+   2        9       0.2
+   1        1       0.0
+   =======  ======  =======
+
+Each idle lane group is given one cause. In a full window whose kept-free bank had a request while the window requested at most seven banks, one idle group goes to the kept-free bank and the rest to the banks requested. The window was full in every cycle that lost a lane group.
+
+.. table:: Idle lane groups by cause, steady state of run M7
+
+   ===================================================================  ===========  ======  =======
+   Cause                                                                Lane groups  Cycles  Percent
+   ===================================================================  ===========  ======  =======
+   bank kept free for a due fill word, requested by a window cell       598          598     45.3
+   fewer than seven banks requested, every cell still reading           576          401     43.6
+   fewer than seven banks requested, a finished cell behind the head    146          69      11.1
+   window not full (residency, offset path)                             0            0       0.0
+   ===================================================================  ===========  ======  =======
+
+The walk moves 0.85, 0.43 and 0.21 pixel a cell at levels 0, 1 and 2, so neighbouring cells read mostly the same level 1 and level 2 pixels, on the same banks. In the cycles that lose lane groups the four cells hold 16 to 20 ungranted taps on 4.6 to 5.9 banks, and 11 to 14 of those taps wait behind an older cell's tap on the same bank. About four of them are on the same word as that tap, but one shared read a cycle is granted. The bank kept free costs a lane group only while the feature stream lasts: up to cycle 8,834 the window runs at 1.787 cycles a cell with 95.9% of lane groups granted, and in the tail, with the tile complete and no fill, at 1.732 with 99.0%.
+
+9.3 Bounds and two changes in the model
+---------------------------------------
+
+The model was run on the dump of P7 with the tile resident and no fills, with fills and no taps, and with two changes of the scheduler rules that keep the four-cell window. The first grants a shared read on every lane group that the picks leave free, oldest cell first, instead of one a cycle. The second keeps a bank free for a due word only while the fills hold something: the offered words are at ``FILL_AHEAD``, or the cell at the entry waits for its row groups. Both rules are taken from the state of the cycle before, as the present one. Seeds 2 and 3 give the same figures.
+
+.. table:: Model runs on the dump of P7
+
+   ================================================  =============  ==========  ==============  ===========
+   Model run                                         Cycles a cell  Rate ratio  Lanes granted   Idle groups
+   ================================================  =============  ==========  ==============  ===========
+   present RTL                                       1.774          1.035       96.63%          1,320
+   resident, no fills                                1.732          1.010       98.96%          396
+   fills, no taps                                    1.500          0.875
+   bank of the oldest due word kept free             1.876          1.094       91.34%          3,582
+   shared read on every free lane group              1.751          1.021       97.89%          813
+   bank kept free only while the fills hold          1.801          1.050       95.20%          1,907
+   both changes                                      1.778          1.037       96.43%          1,399
+   shared read on every free lane group, resident    1.726          1.007       99.29%          270
+   ================================================  =============  ==========  ==============  ===========
+
+With the first change the kept-free bank costs 367 lane groups, the banks requested 445 and a window not full 1. The second lets the fills fall behind: the entry then waits for its row groups with the window not full, which costs 1,194 lane groups, more than the 598 it saves. With fills and no taps the rate is 1.500, the offset path's two cells in three cycles. The rule of release 1.0, which keeps free the bank of the oldest due word, gives 1.876, so release 1.1's rule still gains 5.4% here. The spread bank map (candidate A) gives 1.863 with release 1.1's rule, and the lane cap rule (candidate B) changes nothing.
+
+No change of the fill router can reach the rate, because the taps alone, with the tile resident and no fill, take 1.732 cycles a cell in the four-cell window. A shared read on every free lane group brings that bound to 1.726, still 0.7% above the rate. The banks do not bind: at 1.714 cycles a cell, 12 taps less 0.56 shared reads and 1.31 fill words a cell use 93% of the banks' cycles, and 97% with no shared read. The rate asks for every lane group in every cycle, so a scheduler that keeps the four-cell window of the requirements and reads a bank once a cycle loses lane groups whenever the ungranted taps of its four cells lie on fewer than seven banks and too few of them share a word, which happens with or without fills. With 32 lanes the required rate becomes the banks' 1.5 cycles a cell, which these bank accesses (1.6 cycles a cell over eight banks) cannot meet either. A deeper window was not modelled, because the requirements fix four samples.
+
+9.4 Sign-off
+------------
+
+Sign-off runs the rate top in its coverage and mutant checks, and not in its bench check, whose twelve runs of ``bgs_tb`` all pass. Both checks need every run to pass, so they stop at the rate run at seed 1 and measure neither the coverage nor the mutants of the top. The goal and the two stopped checks stand in the pending list under ``bgs_top:goals:cell_rate_ratio``, ``bgs_top:coverage:run`` and ``bgs_top:mutants:run``. The runs below were made with the pending list in place, each with its own output folder (``rate26_bench_pending`` and ``rate26_function_pending``). Without the list, the second run ended in ``SIGNOFF FAIL`` on the same two items. A third run with the goals check (``rate26_goals``) gave ``fail cell_rate_ratio: 1.0348 (at most 1)``, marked open under its row, and ended in ``SIGNOFF FAIL`` only because ``die_area_um2`` has no layout to measure in a run without one.
+
+.. code-block:: text
+
+   PASS  bench        21 of 21 items passed, 238 s
+   figures: bench_cycles_per_cell=1.774 bench_lanes=28 bench_fill_words_per_cell=1.314 bench_weighted_taps_per_cell=12 bench_latency_cycles=21
+   SIGNOFF PARTIAL bgs_top (not signed off): 3 passed; not run: coverage, mutants, ...
+
+   OPEN  coverage     1 of 2 items passed, 261 s
+           error run: run test=rate,seed=1 of bgs_tb_rate does not pass: BENCH FAIL at 9606.813 ns: 5588 cycles for 3150 cells is 1.774 cycles a cell, above the required 1.714, ...
+   OPEN  mutants      0 of 1 items passed, 287 s
+           error run: with no mutant on, run test=rate,seed=1 of bgs_tb_rate does not pass on the RTL as Yosys reads it: ...
+   SIGNOFF PARTIAL bgs_top (not signed off): 2 passed; open: coverage, mutants; not run: bench, gatesim, ...
+
+9.5 What was run and what was not
+---------------------------------
+
+- Run: the workload run of ``bgs_tb`` and the rate run of ``bgs_tb_rate`` at seeds 1 to 3, the probe runs P7 to P9 and the model runs M7 to M9, the bench with the router, reserve and alias probes on ``workload``, ``tile_reset``, ``random`` at seed 1, ``shared_alias`` and ``cases`` (all BENCH PASS, 0 mismatches; the alias probe finds no invalid row in ``workload``), and sign-off's lock, design, bench, coverage, mutant and goal checks of the top (section 9.4).
+- Not run: the third top, the directed probes and the formal checks of ``make probes``, the slice's checks, gate-level simulation and everything after synthesis. The RTL was not changed.
+- The two changes of section 9.3 exist only in the model. Nothing is known of their correctness under the bench's checks, their timing or their area. The first puts up to seven shared-tap searches into the grant loop, which was at -5.0 ps before repair in the synthesis of section 6. A scheduler with three shared taps a cycle was synthesized before the RTL freeze and took that loop to -7.6 ps for no gain on the workload of that time (Runs S07 to S10 and T06 to T11: RTL freeze, section 3).
+- Only one frame was measured, and its timing does not depend on the seed. A frame whose walk steps a whole pixel or more a cell was not measured.
+
+9.6 Commands
+------------
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 -Wno-fatal --top-module bgs_tb -Mdir build/verif/obj \
+       rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
+       rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb.sv
+   verilator --binary --timing -j 4 -Wno-fatal --top-module bgs_tb_rate -Mdir build/rate/obj \
+       rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
+       rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb_rate.sv
+   verilator --binary --timing -j 4 -Wno-fatal --top-module bgs_tb -Mdir build/probe/obj \
+       rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
+       rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb.sv tb/rate_probe.sv
+   for seed in 1 2 3; do
+       build/verif/obj/Vbgs_tb +test=workload +seed=$seed +period_ns=0.943
+       build/rate/obj/Vbgs_tb_rate +test=rate +seed=$seed +period_ns=0.943
+       mkdir -p build/rate_probe/seed$seed
+       build/probe/obj/Vbgs_tb +test=workload +seed=$seed +period_ns=0.943 +probe_dir=build/rate_probe/seed$seed
+       python3 model/rate_model.py build/rate_probe/seed$seed --compare --lanes --ideas
+   done
+   signoff run signoff/bgs_top.toml --only lock,design,bench --out build/signoff/rate26_bench_pending
+   signoff run signoff/bgs_top.toml --only lock,design,coverage,mutants --out build/signoff/rate26_function_pending
+   signoff run signoff/bgs_top.toml --only lock,design,bench,goals --out build/signoff/rate26_goals
