@@ -50,7 +50,7 @@ function-slice:
 # must print BENCH PASS with no BENCH FAIL or error, and a probe's $$error
 # stops it.
 PROBE_DIR   := $(BUILD)/probe
-PROBE_RUNS  := workload tile_reset random,seed=1 shared_alias cases
+PROBE_RUNS  := workload random,seed=1 shared_alias cases
 PROBE_FILES := rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
     rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb.sv tb/router_probe.sv tb/reserve_probe.sv tb/alias_probe.sv
 
@@ -102,6 +102,47 @@ directed-probes:
 	if [ -z "$$model" ] || [ "$$bench" != "$$model" ]; then \
 	    echo "directed-probes: the bench measured"; echo "$$bench"; echo "and the cycle model gives"; echo "$$model"; exit 1; \
 	fi; echo "directed-probes: the cycle model gives the spacing of model_frame that the bench holds"
+
+# The tile_reset run queues two configurations for one node in the locked
+# bench's model, since a slice reads idle right after the frame start's
+# commit. Verilator 5.046 keeps only the last entry of a queue in an array of
+# queues inside a class (queue-check), so that run goes through the project's
+# simulator, with the probes bound in. It must fail on a copy of the RTL whose
+# walker never resets the tile.
+SECOND_DIR   := $(BUILD)/second_simulator
+MUTANT_DIR   := $(SECOND_DIR)/never_reset
+
+.PHONY: second-simulator second-simulator-fails queue-check
+probes: second-simulator second-simulator-fails queue-check
+
+define second_run
+	@mkdir -p $(dir $(2)); ls $(1) > $(2).f
+	@$(call simulate_run,$(2).f,bgs_tb,$(2).log,+test=tile_reset +period_ns=0.943); code=$$?; \
+	grep -h "probe:\|tile resets\|BENCH" $(2).log | head -n 8; \
+	if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $(2).log && ! grep -q "BENCH FAIL" $(2).log; then exit 0; else exit 1; fi
+endef
+
+second-simulator:
+	$(call second_run,$(PROBE_FILES),$(SECOND_DIR)/tile_reset)
+	@echo "second-simulator: tile_reset passed"
+
+second-simulator-fails:
+	@rm -rf $(MUTANT_DIR); mkdir -p $(MUTANT_DIR); cp -r rtl $(MUTANT_DIR)/rtl
+	@sed -i 's/tile_reset <= commit & tile_used;/tile_reset <= 1'"'"'b0;/' $(MUTANT_DIR)/rtl/top/raster_walker.sv
+	@grep -q "tile_reset <= 1'b0;" $(MUTANT_DIR)/rtl/top/raster_walker.sv || { echo "second-simulator-fails: the mutation did not apply"; exit 1; }
+	@if $(MAKE) -s second-simulator PROBE_FILES="$(patsubst rtl/%,$(MUTANT_DIR)/rtl/%,$(PROBE_FILES))" SECOND_DIR=$(MUTANT_DIR)/run; then \
+	    echo "second-simulator-fails: the run passed with the tile never reset"; exit 1; \
+	else echo "second-simulator-fails: the run failed with the tile never reset, as it must"; fi
+
+queue-check:
+	@mkdir -p $(SECOND_DIR)/queue
+	@verilator --binary -Wno-fatal --top-module queue_check -Mdir $(SECOND_DIR)/queue/obj tb/queue_check.sv \
+	    > $(SECOND_DIR)/queue/build.log 2>&1 || { tail -n 20 $(SECOND_DIR)/queue/build.log; exit 1; }
+	@echo "queue-check: Verilator: $$($(SECOND_DIR)/queue/obj/Vqueue_check | grep '^QUEUE' | tr '\n' ' ')"
+	@echo tb/queue_check.sv > $(SECOND_DIR)/queue/files.f
+	@$(call simulate_run,$(SECOND_DIR)/queue/files.f,queue_check,$(SECOND_DIR)/queue/simulator.log,); \
+	echo "queue-check: simulator: $$(grep '^QUEUE' $(SECOND_DIR)/queue/simulator.log | tr '\n' ' ')"; \
+	grep -q "^QUEUE PASS" $(SECOND_DIR)/queue/simulator.log
 
 # Survivor 25: the fan-out of lane group 6, and the split slice miter, whose
 # proof must pass and whose failing input must give a counterexample
