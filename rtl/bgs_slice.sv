@@ -68,20 +68,31 @@ module bgs_slice #(
     // Register ring and configuration
     // =========================================================================
 
+    // The port carries the top's synchronized ring reset. The commit request
+    // clears on it at once and the rest of the ring logic two cycles later,
+    // after the last commit that the request can still cause.
+    logic ring_hold_n;
+    logic ring_reset_n;
+
+    always_ff @(posedge ring_clock) begin
+        ring_hold_n  <= ring_rst_n & ring_reset_n;
+        ring_reset_n <= ring_rst_n | ring_hold_n;
+    end
+
     logic         register_write;
     logic [7:0]   register_address;
     logic [15:0]  register_write_data;
     logic [15:0]  register_read_data;
     logic         commit_pending;
     logic         commit;
-    logic         shadow_clear;
     logic [127:0] weight;
     logic [63:0]  bias;
     logic [511:0] sigmoid_table;
 
     ring_node u_ring_node (
         .ring_clock          (ring_clock),
-        .ring_reset_n        (ring_rst_n),
+        .ring_reset_n        (ring_reset_n),
+        .request_reset_n     (ring_rst_n),
         .clock               (core_clock),
         .reset_n             (rst_n),
         .ring_in_valid       (ring_in_valid),
@@ -93,13 +104,12 @@ module bgs_slice #(
         .register_write_data (register_write_data),
         .register_read_data  (register_read_data),
         .commit_pending      (commit_pending),
-        .commit              (commit),
-        .shadow_clear        (shadow_clear)
+        .commit              (commit)
     );
 
     slice_config u_config (
         .ring_clock          (ring_clock),
-        .shadow_clear        (shadow_clear),
+        .ring_reset_n        (ring_reset_n),
         .clock               (core_clock),
         .reset_n             (rst_n),
         .test_enable         (scan_en),

@@ -61,6 +61,7 @@ module bgs_top
     logic ring_clock;
     logic core_port_enable;
     logic core_reset_n;
+    logic ring_early_reset_n;
     logic ring_port_enable;
     logic ring_reset_n;
     logic slice_reset_n;
@@ -84,6 +85,7 @@ module bgs_top
         .clock         (core_clock),
         .reset_n_async (rst_n),
         .test_mode     (test_mode),
+        .early_reset_n (),
         .port_enable   (core_port_enable),
         .logic_reset_n (core_reset_n)
     );
@@ -92,6 +94,7 @@ module bgs_top
         .clock         (ring_clock),
         .reset_n_async (ring_rst_n),
         .test_mode     (test_mode),
+        .early_reset_n (ring_early_reset_n),
         .port_enable   (ring_port_enable),
         .logic_reset_n (ring_reset_n)
     );
@@ -100,8 +103,11 @@ module bgs_top
         slice_reset_n <= core_reset_n;
     end
 
+    // The slices take the synchronized ring reset itself, so that each clears
+    // its commit request two ring cycles ahead of its shadows, as the top's
+    // node does
     always_ff @(posedge ring_clock) begin
-        slice_ring_reset_n <= ring_reset_n;
+        slice_ring_reset_n <= ring_early_reset_n;
     end
 
     // =========================================================================
@@ -116,7 +122,6 @@ module bgs_top
     logic [15:0] register_read_data;
     logic        commit_pending;
     logic        commit;
-    logic        shadow_clear;
     logic [23:0] origin_x;
     logic [23:0] origin_y;
     logic [15:0] column_step_x;
@@ -129,6 +134,7 @@ module bgs_top
     ring_node u_ring_node (
         .ring_clock          (ring_clock),
         .ring_reset_n        (ring_reset_n),
+        .request_reset_n     (ring_early_reset_n),
         .clock               (core_clock),
         .reset_n             (core_reset_n),
         .ring_in_valid       (ring_in_valid),
@@ -140,13 +146,12 @@ module bgs_top
         .register_write_data (register_write_data),
         .register_read_data  (register_read_data),
         .commit_pending      (commit_pending),
-        .commit              (commit),
-        .shadow_clear        (shadow_clear)
+        .commit              (commit)
     );
 
     top_config u_top_config (
         .ring_clock          (ring_clock),
-        .shadow_clear        (shadow_clear),
+        .ring_reset_n        (ring_reset_n),
         .clock               (core_clock),
         .reset_n             (core_reset_n),
         .test_enable         (scan_en),

@@ -5,6 +5,7 @@
 module ring_node (
     input  logic        ring_clock,
     input  logic        ring_reset_n,
+    input  logic        request_reset_n,
     input  logic        clock,
     input  logic        reset_n,
     input  logic        ring_in_valid,
@@ -16,8 +17,7 @@ module ring_node (
     output logic [15:0] register_write_data,
     input  logic [15:0] register_read_data,
     output logic        commit_pending,
-    input  logic        commit,
-    output logic        shadow_clear
+    input  logic        commit
 );
 
     // =========================================================================
@@ -65,7 +65,7 @@ module ring_node (
     assign control_write = act_write & (frame_address == CONTROL);
 
     // Shadows hold still while a commit request crosses
-    assign register_write      = act_write & (frame_address != CONTROL) & ~busy & ring_reset_n;
+    assign register_write      = act_write & (frame_address != CONTROL) & ~busy & request_reset_n;
     assign register_address    = frame_address;
     assign register_write_data = frame_data;
 
@@ -108,12 +108,17 @@ module ring_node (
     // =========================================================================
 
     // Request, ring domain
+    // A ring reset clears the request two ring cycles ahead of the shadows.
+    // The core can still commit on it for up to seven clk cycles (two
+    // synchronizer stages, the slice's report to the top and the commit back),
+    // which is within that lead while ring_clk runs at a quarter of clk or
+    // slower, so no commit takes shadows that are being cleared.
     always_ff @(posedge ring_clock) begin
-        if (!ring_reset_n) begin
+        if (!request_reset_n) begin
             request <= 1'b0;
         end else if (acknowledge_ring) begin
             request <= 1'b0;
-        end else if (control_write & frame_data[0] & ~busy) begin
+        end else if (control_write & frame_data[0] & ~busy & ring_reset_n) begin
             request <= 1'b1;
         end
     end
@@ -145,22 +150,5 @@ module ring_node (
         .data_in  (acknowledge),
         .data_out (acknowledge_ring)
     );
-
-    // =========================================================================
-    // Shadow clear
-    // =========================================================================
-
-    // A ring reset clears the request at once, but the core can still commit
-    // on it for up to seven clk cycles: two synchronizer stages, the slice's
-    // report to the top and the commit strobe back. The shadows therefore
-    // clear two ring cycles into the reset, which is later as long as
-    // ring_clk runs at a quarter of clk or slower.
-    logic [1:0] reset_age;
-
-    always_ff @(posedge ring_clock) begin
-        reset_age <= {reset_age[0], ring_reset_n};
-    end
-
-    assign shadow_clear = ~ring_reset_n & ~reset_age[0] & ~reset_age[1];
 
 endmodule

@@ -4,7 +4,7 @@
 
 module slice_config (
     input  logic         ring_clock,
-    input  logic         shadow_clear,
+    input  logic         ring_reset_n,
     input  logic         clock,
     input  logic         reset_n,
     input  logic         test_enable,
@@ -54,7 +54,7 @@ module slice_config (
         logic weight_shadow_clock;
 
         assign weight_shadow_enable = (register_write & weight_selected & (register_address[2:0] == 3'(w)))
-                                    | shadow_clear;
+                                    | ~ring_reset_n;
 
         bgs_clock_gate u_weight_shadow_clock_gate (
             .clock       (ring_clock),
@@ -64,7 +64,7 @@ module slice_config (
         );
 
         always_ff @(posedge weight_shadow_clock) begin
-            if (shadow_clear) begin
+            if (!ring_reset_n) begin
                 weight_shadow[16*w +: 16] <= '0;
             end else begin
                 weight_shadow[16*w +: 16] <= register_write_data;
@@ -77,7 +77,7 @@ module slice_config (
         logic bias_shadow_clock;
 
         assign bias_shadow_enable = (register_write & bias_selected & (register_address[1:0] == 2'(w)))
-                                  | shadow_clear;
+                                  | ~ring_reset_n;
 
         bgs_clock_gate u_bias_shadow_clock_gate (
             .clock       (ring_clock),
@@ -87,7 +87,7 @@ module slice_config (
         );
 
         always_ff @(posedge bias_shadow_clock) begin
-            if (shadow_clear) begin
+            if (!ring_reset_n) begin
                 bias_shadow[16*w +: 16] <= '0;
             end else begin
                 bias_shadow[16*w +: 16] <= register_write_data;
@@ -100,7 +100,7 @@ module slice_config (
         logic table_shadow_clock;
 
         assign table_shadow_enable = (register_write & table_selected & (register_address[4:0] == 5'(w)))
-                                   | shadow_clear;
+                                   | ~ring_reset_n;
 
         bgs_clock_gate u_table_shadow_clock_gate (
             .clock       (ring_clock),
@@ -110,7 +110,7 @@ module slice_config (
         );
 
         always_ff @(posedge table_shadow_clock) begin
-            if (shadow_clear) begin
+            if (!ring_reset_n) begin
                 table_shadow[16*w +: 16] <= '0;
             end else begin
                 table_shadow[16*w +: 16] <= register_write_data;
@@ -149,7 +149,8 @@ module slice_config (
     );
 
     // The shadows are settled data here. The node refuses writes while it is
-    // busy, and a ring reset clears them only once no commit can follow.
+    // busy, and a ring reset clears them two ring cycles after the request,
+    // once no commit can follow.
     always_ff @(posedge active_clock) begin
         if (!reset_n) begin
             weight        <= '0;

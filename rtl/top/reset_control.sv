@@ -6,6 +6,7 @@ module reset_control (
     input  logic clock,
     input  logic reset_n_async,
     input  logic test_mode,
+    output logic early_reset_n,
     output logic port_enable,
     output logic logic_reset_n
 );
@@ -21,6 +22,7 @@ module reset_control (
 
     // The tester drives the reset directly in test mode
     assign reset_released = test_mode ? reset_n_async : synchronized;
+    assign early_reset_n  = reset_released;
 
     // On entry the port enable falls one cycle ahead of the logic reset, on
     // release the logic leaves reset one cycle ahead of the port enable

@@ -4,7 +4,7 @@
 
 module top_config (
     input  logic                          ring_clock,
-    input  logic                          shadow_clear,
+    input  logic                          ring_reset_n,
     input  logic                          clock,
     input  logic                          reset_n,
     input  logic                          test_enable,
@@ -79,16 +79,16 @@ module top_config (
     logic                                 prior_step_enable;
     logic                                 prior_step_clock;
 
-    assign origin_x_low_enable  = (register_write & (register_address == ORIGIN_X_LOW)) | shadow_clear;
-    assign origin_x_high_enable = (register_write & (register_address == ORIGIN_X_HIGH)) | shadow_clear;
-    assign origin_y_low_enable  = (register_write & (register_address == ORIGIN_Y_LOW)) | shadow_clear;
-    assign origin_y_high_enable = (register_write & (register_address == ORIGIN_Y_HIGH)) | shadow_clear;
-    assign column_step_x_enable = (register_write & (register_address == COLUMN_STEP_X)) | shadow_clear;
-    assign column_step_y_enable = (register_write & (register_address == COLUMN_STEP_Y)) | shadow_clear;
-    assign row_step_x_enable    = (register_write & (register_address == ROW_STEP_X)) | shadow_clear;
-    assign row_step_y_enable    = (register_write & (register_address == ROW_STEP_Y)) | shadow_clear;
-    assign line_length_enable   = (register_write & (register_address == LINE_LENGTH)) | shadow_clear;
-    assign prior_step_enable    = (register_write & (register_address == PRIOR_STEP)) | shadow_clear;
+    assign origin_x_low_enable  = (register_write & (register_address == ORIGIN_X_LOW)) | ~ring_reset_n;
+    assign origin_x_high_enable = (register_write & (register_address == ORIGIN_X_HIGH)) | ~ring_reset_n;
+    assign origin_y_low_enable  = (register_write & (register_address == ORIGIN_Y_LOW)) | ~ring_reset_n;
+    assign origin_y_high_enable = (register_write & (register_address == ORIGIN_Y_HIGH)) | ~ring_reset_n;
+    assign column_step_x_enable = (register_write & (register_address == COLUMN_STEP_X)) | ~ring_reset_n;
+    assign column_step_y_enable = (register_write & (register_address == COLUMN_STEP_Y)) | ~ring_reset_n;
+    assign row_step_x_enable    = (register_write & (register_address == ROW_STEP_X)) | ~ring_reset_n;
+    assign row_step_y_enable    = (register_write & (register_address == ROW_STEP_Y)) | ~ring_reset_n;
+    assign line_length_enable   = (register_write & (register_address == LINE_LENGTH)) | ~ring_reset_n;
+    assign prior_step_enable    = (register_write & (register_address == PRIOR_STEP)) | ~ring_reset_n;
 
     bgs_clock_gate u_origin_x_low_clock_gate (
         .clock       (ring_clock),
@@ -98,7 +98,7 @@ module top_config (
     );
 
     always_ff @(posedge origin_x_low_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_origin_x[15:0] <= '0;
         end else begin
             shadow_origin_x[15:0] <= register_write_data;
@@ -113,7 +113,7 @@ module top_config (
     );
 
     always_ff @(posedge origin_x_high_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_origin_x[23:16] <= '0;
         end else begin
             shadow_origin_x[23:16] <= register_write_data[7:0];
@@ -128,7 +128,7 @@ module top_config (
     );
 
     always_ff @(posedge origin_y_low_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_origin_y[15:0] <= '0;
         end else begin
             shadow_origin_y[15:0] <= register_write_data;
@@ -143,7 +143,7 @@ module top_config (
     );
 
     always_ff @(posedge origin_y_high_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_origin_y[23:16] <= '0;
         end else begin
             shadow_origin_y[23:16] <= register_write_data[7:0];
@@ -158,7 +158,7 @@ module top_config (
     );
 
     always_ff @(posedge column_step_x_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_column_step_x <= '0;
         end else begin
             shadow_column_step_x <= register_write_data;
@@ -173,7 +173,7 @@ module top_config (
     );
 
     always_ff @(posedge column_step_y_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_column_step_y <= '0;
         end else begin
             shadow_column_step_y <= register_write_data;
@@ -188,7 +188,7 @@ module top_config (
     );
 
     always_ff @(posedge row_step_x_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_row_step_x <= '0;
         end else begin
             shadow_row_step_x <= register_write_data;
@@ -203,7 +203,7 @@ module top_config (
     );
 
     always_ff @(posedge row_step_y_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_row_step_y <= '0;
         end else begin
             shadow_row_step_y <= register_write_data;
@@ -218,7 +218,7 @@ module top_config (
     );
 
     always_ff @(posedge line_length_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_line_length <= '0;
         end else begin
             shadow_line_length <= register_write_data[9:0];
@@ -233,7 +233,7 @@ module top_config (
     );
 
     always_ff @(posedge prior_step_clock) begin
-        if (shadow_clear) begin
+        if (!ring_reset_n) begin
             shadow_prior_step <= '0;
         end else begin
             shadow_prior_step <= register_write_data[7:0];
@@ -273,7 +273,8 @@ module top_config (
     );
 
     // The shadows are settled data here. The node refuses writes while it is
-    // busy, and a ring reset clears them only once no commit can follow.
+    // busy, and a ring reset clears them two ring cycles after the request,
+    // once no commit can follow.
     always_ff @(posedge active_clock) begin
         if (!reset_n) begin
             origin_x      <= '0;
