@@ -155,7 +155,7 @@ Functional activity comes from the testbench's sustained workload on the routed 
 4.1 Clocks at the ports
 -----------------------
 
-The block has three clock domains, asynchronous to each other. The shift clock is five ports, one phase a port. The clocks are listed below with the mean insertion delay from the port to the registers of the top (run T20).
+The block has three clock domains, asynchronous to each other. The shift clock is five ports, one phase a port. ``ring_clk`` may be any clock up to a quarter of the frequency of ``clk``, because a ring reset clears the commit requests only two ring cycles ahead of the shadows that a commit copies (interface document, section 7.2). The clocks are listed below with the mean insertion delay from the port to the registers of the top (run T20).
 
 .. table:: Clocks of bgs_top
 

@@ -89,7 +89,7 @@ Every slice port lies on the slice's port edge. All ``grant_``, ``fill_``, ``ret
    ``clk``                     in   1                  core clock
    ``rst_n``                   in   1      clk         core reset, synchronous, active low
    ``ring_clk``                in   1                  ring clock
-   ``ring_rst_n``              in   1      ring_clk    ring reset, synchronous, active low
+   ``ring_rst_n``              in   1      ring_clk    ring reset, synchronous, active low: clears the commit request at once, the rest of the ring logic two cycles later
    ``scan_clk``                in   1                  this slice's shift phase
    ``scan_en``                 in   1      static      shift enable
    ``test_mode``               in   1      static      test mode
@@ -441,7 +441,7 @@ The slices' ``rst_n`` is the top's internal reset, registered.
 7.2 Ring reset
 --------------
 
-``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value drives ``ring_out_valid`` low first and resets the ring logic one ring cycle later. ``ring_out_valid`` can still be high at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` falls, four when the fall meets the synchronizer's setup window. A ring reset alone clears the frames in the ring, every commit request and every shadow register, and keeps the core running with its active configuration. A node ignores ring writes while its ring logic is in reset. It clears its request at the first ``ring_clk`` edge of its reset and its shadows two edges later. The core can still act on a request for up to seven ``clk`` cycles after it clears (two synchronizer stages, the slice's report to the top and ``retire_commit`` back), so the shadows hold still until every commit that the request can cause has taken them. This holds while ``ring_clk`` runs at a quarter of ``clk`` or slower.
+``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value clears the top's commit request at once, drives ``ring_out_valid`` low one ring cycle later and resets the rest of the ring logic one ring cycle after that. The slices take the synchronized value, registered, on their ``ring_rst_n`` and sequence it alike. ``ring_out_valid`` can still be high at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` falls, four when the fall meets the synchronizer's setup window. A ring reset alone clears the frames in the ring, every commit request and every shadow register, and keeps the core running with its active configuration. A node clears its shadows two ``ring_clk`` edges after its request and ignores ring writes in between. The core can still act on a request for up to seven ``clk`` cycles after it clears (two synchronizer stages, the slice's report to the top and ``retire_commit`` back), so the shadows hold still until every commit that the request can cause has taken them. This holds while ``ring_clk`` runs at a quarter of ``clk`` or slower.
 
 The outcome for a frame start depends on when the reset reaches the nodes, as the table below gives. The top's decision is the cycle in which the frame-start cell leaves the walker with a request pending at every node (section 6.4).
 
