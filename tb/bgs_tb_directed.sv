@@ -1,5 +1,5 @@
 // =============================================================================
-// bgs_tb_directed.sv : directed runs on shared reads, fills and resets
+// bgs_tb_directed.sv : directed runs on shared reads, fills, resets and commits
 // =============================================================================
 
 module bgs_tb_directed;
@@ -84,6 +84,7 @@ module bgs_tb_directed;
   string        test_name;
   int           seed;
   int           verbose;
+  int           first_trial;
   real          period_ns;
   int           errors;
   bgs_reference model;
@@ -169,6 +170,14 @@ module bgs_tb_directed;
   bit [128:0] feat_queue[$];
   bit         drive_enable;
   bit         feat_hold_tuser;
+  bit         fused_hold;
+
+  // The map stream can pause two words short of a raster's end and offer
+  // them so that the last is accepted at a chosen edge. Paused one word
+  // short, the block's map_tready would be high in every other cycle only.
+  int         map_hold_count;
+  longint     map_release_cycle;
+  realtime    map_release_time;
 
   longint     offs_accepted;
   longint     feat_accepted;
@@ -218,12 +227,19 @@ module bgs_tb_directed;
   end
 
   always @(posedge clk) begin : map_driver
-    if (map_tvalid && map_tready) model.add_map(map_tdata);
+    if (map_tvalid && map_tready) begin
+      model.add_map(map_tdata);
+      if (model.map_words.size() == map_hold_count + 2) map_release_time = $realtime;
+    end
     if (!drive_enable) begin
       map_tvalid <= 0;
     end else if (!map_tvalid || map_tready) begin
-      map_tvalid <= 1;
-      map_tdata  <= draw(STREAM_MAP);
+      if (model.map_words.size() == map_hold_count && cycle + 2 < map_release_cycle) begin
+        map_tvalid <= 0;
+      end else begin
+        map_tvalid <= 1;
+        map_tdata  <= draw(STREAM_MAP);
+      end
     end
   end
 
@@ -246,7 +262,7 @@ module bgs_tb_directed;
       if (!fused_expected) fail("fused beat with no offset beat accepted since the core reset");
       else if (!model.check(fused_tdata, fused_tuser, message)) fail(message);
     end
-    fused_tready <= checks_on;
+    fused_tready <= checks_on && !fused_hold;
   end
 
   // ===========================================================================
@@ -259,6 +275,8 @@ module bgs_tb_directed;
   int         ring_sent;
   int         ring_returned;
   bit [31:0]  ring_returns[int];
+  int         ring_epoch;
+  bit         ring_resetting;
 
   always @(posedge ring_clk) begin : ring_driver
     if (ring_queue.size() > 0) begin
@@ -278,8 +296,11 @@ module bgs_tb_directed;
     end
   end
 
+  // A ring reset ends the wait, since it loses the frames in the ring
   task automatic ring_drain();
-    for (int wait_cycles = 0; ring_queue.size() > 0 || ring_returned < ring_sent; wait_cycles++) begin
+    int epoch;
+    epoch = ring_epoch;
+    for (int wait_cycles = 0; (ring_queue.size() > 0 || ring_returned < ring_sent) && ring_epoch == epoch; wait_cycles++) begin
       if (wait_cycles > 200) begin
         fail($sformatf("ring frames lost: %0d sent, %0d returned", ring_sent, ring_returned));
         ring_returned = ring_sent;
@@ -293,13 +314,27 @@ module bgs_tb_directed;
     ring_queue.push_back({2'd1, 3'(hop), 3'd0, 8'(address), data});
   endtask
 
+  // A read lost to a ring reset counts as busy
   task automatic node_busy(int node, output bit busy);
     int position;
+    int epoch;
+    while (ring_resetting) @(posedge ring_clk);
+    epoch = ring_epoch;
     ring_drain();
     position = ring_sent;
     ring_queue.push_back({2'd2, 3'(node), 3'd0, 8'd0, 16'd0});
     ring_drain();
-    busy = ring_returns[position][0];
+    busy = ring_epoch != epoch || ring_returns[position][0];
+  endtask
+
+  task automatic wait_node_idle(int node);
+    bit busy;
+    busy = 1;
+    for (int poll = 0; poll < 100 && busy; poll++) begin
+      node_busy(node, busy);
+      if (busy) repeat (4) @(posedge ring_clk);
+    end
+    if (busy) fail($sformatf("node %0d still busy before a frame", node));
   endtask
 
   task automatic write_image(int hop, int node, image_t image);
@@ -308,24 +343,27 @@ module bgs_tb_directed;
     end
   endtask
 
+  // The model's commit images are queues in an array of queues inside a
+  // class, of which Verilator keeps only the last entry. One image a node is
+  // therefore queued at most, and a request that a running frame start
+  // leaves pending is queued once that frame has been checked.
+  function automatic void model_commit(frame_plan plan);
+    for (int node = 0; node < NODES; node++) begin
+      if (model.commits_waiting(node) > 0) fail($sformatf("node %0d already has a commit image queued in the model", node));
+    end
+    model.add_commit(0, plan.top, 0);
+    for (int node = 1; node < NODES; node++) model.add_commit(node, plan.slices[0], 0);
+  endfunction
+
   // Every node's image, then one broadcast commit request. The model queues
   // the images before the request leaves, since a waiting frame start can
   // commit as soon as the request arrives.
   task automatic host_frame(frame_plan plan);
-    for (int node = 0; node < NODES; node++) begin
-      bit busy;
-      busy = 1;
-      for (int poll = 0; poll < 100 && busy; poll++) begin
-        node_busy(node, busy);
-        if (busy) repeat (4) @(posedge ring_clk);
-      end
-      if (busy) fail($sformatf("node %0d still busy before a frame", node));
-    end
+    for (int node = 0; node < NODES; node++) wait_node_idle(node);
     write_image(0, 0, plan.top);
     write_image(7, 1, plan.slices[0]);
     ring_drain();
-    model.add_commit(0, plan.top, 0);
-    for (int node = 1; node < NODES; node++) model.add_commit(node, plan.slices[0], 0);
+    model_commit(plan);
     ring_write(7, 'h00, 16'h0001);
     ring_drain();
   endtask
@@ -423,6 +461,33 @@ module bgs_tb_directed;
     model.reset();
     fused_expected = 0;
   endtask
+
+  // ===========================================================================
+  // Ring reset
+  // ===========================================================================
+
+  // Held for six ring cycles and released the given time after the next
+  // ring_clk edge, so for 6 to 8 cycles and off the clock grid. Frames in the
+  // ring are lost, and the host sends again from the fourth ring cycle after
+  // the release.
+  task automatic ring_reset(real release_ns);
+    ring_rst_n     = 0;
+    ring_resetting = 1;
+    ring_epoch++;
+    ring_queue.delete();
+    #(6 * RING_PERIOD_NS);
+    @(posedge ring_clk);
+    #(release_ns);
+    ring_rst_n = 1;
+    repeat (3) @(posedge ring_clk);
+    ring_returned  = ring_sent;
+    ring_resetting = 0;
+  endtask
+
+  // First rising edge of ring_clk after a time
+  function automatic realtime ring_edge_after(realtime time_ns);
+    return RING_OFFSET_NS + RING_PERIOD_NS * ($floor((time_ns - RING_OFFSET_NS) / RING_PERIOD_NS) + 1);
+  endfunction
 
   // ===========================================================================
   // Runs
@@ -638,6 +703,355 @@ module bgs_tb_directed;
   endtask
 
   // ===========================================================================
+  // Ring reset across a configuration commit
+  // ===========================================================================
+
+  // Frames of the commit runs: a still pose at the origin whose weighted
+  // taps lie in row group 0, the first cell with every offset 0 and every
+  // level weight 15. Each configuration has its own prior step and slice
+  // image, so that a cell on another configuration shows in its fused beat.
+  int config_count;
+
+  function automatic frame_plan commit_plan();
+    frame_plan plan;
+    plan = still_plan();
+    config_count++;
+    plan.top['h0A] = 16'(8 + 8 * (config_count % 7));
+    plan.beats.push_back(pixel_beat('{0, 0, 0}, '{0, 0, 0}, '{15, 15, 15}));
+    for (int index = 1; index < 12; index++)
+      plan.beats.push_back(pixel_beat('{index % 8, 3 * index % 8, 5 * index % 8}, '{index % 4, index % 2, 0}, '{15, 15, 15}));
+    plan.plan_window(0, 0, 1);
+    return plan;
+  endfunction
+
+  function automatic void queue_tile(frame_plan plan);
+    for (int word = 0; word < plan.groups * GROUP_WORDS; word++) feat_queue.push_back({word == 0, feature_word()});
+  endfunction
+
+  function automatic void withdraw_commits();
+    for (int node = 0; node < NODES; node++) begin
+      if (model.commits_waiting(node) > 0) begin
+        void'(model.commit_images[node].pop_front());
+        void'(model.commit_flexible[node].pop_front());
+      end
+    end
+  endfunction
+
+  // Trial timing: E is the edge at which the last word of frame B's raster
+  // is accepted
+  realtime commit_edge_time;
+  realtime reset_fall_time;
+  realtime top_idle_time;
+
+  // Sweep figures: the clk cycles from E in which a reset's first ring_clk
+  // edge fell, and the span of those edges for each outcome
+  int      reach_covered[int];
+  int      waited_count;
+  int      committed_count;
+  int      early_count;
+  int      late_count;
+  realtime waited_latest;
+  realtime committed_earliest;
+
+  task automatic poll_top();
+    int epoch;
+    bit busy;
+    epoch = ring_epoch;
+    busy  = 1;
+    while (busy && ring_epoch == epoch) begin
+      node_busy(0, busy);
+      if (!busy) top_idle_time = $realtime;
+    end
+  endtask
+
+  // Frame B waits in the walker behind the frame before, with its
+  // configuration requested at all five nodes and the last word of its
+  // raster held back. That word is then accepted at the clk edge E, from
+  // which the top commits, and the ring reset falls at E + delay. E is
+  // chosen so that the first ring_clk edge after the fall comes 4 to 6 ns
+  // later, in clk cycle floor((delay + 5 ns) / period) from E, so that a
+  // sweep of the delay in steps below one period puts that edge in every
+  // clk cycle. The host polls the top until it reads idle or the reset
+  // falls.
+  task automatic reset_across_commit(frame_plan plan, real delay_ns, real release_ns, bit with_core_reset);
+    realtime start;
+    realtime target_edge;
+    int      reach_cycle;
+    int      lead;
+    map_hold_count    = model.map_words.size() + RASTER_WORDS - 2;
+    map_release_cycle = cycle + 1000000;
+    foreach (plan.beats[index]) offs_queue.push_back(plan.beats[index]);
+    host_frame(plan);
+    while (model.map_words.size() < map_hold_count) @(posedge clk);
+    repeat (4) @(posedge ring_clk);
+
+    @(posedge clk);
+    start             = $realtime;
+    reach_cycle       = int'($floor((delay_ns + 5.0) / period_ns));
+    target_edge       = ring_edge_after(start + (110 + reach_cycle) * period_ns);
+    lead              = int'($floor((target_edge - start) / period_ns)) - reach_cycle;
+    map_release_cycle = cycle + lead;
+    map_release_time  = 0;
+    commit_edge_time  = start + lead * period_ns;
+    reset_fall_time   = commit_edge_time + delay_ns;
+    top_idle_time     = -1;
+    fork
+      poll_top();
+      begin
+        #(reset_fall_time - $realtime);
+        if (with_core_reset) begin
+          fork
+            ring_reset(release_ns);
+            core_reset(0.3);
+          join
+        end else begin
+          ring_reset(release_ns);
+        end
+      end
+    join
+    map_hold_count = -1;
+    if (!with_core_reset && (map_release_time < commit_edge_time - 0.01 || map_release_time > commit_edge_time + 0.01))
+      fail($sformatf("the last map word of the raster was accepted at %0.3f ns, not at %0.3f ns", map_release_time, commit_edge_time));
+  endtask
+
+  function automatic string from_edge(realtime offset);
+    return $sformatf("E%s%0.3f ns", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // A reset is early when the top's request, cleared by the sixth ring_clk
+  // edge after the fall and counted for seven clk cycles more, is gone in
+  // the cycle after E, the first in which the raster is loaded. It is late
+  // when the top read idle before it fell.
+  function automatic void judge_trial(int trial, bit committed);
+    realtime first_edge;
+    realtime reach;
+    bit      early;
+    bit      late;
+    string   outcome;
+    first_edge = ring_edge_after(reset_fall_time);
+    reach      = first_edge - commit_edge_time;
+    early      = first_edge + 5 * RING_PERIOD_NS + 6 * period_ns < commit_edge_time;
+    late       = top_idle_time >= 0 && top_idle_time < reset_fall_time;
+    reach_covered[int'($floor(reach / period_ns))]++;
+    early_count += int'(early);
+    late_count  += int'(late);
+
+    outcome = "waited";
+    if (committed) outcome = "started on B";
+    if (late) outcome = {outcome, ", the top read idle at ", from_edge(top_idle_time - commit_edge_time)};
+    note($sformatf("trial %0d: reset at %s, first ring_clk edge at %s, frame B %s",
+                   trial, from_edge(reset_fall_time - commit_edge_time), from_edge(reach), outcome));
+    if (committed) begin
+      committed_count++;
+      if (reach < committed_earliest) committed_earliest = reach;
+      if (early) fail($sformatf("trial %0d: the reset fell at %s, before the commit, but frame B started without new requests",
+                                trial, from_edge(reset_fall_time - commit_edge_time)));
+    end else begin
+      waited_count++;
+      if (reach > waited_latest) waited_latest = reach;
+      if (late) fail($sformatf("trial %0d: the top read idle at %s, before the reset at %s, but frame B waited",
+                               trial, from_edge(top_idle_time - commit_edge_time), from_edge(reset_fall_time - commit_edge_time)));
+    end
+  endfunction
+
+  // Every clk cycle that the fine steps span must hold a reset's first
+  // ring_clk edge, and the outcome must follow from when the reset arrived
+  function automatic void sweep_summary(string run, real lowest_ns, real highest_ns, bit both_outcomes);
+    int first_cycle;
+    int last_cycle;
+    int missing;
+    first_cycle = int'($floor((lowest_ns + 5.0) / period_ns));
+    last_cycle  = int'($floor((highest_ns + 5.0) / period_ns));
+    missing     = 0;
+    for (int reach = first_cycle; reach <= last_cycle; reach++) begin
+      if (!reach_covered.exists(reach)) begin
+        if (missing == 0) fail($sformatf("%s: no reset had its first ring_clk edge in clk cycle %0d from E", run, reach));
+        missing++;
+      end
+    end
+    $display("%s: %0d trials, frame B started on B in %0d and waited for new requests in %0d; %0d trials before the commit, %0d after the top read idle",
+             run, waited_count + committed_count, committed_count, waited_count, early_count, late_count);
+    $display("%s: a reset's first ring_clk edge fell in %0d of the %0d clk cycles from %0d to %0d after E",
+             run, last_cycle - first_cycle + 1 - missing, last_cycle - first_cycle + 1, first_cycle, last_cycle);
+    if (waited_count > 0) $display("%s: frame B waited with the first ring_clk edge up to %s", run, from_edge(waited_latest));
+    if (committed_count > 0) $display("%s: frame B started on B with the first ring_clk edge from %s", run, from_edge(committed_earliest));
+    if (waited_count > 0 && committed_count > 0 && waited_latest > committed_earliest)
+      fail($sformatf("%s: frame B waited with the first ring_clk edge at %s and started with it at %s",
+                     run, from_edge(waited_latest), from_edge(committed_earliest)));
+    if (both_outcomes && (waited_count == 0 || committed_count == 0 || early_count == 0 || late_count == 0))
+      fail($sformatf("%s: the sweep did not reach from before the commit to after the top read idle", run));
+  endfunction
+
+  // Case (a): the host sends nothing after the reset, and the tile follows.
+  // A frame B that waited must not start within 600 cycles of it, and then
+  // takes the configuration that the host requests on every node once each
+  // reads idle.
+  task automatic commit_then_tile(frame_plan plan, frame_plan again, output bit committed);
+    longint received;
+    received = fused_received;
+    queue_tile(plan);
+    repeat (600) @(posedge clk);
+    committed = fused_received > received;
+    if (!committed) begin
+      withdraw_commits();
+      host_frame(again);
+    end
+    wait_idle(20000);
+  endtask
+
+  // Case (b): the host requests again from u_slice0 on, with configuration
+  // B2, and the tile follows four ring cycles after u_slice0's request. The
+  // top and u_slice1 to u_slice3 follow, the slices by one broadcast that
+  // the busy u_slice0 ignores. Fused beats are held until the host has read
+  // the top: busy means that frame B started on B and B2 waits for the next
+  // frame start, idle that frame B took B2.
+  task automatic commit_then_rerequest(frame_plan plan, frame_plan again, output bit committed);
+    fused_hold = 1;
+    wait_node_idle(1);
+    write_image(1, 1, again.slices[0]);
+    ring_write(1, 'h00, 16'h0001);
+    while (ring_queue.size() > 0) @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
+    queue_tile(plan);
+
+    wait_node_idle(0);
+    for (int node = 2; node < NODES; node++) wait_node_idle(node);
+    write_image(0, 0, again.top);
+    write_image(7, 1, again.slices[0]);
+    ring_write(0, 'h00, 16'h0001);
+    for (int node = 2; node < NODES; node++) ring_write(node, 'h00, 16'h0001);
+    ring_drain();
+    repeat (20) @(posedge ring_clk);
+    node_busy(0, committed);
+    if (!committed) begin
+      withdraw_commits();
+      model_commit(again);
+    end
+    fused_hold = 0;
+    wait_idle(20000);
+
+    // B2 is still requested. With no frame start waiting, a ring reset
+    // withdraws it at every node.
+    if (committed) ring_reset(2.5);
+  endtask
+
+  // Case 1: the reset swept from 92 ns before E to 200 ns after, in steps
+  // of 0.9 ns from 55 ns before to 40 ns after, in each of cases (a) and
+  // (b); then both resets together at a few points
+  task automatic test_ring_reset_commit();
+    frame_plan plan;
+    real       delays[$];
+    real       core_delays[$];
+    int        trial;
+    plan = commit_plan();
+    run_frame(plan, 1);
+    wait_idle(20000);
+
+    for (int step = 0; step < 7; step++) delays.push_back(-92.0 + 6.0 * step);
+    for (int step = 0; step < 106; step++) delays.push_back(-55.1 + 0.9 * step);
+    for (int step = 0; step < 23; step++) delays.push_back(46.0 + 7.0 * step);
+
+    trial = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      foreach (delays[index]) begin
+        frame_plan again;
+        bit        committed;
+        if (trial >= first_trial) begin
+          plan  = commit_plan();
+          again = commit_plan();
+          reset_across_commit(plan, delays[index], 1.5 + 1.5 * (trial % 5), 0);
+          if (variant == 0) commit_then_tile(plan, again, committed);
+          else commit_then_rerequest(plan, again, committed);
+          judge_trial(trial, committed);
+        end
+        trial++;
+      end
+    end
+    sweep_summary("ring_reset_commit", -55.1, 39.4, 1);
+
+    // With a core reset the frame's beats are dropped, and the frame is
+    // sent again on a new configuration once every node reads idle
+    core_delays = '{-40.0, -10.0, 1.0, 3.0, 6.0, 20.0, 60.0};
+    foreach (core_delays[index]) begin
+      frame_plan again;
+      plan  = commit_plan();
+      again = commit_plan();
+      reset_across_commit(plan, core_delays[index], 2.5, 1);
+      note($sformatf("both resets at %s", from_edge(core_delays[index])));
+      repeat (2) @(posedge clk);
+      drive_enable = 1;
+      again.beats = plan.beats;
+      run_frame(again, 1);
+      wait_idle(20000);
+    end
+  endtask
+
+  // Case 2: after the reset the host requests B again on every node, each
+  // as soon as it reads idle, and B's tile follows. A frame B that started
+  // on B before the reset leaves these requests to the next frame start, so
+  // the nodes stay busy and frame C takes B. The host writes and requests C
+  // once every node reads idle, while C's beats and tile are sent, and a
+  // frame D takes C. A frame B that waited takes the new requests itself,
+  // and frame C takes C.
+  task automatic rerequest_trial(int trial, real delay_ns);
+    frame_plan plan;
+    frame_plan next;
+    frame_plan later;
+    bit        committed;
+    plan = commit_plan();
+    reset_across_commit(plan, delay_ns, 1.5 + 1.5 * (trial % 5), 0);
+    for (int node = 0; node < NODES; node++) begin
+      wait_node_idle(node);
+      write_image(node, node, node == 0 ? plan.top : plan.slices[0]);
+      ring_write(node, 'h00, 16'h0001);
+    end
+    ring_drain();
+    queue_tile(plan);
+    wait_idle(20000);
+    repeat (20) @(posedge ring_clk);
+    node_busy(0, committed);
+    if (committed) model_commit(plan);
+    judge_trial(trial, committed);
+
+    next = commit_plan();
+    foreach (next.beats[index]) offs_queue.push_back(next.beats[index]);
+    queue_tile(next);
+    if (!committed) begin
+      host_frame(next);
+      wait_idle(20000);
+    end else begin
+      for (int node = 0; node < NODES; node++) wait_node_idle(node);
+      write_image(0, 0, next.top);
+      write_image(7, 1, next.slices[0]);
+      ring_write(7, 'h00, 16'h0001);
+      ring_drain();
+      wait_idle(20000);
+      model_commit(next);
+      later = commit_plan();
+      foreach (later.beats[index]) offs_queue.push_back(later.beats[index]);
+      queue_tile(later);
+      wait_idle(20000);
+    end
+  endtask
+
+  // Case 2: the reset swept from E to 120 ns after, in steps of 0.9 ns to
+  // 53 ns
+  task automatic test_ring_reset_rerequest();
+    frame_plan plan;
+    real       delays[$];
+    plan = commit_plan();
+    run_frame(plan, 1);
+    wait_idle(20000);
+
+    for (int step = 0; step < 60; step++) delays.push_back(0.9 * step);
+    for (int step = 0; step < 11; step++) delays.push_back(60.0 + 6.0 * step);
+    foreach (delays[trial]) begin
+      if (trial >= first_trial) rerequest_trial(trial, delays[trial]);
+    end
+    sweep_summary("ring_reset_rerequest", 0.0, 53.1, 0);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -647,6 +1061,7 @@ module bgs_tb_directed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+    if (!$value$plusargs("first_trial=%d", first_trial)) first_trial = 0;
     void'($urandom(seed));
     for (int stream = 0; stream < 4; stream++) stream_state[stream] = 32'h9E3779B9 * (seed + 1) + 32'h7F4A7C15 * (stream + 1);
     model = new();
@@ -677,8 +1092,25 @@ module bgs_tb_directed;
     fused_expected  = 0;
     ring_sent       = 0;
     ring_returned   = 0;
+    ring_epoch      = 0;
+    ring_resetting  = 0;
+    fused_hold      = 0;
+    map_hold_count  = -1;
 
-    timeout_us = 40;
+    map_release_cycle  = 0;
+    config_count       = 0;
+    waited_count       = 0;
+    committed_count    = 0;
+    early_count        = 0;
+    late_count         = 0;
+    waited_latest      = -1.0e9;
+    committed_earliest = 1.0e9;
+
+    case (test_name)
+      "ring_reset_commit":    timeout_us = 3000;
+      "ring_reset_rerequest": timeout_us = 3000;
+      default:                timeout_us = 40;
+    endcase
     fork
       begin
         #(timeout_us * 1000.0);
@@ -708,11 +1140,13 @@ module bgs_tb_directed;
 
     note($sformatf("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns));
     case (test_name)
-      "shared_pairs":  test_shared_pairs();
-      "repeat_frames": test_repeat_frames();
-      "retire_reset":  test_retire_reset();
-      "model_frame":   test_model_frame();
-      default:        fail({"unknown test ", test_name});
+      "shared_pairs":         test_shared_pairs();
+      "repeat_frames":        test_repeat_frames();
+      "retire_reset":         test_retire_reset();
+      "model_frame":          test_model_frame();
+      "ring_reset_commit":    test_ring_reset_commit();
+      "ring_reset_rerequest": test_ring_reset_rerequest();
+      default:                fail({"unknown test ", test_name});
     endcase
     ring_drain();
     repeat (20) @(posedge clk);
