@@ -67,17 +67,18 @@ probes:
 	    else echo "probes: $$run passed"; fi; \
 	done; exit $$status
 
-# The third top with the slice port and fill wait probes bound in, on the
-# frame that repeat_frames repeats, where every fill place holds due words,
-# and on model_frame. Each run must print BENCH PASS with no BENCH FAIL or
+# The third top with the slice port, fill wait and commit probes bound in,
+# on the frame that repeat_frames repeats, where every fill place holds due
+# words, on model_frame, and on the ring resets across a commit, whose fills
+# are never held back. Each run must print BENCH PASS with no BENCH FAIL or
 # error. The stimulus writer records model_frame's stimulus, and the cycle
 # model replaying it must give the spacing of fused beats that the bench
 # measured against its typed-in figures.
 DIRECTED_DIR   := $(BUILD)/directed
-DIRECTED_RUNS  := repeat_frames model_frame
+DIRECTED_RUNS  := repeat_frames model_frame ring_reset_commit ring_reset_rerequest
 DIRECTED_FILES := rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
     rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb_directed.sv \
-    tb/slice_port_probe.sv tb/fill_wait_probe.sv tb/stimulus_writer.sv
+    tb/slice_port_probe.sv tb/fill_wait_probe.sv tb/stimulus_writer.sv tb/commit_probe.sv
 
 .PHONY: directed-probes
 probes: directed-probes
@@ -89,8 +90,9 @@ directed-probes:
 	@status=0; for run in $(DIRECTED_RUNS); do \
 	    log=$(DIRECTED_DIR)/$$run.log; extra=; \
 	    if [ $$run = model_frame ]; then extra=+stimulus_dir=$(DIRECTED_DIR)/stimulus; fi; \
+	    case $$run in ring_reset_*) extra=+no_due_fills;; esac; \
 	    $(DIRECTED_DIR)/obj/Vbgs_tb_directed +test=$$run +period_ns=0.943 $$extra > $$log 2>&1; code=$$?; \
-	    grep -h "probe:" $$log; \
+	    grep -h "probe:\|^ring_reset_" $$log; \
 	    if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|%Error" $$log; then \
 	        echo "directed-probes: $$run failed (exit $$code)"; tail -n 5 $$log; status=1; \
 	    else echo "directed-probes: $$run passed"; fi; \

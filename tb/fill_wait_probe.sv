@@ -68,7 +68,8 @@ module fill_wait_probe
         unexercised = 0;
         foreach (due_checked[w]) if (due_checked[w] == 0) unexercised++;
         $display("fill wait probe: %0d offered word cycles checked, %0d places never held a due word", checked, unexercised);
-        if (unexercised != 0) $error("fill wait probe: a fill place never held a due word");
+        // Runs whose fills are never held back name themselves with +no_due_fills
+        if (unexercised != 0 && !$test$plusargs("no_due_fills")) $error("fill wait probe: a fill place never held a due word");
     end
 
 endmodule
