@@ -131,12 +131,13 @@ top      = "bgs_tb_rate"
 files    = ["tb/bgs_tb_pkg.sv", "tb/bgs_tb_rate.sv"]
 plusargs = ["+test=rate +seed=1", "+test=rate +seed=2"]
 
-# directed runs: shared reads, a frame repeated from an idle block, and core
-# resets while cells retire
+# directed runs: shared reads, a frame repeated from an idle block, core
+# resets while cells retire, and ring resets across a configuration commit
 [[extra_bench]]
 top      = "bgs_tb_directed"
 files    = ["tb/bgs_tb_pkg.sv", "tb/bgs_tb_directed.sv"]
-plusargs = ["+test=shared_pairs", "+test=repeat_frames", "+test=retire_reset", "+test=model_frame"]
+plusargs = ["+test=shared_pairs", "+test=repeat_frames", "+test=retire_reset", "+test=model_frame",
+            "+test=ring_reset_commit", "+test=ring_reset_rerequest"]
 
 # -----------------------------------------------------------------------------
 # Macros
