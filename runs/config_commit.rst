@@ -1,0 +1,115 @@
+.. ===========================================================================
+.. config_commit.rst : ring resets across a configuration commit
+.. ===========================================================================
+
+==========================================
+Configuration commit across a ring reset
+==========================================
+
+1 Cause and fix
+===============
+
+A frame start moves the shadow registers of all five ring nodes into their active registers. Up to commit 4332208 the top committed when the frame-start cell left the walker, and each slice only when that cell retired from the scheduler window, and only if its own request was still pending then. After a tile reset the cell retires once row group 0 is resident, which the feature stream decides, so the time between the two commits had no bound. A ring reset in that time cleared every request, and the frame then ran on the top's new walk and the slices' old tables. A request made after the reset was taken by the retire at whichever slices it had reached, and left the top busy, so a host that waited for every node to read idle never started the next frame. The ring reset also cleared the request and the shadows at one ``ring_clk`` edge, while the synchronized request still counted for two ``clk`` edges, so a commit could load shadows that were being cleared.
+
+Commit f1f970c lets the top decide for all five nodes. It sends ``retire_commit`` to the slices in the cycle of its own commit, and each slice commits on it two cycles later, also when a ring reset has withdrawn its request since. Each node now clears its shadows two ``ring_clk`` edges after its request, when no commit can follow, and refuses ring writes while its ring logic is in reset. The interface specification gives the outcome at each point of the commit in section 7.2.
+
+2 Checks
+========
+
+The directed bench ``bgs_tb_directed`` has two new runs, described in the bench README, section 3.1. Both hold back the last word of frame B's raster and release it so that it is accepted at a chosen ``clk`` edge E, from which the top commits. The ring reset falls at E plus a delay, in steps of 0.9 ns across the commit, and E is placed so that the reset's first ``ring_clk`` edge lands in every ``clk`` cycle from 54 before E to 47 after it. Every fused beat is checked against the model on one request's configuration at all five nodes.
+
+.. table:: Runs and probe
+
+   ==========================  ================================================================================
+   Check                       What it checks
+   ==========================  ================================================================================
+   ``ring_reset_commit``       272 trials from E-92 ns to E+200 ns, half with no request after the reset and
+                               half with new requests from ``u_slice0`` on, then seven with a core reset as
+                               well. A frame that waited must not start until the host has requested again
+                               on all five nodes.
+   ``ring_reset_rerequest``    71 trials from E to E+120 ns with new requests on every node after the reset.
+                               The next frame start must take them, and the configuration written after it
+                               must reach a later frame.
+   ``tb/commit_probe.sv``      at each commit of each node, the active registers must load the shadows held
+                               when the request was raised, with no shadow change within the ``clk`` period
+                               before the edge
+   ==========================  ================================================================================
+
+3 Results
+=========
+
+The RTL before the fix is that of 4332208, taken with ``git archive`` into ``build/old_rtl`` and built with the bench of this branch. The table gives each run's verdict on both.
+
+.. list-table:: Runs on the RTL before and after f1f970c
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Run
+     - 4332208
+     - f1f970c and later (this branch)
+   * - ``ring_reset_commit``
+     - BENCH FAIL in trial 19, reset at E-44.3 ns, on every fused beat of frame B (2 s)
+     - BENCH PASS (17 s)
+   * - ``ring_reset_commit +first_trial=136``
+     - BENCH FAIL in trial 155, case (b)
+     - BENCH PASS (10 s)
+   * - ``ring_reset_rerequest``
+     - BENCH FAIL in trial 0, ``node 0 still busy before a frame``, then frame C on two configurations (0.6 s)
+     - BENCH PASS (13 s)
+   * - ``ring_reset_commit`` with the probes
+     - stopped by the commit probe in ``bgs_top`` in trial 19
+     - BENCH PASS, 285 commits checked at each node
+   * - ``ring_reset_rerequest`` with the probes
+     - BENCH FAIL as above, the probe silent
+     - BENCH PASS, 214 commits checked at each node
+
+The runs on 4332208 report, among others:
+
+.. code-block:: text
+
+   BENCH FAIL at 62762.780 ns: cell 240 (beat 2fff000000000000, frame 21, base 0): fused e600002b1f00003acd00007aad00007a user 2, expected d9d60000307e0000b180000080590000 user 2
+   BENCH FAIL at 17073.317 ns: node 0 still busy before a frame
+   %Error: commit_probe.sv:64: ... commit probe: bgs_tb_directed.dut.u_commit_probe: the commit at 62374.264 ns loaded 0, the shadows held 30 when the request was raised
+
+Started at trial 19 (``+first_trial=19``) with the error limit raised, the probe reports ``a shadow changed 0.694 ns before the commit edge at 2804.011 ns`` as well. A dump of the commits in a build outside the project shows the top loading its cleared shadows in trials 19 and 155, the top on B and every slice on A in trial 20, and the top on B, ``u_slice0`` on B2 and the other slices on A in trial 156. In ``ring_reset_rerequest`` the slices took the second requests at frame B's retire, and frame C ran on the top's second B and the slices' C once the host gave up waiting.
+
+On this branch the runs print:
+
+.. code-block:: text
+
+   ring_reset_commit: 272 trials, frame B started on B in 234 and waited for new requests in 38; 12 trials before the commit, 14 after the top read idle
+   ring_reset_commit: a reset's first ring_clk edge fell in 102 of the 102 clk cycles from -54 to 47 after E
+   ring_reset_commit: frame B waited with the first ring_clk edge up to E-40.384 ns
+   ring_reset_commit: frame B started on B with the first ring_clk edge from E-39.550 ns
+   ring_reset_rerequest: 71 trials, frame B started on B in 71 and waited for new requests in 0; 0 trials before the commit, 1 after the top read idle
+
+The switch between the two outcomes lies between first edges at E-40.384 ns and E-39.550 ns. The top clears its request four ``ring_clk`` cycles after that edge, so frame B waited when the request was cleared before E and started on B when it was cleared after E. The directed bench's other runs pass unchanged: ``shared_pairs`` (1.500 cycles a cell), ``repeat_frames`` (2573 cycles), ``retire_reset`` and ``model_frame`` at seed 1 (1189 and 403,659). ``make directed-probes`` passes with the four runs.
+
+4 Commands
+==========
+
+The runs were made with Verilator 5.046 from the project root.
+
+.. code-block:: sh
+
+   mkdir -p build/old_rtl && git archive 4332208 rtl sim | tar -x -C build/old_rtl
+   verilator --binary --timing -j 4 -Wno-fatal --top-module bgs_tb_directed -Mdir build/old/obj \
+       build/old_rtl/rtl/bgs_pkg.sv build/old_rtl/rtl/common/*.sv build/old_rtl/rtl/ring/*.sv \
+       build/old_rtl/rtl/slice/*.sv build/old_rtl/rtl/top/*.sv build/old_rtl/rtl/bgs_slice.sv \
+       build/old_rtl/rtl/bgs_top.sv build/old_rtl/sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb_directed.sv
+   build/old/obj/Vbgs_tb_directed +test=ring_reset_commit +period_ns=0.943
+   build/old/obj/Vbgs_tb_directed +test=ring_reset_commit +period_ns=0.943 +first_trial=136
+   build/old/obj/Vbgs_tb_directed +test=ring_reset_rerequest +period_ns=0.943
+
+The probe build adds ``tb/slice_port_probe.sv tb/fill_wait_probe.sv tb/stimulus_writer.sv tb/commit_probe.sv`` after the bench, in ``build/probe_old``, and its runs add ``+no_due_fills``. On this branch the plain build is that of the bench README, section 7, and ``make directed-probes`` builds and runs the probe build.
+
+5 Not checked
+=============
+
+- The probe was seen to fail at the top only. On 4332208 the slices committed at the retire, after the tile that followed the reset, so no slice committed within the two ``clk`` edges after its own ring reset in these sweeps.
+- The simulator has no metastability. The reset falls 4 to 6 ns before a ``ring_clk`` edge, so the extra synchronizer cycle of section 7.2, when the fall meets the setup window, is not exercised.
+- Every trial of ``ring_reset_rerequest`` on this branch started frame B on B, so its branch for a frame B that waited did not run.
+- The bench's rules on early and late resets and on the order of the outcomes were not seen to fail, because on 4332208 the runs stop at the fused beats first. The coverage rule failed on an earlier form of the sweep, which placed E by whole ``clk`` cycles after a ``ring_clk`` edge and left 1 of 91 cycles without a first edge.
+- The trials with a core reset check only that the frame runs on the configuration requested after both resets, not the cleared configuration in between.
+- Only ``period_ns`` 0.943 and ``ring_clk`` at 10 ns were run. No gate-level run was made.
+- The two runs take about 30 s in the plain build, so the directed bench's six runs take about 31 s in sign-off's bench, coverage and mutant checks, against the 40 s that sign-off asks for all runs of a bench.
