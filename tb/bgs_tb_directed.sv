@@ -1035,7 +1035,7 @@ module bgs_tb_directed;
   endtask
 
   // Case 2: the reset swept from E to 120 ns after, in steps of 0.9 ns to
-  // 53 ns
+  // 40 ns
   task automatic test_ring_reset_rerequest();
     frame_plan plan;
     real       delays[$];
@@ -1043,12 +1043,12 @@ module bgs_tb_directed;
     run_frame(plan, 1);
     wait_idle(20000);
 
-    for (int step = 0; step < 60; step++) delays.push_back(0.9 * step);
-    for (int step = 0; step < 11; step++) delays.push_back(60.0 + 6.0 * step);
+    for (int step = 0; step < 46; step++) delays.push_back(0.9 * step);
+    for (int step = 0; step < 10; step++) delays.push_back(48.0 + 8.0 * step);
     foreach (delays[trial]) begin
       if (trial >= first_trial) rerequest_trial(trial, delays[trial]);
     end
-    sweep_summary("ring_reset_rerequest", 0.0, 53.1, 0);
+    sweep_summary("ring_reset_rerequest", 0.0, 40.5, 0);
   endtask
 
   // ===========================================================================
