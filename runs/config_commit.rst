@@ -27,7 +27,7 @@ The directed bench ``bgs_tb_directed`` has two new runs, described in the bench 
                                half with new requests from ``u_slice0`` on, then seven with a core reset as
                                well. A frame that waited must not start until the host has requested again
                                on all five nodes.
-   ``ring_reset_rerequest``    71 trials from E to E+120 ns with new requests on every node after the reset.
+   ``ring_reset_rerequest``    56 trials from E to E+120 ns with new requests on every node after the reset.
                                The next frame start must take them, and the configuration written after it
                                must reach a later frame.
    ``tb/commit_probe.sv``      at each commit of each node, the active registers must load the shadows held
@@ -49,19 +49,19 @@ The RTL before the fix is that of 4332208, taken with ``git archive`` into ``bui
      - f1f970c and later (this branch)
    * - ``ring_reset_commit``
      - BENCH FAIL in trial 19, reset at E-44.3 ns, on every fused beat of frame B (2 s)
-     - BENCH PASS (17 s)
+     - BENCH PASS (13 to 17 s)
    * - ``ring_reset_commit +first_trial=136``
      - BENCH FAIL in trial 155, case (b)
      - BENCH PASS (10 s)
    * - ``ring_reset_rerequest``
      - BENCH FAIL in trial 0, ``node 0 still busy before a frame``, then frame C on two configurations (0.6 s)
-     - BENCH PASS (13 s)
+     - BENCH PASS (9 s)
    * - ``ring_reset_commit`` with the probes
      - stopped by the commit probe in ``bgs_top`` in trial 19
      - BENCH PASS, 285 commits checked at each node
    * - ``ring_reset_rerequest`` with the probes
      - BENCH FAIL as above, the probe silent
-     - BENCH PASS, 214 commits checked at each node
+     - BENCH PASS, 169 commits checked at each node
 
 The runs on 4332208 report, among others:
 
@@ -81,7 +81,7 @@ On this branch the runs print:
    ring_reset_commit: a reset's first ring_clk edge fell in 102 of the 102 clk cycles from -54 to 47 after E
    ring_reset_commit: frame B waited with the first ring_clk edge up to E-40.384 ns
    ring_reset_commit: frame B started on B with the first ring_clk edge from E-39.550 ns
-   ring_reset_rerequest: 71 trials, frame B started on B in 71 and waited for new requests in 0; 0 trials before the commit, 1 after the top read idle
+   ring_reset_rerequest: 56 trials, frame B started on B in 56 and waited for new requests in 0; 0 trials before the commit, 1 after the top read idle
 
 The switch between the two outcomes lies between first edges at E-40.384 ns and E-39.550 ns. The top clears its request four ``ring_clk`` cycles after that edge, so frame B waited when the request was cleared before E and started on B when it was cleared after E. The directed bench's other runs pass unchanged: ``shared_pairs`` (1.500 cycles a cell), ``repeat_frames`` (2573 cycles), ``retire_reset`` and ``model_frame`` at seed 1 (1189 and 403,659). ``make directed-probes`` passes with the four runs.
 
@@ -112,4 +112,4 @@ The probe build adds ``tb/slice_port_probe.sv tb/fill_wait_probe.sv tb/stimulus_
 - The bench's rules on early and late resets and on the order of the outcomes were not seen to fail, because on 4332208 the runs stop at the fused beats first. The coverage rule failed on an earlier form of the sweep, which placed E by whole ``clk`` cycles after a ``ring_clk`` edge and left 1 of 91 cycles without a first edge.
 - The trials with a core reset check only that the frame runs on the configuration requested after both resets, not the cleared configuration in between.
 - Only ``period_ns`` 0.943 and ``ring_clk`` at 10 ns were run. No gate-level run was made.
-- The two runs take about 30 s in the plain build, so the directed bench's six runs take about 31 s in sign-off's bench, coverage and mutant checks, against the 40 s that sign-off asks for all runs of a bench.
+- Sign-off's coverage check of the top (``signoff run signoff/bgs_top.toml --only coverage``) built the directed bench with its six runs, which passed in 31.9 s together, ``ring_reset_commit`` in 18.4 s and ``ring_reset_rerequest`` in 12.0 s, against the 40 s that sign-off allows for all runs of a bench. The check itself failed on the locked bench's ``tile_reset`` run, and the mutant check was not run.
