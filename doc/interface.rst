@@ -315,7 +315,7 @@ A frame starts with a cell whose ``frame_start`` is set. That cell waits in the 
 2. every ring node (the top and the four slices) has a configuration commit pending (section 6.4),
 3. the prior raster is loaded (below).
 
-It then commits the configuration at all five nodes (section 6.4) and restarts the walk (section 4.1) as it leaves the walker. If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and every offered fill word dropped, of whichever group. The router then places group 0 next. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set. A tile whose first word the router has not taken when the tile is reset belongs to a frame that has ended, and the router discards it whole when it comes.
+It then commits the configuration at all five nodes (section 6.4), leaves the walker and restarts the walk (section 4.1). If a cell has left the walker since the last tile reset, it also resets the tile: ``B = 0``, ``released = 0``, every group slot free, and every offered fill word dropped, of whichever group. The router then places group 0 next. The tile streamed after the block's reset therefore serves the first frame, whether or not the first cell has ``frame_start`` set. A tile whose first word the router has not taken when the tile is reset belongs to a frame that has ended, and the router discards it whole when it comes.
 
 After a tile reset the fill router discards feature words, also those waiting in the feature port, until a word with ``feat_tuser`` high, which becomes the first word of group 0. From the first word of a tile until the next tile reset, a word with ``feat_tuser`` high waits, also when the tile is complete. After the block's reset the router waits for such a word.
 
@@ -424,7 +424,7 @@ Each node holds shadow registers, written over the ring, and active registers th
 
 A commit moves every shadow register of a node into its active register at once, in the ``clk`` domain. Writing 1 to CONTROL bit 0 raises the node's request in the ``ring_clk`` domain. The request is synchronized into the ``clk`` domain, where it is pending until the node commits. The commit raises an acknowledge that is synchronized back and clears the request; the acknowledge then falls when the request is seen low. CONTROL bit 0 reads busy from the request until the acknowledge has fallen. Shadow writes while busy are ignored, as are writes to CONTROL, so the shadows are stable while they cross.
 
-A frame start commits at all five nodes or at none, and the top decides which. A slice reports its pending request on ``result_config_pending``, and the frame-start cell waits until the top's node and all four slices have one. As the cell leaves the walker the top's node commits, and in the same cycle the top sends ``retire_commit``, on which each slice commits two cycles later. A slice commits on ``retire_commit`` also when a ring reset has withdrawn its request in the meantime, since its shadows still hold the requested values then (section 7.2). The host must request a commit on every node before each frame start.
+A frame start commits at all five nodes or at none, and the top decides which. A slice reports its pending request on ``result_config_pending``, and the frame-start cell waits until the top's node and all four slices have one. When the wait is over, the top's node commits, the cell leaves the walker in a later cycle, and ``retire_commit`` reaches the slices in the cycle after the top's commit, so each slice commits two cycles after the top. A slice commits on ``retire_commit`` only when it has seen its synchronized request in the last four ``clk`` cycles, which cover its report to the top and the way back. It therefore commits also when a ring reset has withdrawn the request in the meantime, and its shadows still hold the requested values then (section 7.2). The host must request a commit on every node before each frame start.
 
 7 Resets
 ========
@@ -441,7 +441,7 @@ The slices' ``rst_n`` is the top's internal reset, registered.
 7.2 Ring reset
 --------------
 
-``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value clears the top's commit request at once, drives ``ring_out_valid`` low one ring cycle later and resets the rest of the ring logic one ring cycle after that. The slices take the synchronized value, registered, on their ``ring_rst_n`` and sequence it alike. ``ring_out_valid`` can still be high at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` falls, four when the fall meets the synchronizer's setup window. A ring reset alone clears the frames in the ring, every commit request and every shadow register, and keeps the core running with its active configuration. A node clears its shadows two ``ring_clk`` edges after its request and ignores ring writes in between. The core can still act on a request for up to seven ``clk`` cycles after it clears (two synchronizer stages, the slice's report to the top and ``retire_commit`` back), so the shadows hold still until every commit that the request can cause has taken them. This holds while ``ring_clk`` runs at a quarter of ``clk`` or slower.
+``ring_rst_n`` is synchronized to ``ring_clk`` in the top alike. Its synchronized value clears the top's commit request at once, drives ``ring_out_valid`` low one ring cycle later and resets the rest of the ring logic one ring cycle after that. The slices take the synchronized value, registered, on their ``ring_rst_n`` and sequence it alike, one ring cycle behind the top. ``ring_out_valid`` can still be high at the first three rising edges of ``ring_clk`` after ``ring_rst_n`` falls, four when the fall meets the synchronizer's setup window. A ring reset alone clears the frames in the ring, every commit request and every shadow register, and keeps the core running with its active configuration. A node clears its shadows two ``ring_clk`` edges after its request and ignores ring writes in between. The core can still act on a request for up to seven ``clk`` cycles after it clears (two synchronizer stages, the slice's report to the top and ``retire_commit`` back), so the shadows hold still until every commit that the request can cause has taken them. This holds while ``ring_clk`` runs at a quarter of ``clk`` or slower.
 
 The outcome for a frame start depends on when the reset reaches the nodes, as the table below gives. The top's decision is the cycle in which the frame-start cell leaves the walker with a request pending at every node (section 6.4).
 
@@ -456,7 +456,7 @@ The outcome for a frame start depends on when the reset reaches the nodes, as th
    together with a core reset                                           every node's active configuration is cleared by the core reset, whatever the commit did
    ===================================================================  ==============================================================================
 
-Every cell of a frame therefore uses one request's configuration at every node. After a ring reset the host waits until every node reads idle, then writes the configuration and requests a commit on every node. A frame start that had committed before the reset has run on the configuration requested before it, and the new requests are taken by the next frame start; one that had not takes the new requests. The two cases cannot be told apart over the ring.
+Every cell of a frame therefore uses one request's configuration at every node. After a ring reset the host waits until every node reads idle, then writes the configuration and requests a commit on every node. A frame start that had committed before the reset has run on the configuration requested before it, and the new requests are taken by the next frame start; one that had not takes the new requests. Once it has requested again on every node, the host can tell the two apart: the top's node reads busy until the next frame start in the first case, and idle once the waiting frame start has taken the requests in the second.
 
 7.3 Minimum lengths and test mode
 ---------------------------------

@@ -84,6 +84,7 @@ module bgs_slice #(
     logic [15:0]  register_write_data;
     logic [15:0]  register_read_data;
     logic         commit_pending;
+    logic         request_recent;
     logic         commit;
     logic [127:0] weight;
     logic [63:0]  bias;
@@ -104,6 +105,7 @@ module bgs_slice #(
         .register_write_data (register_write_data),
         .register_read_data  (register_read_data),
         .commit_pending      (commit_pending),
+        .request_recent      (request_recent),
         .commit              (commit)
     );
 
@@ -164,8 +166,8 @@ module bgs_slice #(
     end
 
     // The top sends the commit with its own, once every node has a request
-    // pending and every older result is out. The request may have been
-    // withdrawn by a ring reset since, but the shadows still hold it.
+    // pending and every older result is out. A ring reset may have withdrawn
+    // the request since, but the shadows still hold it then.
     logic commit_held;
 
     always_ff @(posedge core_clock) begin
@@ -176,7 +178,7 @@ module bgs_slice #(
         end
     end
 
-    assign commit = commit_held;
+    assign commit = commit_held & request_recent;
 
     // Align the retire with the last tap reaching its slot
     for (genvar i = 2; i <= 6; i++) begin : g_retire_stage

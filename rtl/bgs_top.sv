@@ -146,6 +146,7 @@ module bgs_top
         .register_write_data (register_write_data),
         .register_read_data  (register_read_data),
         .commit_pending      (commit_pending),
+        .request_recent      (),
         .commit              (commit)
     );
 

@@ -17,6 +17,7 @@ module ring_node (
     output logic [15:0] register_write_data,
     input  logic [15:0] register_read_data,
     output logic        commit_pending,
+    output logic        request_recent,
     input  logic        commit
 );
 
@@ -144,6 +145,17 @@ module ring_node (
     end
 
     assign commit_pending = request_core & ~acknowledge;
+
+    // A slice's report reaches the top and the top's commit comes back within
+    // four clk cycles, so a commit that follows the request by no more than
+    // that was made on it
+    logic [3:0] request_history;
+
+    always_ff @(posedge clock) begin
+        request_history <= {request_history[2:0], request_core};
+    end
+
+    assign request_recent = request_core | (|request_history);
 
     bgs_sync u_acknowledge_sync (
         .clock    (ring_clock),
