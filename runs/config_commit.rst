@@ -11,7 +11,9 @@ Configuration commit across a ring reset
 
 A frame start moves the shadow registers of all five ring nodes into their active registers. Up to commit 4332208 the top committed when the frame-start cell left the walker, and each slice only when that cell retired from the scheduler window, and only if its own request was still pending then. After a tile reset the cell retires once row group 0 is resident, which the feature stream decides, so the time between the two commits had no bound. A ring reset in that time cleared every request, and the frame then ran on the top's new walk and the slices' old tables. A request made after the reset was taken by the retire at whichever slices it had reached, and left the top busy, so a host that waited for every node to read idle never started the next frame. The ring reset also cleared the request and the shadows at one ``ring_clk`` edge, while the synchronized request still counted for two ``clk`` edges, so a commit could load shadows that were being cleared.
 
-Commit f1f970c lets the top decide for all five nodes. It sends ``retire_commit`` to the slices in the cycle of its own commit, and each slice commits on it two cycles later, also when a ring reset has withdrawn its request since. Each node now clears its shadows two ``ring_clk`` edges after its request, when no commit can follow, and refuses ring writes while its ring logic is in reset. The interface specification gives the outcome at each point of the commit in section 7.2.
+Commit f1f970c lets the top decide for all five nodes. It sends ``retire_commit`` to the slices in the cycle of its own commit, and each slice commits on it two cycles later, also when a ring reset has withdrawn its request since. The interface specification gives the outcome at each point of the commit in section 7.2.
+
+The shadows must then hold still until the last commit that a cleared request can still cause, seven ``clk`` cycles after it clears. f1f970c cleared them two ``ring_clk`` edges after the request through two reset-age flops in each node. The project's four-state check of the layouts of that commit failed: at a ring reset of the minimum length, the slices' 176 shadow clock-gate enables were unknown at the last two ``ring_clk`` falling edges of the reset (53.3 and 63.3 ns), because the new flops start unknown and took the reset two edges after the slice's own reset input. Commit 55a6f4d keeps the shadows' reset as it was and moves the request's instead: the top's node clears its request on the synchronized ring reset, two ring cycles ahead of the rest of its ring logic, and each slice takes that synchronized reset, registered, on ``ring_rst_n`` and sequences its ring logic reset from it as the top does. The four-state check of the RTL then passed. The slices' sign-off of the layout of 55a6f4d failed its crossing check: the slice's active registers loaded on ``retire_commit`` alone, with no enable that follows from the request's synchronizer. Commit ca081af lets a slice commit on ``retire_commit`` only when it has seen its synchronized request in the last four ``clk`` cycles, the time of its report to the top and of the commit back, so a commit strobe can load only shadows that were requested.
 
 2 Checks
 ========
@@ -38,7 +40,7 @@ The directed bench ``bgs_tb_directed`` has two new runs, described in the bench 
 3 Results
 =========
 
-The RTL before the fix is that of 4332208, taken with ``git archive`` into ``build/old_rtl`` and built with the bench of this branch. The table gives each run's verdict on both.
+The RTL before the fix is that of 4332208, taken with ``git archive`` into ``build/old_rtl`` and built with the new bench. The table gives each run's verdict on both.
 
 .. list-table:: Runs on the RTL before and after f1f970c
    :header-rows: 1
@@ -46,7 +48,7 @@ The RTL before the fix is that of 4332208, taken with ``git archive`` into ``bui
 
    * - Run
      - 4332208
-     - f1f970c and later (this branch)
+     - f1f970c
    * - ``ring_reset_commit``
      - BENCH FAIL in trial 19, reset at E-44.3 ns, on every fused beat of frame B (2 s)
      - BENCH PASS (13 to 17 s)
@@ -73,7 +75,7 @@ The runs on 4332208 report, among others:
 
 Started at trial 19 (``+first_trial=19``) with the error limit raised, the probe reports ``a shadow changed 0.694 ns before the commit edge at 2804.011 ns`` as well. A dump of the commits in a build outside the project shows the top loading its cleared shadows in trials 19 and 155, the top on B and every slice on A in trial 20, and the top on B, ``u_slice0`` on B2 and the other slices on A in trial 156. In ``ring_reset_rerequest`` the slices took the second requests at frame B's retire, and frame C ran on the top's second B and the slices' C once the host gave up waiting.
 
-On this branch the runs print:
+On f1f970c the runs print:
 
 .. code-block:: text
 
@@ -101,14 +103,14 @@ The runs were made with Verilator 5.046 from the project root.
    build/old/obj/Vbgs_tb_directed +test=ring_reset_commit +period_ns=0.943 +first_trial=136
    build/old/obj/Vbgs_tb_directed +test=ring_reset_rerequest +period_ns=0.943
 
-The probe build adds ``tb/slice_port_probe.sv tb/fill_wait_probe.sv tb/stimulus_writer.sv tb/commit_probe.sv`` after the bench, in ``build/probe_old``, and its runs add ``+no_due_fills``. On this branch the plain build is that of the bench README, section 7, and ``make directed-probes`` builds and runs the probe build.
+The probe build adds ``tb/slice_port_probe.sv tb/fill_wait_probe.sv tb/stimulus_writer.sv tb/commit_probe.sv`` after the bench, in ``build/probe_old``, and its runs add ``+no_due_fills``. With the RTL of f1f970c and later the plain build is that of the bench README, section 7, and ``make directed-probes`` builds and runs the probe build.
 
 5 Not checked
 =============
 
 - The probe was seen to fail at the top only. On 4332208 the slices committed at the retire, after the tile that followed the reset, so no slice committed within the two ``clk`` edges after its own ring reset in these sweeps.
 - The simulator has no metastability. The reset falls 4 to 6 ns before a ``ring_clk`` edge, so the extra synchronizer cycle of section 7.2, when the fall meets the setup window, is not exercised.
-- Every trial of ``ring_reset_rerequest`` on this branch started frame B on B, so its branch for a frame B that waited did not run.
+- Every trial of ``ring_reset_rerequest`` on f1f970c started frame B on B, so its branch for a frame B that waited did not run.
 - The bench's rules on early and late resets and on the order of the outcomes were not seen to fail, because on 4332208 the runs stop at the fused beats first. The coverage rule failed on an earlier form of the sweep, which placed E by whole ``clk`` cycles after a ``ring_clk`` edge and left 1 of 91 cycles without a first edge.
 - The trials with a core reset check only that the frame runs on the configuration requested after both resets, not the cleared configuration in between.
 - Only ``period_ns`` 0.943 and ``ring_clk`` at 10 ns were run. No gate-level run was made.
