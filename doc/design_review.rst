@@ -133,5 +133,5 @@ The plan was reviewed before design work by readers who had only the requirement
    * - 23
      - A ring reset in the window between the top's commit and the slices' (which then came with the frame-start cell's retire, after its first row group was filled) cleared the slices' requests, so the frame ran on the top's new pose and the slices' old tables. A request made after the reset was taken by that retire at whichever slices it had reached, and a host that then waited for every node to read idle stopped at the next frame start. A commit could also copy shadows that the reset was clearing, in the two ``clk`` cycles in which the cleared request was still seen.
      - serious (design)
-     - The top decides a frame start's commit for all five nodes and sends it to the slices with its own; a slice commits on it also after a ring reset has withdrawn its request. The shadows clear two ``ring_clk`` cycles after the request, when no commit can follow.
+     - The top decides a frame start's commit for all five nodes and sends it to the slices with its own. A slice commits on it when it has seen its request in the last four ``clk`` cycles, also after a ring reset has withdrawn the request. A ring reset clears the requests two ``ring_clk`` cycles ahead of the shadows, when no commit can follow.
      - Directed runs ``ring_reset_commit`` and ``ring_reset_rerequest``: a ring reset swept across the commit with and without new requests, every fused beat checked against one configuration at every node, and the next frame start reached. ``tb/commit_probe.sv`` checks at every commit that the shadows taken are those present when the request was raised.
