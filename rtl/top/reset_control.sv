@@ -22,7 +22,10 @@ module reset_control (
 
     // The tester drives the reset directly in test mode
     assign reset_released = test_mode ? reset_n_async : synchronized;
-    assign early_reset_n  = reset_released;
+
+    // The early reset comes from the synchronizer alone, so the raw reset
+    // reaches nothing but flip-flops in any mode
+    assign early_reset_n = synchronized;
 
     // On entry the port enable falls one cycle ahead of the logic reset, on
     // release the logic leaves reset one cycle ahead of the port enable
