@@ -117,24 +117,26 @@ MUTANT_DIR   := $(SECOND_DIR)/never_reset
 .PHONY: second-simulator second-simulator-fails queue-check
 probes: second-simulator second-simulator-fails queue-check
 
-define second_run
-	@mkdir -p $(dir $(2)); ls $(1) > $(2).f
-	@$(call simulate_run,$(2).f,bgs_tb,$(2).log,+test=tile_reset +period_ns=0.943); code=$$?; \
-	grep -h "probe:\|tile resets\|BENCH" $(2).log | head -n 8; \
-	if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $(2).log && ! grep -q "BENCH FAIL" $(2).log; then exit 0; else exit 1; fi
-endef
+# $(call second_run,FILES,LOG) runs tile_reset on FILES with the probes and
+# fails unless the run passes.
+second_run = mkdir -p $(dir $(2)); ls $(1) > $(2).f; \
+    $(call simulate_run,$(2).f,bgs_tb,$(2),+test=tile_reset +period_ns=0.943); code=$$?; \
+    grep -h "probe:\|tile resets\|BENCH" $(2) | head -n 8; \
+    [ $$code -eq 0 ] && grep -q "^BENCH PASS" $(2) && ! grep -q "BENCH FAIL" $(2)
 
 second-simulator:
-	$(call second_run,$(PROBE_FILES),$(SECOND_DIR)/tile_reset)
-	@echo "second-simulator: tile_reset passed"
+	@if $(call second_run,$(PROBE_FILES),$(SECOND_DIR)/tile_reset.log); then \
+	    echo "second-simulator: tile_reset passed"; else echo "second-simulator: tile_reset failed"; exit 1; fi
 
 second-simulator-fails:
 	@rm -rf $(MUTANT_DIR); mkdir -p $(MUTANT_DIR); cp -r rtl $(MUTANT_DIR)/rtl
 	@sed -i 's/tile_reset <= commit & tile_used;/tile_reset <= 1'"'"'b0;/' $(MUTANT_DIR)/rtl/top/raster_walker.sv
 	@grep -q "tile_reset <= 1'b0;" $(MUTANT_DIR)/rtl/top/raster_walker.sv || { echo "second-simulator-fails: the mutation did not apply"; exit 1; }
-	@if $(MAKE) -s second-simulator PROBE_FILES="$(patsubst rtl/%,$(MUTANT_DIR)/rtl/%,$(PROBE_FILES))" SECOND_DIR=$(MUTANT_DIR)/run; then \
+	@if $(call second_run,$(patsubst rtl/%,$(MUTANT_DIR)/rtl/%,$(PROBE_FILES)),$(MUTANT_DIR)/run/tile_reset.log); then \
 	    echo "second-simulator-fails: the run passed with the tile never reset"; exit 1; \
-	else echo "second-simulator-fails: the run failed with the tile never reset, as it must"; fi
+	elif grep -q "^BENCH FAIL" $(MUTANT_DIR)/run/tile_reset.log; then \
+	    echo "second-simulator-fails: the run failed with the tile never reset, as it must"; \
+	else echo "second-simulator-fails: the run stopped without BENCH FAIL"; tail -n 5 $(MUTANT_DIR)/run/tile_reset.log; exit 1; fi
 
 queue-check:
 	@mkdir -p $(SECOND_DIR)/queue
