@@ -45,6 +45,28 @@ class Signal:
         self.changed = -1
 
 
+def gated_clock(design, net, depth=12):
+    # The net reaches a clock gate's output through clock buffers only, so
+    # each of its edges is an access of the SRAM that it clocks
+    pins = {}
+    for name, connections in design.nets.items():
+        for component, pin in connections:
+            pins[(component, pin)] = name
+    for _ in range(depth):
+        drivers = [(component, pin) for component, pin in design.nets.get(net, [])
+                   if component != "PIN" and pin in ("GCLK", "Y")]
+        if len(drivers) != 1:
+            return False
+        component, pin = drivers[0]
+        master = design.components[component].master
+        if pin == "GCLK" and GATE.match(master):
+            return True
+        if not master.startswith("BUF") or (component, "A") not in pins:
+            return False
+        net = pins[(component, "A")]
+    return False
+
+
 def read_header(dump, levels, windows):
     # levels: {scope path: (level name, design)}; each net of a level becomes
     # the pins that it connects, by the DEF of that level
@@ -156,7 +178,13 @@ def read_changes(dump, signals, windows, macro_codes):
 
     def close_time():
         # an access samples the enable as it was before this time step
-        for key, (enable_code, enable_bit) in rising:
+        for key, enable_pin in rising:
+            window = windows.index(time)
+            if enable_pin is None:
+                if window is not None:
+                    accesses[key][window] += 1
+                continue
+            enable_code, enable_bit = enable_pin
             enable = signals[enable_code]
             value = enable.previous if enable.changed == time else enable.value
             window = windows.index(time)
@@ -402,18 +430,31 @@ def main():
                 by_pin[(level, instance, pin)] = (code, bit)
         macro_codes = {}
         missing = []
+        by_clock = []
         for level, design in [("top", top)] + [(name, slice_design) for name in slices]:
             for name, component in design.components.items():
                 for clock, enable in MACRO_PORTS.get(component.master, []):
                     instance = name.replace("\\", "")
                     key = f"{'' if level == 'top' else level + '/'}{instance}/{clock}"
                     codes = (by_pin.get((level, instance, clock)), by_pin.get((level, instance, enable)))
-                    if None in codes:
+                    if codes[0] is None:
                         missing.append(key)
                         continue
+                    if codes[1] is None:
+                        # The simulator may fold an enable net into an equal one
+                        # and keep no name for it
+                        clock_net = next((net for net, connections in design.nets.items()
+                                          if (name, clock) in connections), None)
+                        if clock_net is None or not gated_clock(design, clock_net):
+                            missing.append(key)
+                            continue
+                        by_clock.append(key)
                     macro_codes[key] = codes
         if missing:
             fail(f"no clock or enable in the dump for {', '.join(missing[:3])}")
+        if by_clock:
+            print(f"activity: {len(by_clock)} SRAM ports counted by the edges of their gated clocks, "
+                  f"since the dump keeps no name for their enable net: {', '.join(by_clock[:3])}")
 
         # Clock gates, whose pins show whether each passes its clock
         gates = {}
