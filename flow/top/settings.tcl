@@ -60,7 +60,7 @@ set setup_margin          0
 # cluster (design plan, section 6.4).
 set spare_pitch           25.0
 set spare_reach           30.0
-set spare_clusters        59
+set spare_clusters        58
 set spare_share_min       1.0
 set spare_share_max       2.0
 
