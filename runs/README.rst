@@ -61,8 +61,17 @@ Each run that decided something has a record in this folder. The table lists eve
    T25    top      routed        trial            +60.7     0          +6.2       0         n/a    n/a          spare_cells.rst
    T26    top      sign-off      ce9f5df          +63.3     0          +10.0      0         n/a    5,759        spare_cells.rst
    S22    slice    sign-off      f638528          +52.4     0          +12.9      0         0      3,996        release.rst
+   S23    slice    routed        f1f970c          +46.8     0          +15.4      0         n/a    4,023        config_commit.rst
+   T27    top      routed        f1f970c          +42.8     0          +9.5       0         n/a    5,665        config_commit.rst
+   S24    slice    sign-off      55a6f4d          +42.8     0          +11.4      0         0      4,050        config_commit.rst
+   T28    top      routed        55a6f4d          +42.0     0          +10.2      0         n/a    5,963        config_commit.rst
+   S25    slice    sign-off      ca081af          +50.2     0          +14.0      0         0      4,012        config_commit.rst
+   T29    top      sign-off      ca081af          +55.9     0          -2.5       0         n/a    5,622        config_commit.rst
+   T30    top      sign-off      456b613          +34.7     0          +12.8      0         0      5,952        config_commit.rst
    =====  =======  ============  ===============  ========  =========  =========  ========  =====  ===========  ==========================
 
 Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` failed only because ``runs/signoff.csv`` had no row yet. The figures were then written by a run of the placement, routing, slack, clocks, power and IR checks with ``--record``, so the next whole run compares against them. Run T04 is the top's first whole sign-off run; its failing checks stand in ``signoff/pending``. Slack of the T runs is the flow's own report on extracted wires, not sign-off's. Hold of the routed runs is at FF. Runs S07 to T11 led to the RTL freeze at 5ce2a10, and ``rtl_freeze.rst`` records them; S10 and T11 are the layouts of the freeze. Runs S11 to T14 add clock gating after the freeze (``clock_gating.rst``), and T15 is the top with the release fix of the grant-rule review, built with everything else by one ``make signoff`` from a clean clone (``make_signoff.rst``), whose slice run repeats S15 exactly. Release 1.0 (``release.rst``) rebuilt S15 and T15 once more from commit b4a20a6, with every sign-off figure unchanged, and adds the release runs of both levels. S16 and T16 are the slice with M3 straps of VSS that reach its weak rails, and the top on it, checked for IR drop by level (``ir_share.rst``); S17 and T17 add M3 straps of VDD for the channel between the bank pairs, and are the layouts of the IR excerpts. T18 to T20 carry the scheduler's new choice of the bank kept free for a fill (``cell_rate.rst``), S18 and T20 the flow margins that keep release 1.0's timing margins (``margins.rst``). S19 to T26 put spare cells and decoupling cells into both levels (``spare_cells.rst``); S21's figures are its whole sign-off run, and S22, the slice under T25 and T26, is S21 rebuilt to the same layout.
 
 S22 is S21 rebuilt with the spare rule of T25 and is release 1.2's slice. Release 1.2's ``make signoff`` on a clean clone of f638528 rebuilt S22 and T26 to the same DEF and gave SIGNOFF PASS at both levels with these figures (``release.rst``).
+
+S23 to T30 carry the configuration commit that a frame start makes at all five nodes or at none (``config_commit.rst``), on the specification's workload with every tap weighted. S23 and T27, of f1f970c, failed the project's four-state check on the slices' shadow gate enables. S24 and T28, of 55a6f4d, passed it, and S24's whole sign-off failed the crossing check of the slice's active registers. S25, of ca081af, is the slice of the present design. T29's whole sign-off missed hold by 2.5 ps on one path from a slice, because its flow had read the fast view of S24's slice, and failed the reset crossing through the test-mode bypass. T30, of 456b613, is the top of the present design. Slack of S25 and T30 is sign-off's, that of the routed runs the flow's own.

@@ -8,7 +8,25 @@ Ratsnake-BGS is a multi-scale bird's-eye-view grid sampler with map-prior fusion
 
 ![Routed top: the L outline with the CPU notch, four slices and the hub](doc/images/bgs_top.png)
 
-**Release 1.2 is signed off at both levels.** One `make signoff` on a clean clone of its commit f638528, with an empty `build/` and an empty `HOME`, ran to its end and gave SIGNOFF PASS for the slice (29 checks) and for the top (30 checks), with every own check passing and failing on its bad input as it must, and the release runs gave SIGNOFF PASS for both (29 and 30 checks); `runs/release.rst` records these runs. Releases 1.1 (689fa96) and 1.2 are signed off; release 1.0 (b4a20a6) is not, because its top missed the sustained cell rate. The figures of the table below come from release 1.2's make unless a row names another run.
+**The present design is not signed off.** Its sign-off gives SIGNOFF OPEN for the slice and for the top, with the open items listed in `signoff/pending`. The top misses the sustained cell rate on the specification's workload, in which every cell has twelve weighted taps: 1.774 cycles a cell against 48/28 = 1.714 (ratio 1.035). The top's coverage and mutant checks stop at the rate run that fails on this, so neither is measured. At both levels the locked bench's `tile_reset` run fails in the sign-off command's simulator, which loses an entry of the bench model's queues, and the coverage, mutant and gate-level checks that include it stop there too; the same run passes at RTL and on both netlists in the project's simulator, which stands in for it. Release 1.2 (f638528) is the last signed-off state, measured on the earlier workload of about 10.9 weighted taps a cell.
+
+## Present design
+
+The present design is commit cf0c849, whose RTL is that of 456b613, with layouts S25 (slice) and T30 (top). `make` on a clean clone of cf0c849 rebuilds both layouts byte for byte (`runs/config_commit.rst` section 6). It differs from release 1.2 in three ways.
+
+- **Configuration commit.** A frame start commits the configuration at all five ring nodes or at none. The top decides, commits its own node and sends `retire_commit` to the slices, which commit two cycles later if they have seen their request within the last four `clk` cycles. A ring reset clears the commit requests two ring cycles ahead of the shadows, so no commit copies shadows that are being cleared, and `ring_clk` may run at up to a quarter of `clk`. The interface specification gives the outcome of a ring reset at each point of the commit and the host's rule in section 7.2. Before, a ring reset between the top's commit and the slices' could leave a frame on two configurations and make the next frame wait for ever (review finding 23, `runs/config_commit.rst`). The directed runs `ring_reset_commit` and `ring_reset_rerequest` and the commit probe check it, and each failed on the RTL before the change.
+- **Workload with every tap weighted.** The specification's workload now gives each cell all twelve taps inside the tile and weighted. The rate the requirements give, 48/28 cycles a cell, is then the seven lane groups' own bound, and the design grants 96.6% of their slots. The idle ones come from the bank kept free for a due fill word (45%) and from windows whose four cells hold their ungranted taps on fewer than seven banks (55%). No scheduler change tried in the cycle model reaches the bound (`runs/cell_rate.rst` section 9), and the target is listed as missed.
+- **The simulator of the sign-off command.** Verilator 5.046 keeps only the last entry when a queue in an array of queues inside a class is pushed (`make queue-check`). The locked bench's model keeps its commit images so, and `tile_reset` now queues two for one node, because the slices read idle right after the top's commit. The run passes through the project's simulator at RTL with the probes bound in (`make second-simulator`, in CI) and on both final netlists (`make netlist-tile-reset`, in `make checks`), and each fails on a copy of the RTL that never resets the tile.
+
+The table lists what stays open and what stands in.
+
+| Item | Level | Cause | Stand-in |
+| --- | --- | --- | --- |
+| `goals:cell_rate_ratio` | top | 1.774 cycles a cell against 1.714 (1.035) | none; listed as missed |
+| `coverage:run`, `mutants:run` | top | the rate run of `bgs_tb_rate` fails at seed 1, and `tile_reset` too | none; not measured |
+| `bench:run/test=tile_reset`, `gatesim:*/test=tile_reset` | both | the sign-off command's simulator loses a queued entry (tool) | `second-simulator`, `netlist-tile-reset` |
+| `coverage:run`, `mutants:run` | slice | `tile_reset`, as above (tool) | none; not measured |
+| `levels` | top | the slice's verdict is OPEN | the slice's own items above |
 
 ## Release 1.2
 
@@ -24,38 +42,38 @@ Release 1.0 is commit b4a20a6. One `make signoff` on a clean clone of it rebuilt
 
 ## RTL freeze
 
-The RTL was frozen at commit 5ce2a10. Clock gating throughout, which the requirements ask for and the frozen RTL lacked, was added after the freeze (1249c95), and the grant-rule review found a hang when advance cells release a row group before it is filled, fixed in 7a5438c. Both are recorded in `runs/clock_gating.rst` and `doc/design_review.rst`. The routed slice is now 142.02 by 92.34 um (2,630 sites by 342 rows) with cells, taps and banks over 53.2% of its core, and the top's box is 296.04 by 333.02 um without its northeast quarter. A later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the bank scheduler's choice of the bank kept free for a fill on the measurements of `runs/cell_rate.rst`, after a review of the new rule (`doc/design_review.rst`, findings 21 and 22). `doc/plan.rst` gives the outline's derivation and sizes by unit.
+The RTL was frozen at commit 5ce2a10. Clock gating throughout, which the requirements ask for and the frozen RTL lacked, was added after the freeze (1249c95), and the grant-rule review found a hang when advance cells release a row group before it is filled, fixed in 7a5438c. Both are recorded in `runs/clock_gating.rst` and `doc/design_review.rst`. The routed slice is now 142.02 by 92.34 um (2,630 sites by 342 rows) with cells, taps and banks over 53.2% of its core, and the top's box is 296.04 by 333.02 um without its northeast quarter. A later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the bank scheduler's choice of the bank kept free for a fill on the measurements of `runs/cell_rate.rst`, after a review of the new rule (`doc/design_review.rst`, findings 21 and 22). The present design changes the configuration commit and the order in which a ring reset clears requests and shadows, on a fault that the directed runs `ring_reset_commit` and `ring_reset_rerequest` show (`doc/design_review.rst`, finding 23; `runs/config_commit.rst`). `doc/plan.rst` gives the outline's derivation and sizes by unit.
 
 ## Targets and results
 
-The table lists each target of the requirements, its measured figure and the run that gave it. "Release 1.2" is the `make signoff` of `runs/release.rst` section 1.2 on a clean clone of f638528: its sign-off runs of S22 and T26 repeat the figures of the whole runs S21 and T26 (`runs/spare_cells.rst`; S22 is S21 rebuilt), and "own checks" are its `make checks` on S22 and T26. S17 and T17 are the layouts on which the IR check by level was first run (`runs/ir_share.rst`). `runs/README.rst` lists every run.
+The table lists each target of the requirements, its measured figure and the run that gave it. The sign-off runs of S25 and T30 are the whole runs of `runs/config_commit.rst` section 6, and "own checks" are `make checks` on S25 and T30. `runs/README.rst` lists every run.
 
 | Target | Required | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV and 30 ps | 943 ps | slice +52.4 ps; top +63.3 ps; flat func and capture +44.5 ps | S21, T26; own checks (flat-timing) on S22, T26 | met |
-| Hold at SS and FF, 8 ps | 0 ps | slice +12.9 ps; top +10.0 ps; flat +10.1 ps at FF | S21, T26; own checks on S22, T26 | met |
-| Shift mode, flat across the levels | 0 ps | setup +349.7 ps at SS, hold +10.1 ps at FF; D of scan flops is not timed in shift, proved from the libraries | own checks (flat-timing, scan-mux-proof) on S22, T26 | met |
-| Ring and shift clocks | 100 MHz, 200 MHz, asynchronous | sdc, constrained and crossings pass at both levels | S21, T26 | met |
-| Port budgets | 380, 470 ps, 4 ns, 2 ns | sdc and slack pass at both levels | S21, T26 | met |
-| Sustained rate | one cell in 48/28 = 1.714 cycles | 1.683 cycles (ratio 0.98175) at seed 1, 1.683 and 1.682 at seeds 2 and 3, as in release 1.1 | T26 (goals), workload run | met |
-| Latency with banks free | 28 cycles | 21 cycles | T26, latency run | met |
-| Clock gating throughout | every register group with a load enable | 589 gates clock 18,000 of 24,231 flops (74.3%); groups under four bits and registers loading every cycle keep their enable multiplexer | own checks (targets) on S22, T26 | met |
-| Slice utilization | 54% | 53.46% routed, spares included (54 +- 1% held) | S21; own checks (targets) on S22 | met |
-| Outline | slice 13,500 um2, top box 101,000 um2 | 13,114 um2; 98,587 um2 | S21, T26 (goals) | met |
-| Routing layers | slice M1-M6, top M1-M7, M8/M9 power | routing passes at both levels | S21, T26 | met |
-| Channels | under 12 um | 10.0 um widest | own checks on S22, T26 | met |
-| SLVT share | at most 25% | 11.76% of 137,769 cells | own checks on S22, T26 | met |
-| Hold buffers | under 10% of cell area | 3.80% | own checks on S22, T26 | met |
-| Skew | 100 ps | 32.1 ps flat on clk at SS, 24.7 ps at FF; 17 to 27 ps per shift phase | own checks on S22, T26 | met |
-| Scan chains | at most 48, within 10% | 47 chains of 515 to 517 flops (0.39%), every chain shifts at the slice, the top and flat; no spare flop in a chain | own checks (targets, shift-sim) on S22, T26 | met |
-| Spare cells (plan, section 6.4) | 1% to 2% of a level's cell area, every logic cell within 30 um of a cluster | slice 23 clusters, 1.04%, farthest cell 27.1 um; top 59 clusters, 1.85%, 24.2 um; none in a scan chain | own checks (targets) on S22, T26 | met |
-| Control outputs after reset | known | every handshake output, `fused_tuser` and the 589 clock-gate enables known for 200 cycles after reset, RTL and netlists | own checks (four-state) on S22, T26 | met |
-| Static IR drop at 1.25 times peak | 3% a rail, shared 2.25% top and 0.75% a slice | own check by level, func on S22 and T26: 2.475% VDD, 2.009% VSS, top 1.986% and 1.542%, slice 0.490% and 0.468%; shift: 1.552% VDD, 1.448% VSS, top 1.314% and 1.183%, slice 0.446% and 0.371%; sign-off at its own power: top 1.328% of its 1.8%, slice 0.272% of its 0.6% | release 1.2: own checks (ir) on S22, T26; sign-off of S22, T26 | met (estimates on typical power) |
-| Power, sign-off workload at TT | reported | slice 25.61 mW; top with its slices 122.4 mW; decoupling cells leak 0.24 uW a slice and 0.44 uW in the top | S21, T26 | reported |
-| Coverage | 90% of lines and branches | top 99.6% and 98.7%, slice 100% and 98.6% | S21, T26, and CI | met |
-| Mutants | 85% and 70% | top 96.7% of 30 and 100% of 20 (survivor 25 changes no output, proved under the conditions of `tb/README.rst` section 4.2.2); slice 100% and 100%; the release runs, which count the locked bench alone: top 93.3% and 90%, slice 100% and 95% | release 1.2 | met |
-| Whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and 29 in the release run | release 1.2 (S22) | met |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and 30 in the release run | release 1.2 (T26) | met |
+| Core clock, setup at SS with 5% OCV and 30 ps | 943 ps | slice +50.2 ps; top +34.7 ps; flat func and capture +38.6 ps | S25, T30; own checks (flat-timing) | met |
+| Hold at SS and FF, 8 ps | 0 ps | slice +14.0 ps; top +12.8 ps; flat +13.3 ps at FF | S25, T30; own checks | met |
+| Shift mode, flat across the levels | 0 ps | setup +351.5 ps at SS, hold +13.3 ps at FF; D of scan flops is not timed in shift, proved from the libraries | own checks (flat-timing, scan-mux-proof) | met |
+| Ring and shift clocks | 100 MHz, 200 MHz, asynchronous | sdc, constrained and crossings pass at both levels; `ring_clk` up to a quarter of `clk` (interface specification, section 7.2) | S25, T30 | met |
+| Port budgets | 380, 470 ps, 4 ns, 2 ns | sdc and slack pass at both levels | S25, T30 | met |
+| Sustained rate | one cell in 48/28 = 1.714 cycles | 1.774 cycles (ratio 1.035) at seeds 1 to 3, on the workload with twelve weighted taps a cell; 96.6% of lane-group slots granted | T30 (goals), workload run; `runs/cell_rate.rst` section 9 | missed |
+| Latency with banks free | 28 cycles | 21 cycles | T30, latency run | met |
+| Clock gating throughout | every register group with a load enable | 589 gates clock 17,996 of 24,256 flops (74.2%); groups under four bits and registers loading every cycle keep their enable multiplexer | own checks (targets) | met |
+| Slice utilization | 54% | 53.58% routed, spares included (54 +- 1% held) | S25; own checks (targets) | met |
+| Outline | slice 13,500 um2, top box 101,000 um2 | 13,114 um2; 98,587 um2 | S25, T30 (goals) | met |
+| Routing layers | slice M1-M6, top M1-M7, M8/M9 power | routing passes at both levels | S25, T30 | met |
+| Channels | under 12 um | 10.0 um widest | own checks | met |
+| SLVT share | at most 25% | 11.09% of 141,529 cells | own checks | met |
+| Hold buffers | under 10% of cell area | 4.55% | own checks | met |
+| Skew | 100 ps | 84.1 ps flat on clk at SS, 56.0 ps at FF; 16 to 26 ps per shift phase | own checks | met |
+| Scan chains | at most 48, within 10% | 47 chains of 515 to 517 flops (0.39%), every chain shifts at the slice, the top and flat; no spare flop in a chain | own checks (targets, shift-sim) | met |
+| Spare cells (plan, section 6.4) | 1% to 2% of a level's cell area, every logic cell within 30 um of a cluster | slice 24 clusters, 1.08%, farthest cell 24.4 um; top 58 clusters, 1.76%, 27.1 um; none in a scan chain | own checks (targets) | met |
+| Control outputs after reset | known | every handshake output, `fused_tuser` and the 589 clock-gate enables known for 200 cycles after reset, RTL and netlists | own checks (four-state) | met |
+| Static IR drop at 1.25 times peak | 3% a rail, shared 2.25% top and 0.75% a slice | own check by level, func: 2.424% VDD, 2.126% VSS, top 1.892% and 1.558%, slice 0.532% and 0.568%; shift: 1.599% VDD, 1.571% VSS, top 1.332% and 1.213%, slice 0.455% and 0.460%; sign-off at its own power: top 1.366% of its 1.8%, slice 0.393% of its 0.6% | own checks (ir) on the workload with every tap weighted; sign-off of S25, T30 | met (estimates on typical power) |
+| Power, sign-off workload at TT | reported | slice 26.39 mW; top with its slices 124.8 mW | S25, T30 | reported |
+| Coverage | 90% of lines and branches | not measured: the check stops at the failing rate run and at `tile_reset` (pending) | S25, T30 | open |
+| Mutants | 85% and 70% | not measured, as coverage; release 1.2 gave 96.7% and 100% at the top and 100% and 100% at the slice | S25, T30 | open |
+| Whole sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass; bench, coverage, mutants and gatesim open on `tile_reset` | S25 | open |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass; bench, coverage, mutants and gatesim open on `tile_reset` and the rate run, goals on the cell rate, levels on the slice's open verdict | T30 | open |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -72,6 +90,7 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 | `make signoff` | every level rebuilt to GDS, the sign-off command on the slice and then the top, the project's own checks with their failing inputs, and the hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make checks` | the project's own checks (`scripts/README.rst`) |
 | `make model` | the Murphi ordering models (outside CI) |
+| `make probes` | the probes inside the design with the bench, the directed runs with the commit probe, the locked bench's `tile_reset` run through the project's simulator with its failing input, the queue check, and the survivor 25 proof (in CI) |
 | `make survivor25-split-proof` | the fan-out check and the split miter that proves mutant survivor 25 changes no output (in `make probes`, so in CI; `tb/README.rst` section 4.2) |
 
 Stages are redone when the content of their inputs changes. `build/` may be a link to a folder on a larger disk.
