@@ -139,7 +139,7 @@ T29's flow had read the fast timing view of S24's slice: ``make slice top`` rebu
 
 The own checks on S25 and T30 (``make checks``): every check passed and each failed on its bad input. Flat timing gave +38.6 ps of setup at SS and +13.3 ps of hold at FF in func and capture, and +351.5 ps and +13.3 ps in shift. All 47 chains shifted at each level and flat, and the four-state run passed on the RTL and the netlists. The targets check missed one item on its first run, 58 spare clusters in the top against the 59 of the plan, because T30's logic covers one bin fewer. The plan's counts were then taken from S25 and T30 (cf0c849), and the targets check passed all 30 items. The IR check on the workload with every tap weighted gave 2.424% (VDD) and 2.126% (VSS) in func and 1.599% and 1.571% in shift, each level within its share. ``netlist-tile-reset`` passed on both netlists.
 
-A clean clone of cf0c849 with an empty ``HOME``, built by ``make slice slice-abstract top THREADS=8`` into an empty build folder, gave DEFs of both levels equal byte for byte to those of S25 and T30, so the change of the plan's count left the layouts as they were.
+A clean clone of cf0c849 with an empty ``HOME``, built by ``make slice slice-abstract top THREADS=8`` into an empty build folder, gave DEFs of both levels equal byte for byte to those of S25 and T30, so the change of the plan's count left the layouts as they were. ``make handoff`` on that clone then wrote the 22 hand-off views with their manifest, and every LEF and Liberty view loaded into the timer.
 
 .. code-block:: text
 
