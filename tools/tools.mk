@@ -72,11 +72,6 @@ SIM_THREADS    ?= 4
 simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) -nospecify \
     --timescale 1ns/1ps > $(3) 2>&1
 
-# $(call simulate_run,FILE_LIST,TOP,LOG,PLUSARGS) runs one testbench run in
-# four states with the plusargs given, and fails as simulate does.
-simulate_run = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) \
-    --timescale 1ns/1ps $(4) > $(3) 2>&1
-
 # -----------------------------------------------------------------------------
 # Versions, for tools/README.rst
 # -----------------------------------------------------------------------------
