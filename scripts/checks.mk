@@ -24,11 +24,11 @@ VERILATOR      ?= verilator
 STA            ?= sta
 CHECKS_LEFS    := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(BANK_LEF) $(QUEUE_LEF) $(CHECKS_SLICE_LEF)
 
-.PHONY: checks checks-fail flat-timing shift-sim four-state targets ir ir-maps netlist-tile-reset \
-        flat-timing-fails shift-sim-fails four-state-fails targets-fails ir-fails netlist-tile-reset-fails
+.PHONY: checks checks-fail flat-timing shift-sim four-state targets ir ir-maps \
+        flat-timing-fails shift-sim-fails four-state-fails targets-fails ir-fails
 
-checks: flat-timing shift-sim four-state targets ir netlist-tile-reset
-checks-fail: flat-timing-fails shift-sim-fails four-state-fails targets-fails ir-fails netlist-tile-reset-fails
+checks: flat-timing shift-sim four-state targets ir
+checks-fail: flat-timing-fails shift-sim-fails four-state-fails targets-fails ir-fails
 
 # $(call require,CHECK,FILES) fails with a plain message for each missing input.
 require = status=0; for file in $(2); do \
@@ -452,39 +452,3 @@ ir-fails:
 	$(call expect_failure,ir (a level over its share),$(CHECKS)/fails/ir_share.log,^FAIL ir shift VSS slice: u_slice3); \
 	grep -q '^PASS ir shift VSS: ' $(CHECKS)/fails/ir_share.log \
 	    || { echo "ir: the share case's sum is not within the limit, so it does not test the share"; exit 1; }
-
-# =============================================================================
-# The locked bench's tile_reset run on the netlists
-# =============================================================================
-# The sign-off command's gate-level runs of tile_reset fail in its simulator,
-# which loses an entry of the bench model's queues (bench README, section 7).
-# The run goes through the project's simulator on the netlists of
-# CHECKS_STAGE, in four states from an unknown start, and must end with
-# BENCH PASS. Its bad input is the RTL with a walker that never resets the
-# tile, on which the run must fail.
-NETLIST_RUN := $(CHECKS_OUT)/netlist_tile_reset
-
-# $(call tile_reset_run,FILES,LOG) runs tile_reset on FILES and fails unless
-# the run passes.
-tile_reset_run = printf '%s\n' rtl/bgs_pkg.sv tb/bgs_tb_pkg.sv tb/bgs_tb.sv $(1) > $(2).f; \
-    $(call simulate_run,$(2).f,bgs_tb,$(2),+test=tile_reset +period_ns=0.943); status=$$?; \
-    grep -h -m 3 'BENCH' $(2); \
-    [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2) && ! grep -q 'BENCH FAIL' $(2)
-
-netlist-tile-reset:
-	@$(call require,netlist-tile-reset,$(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST))
-	@$(if $(value simulate_run),true,echo "netlist-tile-reset: FAIL the tool layer has no simulate_run function"; exit 1)
-	@$(MAKE) --no-print-directory $(CHECKS_OUT)/cells.v
-	@mkdir -p $(NETLIST_RUN)
-	@if $(call tile_reset_run,$(CHECKS_TOP_NETLIST) $(CHECKS_SLICE_NETLIST) $(CHECKS_OUT)/cells.v $(CHECKS_MODEL_FILES),$(NETLIST_RUN)/run.log); then \
-	    echo "netlist-tile-reset: PASS on the $(CHECKS_STAGE) netlists"; \
-	else echo "netlist-tile-reset: FAIL on the $(CHECKS_STAGE) netlists"; exit 1; fi
-
-netlist-tile-reset-fails:
-	@rm -rf $(CHECKS)/fails/never_reset; mkdir -p $(CHECKS)/fails/never_reset; cp -r rtl $(CHECKS)/fails/never_reset/rtl
-	@sed -i 's/tile_reset <= commit & tile_used;/tile_reset <= 1'"'"'b0;/' $(CHECKS)/fails/never_reset/rtl/top/raster_walker.sv
-	@if $(call tile_reset_run,$(addprefix $(CHECKS)/fails/never_reset/,rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv rtl/bgs_slice.sv rtl/bgs_top.sv) $(CHECKS_MODEL_FILES),$(CHECKS)/fails/never_reset/run.log); then \
-	    echo "netlist-tile-reset: passed on its bad input"; exit 1; \
-	elif grep -q '^BENCH FAIL' $(CHECKS)/fails/never_reset/run.log; then \
-	    echo "netlist-tile-reset failed on its bad input, as it must"; \
-	else echo "netlist-tile-reset: its bad input stopped without BENCH FAIL"; tail -n 5 $(CHECKS)/fails/never_reset/run.log; exit 1; fi

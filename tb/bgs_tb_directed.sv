@@ -343,10 +343,9 @@ module bgs_tb_directed;
     end
   endtask
 
-  // The model's commit images are queues in an array of queues inside a
-  // class, of which Verilator keeps only the last entry. One image a node is
-  // therefore queued at most, and a request that a running frame start
-  // leaves pending is queued once that frame has been checked.
+  // One commit image a node is queued in the model at most, and a request
+  // that a running frame start leaves pending is queued once that frame has
+  // been checked.
   function automatic void model_commit(frame_plan plan);
     for (int node = 0; node < NODES; node++) begin
       if (model.commits_waiting(node) > 0) fail($sformatf("node %0d already has a commit image queued in the model", node));
