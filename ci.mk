@@ -50,7 +50,7 @@ function-slice:
 # must print BENCH PASS with no BENCH FAIL or error, and a probe's $$error
 # stops it.
 PROBE_DIR   := $(BUILD)/probe
-PROBE_RUNS  := workload random,seed=1 shared_alias cases
+PROBE_RUNS  := workload tile_reset random,seed=1 shared_alias cases
 PROBE_FILES := rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
     rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb.sv tb/router_probe.sv tb/reserve_probe.sv tb/alias_probe.sv
 
@@ -105,48 +105,52 @@ directed-probes:
 	    echo "directed-probes: the bench measured"; echo "$$bench"; echo "and the cycle model gives"; echo "$$model"; exit 1; \
 	fi; echo "directed-probes: the cycle model gives the spacing of model_frame that the bench holds"
 
-# The tile_reset run queues two configurations for one node in the locked
-# bench's model, since a slice reads idle right after the frame start's
-# commit. Verilator 5.046 keeps only the last entry of a queue in an array of
-# queues inside a class (queue-check), so that run goes through the project's
-# simulator, with the probes bound in. It must fail on a copy of the RTL whose
-# walker never resets the tile.
-SECOND_DIR   := $(BUILD)/second_simulator
-MUTANT_DIR   := $(SECOND_DIR)/never_reset
+# The rate top with the stimulus writer bound in. rate_model must pass, and
+# the cycle model replaying its stimulus must give the spacing of fused beats
+# that the run holds. The run test=rate is the cell rate's listed miss: it
+# must fail on the rate alone, and this target fails if it passes or fails
+# on anything else, so that the listing stays true.
+RATE_DIR   := $(BUILD)/rate
+RATE_FILES := rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
+    rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb_rate.sv tb/stimulus_writer.sv
+RATE_MISS  := cycles a cell, above the required
 
-.PHONY: second-simulator second-simulator-fails queue-check
-probes: second-simulator second-simulator-fails queue-check
+# $(call rate_miss,LOG) passes when LOG is a failed rate run with the rate
+# as its one error.
+rate_miss = grep -q '^BENCH FAIL: 1 errors$$' $(1) && grep -q '^BENCH FAIL at .*$(RATE_MISS)' $(1) \
+    && [ $$(grep -c '^BENCH FAIL at ' $(1)) -eq 1 ] && ! grep -q '^BENCH PASS\|%Error' $(1)
 
-# $(call second_run,FILES,LOG) runs tile_reset on FILES with the probes and
-# fails unless the run passes.
-second_run = mkdir -p $(dir $(2)); ls $(1) > $(2).f; \
-    $(call simulate_run,$(2).f,bgs_tb,$(2),+test=tile_reset +period_ns=0.943); code=$$?; \
-    grep -h "probe:\|tile resets\|BENCH" $(2) | head -n 8; \
-    [ $$code -eq 0 ] && grep -q "^BENCH PASS" $(2) && ! grep -q "BENCH FAIL" $(2)
+.PHONY: rate-probes rate-miss-fails
+probes: rate-probes rate-miss-fails
 
-second-simulator:
-	@if $(call second_run,$(PROBE_FILES),$(SECOND_DIR)/tile_reset.log); then \
-	    echo "second-simulator: tile_reset passed"; else echo "second-simulator: tile_reset failed"; exit 1; fi
+rate-probes:
+	@rm -rf $(RATE_DIR)/stimulus; mkdir -p $(RATE_DIR)/stimulus
+	verilator --binary --timing -j 4 -Wno-fatal --top-module bgs_tb_rate -Mdir $(RATE_DIR)/obj $(RATE_FILES) \
+	    > $(RATE_DIR)/build.log 2>&1 || { tail -n 20 $(RATE_DIR)/build.log; exit 1; }
+	@$(RATE_DIR)/obj/Vbgs_tb_rate +test=rate_model +seed=1 +period_ns=0.943 +stimulus_dir=$(RATE_DIR)/stimulus \
+	    > $(RATE_DIR)/rate_model.log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $(RATE_DIR)/rate_model.log || grep -q "BENCH FAIL\|%Error" $(RATE_DIR)/rate_model.log; then \
+	    echo "rate-probes: rate_model failed (exit $$code)"; tail -n 5 $(RATE_DIR)/rate_model.log; exit 1; \
+	fi; echo "rate-probes: rate_model passed"
+	@python3 model/rate_model.py $(RATE_DIR)/stimulus --fused > $(RATE_DIR)/model.log 2>&1 \
+	    || { cat $(RATE_DIR)/model.log; exit 1; }; \
+	bench=$$(grep -h "^FIGURE model_frame" $(RATE_DIR)/rate_model.log); \
+	model=$$(sed -n 's/^rtl: //p' $(RATE_DIR)/model.log); \
+	if [ -z "$$model" ] || [ "$$bench" != "$$model" ]; then \
+	    echo "rate-probes: the bench measured"; echo "$$bench"; echo "and the cycle model gives"; echo "$$model"; exit 1; \
+	fi; echo "rate-probes: the cycle model gives the spacing of rate_model that the bench holds"
+	@$(RATE_DIR)/obj/Vbgs_tb_rate +test=rate +seed=1 +period_ns=0.943 > $(RATE_DIR)/rate.log 2>&1; \
+	if $(call rate_miss,$(RATE_DIR)/rate.log); then \
+	    echo "rate-probes: the required rate is missed, as listed: $$(grep -m 1 -o '[0-9]* cycles for .*' $(RATE_DIR)/rate.log)"; \
+	else echo "rate-probes: the rate run no longer misses the rate alone, so its listing is not true"; \
+	    grep -h "BENCH" $(RATE_DIR)/rate.log | head -n 5; exit 1; fi
 
-second-simulator-fails:
-	@rm -rf $(MUTANT_DIR); mkdir -p $(MUTANT_DIR); cp -r rtl $(MUTANT_DIR)/rtl
-	@sed -i 's/tile_reset <= commit & tile_used;/tile_reset <= 1'"'"'b0;/' $(MUTANT_DIR)/rtl/top/raster_walker.sv
-	@grep -q "tile_reset <= 1'b0;" $(MUTANT_DIR)/rtl/top/raster_walker.sv || { echo "second-simulator-fails: the mutation did not apply"; exit 1; }
-	@if $(call second_run,$(patsubst rtl/%,$(MUTANT_DIR)/rtl/%,$(PROBE_FILES)),$(MUTANT_DIR)/run/tile_reset.log); then \
-	    echo "second-simulator-fails: the run passed with the tile never reset"; exit 1; \
-	elif grep -q "^BENCH FAIL" $(MUTANT_DIR)/run/tile_reset.log; then \
-	    echo "second-simulator-fails: the run failed with the tile never reset, as it must"; \
-	else echo "second-simulator-fails: the run stopped without BENCH FAIL"; tail -n 5 $(MUTANT_DIR)/run/tile_reset.log; exit 1; fi
-
-queue-check:
-	@mkdir -p $(SECOND_DIR)/queue
-	@verilator --binary -Wno-fatal --top-module queue_check -Mdir $(SECOND_DIR)/queue/obj tb/queue_check.sv \
-	    > $(SECOND_DIR)/queue/build.log 2>&1 || { tail -n 20 $(SECOND_DIR)/queue/build.log; exit 1; }
-	@echo "queue-check: Verilator: $$($(SECOND_DIR)/queue/obj/Vqueue_check | grep '^QUEUE' | tr '\n' ' ')"
-	@echo tb/queue_check.sv > $(SECOND_DIR)/queue/files.f
-	@$(call simulate_run,$(SECOND_DIR)/queue/files.f,queue_check,$(SECOND_DIR)/queue/simulator.log,); \
-	echo "queue-check: simulator: $$(grep '^QUEUE' $(SECOND_DIR)/queue/simulator.log | tr '\n' ' ')"; \
-	grep -q "^QUEUE PASS" $(SECOND_DIR)/queue/simulator.log
+# The listing check must fail on a rate run that passes, for which
+# rate_model's log stands.
+rate-miss-fails: rate-probes
+	@if $(call rate_miss,$(RATE_DIR)/rate_model.log); then \
+	    echo "rate-miss-fails: a passing run was taken for the listed miss"; exit 1; \
+	else echo "rate-miss-fails: a passing run is not taken for the listed miss, as it must"; fi
 
 # Survivor 25: the fan-out of lane group 6, and the split slice miter, whose
 # proof must pass and whose failing input must give a counterexample

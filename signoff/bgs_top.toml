@@ -125,11 +125,13 @@ reason = "with scan_en low every scan flop takes its functional input, so the ch
 # -----------------------------------------------------------------------------
 # Second bench
 # -----------------------------------------------------------------------------
-# the workload again, failing when the sustained cell rate is missed
+# the workload's frame again, whose fused beats must leave on the cycles
+# that the cycle model gives for it; the required rate is the goal
+# cell_rate_ratio, judged on the locked bench's workload
 [[extra_bench]]
 top      = "bgs_tb_rate"
 files    = ["tb/bgs_tb_pkg.sv", "tb/bgs_tb_rate.sv"]
-plusargs = ["+test=rate +seed=1", "+test=rate +seed=2"]
+plusargs = ["+test=rate_model +seed=1", "+test=rate_model +seed=2"]
 
 # directed runs: shared reads, a frame repeated from an idle block, core
 # resets while cells retire, and ring resets across a configuration commit

@@ -1,5 +1,6 @@
 // =============================================================================
-// bgs_tb_rate.sv : sustained cell rate against the required rate
+// bgs_tb_rate.sv : sustained cell rate against the required rate, and the
+//                  same frame's schedule against the cycle model
 // =============================================================================
 
 module bgs_tb_rate;
@@ -184,6 +185,10 @@ module bgs_tb_rate;
   int         fused_ready_percent;
   bit         core_drive_enable;
   bit         feat_hold_tuser;
+
+  // The frame that the cycle model replays, for the stimulus writer
+  bit         model_frame;
+  pose_t      model_pose;
 
   longint     feat_accepted;
   longint     map_accepted;
@@ -499,7 +504,6 @@ module bgs_tb_rate;
   // Offsets within a quarter pixel that put each level's fractions nearest
   // the middle, as in the main bench's workload run
   function automatic bit [63:0] centred_beat(walk_t walk);
-    /* verilator no_inline_task */
     bit [63:0] beat;
     beat = '0;
     for (int level = 0; level < 3; level++) begin
@@ -532,18 +536,9 @@ module bgs_tb_rate;
   // The frame of the main bench's workload run. Its beats, images and
   // feature words are drawn in the same order as there, so that a seed
   // gives the same stimulus in both tops.
-  task automatic test_rate();
-    frame_plan plan;
-    pose_t     pose;
-    walk_t     walk;
-    int        cells;
-    int        steady_cells;
-    longint    first;
-    longint    last;
-    int        feature_words;
-    int        weighted;
-    real       cycles_per_cell;
-    if (!$value$plusargs("cells=%d", cells)) cells = 4000;
+  task automatic rate_frame(input int cells, output frame_plan plan, output pose_t pose);
+    walk_t walk;
+    int    weighted;
     pose.origin_x    = q12(0.5);
     pose.origin_y    = q12(0.5);
     pose.column_x    = q12(0.85);
@@ -570,8 +565,22 @@ module bgs_tb_rate;
       end
       walk = walk_step(walk, pose);
     end
+    $display("FIGURE weighted_taps_per_cell %0.3f", real'(weighted) / real'(cells));
     if (weighted != 12 * cells) fail($sformatf("rate: %0d weighted taps inside the tile in %0d cells", weighted, cells));
     plan.plan_window(0, 2);
+  endtask
+
+  task automatic test_rate();
+    frame_plan plan;
+    pose_t     pose;
+    int        cells;
+    int        steady_cells;
+    longint    first;
+    longint    last;
+    int        feature_words;
+    real       cycles_per_cell;
+    if (!$value$plusargs("cells=%d", cells)) cells = 4000;
+    rate_frame(cells, plan, pose);
 
     // Feature segment held until the frame start has reset the tile
     host_frame(plan);
@@ -597,13 +606,63 @@ module bgs_tb_rate;
     $display("FIGURE cycles_per_cell %0.3f", cycles_per_cell);
     $display("FIGURE lanes %0d", bgs_pkg::LANES);
     $display("FIGURE fill_words_per_cell %0.3f", real'(feature_words) / real'(steady_cells));
-    $display("FIGURE weighted_taps_per_cell %0.3f", real'(weighted) / real'(cells));
 
     // Compared in whole cycles over the steady state, so that rounding of
     // the printed figure cannot decide the run
     if (real'(last - first) > REQUIRED_CYCLES * steady_cells)
       fail($sformatf("%0d cycles for %0d cells is %0.3f cycles a cell, above the required %0.3f",
                      last - first, steady_cells, cycles_per_cell, REQUIRED_CYCLES));
+  endtask
+
+  // The rate frame as the cycle model replays it. The bench built with
+  // tb/stimulus_writer.sv and run with +test=rate_model +stimulus_dir=DIR
+  // writes the stimulus that
+  //   python3 model/rate_model.py DIR --fused
+  // replays. The span runs from the first fused beat to the last, and the
+  // sum adds every beat's cycles after the first. The frame's beats are
+  // centred and every stream is always valid and ready, so the seed draws
+  // only data and the figures hold at every seed.
+  localparam longint RATE_MODEL_SPAN       = 7109;
+  localparam longint RATE_MODEL_OFFSET_SUM = 14299833;
+
+  // The frame of the rate run, started once the configuration is committed
+  // and the prior raster is loaded, with the tile and the offset beats
+  // offered from one cycle, so that no frame-start wait enters its timing.
+  // The specification fixes every choice of the scheduler and the fill
+  // router (section 5.4), so its fused beats must leave on the cycles that
+  // the cycle model gives for the same stimulus. This judges the design's
+  // own schedule; the required rate is judged by the run test=rate.
+  task automatic test_rate_model();
+    frame_plan plan;
+    pose_t     pose;
+    int        cells;
+    longint    span;
+    longint    offset_sum;
+    cells = 4000;
+    rate_frame(cells, plan, pose);
+
+    host_frame(plan);
+    repeat (8) @(posedge ring_clk);
+    while (map_tready) @(posedge clk);
+    model_pose  = pose;
+    model_frame = 1;
+    for (int word = 0; word < plan.groups * GROUP_WORDS; word++) feat_queue.push_back({word == 0, random_feature_word()});
+    foreach (plan.beats[index]) offs_queue.push_back(plan.beats[index]);
+    wait_idle();
+    model_frame = 0;
+    if (fused_cycles.size() != cells) begin
+      fail($sformatf("%0d fused beats for %0d cells", fused_cycles.size(), cells));
+      return;
+    end
+
+    span       = fused_cycles[cells - 1] - fused_cycles[0];
+    offset_sum = 0;
+    for (int index = 0; index < cells; index++) offset_sum += fused_cycles[index] - fused_cycles[0];
+    $display("FIGURE model_frame_span %0d", span);
+    $display("FIGURE model_frame_offset_sum %0d", offset_sum);
+    if (span != RATE_MODEL_SPAN || offset_sum != RATE_MODEL_OFFSET_SUM)
+      fail($sformatf("fused beats span %0d cycles and sum %0d, the cycle model gives %0d and %0d",
+                     span, offset_sum, RATE_MODEL_SPAN, RATE_MODEL_OFFSET_SUM));
   endtask
 
   // ===========================================================================
@@ -654,6 +713,7 @@ module bgs_tb_rate;
     ring_checks_on      = 0;
     core_drive_enable   = 0;
     feat_hold_tuser     = 0;
+    model_frame         = 0;
     ring_next_tag       = 0;
     feat_accepted       = 0;
     map_accepted        = 0;
@@ -707,7 +767,8 @@ module bgs_tb_rate;
 
     note($sformatf("test %s, seed %0d, period %0.3f ns, %0d lanes", test_name, seed, period_ns, bgs_pkg::LANES));
     case (test_name)
-      "rate":  test_rate();
+      "rate":       test_rate();
+      "rate_model": test_rate_model();
       default: fail({"unknown test ", test_name});
     endcase
     ring_drain();

@@ -1,14 +1,26 @@
 // =============================================================================
-// stimulus_writer.sv : model_frame's stimulus for the cycle model
+// stimulus_writer.sv : a model frame's stimulus for the cycle model
 // =============================================================================
 
 // Kept out of the sign-off benches, which write no files. Bound into
-// bgs_tb_directed, it writes the walker's configuration and every offset
-// beat and feature word accepted while model_frame is set, with its cycle,
-// to stimulus.txt under +stimulus_dir=DIR, which must exist. Without the
-// plusarg it writes nothing.
-module stimulus_writer;
+// bgs_tb_directed (model_frame) and bgs_tb_rate (rate_model), it writes the
+// walker's configuration and every offset beat and feature word accepted
+// while model_frame is set, with its cycle, to stimulus.txt under
+// +stimulus_dir=DIR, which must exist. Without the plusarg it writes nothing.
+module stimulus_writer
   import bgs_tb_pkg::*;
+(
+  input logic        clk,
+  input longint      cycle,
+  input bit          model_frame,
+  input pose_t       model_pose,
+  input logic        offs_tvalid,
+  input logic        offs_tready,
+  input logic [63:0] offs_tdata,
+  input logic        feat_tvalid,
+  input logic        feat_tready,
+  input logic        feat_tuser
+);
 
   string dir;
   int    file;
@@ -24,9 +36,9 @@ module stimulus_writer;
   end
 
   // Configuration
-  always @(posedge bgs_tb_directed.model_frame) begin
+  always @(posedge model_frame) begin
     pose_t pose;
-    pose = bgs_tb_directed.model_pose;
+    pose = model_pose;
     if (file != 0 && !written) begin
       $fdisplay(file, "C origin_x %0d", pose.origin_x);
       $fdisplay(file, "C origin_y %0d", pose.origin_y);
@@ -41,12 +53,12 @@ module stimulus_writer;
   end
 
   // Accepted words, sampled on the edge like the bench's drivers
-  always @(posedge bgs_tb_directed.clk) begin
-    if (file != 0 && bgs_tb_directed.model_frame) begin
-      if (bgs_tb_directed.offs_tvalid && bgs_tb_directed.offs_tready)
-        $fdisplay(file, "O %0d %016h", bgs_tb_directed.cycle, bgs_tb_directed.offs_tdata);
-      if (bgs_tb_directed.feat_tvalid && bgs_tb_directed.feat_tready)
-        $fdisplay(file, "F %0d %0d", bgs_tb_directed.cycle, bgs_tb_directed.feat_tuser);
+  always @(posedge clk) begin
+    if (file != 0 && model_frame) begin
+      if (offs_tvalid && offs_tready)
+        $fdisplay(file, "O %0d %016h", cycle, offs_tdata);
+      if (feat_tvalid && feat_tready)
+        $fdisplay(file, "F %0d %0d", cycle, feat_tuser);
     end
   end
 
@@ -58,4 +70,5 @@ module stimulus_writer;
   end
 endmodule
 
-bind bgs_tb_directed stimulus_writer u_stimulus_writer ();
+bind bgs_tb_directed stimulus_writer u_stimulus_writer (.*);
+bind bgs_tb_rate stimulus_writer u_stimulus_writer (.*);
