@@ -67,6 +67,16 @@ probes:
 	    else echo "probes: $$run passed"; fi; \
 	done; exit $$status
 
+# $(call model_spacing,DIR,RUN,TARGET) replays DIR/stimulus in the cycle
+# model and fails unless its figures equal those that DIR/RUN.log printed.
+model_spacing = python3 model/rate_model.py $(1)/stimulus --fused > $(1)/model.log 2>&1 \
+    || { cat $(1)/model.log; exit 1; }; \
+    bench=$$(grep -h "^FIGURE model_frame" $(1)/$(2).log); \
+    model=$$(sed -n 's/^rtl: //p' $(1)/model.log); \
+    if [ -z "$$model" ] || [ "$$bench" != "$$model" ]; then \
+        echo "$(3): the bench measured"; echo "$$bench"; echo "and the cycle model gives"; echo "$$model"; exit 1; \
+    fi; echo "$(3): the cycle model gives the spacing of $(2) that the bench holds"
+
 # The third top with the slice port, fill wait and commit probes bound in,
 # on the frame that repeat_frames repeats, where every fill place holds due
 # words, on model_frame, and on the ring resets across a commit, whose fills
@@ -97,13 +107,7 @@ directed-probes:
 	        echo "directed-probes: $$run failed (exit $$code)"; tail -n 5 $$log; status=1; \
 	    else echo "directed-probes: $$run passed"; fi; \
 	done; exit $$status
-	@python3 model/rate_model.py $(DIRECTED_DIR)/stimulus --fused > $(DIRECTED_DIR)/model.log 2>&1 \
-	    || { cat $(DIRECTED_DIR)/model.log; exit 1; }; \
-	bench=$$(grep -h "^FIGURE model_frame" $(DIRECTED_DIR)/model_frame.log); \
-	model=$$(sed -n 's/^rtl: //p' $(DIRECTED_DIR)/model.log); \
-	if [ -z "$$model" ] || [ "$$bench" != "$$model" ]; then \
-	    echo "directed-probes: the bench measured"; echo "$$bench"; echo "and the cycle model gives"; echo "$$model"; exit 1; \
-	fi; echo "directed-probes: the cycle model gives the spacing of model_frame that the bench holds"
+	@$(call model_spacing,$(DIRECTED_DIR),model_frame,directed-probes)
 
 # The rate top with the stimulus writer bound in. rate_model must pass, and
 # the cycle model replaying its stimulus must give the spacing of fused beats
@@ -132,13 +136,7 @@ rate-probes:
 	if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $(RATE_DIR)/rate_model.log || grep -q "BENCH FAIL\|%Error" $(RATE_DIR)/rate_model.log; then \
 	    echo "rate-probes: rate_model failed (exit $$code)"; tail -n 5 $(RATE_DIR)/rate_model.log; exit 1; \
 	fi; echo "rate-probes: rate_model passed"
-	@python3 model/rate_model.py $(RATE_DIR)/stimulus --fused > $(RATE_DIR)/model.log 2>&1 \
-	    || { cat $(RATE_DIR)/model.log; exit 1; }; \
-	bench=$$(grep -h "^FIGURE model_frame" $(RATE_DIR)/rate_model.log); \
-	model=$$(sed -n 's/^rtl: //p' $(RATE_DIR)/model.log); \
-	if [ -z "$$model" ] || [ "$$bench" != "$$model" ]; then \
-	    echo "rate-probes: the bench measured"; echo "$$bench"; echo "and the cycle model gives"; echo "$$model"; exit 1; \
-	fi; echo "rate-probes: the cycle model gives the spacing of rate_model that the bench holds"
+	@$(call model_spacing,$(RATE_DIR),rate_model,rate-probes)
 	@$(RATE_DIR)/obj/Vbgs_tb_rate +test=rate +seed=1 +period_ns=0.943 > $(RATE_DIR)/rate.log 2>&1; \
 	if $(call rate_miss,$(RATE_DIR)/rate.log); then \
 	    echo "rate-probes: the required rate is missed, as listed: $$(grep -m 1 -o '[0-9]* cycles for .*' $(RATE_DIR)/rate.log)"; \
