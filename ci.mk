@@ -85,7 +85,7 @@ model_spacing = python3 model/rate_model.py $(1)/stimulus --fused > $(1)/model.l
 # model replaying it must give the spacing of fused beats that the bench
 # measured against its typed-in figures.
 DIRECTED_DIR   := $(BUILD)/directed
-DIRECTED_RUNS  := repeat_frames model_frame ring_reset_commit ring_reset_rerequest
+DIRECTED_RUNS  := repeat_frames model_frame ring_reset_commit ring_reset_rerequest ring_reset_fast
 DIRECTED_FILES := rtl/bgs_pkg.sv rtl/common/*.sv rtl/ring/*.sv rtl/slice/*.sv rtl/top/*.sv \
     rtl/bgs_slice.sv rtl/bgs_top.sv sim/*.v tb/bgs_tb_pkg.sv tb/bgs_tb_directed.sv \
     tb/slice_port_probe.sv tb/fill_wait_probe.sv tb/stimulus_writer.sv tb/commit_probe.sv

@@ -110,7 +110,8 @@ reason = "shadow registers are written only while the node is not busy and clear
 # -----------------------------------------------------------------------------
 # Second bench
 # -----------------------------------------------------------------------------
-# core resets while cells retire, in the top's directed bench
+# core resets while cells retire, and ring resets across a commit with
+# ring_clk at a quarter of clk, in the top's directed bench
 [[extra_bench]]
 top      = "bgs_tb_directed"
 files    = ["rtl/common/bgs_regfile_64x64.sv", "rtl/top/reset_control.sv", "rtl/top/top_config.sv",
@@ -118,7 +119,7 @@ files    = ["rtl/common/bgs_regfile_64x64.sv", "rtl/top/reset_control.sv", "rtl/
             "rtl/top/group_scoreboard.sv", "rtl/top/bank_scheduler.sv", "rtl/top/fill_router.sv",
             "rtl/top/prior_sampler.sv", "rtl/top/output_assembler.sv", "rtl/bgs_top.sv",
             "tb/bgs_tb_pkg.sv", "tb/bgs_tb_directed.sv"]
-plusargs = ["+test=retire_reset"]
+plusargs = ["+test=retire_reset", "+test=ring_reset_fast"]
 
 # -----------------------------------------------------------------------------
 # Macros

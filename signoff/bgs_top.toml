@@ -134,12 +134,13 @@ files    = ["tb/bgs_tb_pkg.sv", "tb/bgs_tb_rate.sv"]
 plusargs = ["+test=rate_model +seed=1", "+test=rate_model +seed=2"]
 
 # directed runs: shared reads, a frame repeated from an idle block, core
-# resets while cells retire, and ring resets across a configuration commit
+# resets while cells retire, and ring resets across a configuration commit,
+# the last with ring_clk at a quarter of clk
 [[extra_bench]]
 top      = "bgs_tb_directed"
 files    = ["tb/bgs_tb_pkg.sv", "tb/bgs_tb_directed.sv"]
 plusargs = ["+test=shared_pairs", "+test=repeat_frames", "+test=retire_reset", "+test=model_frame",
-            "+test=ring_reset_commit", "+test=ring_reset_rerequest"]
+            "+test=ring_reset_commit", "+test=ring_reset_rerequest", "+test=ring_reset_fast"]
 
 # -----------------------------------------------------------------------------
 # Macros

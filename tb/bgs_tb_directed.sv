@@ -78,14 +78,14 @@ module bgs_tb_directed;
   // Run settings and reporting
   // ===========================================================================
 
-  localparam real RING_PERIOD_NS = 10.0;
-  localparam real RING_OFFSET_NS = 3.317;
-
   string        test_name;
   int           seed;
   int           verbose;
   int           first_trial;
   real          period_ns;
+  real          ring_period_ns;
+  real          ring_offset_ns;
+  real          ring_stretch_ns;
   int           errors;
   bgs_reference model;
 
@@ -148,15 +148,19 @@ module bgs_tb_directed;
   end
 
   initial begin : register_ring_clock
+    real stretch_ns;
     ring_clk = 0;
     wait (clocks_running);
-    #(RING_OFFSET_NS);
+    #(ring_offset_ns);
     forever begin
       ring_cycle++;
       ring_clk = 1;
-      #(RING_PERIOD_NS / 2);
-      ring_clk = 0;
-      #(RING_PERIOD_NS / 2);
+      #(ring_period_ns / 2);
+      ring_clk        = 0;
+      stretch_ns      = ring_stretch_ns;
+      ring_stretch_ns = 0.0;
+      #(ring_period_ns / 2 + stretch_ns);
+      ring_offset_ns += stretch_ns;
     end
   end
 
@@ -474,7 +478,7 @@ module bgs_tb_directed;
     ring_resetting = 1;
     ring_epoch++;
     ring_queue.delete();
-    #(6 * RING_PERIOD_NS);
+    #(6 * ring_period_ns);
     @(posedge ring_clk);
     #(release_ns);
     ring_rst_n = 1;
@@ -485,7 +489,7 @@ module bgs_tb_directed;
 
   // First rising edge of ring_clk after a time
   function automatic realtime ring_edge_after(realtime time_ns);
-    return RING_OFFSET_NS + RING_PERIOD_NS * ($floor((time_ns - RING_OFFSET_NS) / RING_PERIOD_NS) + 1);
+    return ring_offset_ns + ring_period_ns * ($floor((time_ns - ring_offset_ns) / ring_period_ns) + 1);
   endfunction
 
   // ===========================================================================
@@ -786,7 +790,7 @@ module bgs_tb_directed;
 
     @(posedge clk);
     start             = $realtime;
-    reach_cycle       = int'($floor((delay_ns + 5.0) / period_ns));
+    reach_cycle       = int'($floor((delay_ns + ring_period_ns / 2) / period_ns));
     target_edge       = ring_edge_after(start + (110 + reach_cycle) * period_ns);
     lead              = int'($floor((target_edge - start) / period_ns)) - reach_cycle;
     map_release_cycle = cycle + lead;
@@ -808,6 +812,7 @@ module bgs_tb_directed;
         end
       end
     join
+    while ($realtime < commit_edge_time + period_ns / 2) @(posedge clk);
     map_hold_count = -1;
     if (!with_core_reset && (map_release_time < commit_edge_time - 0.01 || map_release_time > commit_edge_time + 0.01))
       fail($sformatf("the last map word of the raster was accepted at %0.3f ns, not at %0.3f ns", map_release_time, commit_edge_time));
@@ -829,7 +834,7 @@ module bgs_tb_directed;
     string   outcome;
     first_edge = ring_edge_after(reset_fall_time);
     reach      = first_edge - commit_edge_time;
-    early      = first_edge + 5 * RING_PERIOD_NS + 6 * period_ns < commit_edge_time;
+    early      = first_edge + 5 * ring_period_ns + 6 * period_ns < commit_edge_time;
     late       = top_idle_time >= 0 && top_idle_time < reset_fall_time;
     reach_covered[int'($floor(reach / period_ns))]++;
     early_count += int'(early);
@@ -859,8 +864,8 @@ module bgs_tb_directed;
     int first_cycle;
     int last_cycle;
     int missing;
-    first_cycle = int'($floor((lowest_ns + 5.0) / period_ns));
-    last_cycle  = int'($floor((highest_ns + 5.0) / period_ns));
+    first_cycle = int'($floor((lowest_ns + ring_period_ns / 2) / period_ns));
+    last_cycle  = int'($floor((highest_ns + ring_period_ns / 2) / period_ns));
     missing     = 0;
     for (int reach = first_cycle; reach <= last_cycle; reach++) begin
       if (!reach_covered.exists(reach)) begin
@@ -985,6 +990,44 @@ module bgs_tb_directed;
     end
   endtask
 
+  // Case 3: ring_clk at a quarter of clk, the fastest allowed, where the
+  // slices' shadows have the least margin over the last commit that a
+  // cleared request can still cause. The first ring_clk edge is swept in
+  // thirds of a clk period from 12 ns before E to 4 ns after, between coarse
+  // steps that reach both outcomes.
+  task automatic test_ring_reset_fast();
+    frame_plan plan;
+    real       delays[$];
+    real       lowest_ns;
+    real       highest_ns;
+    plan = commit_plan();
+    run_frame(plan, 1);
+    wait_idle(20000);
+
+    lowest_ns  = -12.0 - ring_period_ns / 2;
+    highest_ns = lowest_ns + 50 * period_ns / 3;
+    for (int step = 0; step < 4; step++) delays.push_back(-48.0 + 6.0 * step);
+    for (int step = 0; step <= 50; step++) delays.push_back(lowest_ns + step * period_ns / 3);
+    for (int step = 0; step < 6; step++) delays.push_back(12.0 + 12.0 * step);
+
+    // At exactly four clk periods the ring_clk edges keep one phase to clk,
+    // so each trial stretches one ring cycle by a third of a clk period to
+    // move them on. A longer ring cycle is within the specification.
+    foreach (delays[trial]) begin
+      frame_plan again;
+      bit        committed;
+      ring_stretch_ns = period_ns / 3;
+      if (trial >= first_trial) begin
+        plan  = commit_plan();
+        again = commit_plan();
+        reset_across_commit(plan, delays[trial], 1.5 + 0.5 * (trial % 5), 0);
+        commit_then_tile(plan, again, committed);
+        judge_trial(trial, committed);
+      end
+    end
+    sweep_summary("ring_reset_fast", lowest_ns, highest_ns, 1);
+  endtask
+
   // Case 2: after the reset the host requests B again on every node, each
   // as soon as it reads idle, and B's tile follows. A frame B that started
   // on B before the reset leaves these requests to the next frame start, so
@@ -1061,6 +1104,10 @@ module bgs_tb_directed;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     if (!$value$plusargs("first_trial=%d", first_trial)) first_trial = 0;
+    ring_period_ns  = test_name == "ring_reset_fast" ? 4.0 * period_ns : 10.0;
+    ring_offset_ns  = 3.317;
+    ring_stretch_ns = 0.0;
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     void'($urandom(seed));
     for (int stream = 0; stream < 4; stream++) stream_state[stream] = 32'h9E3779B9 * (seed + 1) + 32'h7F4A7C15 * (stream + 1);
     model = new();
@@ -1108,6 +1155,7 @@ module bgs_tb_directed;
     case (test_name)
       "ring_reset_commit":    timeout_us = 3000;
       "ring_reset_rerequest": timeout_us = 3000;
+      "ring_reset_fast":      timeout_us = 1000;
       default:                timeout_us = 40;
     endcase
     fork
@@ -1127,7 +1175,7 @@ module bgs_tb_directed;
         checks_on = 1;
       end
       begin
-        #(6 * RING_PERIOD_NS);
+        #(6 * ring_period_ns);
         ring_rst_n = 1;
       end
     join_none
@@ -1145,6 +1193,7 @@ module bgs_tb_directed;
       "model_frame":          test_model_frame();
       "ring_reset_commit":    test_ring_reset_commit();
       "ring_reset_rerequest": test_ring_reset_rerequest();
+      "ring_reset_fast":      test_ring_reset_fast();
       default:                fail({"unknown test ", test_name});
     endcase
     ring_drain();
