@@ -75,3 +75,5 @@ Run S06 is the slice's whole sign-off run: 27 checks passed and ``record`` faile
 S22 is S21 rebuilt with the spare rule of T25 and is release 1.2's slice. Release 1.2's ``make signoff`` on a clean clone of f638528 rebuilt S22 and T26 to the same DEF and gave SIGNOFF PASS at both levels with these figures (``release.rst``).
 
 S23 to T30 carry the configuration commit that a frame start makes at all five nodes or at none (``config_commit.rst``), on the specification's workload with every tap weighted. S23 and T27, of f1f970c, failed the project's four-state check on the slices' shadow gate enables. S24 and T28, of 55a6f4d, passed it, and S24's whole sign-off failed the crossing check of the slice's active registers. S25, of ca081af, is the slice of the present design. T29's whole sign-off missed hold by 2.5 ps on one path from a slice, because its flow had read the fast view of S24's slice, and failed the reset crossing through the test-mode bypass. T30, of 456b613, is the top of the present design. Slack of S25 and T30 is sign-off's, that of the routed runs the flow's own.
+
+S25 and T30 were laid out again from commit 60f68f8, and sign-off's record check found their figures unchanged. Their whole sign-off runs on commit b5d491b measure the function checks that the bench's model had left open (``function_checks.rst``): the slice's ended in SIGNOFF PASS, the top's in SIGNOFF OPEN on the cell rate alone.

@@ -8,25 +8,20 @@ Ratsnake-BGS is a multi-scale bird's-eye-view grid sampler with map-prior fusion
 
 ![Routed top: the L outline with the CPU notch, four slices and the hub](doc/images/bgs_top.png)
 
-**The present design is not signed off.** Its sign-off gives SIGNOFF OPEN for the slice and for the top, with the open items listed in `signoff/pending`. The top misses the sustained cell rate on the specification's workload, in which every cell has twelve weighted taps: 1.774 cycles a cell against 48/28 = 1.714 (ratio 1.035). The top's coverage and mutant checks stop at the rate run that fails on this, so neither is measured. At both levels the locked bench's `tile_reset` run fails in the sign-off command's simulator, which loses an entry of the bench model's queues, and the coverage, mutant and gate-level checks that include it stop there too; the same run passes at RTL and on both netlists in the project's simulator, which stands in for it. Release 1.2 (f638528) is the last signed-off state, measured on the earlier workload of about 10.9 weighted taps a cell.
+**The present design is not signed off.** The slice's sign-off gives SIGNOFF PASS. The top's gives SIGNOFF OPEN, with one open item, listed in `signoff/pending`: the top misses the sustained cell rate on the specification's workload, in which every cell has twelve weighted taps, at 1.774 cycles a cell against 48/28 = 1.714 (ratio 1.035). Every other check passes at both levels, coverage and mutants included. Release 1.2 (f638528) is the last signed-off state, measured on the earlier workload of about 10.9 weighted taps a cell.
 
 ## Present design
 
-The present design is commit cf0c849, whose RTL is that of 456b613, with layouts S25 (slice) and T30 (top). `make` on a clean clone of cf0c849 rebuilds both layouts byte for byte (`runs/config_commit.rst` section 6). It differs from release 1.2 in three ways.
+The present design's RTL is that of 456b613, with layouts S25 (slice) and T30 (top). `make` on a clean clone of cf0c849 rebuilds both layouts byte for byte (`runs/config_commit.rst` section 6). Its sign-off figures are the whole runs of `runs/function_checks.rst`, on the benches of the present commit. It differs from release 1.2 in two ways.
 
-- **Configuration commit.** A frame start commits the configuration at all five ring nodes or at none. The top decides, commits its own node and sends `retire_commit` to the slices, which commit two cycles later if they have seen their request within the last four `clk` cycles. A ring reset clears the commit requests two ring cycles ahead of the shadows, so no commit copies shadows that are being cleared, and `ring_clk` may run at up to a quarter of `clk`. The interface specification gives the outcome of a ring reset at each point of the commit and the host's rule in section 7.2. Before, a ring reset between the top's commit and the slices' could leave a frame on two configurations and make the next frame wait for ever (review finding 23, `runs/config_commit.rst`). The directed runs `ring_reset_commit` and `ring_reset_rerequest` and the commit probe check it, and each failed on the RTL before the change.
-- **Workload with every tap weighted.** The specification's workload now gives each cell all twelve taps inside the tile and weighted. The rate the requirements give, 48/28 cycles a cell, is then the seven lane groups' own bound, and the design grants 96.6% of their slots. The idle ones come from the bank kept free for a due fill word (45%) and from windows whose four cells hold their ungranted taps on fewer than seven banks (55%). No scheduler change tried in the cycle model reaches the bound (`runs/cell_rate.rst` section 9), and the target is listed as missed.
-- **The simulator of the sign-off command.** Verilator 5.046 keeps only the last entry when a queue in an array of queues inside a class is pushed (`make queue-check`). The locked bench's model keeps its commit images so, and `tile_reset` now queues two for one node, because the slices read idle right after the top's commit. The run passes through the project's simulator at RTL with the probes bound in (`make second-simulator`, in CI) and on both final netlists (`make netlist-tile-reset`, in `make checks`), and each fails on a copy of the RTL that never resets the tile.
+- **Configuration commit.** A frame start commits the configuration at all five ring nodes or at none. The top decides, commits its own node and sends `retire_commit` to the slices, which commit two cycles later if they have seen their request within the last four `clk` cycles. A ring reset clears the commit requests two ring cycles ahead of the shadows, so no commit copies shadows that are being cleared, and `ring_clk` may run at up to a quarter of `clk`. The interface specification gives the outcome of a ring reset at each point of the commit and the host's rule in section 7.2. Before, a ring reset between the top's commit and the slices' could leave a frame on two configurations and make the next frame wait for ever (review finding 23, `runs/config_commit.rst`). The directed runs `ring_reset_commit` and `ring_reset_rerequest` and the commit probe check it, and each failed on the RTL before the change. `ring_reset_fast` repeats the first with `ring_clk` at a quarter of `clk`, the fastest allowed.
+- **Workload with every tap weighted.** The specification's workload now gives each cell all twelve taps inside the tile and weighted. The rate the requirements give, 48/28 cycles a cell, is then the seven lane groups' own bound, and the design grants 96.6% of their slots. The idle ones come from the bank kept free for a due fill word (45%) and from windows whose four cells hold their ungranted taps on fewer than seven banks (55%). No scheduler change tried in the cycle model reaches the bound (`runs/cell_rate.rst` section 9), and the target is listed as missed. The rate run of `bgs_tb_rate` fails on it, and `make probes` keeps that listing true. Sign-off's coverage and mutant checks run `rate_model` instead, the same frame with its fused beats held to the cycles that the cycle model gives.
 
-The table lists what stays open and what stands in.
+The table lists what stays open.
 
 | Item | Level | Cause | Stand-in |
 | --- | --- | --- | --- |
 | `goals:cell_rate_ratio` | top | 1.774 cycles a cell against 1.714 (1.035) | none; listed as missed |
-| `coverage:run`, `mutants:run` | top | the rate run of `bgs_tb_rate` fails at seed 1, and `tile_reset` too | none; not measured |
-| `bench:run/test=tile_reset`, `gatesim:*/test=tile_reset` | both | the sign-off command's simulator loses a queued entry (tool) | `second-simulator`, `netlist-tile-reset` |
-| `coverage:run`, `mutants:run` | slice | `tile_reset`, as above (tool) | none; not measured |
-| `levels` | top | the slice's verdict is OPEN | the slice's own items above |
 
 ## Release 1.2
 
@@ -46,7 +41,7 @@ The RTL was frozen at commit 5ce2a10. Clock gating throughout, which the require
 
 ## Targets and results
 
-The table lists each target of the requirements, its measured figure and the run that gave it. The sign-off runs of S25 and T30 are the whole runs of `runs/config_commit.rst` section 6, and "own checks" are `make checks` on S25 and T30. `runs/README.rst` lists every run.
+The table lists each target of the requirements, its measured figure and the run that gave it. The sign-off runs of S25 and T30 are the whole runs of `runs/function_checks.rst`, which repeat the layout, timing and power figures of those in `runs/config_commit.rst` section 6, and "own checks" are `make checks` on S25 and T30. `runs/README.rst` lists every run.
 
 | Target | Required | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -70,10 +65,10 @@ The table lists each target of the requirements, its measured figure and the run
 | Control outputs after reset | known | every handshake output, `fused_tuser` and the 589 clock-gate enables known for 200 cycles after reset, RTL and netlists | own checks (four-state) | met |
 | Static IR drop at 1.25 times peak | 3% a rail, shared 2.25% top and 0.75% a slice | own check by level, func: 2.424% VDD, 2.126% VSS, top 1.892% and 1.558%, slice 0.532% and 0.568%; shift: 1.599% VDD, 1.571% VSS, top 1.332% and 1.213%, slice 0.455% and 0.460%; sign-off at its own power: top 1.366% of its 1.8%, slice 0.393% of its 0.6% | own checks (ir) on the workload with every tap weighted; sign-off of S25, T30 | met (estimates on typical power) |
 | Power, sign-off workload at TT | reported | slice 26.39 mW; top with its slices 124.8 mW | S25, T30 | reported |
-| Coverage | 90% of lines and branches | not measured: the check stops at the failing rate run and at `tile_reset` (pending) | S25, T30 | open |
-| Mutants | 85% and 70% | not measured, as coverage; release 1.2 gave 96.7% and 100% at the top and 100% and 100% at the slice | S25, T30 | open |
-| Whole sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass; bench, coverage, mutants and gatesim open on `tile_reset` | S25 | open |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass; bench, coverage, mutants and gatesim open on `tile_reset` and the rate run, goals on the cell rate, levels on the slice's open verdict | T30 | open |
+| Coverage | 90% of lines and branches | top 99.6% of lines, 98.7% of branches; slice 100.0% and 98.6% | S25, T30 (`runs/function_checks.rst`) | met |
+| Mutants | 85% and 70% | top 93.3% (28 of 30) and 100% (20 of 20); slice 96.7% (29 of 30) and 100%; locked bench alone 90.0% and 90.0% at the top, 96.7% and 95.0% at the slice; survivors 25, proved equivalent, and `ring_hold_n` stuck at 0, which no allowed `ring_clk` shows (`tb/README.rst` section 4) | S25, T30 (`runs/function_checks.rst`) | met |
+| Whole sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S25 (`runs/function_checks.rst`) | met |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass; goals open on the cell rate | T30 (`runs/function_checks.rst`) | open |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -90,7 +85,7 @@ The project needs the machine's installed tools: the sign-off command `signoff`,
 | `make signoff` | every level rebuilt to GDS, the sign-off command on the slice and then the top, the project's own checks with their failing inputs, and the hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make checks` | the project's own checks (`scripts/README.rst`) |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make probes` | the probes inside the design with the bench, the directed runs with the commit probe, the locked bench's `tile_reset` run through the project's simulator with its failing input, the queue check, and the survivor 25 proof (in CI) |
+| `make probes` | the probes inside the design with the bench, the directed runs with the commit probe, the rate top's cycles against the cycle model and its listed rate miss, and the survivor 25 proof (in CI) |
 | `make survivor25-split-proof` | the fan-out check and the split miter that proves mutant survivor 25 changes no output (in `make probes`, so in CI; `tb/README.rst` section 4.2) |
 
 Stages are redone when the content of their inputs changes. `build/` may be a link to a folder on a larger disk.
