@@ -65,6 +65,8 @@ The top's run ended as below (excerpt ``excerpts/t30_top_signoff_function.txt``)
 
 The top's coverage misses the updates of the fill router's count of owed tile streams (``fill_router.sv`` lines 260 to 263, both arms of one branch), the clock multiplexer's shift arm and the test-mode arm of the reset control. The functional benches never select the last two. The count of owed streams never changes in any run, so the discard of a tile stream whose frame ended before it began is not exercised by any sign-off run on the present RTL. The slice misses the same multiplexer arm.
 
+The project's own checks (``make -k checks checks-fail``) on the rebuilt layouts repeated the figures of the earlier run: flat timing +38.6 ps of setup at SS and +13.3 ps of hold at FF, +351.5 ps in shift, all 47 chains, the four-state run, all 30 targets, and IR drop of 2.42% (VDD) and 2.13% (VSS) in func and 1.60% and 1.57% in shift, each level within its share. Each check failed on its bad input. ``make probes`` passed, and ``.ci/run`` on a clean clone of 57a5c90 with an empty ``HOME`` passed in 9 min 44 s.
+
 3 Survivors
 ===========
 
