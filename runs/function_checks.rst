@@ -86,7 +86,7 @@ Every run before this one used a ring period of 10 ns, although the interface sp
 
 Both failures are fused beats of a frame whose top committed B while the slices loaded cleared shadows (``cell 384 ... fused 00000000000000000000000000000000 user 2`` on the mutant at 1.6 ns). Periods of 2.8, 2.3, 2.0 and 1.8 ns also passed on both, in a build of the same run before it entered the project. The survivor therefore stays, as logic that changes no output at any ring clock the specification allows, and the bars are met without it.
 
-The survivor of release 1.2's mutants that the rate run answered (103, ``head_select`` rotated on the wrong condition) is caught by ``rate_model`` at both seeds: a copy of the RTL with that mutation gives a span of 7253 cycles and a sum of 14,646,320 against 7109 and 14,299,833. In the top's first check ``rate_model`` at seed 1 also caught 28 (``same_word[45]`` stuck at 0). The cycle model under release 1.0's choice of the bank kept free gives 7570 and 15,488,612 for the same stimulus.
+The survivor of release 1.2's mutants that the rate run answered (103, ``head_select`` rotated on the wrong condition) is caught by ``rate_model`` at both seeds: a copy of the RTL with that mutation gives a span of 7253 cycles and a sum of 14,646,320 against 7109 and 14,299,833. In the top's whole run the mutant check credits ``rate_model`` with 28 (``same_word[45]`` stuck at 0), 102 (``fill_offer[7]`` stuck at 0 in a wait enable) and 103 itself. The cycle model under release 1.0's choice of the bank kept free gives 7570 and 15,488,612 for the same stimulus.
 
 4 Checks of the new checks
 ==========================
